@@ -1,0 +1,1 @@
+# Tool bindings: synthesis, place and route, simulation, equivalence
