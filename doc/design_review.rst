@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed twice before any RTL. The first review hunted ordinary
+operation (O), limits, errors and mode changes (L), and budgets (B). The
+second worked six further cases (R). Each row gives the failing case, its
+severity, the fix now in the specification and the bench run or layout run
+that must show it closed. A state changes only when that run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+     - State
+   * - O1
+     - A lock holder's REL draws RETRY for as long as its domain's queue is
+       full behind the waiter, and only the watchdog moves the lock.
+     - high
+     - REL is never queued or counted. A one-entry release buffer per (bank,
+       domain) answers RETRY only while occupied (RETRY, Release buffer).
+     - ``+test=release``
+     - open
+   * - O2
+     - A read of a line leaves ahead of the previous write-back to it while
+       LLC credits are withheld, and returns the old value.
+     - high
+     - One ordered command queue per lane, and the LLC applies a flit's
+       write-back first (LLC flits, LLC command queue).
+     - ``+test=ordering``
+     - open
+   * - O3
+     - Two requests to one line on both ports in one cycle both miss in the
+       lock row and take two ways.
+     - high
+     - Two-deep allocation bypass into the lookup, hit way kept current
+       (Lock table).
+     - ``+test=ordering``
+     - open
+   * - O4
+     - CAS128 returns on both lanes need more operand reads than the SRAMs
+       give, and the LLC cannot be held off.
+     - high
+     - ``llcrN_credit``. A CAS128 return takes two read cycles and its lane
+       holds LLC returns meanwhile (LLC returns).
+     - ``+test=ordering``
+     - open
+   * - O5
+     - Six CAS128s, 18 entries, are admitted to a 16-entry queue, and two
+       CAS128s to one bank interleave their beats.
+     - high
+     - The limit counts entries and a CAS128 takes three. Its beats stay
+       together on the bank bus and the crossbar, and its grant needs three
+       lane credits (RETRY, Ingress, Crossbars).
+     - ``+test=limits``
+     - open
+   * - L1
+     - RETRY load on one port halves a lane's response slots, and LLC results
+       are overwritten after memory has changed.
+     - high
+     - ``llcrN_credit``. The lane holds returns while its response buffer
+       cannot take the answer (LLC returns).
+     - ``+test=credits``
+     - open
+   * - L2
+     - O1 seen from the limit side, with the REL of a lock whose waiters fill
+       the queue.
+     - high
+     - As O1.
+     - ``+test=release``
+     - open
+   * - L3
+     - After a scan shift, gated configuration flops keep shifted values such
+       as a limit of 0, and the first barrier arrival reads a random count.
+     - high
+     - Clock-gate enables ORed with the local reset, legal reset values, and
+       a barrier sweep before the first barrier operation (Reset, Clock
+       gating, Barrier unit).
+     - ``+test=reset``, gate-level runs from random starts
+     - open
+   * - L4
+     - Two same-cycle requests at 15 of 16 entries, or requests after a
+       lowered limit, overrun the queue.
+     - high
+     - The second of two same-cycle requests counts the first, the check
+       compares "would exceed", and a lowered limit keeps queued requests
+       (RETRY).
+     - ``+test=limits``
+     - open
+   * - L5
+     - O4 seen from the LLC side.
+     - high
+     - As O4.
+     - ``+test=ordering``
+     - open
+   * - B1
+     - About 530 LLC signals cannot reach ``u_fop`` when all its pins are on
+       its west edge and the top routes only vertical M7 over it.
+     - high
+     - LLC pins and port flops on ``u_fop``'s east edge behind a narrow top
+       strip (Partition ports).
+     - run: floorplan pin report, run: global route of the top
+     - open
+   * - B2
+     - A spine between two rows of banks needs at least 46 um for about 834
+       signals, against about 10 um of logic.
+     - high
+     - Banks stacked as four slabs from west to east. Only the two lanes'
+       answers run westward, one lane in each of two channels (Levels and
+       units).
+     - run: global route of the top, run: floorplan channel widths
+     - open
+   * - B3
+     - Lock-row SRAM read, tag compare, grant loop and 8:1 select in one cycle
+       miss the 978 MHz period.
+     - high
+     - Compare registered in cycle 5, loop and select in cycle 6, LLC read
+       still on the pins in cycle 8 (Cycle plan).
+     - run: placed timing of ``amo_bank``
+     - open
+   * - B4
+     - A partition and the top that each pass 2.5% static IR drop can drop up
+       to 5% end to end.
+     - medium
+     - At most 1.5% at the top and 1.0% in each partition, added by the
+       project's own script (Power grid).
+     - run: IR report per level and combined
+     - open
+   * - B5
+     - Arrivals at two barriers in consecutive cycles need a write and a read
+       of the single-port barrier SRAM in one cycle.
+     - medium
+     - A counter cache of one barrier per domain. The worst case, one domain
+       alternating between two barriers, gets one arrival per two cycles
+       (Rates, Barrier unit).
+     - ``+test=barrier``
+     - open
+   * - R1
+     - A read and a word-addressed write-back need 151 bits and do not fit one
+       128-bit LLC flit, so a lane completes a fetch-op only every other cycle.
+     - high
+     - Write-back beats are addressed by the read's tag, so a read and a beat
+       take 120 bits (LLC flits).
+     - ``+test=workload``, ``+test=ordering``
+     - open
+   * - R2
+     - Reads fill the LLC command queue and leave no place for their
+       write-back beats, so the lane hangs or loses a beat.
+     - high
+     - Each queued read reserves places for its beats until they leave, and
+       a read waits when none remain (LLC command queue).
+     - ``+test=credits``, ``+test=random``
+     - open
+   * - R3
+     - Four explicit locks in one set block a fetch-op to a free line of that
+       set for ever, through repeated TIMEOUTs.
+     - high
+     - Explicit locks take at most three of the four ways of a domain's set
+       (ACQ and REL).
+     - ``+test=release``
+     - open
+   * - R4
+     - After a reset in mid-traffic, an old LLC return with a reused tag
+       answers a new read, and credits overrun a neighbour that was not
+       reset.
+     - high
+     - The neighbours are reset with the block, every credit starts at zero
+       and each receiver issues its credits after its own reset (Credits,
+       Reset).
+     - ``+test=reset``
+     - open
+   * - R5
+     - RETRY answers of a hammering domain, merged in turn into the victim's
+       response port, halve the victim's throughput.
+     - high
+     - A lane's answers go first on its own port, and ingress answers leave
+       through either port from a shared buffer (Response merge).
+     - ``+test=isolation``
+     - open
+   * - R6
+     - Nothing tells a barrier how many arrivals complete it, so software and
+       the barrier unit can disagree and every core polls for ever.
+     - high
+     - Every arrival carries its participant count, and a count of zero
+       answers ERROR (Barriers).
+     - ``+test=barrier``, ``+test=opcodes``
+     - open

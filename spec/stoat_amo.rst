@@ -1,0 +1,839 @@
+=========================
+Stoat-AMO specification
+=========================
+
+Stoat-AMO is the atomic and barrier ordering point of one quadrant of a
+96-core server processor that is split into eight isolation domains. It is
+built in ASAP7 as a top level, ``stoat_amo``, with four copies of a bank
+partition and one fetch-op partition. Requests come in on the west edge, are
+steered to a bank by a hash of their line, wait in per-domain queues until
+their line is free, and move east through a crossbar to one of two fetch-op
+lanes. The lanes read and write the lines through the LLC ports on the east
+edge and send their answers back west to the mesh response ports.
+
+This document is the specification and the plan. It follows the Stoat-AMO
+requirements and the Stoat-AMO architecture and fills in formats, encodings
+and corner cases. Where the two differ, the requirements hold.
+
+.. include:: ../doc/interface.rst
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_ing``
+     - top logic
+     - request ports, decode, hashes, entry counters, release flags,
+       configuration, staging to the four bank buses (west strip)
+   * - ``u_bank0`` to ``u_bank3``
+     - ``amo_bank``
+     - pending queues, head buffers, lock table, release buffers, scheduler,
+       watchdogs (hardened, placed four times, unmirrored)
+   * - ``u_xbar``
+     - top logic
+     - forward crossbar from banks to lanes, return crossbar of releases
+       (strip between the banks and ``u_fop``)
+   * - ``u_fop``
+     - ``amo_fop``
+     - two ALU lanes, in-flight table, LLC command queues, barrier unit
+       (hardened, placed once)
+   * - ``u_rsp``
+     - top logic
+     - response merge and mesh response ports (west strip)
+   * - ``u_tick``
+     - top logic
+     - ``ref_clk`` prescaler and tick synchronizer
+   * - ``u_rst``
+     - top logic
+     - one reset synchronizer for each clock
+
+The banks are stacked as four slabs between the west strip and the crossbar
+strip. Each takes its bus on its west edge and dispatches from its east edge.
+The only long east-to-west traffic is the two lanes' answers, and each lane
+runs through its own channel between two banks.
+
+Partition ports
+===============
+
+Every partition output is driven by a flop and every input is registered at
+the side that the table gives. The partitions' port budgets are derived from
+the top's budgets and the floorplan's distances and are written in each
+partition's sign-off configuration.
+
+.. list-table:: ``amo_bank``
+   :header-rows: 1
+   :widths: 34 7 8 8 43
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - fabric clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - synchronized reset, registered again inside
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - west
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - west
+     - scan chains (outputs tied low until stitched)
+   * - ``tick``
+     - in
+     - 1
+     - west
+     - watchdog tick, one cycle per tick
+   * - ``cfg_valid``, ``cfg_domain``, ``cfg_weight``, ``cfg_watchdog``
+     - in
+     - 1, 3, 4, 16
+     - west
+     - weight and watchdog time of one domain
+   * - ``bin_valid``, ``bin_domain``, ``bin_entry``
+     - in
+     - 1, 3, 128
+     - west
+     - bank bus: one queue entry, REL or CAS128 beat per cycle
+   * - ``bdq_valid``, ``bdq_release``, ``bdq_domain``, ``bdq_triple``
+     - out
+     - 1, 1, 3, 1
+     - west
+     - notice to the ingress: release buffer free (``bdq_release`` = 1), or
+       entries dispatched (3 if ``bdq_triple``, else 1)
+   * - ``bout_valid``, ``bout_lane``, ``bout_flit``
+     - out
+     - 1, 1, 140
+     - east
+     - dispatch to the crossbar
+   * - ``bcr_credit``
+     - in
+     - 2
+     - east
+     - one dispatch credit returned for each lane
+   * - ``brel_valid``, ``brel_domain``, ``brel_set``, ``brel_way``
+     - in
+     - 2, 6, 8, 4
+     - east
+     - up to two releases per cycle. Slot ``k`` carries lane ``k``'s release
+       in bits ``[3k+2:3k]``, ``[4k+3:4k]`` and ``[2k+1:2k]``
+
+.. list-table:: ``amo_fop``
+   :header-rows: 1
+   :widths: 34 7 8 8 43
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Use
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - west
+     - as in ``amo_bank``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - west
+     - scan chains
+   * - ``linL_valid``, ``linL_flit``
+     - in
+     - 1, 142
+     - west
+     - lane input flit
+   * - ``linL_credit``
+     - out
+     - 1
+     - west
+     - one lane input place freed
+   * - ``lrelL_valid``, ``lrelL_bank``, ``lrelL_domain``, ``lrelL_set``,
+       ``lrelL_way``
+     - out
+     - 1, 2, 3, 4, 2
+     - west
+     - release of a line held by a fetch-op or CAS128
+   * - ``rspL_valid``, ``rspL_flit``
+     - out
+     - 1, 128
+     - west
+     - answer flit toward ``mrspL``
+   * - ``rspL_credit``
+     - in
+     - 1
+     - west
+     - one place freed in the merge
+   * - ``llcqL_*``, ``llcrL_*``
+     - as the top
+     - as the top
+     - east
+     - LLC ports with their port flops
+
+Internal formats
+================
+
+.. list-table:: Queue entry, also the bank bus payload (128 bits)
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [3:0]
+     - opcode
+     -
+   * - [10:4]
+     - core
+     -
+   * - [18:11]
+     - tag
+     - the core's tag
+   * - [56:19]
+     - line
+     - ``addr[43:6]``
+   * - [59:57]
+     - word
+     - ``addr[5:3]``
+   * - [123:60]
+     - operand
+     -
+   * - [127:124]
+     - zero
+     -
+
+A CAS128 beat takes one whole entry, with the 128-bit value in bits [127:0].
+The domain travels beside the entry on ``bin_domain``. The 16-byte address of
+a read is ``{line, word[2:1]}`` and ``addr[3]`` is ``word[0]``.
+
+.. list-table:: Dispatch flit, bank to crossbar (140 bits)
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [127:0]
+     - entry
+     - queue entry or CAS128 beat
+   * - [129:128]
+     - way
+     - lock way held by the request
+   * - [133:130]
+     - set
+     -
+   * - [136:134]
+     - domain
+     -
+   * - [139:137]
+     - kind
+     - 0 OP (fetch-op or CAS128 head holding a way), 1 DATA (CAS128 beat),
+       2 LOCK_OK, 3 REL_OK, 4 REL_ERR, 5 TIMEOUT, 6 BARRIER
+
+The two DATA beats follow their head in the next two cycles, from the same
+bank to the same lane. The lane input flit (142 bits) is ``{bank[1:0],
+dispatch flit}``. A release is ``{bank, domain, set, way}`` (11 bits) and
+names one way of one lock row.
+
+.. list-table:: In-flight entry header (flops)
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Field
+     - Bits
+     - Use
+   * - opcode, domain, core, tag
+     - 4, 3, 7, 8
+     - the answer
+   * - bank, set, way
+     - 2, 4, 2
+     - the release
+   * - word
+     - 3
+     - which half is operated on and written back
+   * - valid, returned
+     - 1, 1
+     - entry in use, LLC data seen
+
+.. list-table:: Barrier SRAM row (34 bits)
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - count
+     - arrivals so far in this generation
+   * - [33:8]
+     - generation
+     -
+
+Ingress
+=======
+
+Each request port has an input flop and an input buffer with one place per
+credit. The ingress decodes the head, makes the error checks, hashes the line
+to its bank and lane and then does one of three things. It answers at once
+(RETRY, ERROR and configuration), passes a REL to its bank, or passes a queued
+request to its bank.
+
+For each (bank, domain) it keeps an entry counter of 0 to 16 and a release
+flag. A counter rises when a request is admitted and falls by 1 or 3 on the
+bank's dispatch notice. A release flag is set when a REL is passed on and is
+cleared by the bank's release notice. It holds each domain's limit, weight and
+watchdog time, and sends a written weight and watchdog time to all banks on
+the ``cfg_*`` bus.
+
+A staging buffer of two entries per bank absorbs two same-cycle requests to
+one bank, and each bank bus carries one entry per cycle. A CAS128 head is
+passed on only when both its data flits are in the input buffer. Its three
+entries then go onto the bank bus in consecutive cycles, and the other port's
+flit for that bank waits in its input buffer meanwhile.
+
+Bank
+====
+
+Pending queues
+--------------
+
+Each bank keeps eight circular queues of 16 entries, one per domain, in two
+128x64 SRAMs. The row is ``{domain, slot}`` and each SRAM holds one half of
+the entry (bits [63:0] and [127:64]). The queues take one enqueue and one
+dequeue per cycle. An entry that arrives at an empty queue with a free head
+entry goes straight into the head buffer.
+
+Head buffers
+------------
+
+Each domain has ``HEAD_DEPTH`` head entries in flops, refilled from its queue
+in order. Only the oldest entry, the head, can be granted. Each new head entry
+reads its lock row once when it arrives, so its lookup is done by the time it
+becomes the oldest. CAS128 beats may occupy head entries behind their head.
+A beat that is not yet in the head buffer is read from the queue in the cycle
+before it enters the dispatch register, and that read goes ahead of other
+refills. A CAS128 head is eligible only when both its beats have reached the
+bank.
+
+Lock table
+----------
+
+Each bank has a lock row for every ``{domain, set}``, 128 rows of four ways.
+The 32-bit tags are in two 128x64 SRAMs (ways 0 and 1 in one, ways 2 and 3 in
+the other), written only at allocation with a mask of one way. The valid bit
+and the kind (explicit lock or fetch-op in flight) of all 512 ways are flops,
+so a release is a flop clear and any number of releases fit in one cycle.
+
+A lookup reads the row, compares the four tags with the line's tag, and also
+compares the allocations of its domain made in its read and compare cycles
+(a two-deep bypass of ``{set, way, tag}``). The result is a registered hit way
+or a miss. After that, every allocation of the domain updates it. An
+allocation of the hit way to another line clears the hit, and an allocation
+of the line sets it. Valid bits are read live.
+
+A head is blocked when it hits a valid way, or when it misses and no way that
+it may take is free. An ACQ may take a way only while fewer than three ways of
+its row hold explicit locks. A grant allocates the lowest free way.
+
+Release buffer
+--------------
+
+Each domain has a one-entry release buffer. A REL in it reads its lock row
+with the same bypass as a head. Head and REL lookups alternate on the read
+port when both wait. A REL that hits a valid explicit way clears it and
+dispatches as REL_OK. Otherwise it dispatches as REL_ERR. Its dispatch frees
+the buffer and sends the release notice to the ingress.
+
+Scheduler
+---------
+
+A domain is eligible when its head is valid and not blocked, and its lane has
+a dispatch credit. A CAS128 head also needs both its beats in the bank and
+three credits.
+Barrier heads are never blocked. One domain is granted per cycle by weighted
+round robin. The weight is the number of consecutive grants that a domain may
+take while other domains are eligible:
+
+- The scheduler keeps a current domain and the number of grants it has taken
+  in a row. After reset these are domain 0 and zero.
+- If the current domain is eligible and has taken fewer grants than its
+  weight, it is granted again.
+- Otherwise the first eligible domain after the current one, in increasing
+  order and wrapping, is granted and becomes current with one grant. If no
+  other domain is eligible, the current one is granted and its count restarts
+  at one.
+
+A grant allocates a way (for ACQ, fetch-ops and CAS128), writes its tag and
+moves the head through an 8:1 select into the dispatch register. The bank
+dispatches one flit per cycle. A CAS128's beats come first, then REL answers
+and TIMEOUTs, which take turns, and then a grant. Each dispatch costs one lane
+credit. A grant or TIMEOUT sends the
+dispatch notice.
+
+Release and grant loop
+----------------------
+
+A line released in cycle ``t`` can be granted in cycle ``t + 1``. The loop
+runs in one cycle from the registered hit way and the live valid bits through
+blocked, eligible, round robin and grant to the way allocation and the valid
+update. A REL's release is the cycle in which it takes the dispatch register.
+A lane's release is the cycle in which it reaches the bank's east input
+register. The 8:1 select shares the loop's cycle but is not part of the loop,
+and the lock-row compare is registered in the cycle before.
+
+Watchdog
+--------
+
+Each domain has a 16-bit counter of ticks while its head is blocked, cleared
+whenever the head is not blocked. When it reaches the domain's watchdog time
+the head dispatches as TIMEOUT and leaves its queue, with its beats for a
+CAS128.
+
+Crossbars
+=========
+
+The forward crossbar takes the four banks' dispatches to the two lanes by the
+lane bit. Each lane takes one flit per cycle, picks banks in round robin, and
+stays on one bank for a CAS128's three flits. Each (bank, lane) has a FIFO
+with one place per dispatch credit (``LANE_CREDITS``), bypassed when empty,
+and a credit returns to the bank when its flit leaves. Each lane input has
+``FOP_IN_DEPTH`` credits. These internal credit counters, like the merge's,
+start full when their partition leaves reset. The return crossbar carries
+each lane's release to its bank, two per cycle.
+
+Fetch-op partition
+==================
+
+Lane ``L`` serves LLC port ``L`` and answers toward mesh response port ``L``.
+
+In-flight table
+---------------
+
+The table has 64 entries and the LLC tag is the entry index. Lane ``L`` owns
+entries ``32L`` to ``32L + 31``, and a CAS128 takes an even entry. An entry is
+allocated when an OP flit enters the lane register and freed when its last
+write-back beat is queued and its answer written. The lane input waits when
+the lane has no free entry (or no free even entry for a CAS128).
+
+Operand SRAMs
+-------------
+
+Each lane has a 64x64 SRAM with two words per entry (row ``{entry[4:0],
+word}``). Word 0 holds a fetch-op's operand. Words 0 and 1 hold a CAS128's
+compare value. A third 64x64 SRAM holds the swap value of CAS128s, row
+``{entry[5:1], word}``, and is shared by the lanes. Each SRAM does at most one
+write and one read per cycle, so a 128-bit beat is written over two cycles and
+the lanes take turns on the shared SRAM, alternating when both want it.
+
+ALU lanes
+---------
+
+Each lane has a 64-bit adder, the logic operations, signed and unsigned
+compares for min and max, swap, and a 128-bit equality compare for CAS128.
+The lane operates on the half of the returned 16 bytes that ``word[0]``
+selects.
+
+LLC command queue
+-----------------
+
+Each lane keeps one ordered queue of ``LLC_CMD_DEPTH`` places for reads and
+write-back beats. When a read is queued it also reserves places for its beats
+(one, or two for a CAS128), which it keeps until those beats leave. A new read
+waits when no places remain. So the lane input waits rather than the queue
+hanging, and a read never leaves ahead of an older beat. A flit carries the
+oldest command and, if the next one is of the other kind, that one too. Each
+flit needs an ``llcqL`` credit. The release of a fetch-op's or CAS128's line is
+sent when its last beat is queued.
+
+LLC returns
+-----------
+
+A return goes from the port flop into a return buffer with one place per
+``llcrL`` credit, bypassed when empty. It leaves when the response buffer
+toward ``u_rsp`` has room for its answer (one flit, or two for a CAS128) and
+its operand reads can be done. A CAS128 return takes two cycles of operand
+reads. A credit returns to the LLC only when a return leaves, so a stalled
+response port holds back only the LLC's returns and no return is dropped.
+
+The lane's response register takes an LLC return's answer ahead of a lock,
+REL, TIMEOUT or barrier answer from the lane input.
+
+Barrier unit
+------------
+
+The barrier counters are in one 256x34 single-port SRAM, row ``{domain,
+barrier}``, behind a write-back cache of one row per domain in flops. An
+operation on the cached row takes one cycle. A miss writes the cached row back
+if it is dirty, then reads the new row, one cycle each. Both lanes share the
+unit, which takes one operation per cycle and alternates between lanes when
+both have one. After reset the cache is empty and a sweep writes zero to all
+256 rows, one per cycle, before the first barrier operation is served.
+
+Response merge
+==============
+
+``u_rsp`` takes lane ``L``'s answers through a register in the west strip to
+``mrspL``. Each lane has ``RSP_BUF_DEPTH`` credits toward the merge. Answers
+from the ingress wait in one buffer of ``ANSWER_BUF_DEPTH`` places shared by
+both ports. In each cycle, each port
+sends its lane's answer if it has one and a mesh credit, and otherwise the
+oldest ingress answer, if any. Lane answers never wait for ingress answers.
+
+Cycle plan
+==========
+
+Cycles count pin to pin: a flit on the input pins in cycle 0 shows on the
+output pins in the cycle given. Each row is a register.
+
+.. list-table:: Request to LLC read, uncontended
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Register
+     - Cycle
+   * - mesh port flop (``u_ing``)
+     - 1
+   * - decode, hash, limit check
+     - 2
+   * - staging, bank input register
+     - 3
+   * - queue bypass into head entry, lock-row SRAM read
+     - 4
+   * - tag compare with allocation bypass, registered hit
+     - 5
+   * - eligible, round robin, grant, way allocation, 8:1 select: dispatch
+       register
+     - 6
+   * - crossbar with FIFO bypassed, in-flight allocation: lane register
+     - 7
+   * - ``llcqN`` port flop, read on the pins
+     - 8
+
+.. list-table:: LLC data to mesh response
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Register
+     - Cycle
+   * - LLC port flop (``u_fop``, east edge)
+     - 1
+   * - operand read, header
+     - 2
+   * - ALU: write-back, release and response registers
+     - 3
+   * - register in the west strip
+     - 4
+   * - ``mrspN`` port flop, answer on the pins
+     - 5
+
+Each path leaves one cycle of slack against its limit in the figures below.
+A CAS128 return reads its operands in
+cycles 2 and 3, so its first answer flit is on the pins in cycle 6 and its
+second in cycle 7.
+
+Clocks, resets and test
+=======================
+
+Clock distribution
+------------------
+
+One ``clk`` tree reaches every flop and both clock pins of every SRAM. The
+partitions' ``clk`` pins face the top's tree trunks in the west and crossbar
+strips. ``ref_clk`` drives only ``u_tick``. There a prescaler toggles a flop
+once per tick, a two-flop synchronizer brings the toggle into ``clk``, and an
+edge detector makes a one-cycle tick pulse, which a top register sends to the
+banks. The synchronizer's first stage is the only flop that samples a signal
+of the other clock.
+
+Resets
+------
+
+``u_rst`` has one reset synchronizer per clock, with asynchronous assert and
+release over two flops, bypassed by ``test_mode``. These are the only flops
+with an asynchronous reset. Every other flop has a synchronous reset, since
+ASAP7's scan flops have none. Each partition registers its reset input, and
+each group of gated flops has a local reset register beside it.
+
+Clock gating
+------------
+
+Register groups with a common enable are clock-gated with the kit's ICG cell
+behind a wrapper: head buffers, queue-side registers, in-flight headers and
+configuration. Each gate's enable is the functional enable ORed with the local
+reset, so reset reaches every gated flop. The gate's test enable is
+``scan_en``, so every gate is open in ``shift``.
+
+Scan
+----
+
+Every flop is a scan flop in one of the 24 chains that the scan chain table
+gives, four in each partition, three for the top's ``clk`` logic and one for
+its ``ref_clk`` logic. The exceptions are the reset synchronizers' flops,
+whose asynchronous reset ASAP7's scan flops lack. No chain crosses a clock or
+starts on a synchronizer's first stage. Each partition's
+RTL declares its scan ports. Flops are swapped to scan flops after the
+floorplan and stitched by location after global placement.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 14 14 20 38
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at its revision's frequency
+     - port budgets, setup and hold at SS and FF
+   * - ``shift``
+     - 1
+     - 1
+     - both at 100 MHz
+     - every port at the shift budget, setup and hold
+
+Power grid
+----------
+
+Static IR drop is at most 2.5% per rail from the block's supply pins to any
+cell, with 1.5 mW per SRAM. It is planned as at most 1.5% at the top, to the
+partitions' pins, and 1.0% inside each partition. Each level's sign-off holds
+2.5%, and a script of the project adds the two.
+
+Bench runs and figures
+======================
+
+The top-level testbench ``tb/stoat_tb.sv`` runs once for each entry below and
+checks every answer and every LLC write-back against the reference model.
+Its mesh and LLC neighbours have random latency and credit stalls unless a run
+says otherwise. A figure is printed as ``FIGURE name value``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Run
+     - Content
+     - Review rows
+   * - ``+test=workload``
+     - sustained mixed load, latency probes
+     - R1
+   * - ``+test=isolation``
+     - victim domain alone, then beside a domain that hammers one lock
+     - R5
+   * - ``+test=opcodes``
+     - every opcode and error answer, CAS128 match and mismatch,
+       configuration write and read
+     - R6
+   * - ``+test=ordering``
+     - one line on both ports in one cycle and back to back, CAS128 and
+       fetch-ops on one line with LLC credit stalls, back-to-back CAS128
+       returns on both lanes
+     - O2, O3, O4, L5, R1
+   * - ``+test=limits``
+     - limits 1, 2, 15 and 16 with CAS128 on both ports, a limit lowered in
+       traffic, RETRY
+     - O5, L4
+   * - ``+test=release``
+     - REL behind a full queue, release to grant, explicit locks in one set
+     - O1, L2, R3
+   * - ``+test=watchdog``
+     - TIMEOUT of a blocked head
+     -
+   * - ``+test=barrier``
+     - cached and alternating arrivals, participant counts, count zero
+     - B5, R6
+   * - ``+test=credits``
+     - credits withheld on every interface, RETRY load with response credits
+       withheld
+     - L1, R2
+   * - ``+test=reset``
+     - random start then reset, reset in mid-traffic with the neighbours
+       reset too, a request in the first cycle after reset
+     - L3, R4
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - random mix with random latencies and stalls
+     - R2
+
+.. list-table:: Figures
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Figure
+     - Limit
+     - Definition
+   * - ``req_per_cycle``
+     - at least 1.999
+     - Request head flits accepted at ``mreq0`` and ``mreq1`` together,
+       divided by the window's length in cycles. The window is at least
+       2,000 cycles of the workload run in steady state, from 200 cycles
+       after the first request.
+   * - ``req_to_llc_cycles``
+     - at most 9
+     - Worst, over the probes, of the cycles from a fetch-op's head on the
+       ``mreqN`` pins (cycle 0) to its read on the ``llcqN`` pins.
+   * - ``llc_to_rsp_cycles``
+     - at most 6
+     - Worst, over the probes, of the cycles from the read data on the
+       ``llcrN`` pins (cycle 0) to the answer on the ``mrspN`` pins.
+   * - ``release_to_grant_cycles``
+     - at most 1
+     - Worst, over the release run's measurements, of the cycles on one
+       ``mrspN`` port from a REL's OK answer to the OK answer of the ACQ of
+       the same line that was waiting as its queue's head. The one-cycle loop
+       makes it 1.
+   * - ``victim_alone_rpc``
+     -
+     - The victim domain's OK answers at the ``mrspN`` pins, divided by the
+       window's length, over a window of at least 2,000 cycles with the
+       other domains idle.
+   * - ``victim_hammer_rpc``
+     - at least 0.999 of ``victim_alone_rpc``
+     - The same, with the same victim traffic and window length, while a
+       second domain hammers one lock.
+   * - ``barrier_cached_rpc``
+     - at least 0.99
+     - Barrier answers per cycle over at least 200 arrivals of one domain at
+       one barrier, from the first answer to the last.
+   * - ``barrier_alternating_rpc``
+     - at least 0.49
+     - The same, with the arrivals alternating between two barriers.
+
+Workload run. Both ports send a head flit in every cycle of the window. The
+requests are one-flit requests only, since a CAS128 takes three flit cycles
+of its port. At least half are fetch-ops, and the rest are ACQ and REL pairs
+and barrier operations. Their lines are spread evenly over the four banks and
+the two lanes, with each port sending to both lanes in turn. The LLC model
+answers in 1 to 4 cycles and the neighbours return every credit in the next
+cycle. The run fails if any request in the window is answered RETRY, so every
+counted request is served. The probes are at least 16 single fetch-ops, sent
+one at a time with the block otherwise idle and every credit held by its
+sender, over all four banks and both lanes.
+
+Isolation run. The victim domain sends one fetch-op per cycle on ``mreq1``,
+all to lines of lane 0 spread over the four banks, so its answers fill
+``mrsp0``. The hammering domain holds one lock and sends an ACQ of that line
+on ``mreq0`` in every cycle. Its queue fills to its limit and the rest of its
+requests draw RETRY, which must leave on ``mrsp1``.
+
+The isolation run's LLC model and credits behave as in the workload run.
+
+Release run. The measurement is made with no other traffic on that lane and
+with the mesh holding response credits.
+
+Sizes
+=====
+
+.. list-table:: Cells and SRAMs (estimates until the first synthesis)
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - Level
+     - Copies
+     - Cells each
+     - SRAMs each
+   * - ``amo_bank``
+     - 4
+     - 21,000
+     - four fakeregfile_128x64 (two queue, two lock table)
+   * - ``amo_fop``
+     - 1
+     - 20,000
+     - three fakeregfile_64x64 (operands), one fakeram7_256x34 (barriers)
+   * - top logic
+     - 1
+     - 12,000
+     -
+   * - total
+     -
+     - about 116,000
+     - 20
+
+``HEAD_DEPTH`` moves the size most. It is planned at 2 and may be set from 1
+to 4. Each entry adds 1,024 flops to a bank (eight domains of 128 bits) and
+widens the refill select. The first synthesis counts the cells with 2, and
+``HEAD_DEPTH`` is then set to the value that comes nearest the estimates.
+
+.. list-table:: Buffers (``stoat_pkg``)
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``MREQ_BUF_DEPTH``
+     - 4
+     - the credit round trip (Credits) and one spare place
+   * - ``STAGE_DEPTH``
+     - 2
+     - two same-cycle requests to one bank
+   * - ``LANE_CREDITS``
+     - 3
+     - a CAS128 needs three, and one flit per cycle needs three over the
+       bank's credit round trip
+   * - ``FOP_IN_DEPTH``
+     - 4
+     - one flit per cycle over the crossbar's credit round trip
+   * - ``RSP_BUF_DEPTH``
+     - 8
+     - the round trip to the merge with a CAS128 answer's two flits waiting
+   * - ``ANSWER_BUF_DEPTH``
+     - 4
+     - two ingress answers per cycle, one per request port, over the two
+       registers to the port flops
+   * - ``LLC_CMD_DEPTH``
+     - 16
+     - one fetch-op per cycle for an LLC round trip of up to 10 cycles
+   * - ``LANE_ENTRIES``
+     - 32
+     - one fetch-op per cycle for an LLC round trip of up to 28 cycles
+   * - ``MAX_LINK_CREDITS``
+     - 15
+     - the neighbours' credit counts on ``mrspN`` and ``llcqN``
+
+The LLC return buffer has one place per ``llcrN`` credit, and the package has
+no parameter for it yet.
+
+Each lane holds a fetch-op's write-back reservation from cycle 7 of the
+request path until its beat leaves after the return, that is for about 6
+cycles plus the LLC's round trip. The same span bounds the in-flight entry.
+The requirements give no LLC round trip. With 16 places a lane keeps one
+fetch-op per cycle for an LLC round trip of up to 10 cycles. A slower LLC
+slice lowers the fetch-op rate to 16 divided by (6 + round trip) per lane,
+and a deeper queue would then be needed. The integration notes repeat this
+figure for the LLC's designer.
+
+Floorplan
+=========
+
+The floorplan follows the Stoat-AMO architecture, Floorplan, as a rectangle of
+about 1.5:1 with the mesh ports on the west edge, the LLC ports on the east
+edge and the clock, reset and scan pins on the south. Its dimensions, the
+partitions' outlines at 52% (bank) and 54% (fetch-op) utilization, the channel
+widths and the SRAM positions come from the synthesized areas and are filled
+in here with the first layout.
+
+Clock tree
+==========
+
+The clock tree's structure, its insertion delay and skew at each level and
+across the hierarchy, and its buffer counts come from the synthesized areas
+and the floorplan, and are filled in here with the first layout.
+
+.. include:: ../doc/design_review.rst
