@@ -25,7 +25,7 @@ package stoat_pkg;
   localparam int FOP_IN_DEPTH     = 4;
   localparam int RSP_BUF_DEPTH    = 8;
   localparam int ANSWER_BUF_DEPTH = 4;
-  localparam int LLC_CMD_DEPTH    = 8;
+  localparam int LLC_CMD_DEPTH    = 16;
   localparam int MAX_LINK_CREDITS = 15;
 
   // Widths

@@ -1,0 +1,193 @@
+// Response buffers and port of one lane
+
+module amo_fop_response
+  import stoat_pkg::*;
+#(
+  localparam int REPLY_W    = RS_OPCODE_LO + OPCODE_W + 64,
+  localparam int REPLY_DEPTH = ANSWER_BUF_DEPTH,
+  localparam int SIDE_DEPTH  = ANSWER_BUF_DEPTH
+) (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               test_enable,
+
+  // Answers of LLC returns, two for a CAS128
+  output logic               reply_space_single,
+  output logic               reply_space_double,
+  input  logic [1:0]         reply_reserve,
+  input  logic               reply0_push,
+  input  logic [REPLY_W-1:0] reply0,
+  input  logic               reply1_push,
+  input  logic [REPLY_W-1:0] reply1,
+
+  // Lock answers and barrier answers
+  output logic               side_space,
+  input  logic               side_reserve,
+  input  logic               pass_push,
+  input  logic [REPLY_W-1:0] pass_reply,
+  input  logic               barrier_push,
+  input  logic [REPLY_W-1:0] barrier_reply,
+
+  // Response port
+  output logic               rsp_valid,
+  output logic [MRSP_W-1:0]  rsp_flit,
+  input  logic               rsp_credit
+);
+
+  localparam int HEADER_W        = RS_OPCODE_LO + OPCODE_W;
+  localparam int REPLY_POINTER_W = $clog2(REPLY_DEPTH);
+  localparam int REPLY_COUNT_W   = REPLY_POINTER_W + 1;
+  localparam int SIDE_COUNT_W    = $clog2(SIDE_DEPTH) + 1;
+  localparam int CREDIT_W        = $clog2(RSP_BUF_DEPTH + 1);
+
+  logic [REPLY_W-1:0]         reply_entries [REPLY_DEPTH];
+  logic [REPLY_POINTER_W-1:0] reply_head;
+  logic [REPLY_COUNT_W-1:0]   reply_count;
+  logic [REPLY_COUNT_W-1:0]   reply_reserved;
+  logic [REPLY_POINTER_W-1:0] reply_tail;
+  logic [REPLY_POINTER_W-1:0] reply1_index;
+  logic                       reply0_written;
+  logic [REPLY_W-1:0]         reply0_bus;
+  logic [REPLY_W-1:0]         reply1_bus;
+
+  logic                       side_push;
+  logic [REPLY_W-1:0]         side_in;
+  logic [REPLY_W-1:0]         side_head;
+  logic [SIDE_COUNT_W-1:0]    side_count;
+  logic [SIDE_COUNT_W-1:0]    side_reserved;
+
+  logic                       reply_ready;
+  logic                       side_ready;
+  logic [REPLY_W-1:0]         reply_first;
+  logic [REPLY_W-1:0]         side_first;
+  logic                       prefer_side;
+  logic                       can_send;
+  logic                       send_reply;
+  logic                       send_side;
+  logic                       reply_bypass;
+  logic                       side_bypass;
+  logic [REPLY_W-1:0]         chosen;
+  logic [MRSP_W-1:0]          flit_bus;
+  logic                       credit_sampled;
+  logic [CREDIT_W-1:0]        credits;
+
+  // Check places, answers of issued returns included
+  assign reply_space_single = (reply_count + reply_reserved) <= REPLY_COUNT_W'(REPLY_DEPTH - 1);
+  assign reply_space_double = (reply_count + reply_reserved) <= REPLY_COUNT_W'(REPLY_DEPTH - 2);
+  assign side_space         = (side_count + side_reserved) <= SIDE_COUNT_W'(SIDE_DEPTH - 1);
+
+  // Merge the two side sources; the lane never pushes both at once
+  assign side_push = pass_push || barrier_push;
+  assign side_in   = barrier_push ? barrier_reply : pass_reply;
+
+  // Look at the oldest answer of each kind, new ones passing empty buffers
+  assign reply_ready = (reply_count != '0) || reply0_push;
+  assign reply_first = (reply_count != '0) ? reply_entries[reply_head] : reply0;
+  assign side_ready  = (side_count != '0) || side_push;
+  assign side_first  = (side_count != '0) ? side_head : side_in;
+
+  // Alternate between the kinds when both wait
+  assign can_send   = (credits != '0);
+  assign send_reply = can_send && reply_ready && (!side_ready || !prefer_side);
+  assign send_side  = can_send && side_ready && (!reply_ready || prefer_side);
+  assign chosen     = send_side ? side_first : reply_first;
+
+  assign reply_bypass   = send_reply && (reply_count == '0);
+  assign side_bypass    = send_side && (side_count == '0);
+  assign reply0_written = reply0_push && !reply_bypass;
+
+  // Write replies behind their gates
+  assign reply_tail   = reply_head + reply_count[REPLY_POINTER_W-1:0];
+  assign reply1_index = reply_tail + REPLY_POINTER_W'(reply0_written);
+  assign reply0_bus   = reset ? '0 : reply0;
+  assign reply1_bus   = reset ? '0 : reply1;
+
+  for (genvar i = 0; i < REPLY_DEPTH; i++) begin : g_reply
+    logic entry_clk;
+    logic write0;
+    logic write1;
+
+    assign write0 = reply0_written && (reply_tail == REPLY_POINTER_W'(i));
+    assign write1 = reply1_push && (reply1_index == REPLY_POINTER_W'(i));
+
+    stoat_icg u_icg (
+      .clk         (clk),
+      .enable      (write0 || write1 || reset),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    logic [REPLY_W-1:0] stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write0 ? reply0_bus : reply1_bus;
+    end
+
+    assign reply_entries[i] = stored;
+  end
+
+  // Keep side answers in order
+  amo_fop_fifo #(
+    .WIDTH (REPLY_W),
+    .DEPTH (SIDE_DEPTH)
+  ) u_side (
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .write       (side_push),
+    .push        (side_push && !side_bypass),
+    .push_data   (side_in),
+    .pop         (send_side && !side_bypass),
+    .head_data   (side_head),
+    .count       (side_count)
+  );
+
+  // Update pointers, reservations and credits
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reply_head <= '0;
+      reply_count <= '0;
+      reply_reserved <= '0;
+      side_reserved <= '0;
+      prefer_side <= 1'b0;
+      credit_sampled <= 1'b0;
+      credits <= CREDIT_W'(RSP_BUF_DEPTH);
+    end else begin
+      if (send_reply && !reply_bypass)
+        reply_head <= reply_head + 1'b1;
+      reply_count <= reply_count + REPLY_COUNT_W'(reply0_written) + REPLY_COUNT_W'(reply1_push)
+                     - REPLY_COUNT_W'(send_reply && !reply_bypass);
+      reply_reserved <= reply_reserved + REPLY_COUNT_W'(reply_reserve)
+                        - REPLY_COUNT_W'(reply0_push) - REPLY_COUNT_W'(reply1_push);
+      side_reserved <= side_reserved + SIDE_COUNT_W'(side_reserve) - SIDE_COUNT_W'(barrier_push);
+      if (reply_ready && side_ready && can_send)
+        prefer_side <= send_reply;
+      credit_sampled <= rsp_credit;
+      credits <= credits + CREDIT_W'(credit_sampled) - CREDIT_W'(send_reply || send_side);
+    end
+  end
+
+  // Drive the port flop
+  logic flit_clk;
+
+  assign flit_bus = reset ? '0 : {chosen[REPLY_W-1 -: 64], {(RS_VALUE_LO - HEADER_W){1'b0}}, chosen[HEADER_W-1:0]};
+
+  stoat_icg u_flit_icg (
+    .clk         (clk),
+    .enable      (send_reply || send_side || reset),
+    .test_enable (test_enable),
+    .gclk        (flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
+    rsp_flit <= flit_bus;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      rsp_valid <= 1'b0;
+    else
+      rsp_valid <= send_reply || send_side;
+  end
+
+endmodule
