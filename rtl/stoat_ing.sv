@@ -1,0 +1,446 @@
+// Ingress decode
+
+module stoat_ing
+  import stoat_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // Mesh request ports
+  input  logic [NUM_PORTS-1:0]  mreq_valid,
+  input  logic [MREQ_W-1:0]     mreq_flit [NUM_PORTS],
+  output logic [NUM_PORTS-1:0]  mreq_credit,
+
+  // Bank buses
+  output logic [NUM_BANKS-1:0]  bin_valid,
+  output logic [DOMAIN_W-1:0]   bin_domain [NUM_BANKS],
+  output logic [ENTRY_W-1:0]    bin_entry [NUM_BANKS],
+
+  // Dequeue and release notices from the banks
+  input  logic [NUM_BANKS-1:0]  bdq_valid,
+  input  logic [NUM_BANKS-1:0]  bdq_release,
+  input  logic [DOMAIN_W-1:0]   bdq_domain [NUM_BANKS],
+  input  logic [NUM_BANKS-1:0]  bdq_triple,
+
+  // Configuration broadcast
+  output logic                  cfg_valid,
+  output logic [DOMAIN_W-1:0]   cfg_domain,
+  output logic [WEIGHT_W-1:0]   cfg_weight,
+  output logic [WATCHDOG_W-1:0] cfg_watchdog,
+
+  // Answers toward the response ports
+  output logic [1:0]            answer_valid,
+  output logic [MRSP_W-1:0]     answer_flit [2],
+  input  logic [1:0]            answer_taken
+);
+
+  localparam int HEAD_W = RQ_OPERAND_LO + 64;
+  localparam int NEED_W = LIMIT_W + 1;
+
+  logic reset;
+
+  // Register the reset locally
+  always_ff @(posedge clk) begin
+    reset <= ~rst_n;
+  end
+
+  // Port buffers
+  logic [NUM_PORTS-1:0] head_valid;
+  logic [NUM_PORTS-1:0] head_triple;
+  logic [NUM_PORTS-1:0] head_pop;
+  logic [HEAD_W-1:0]    head_flit [NUM_PORTS];
+  logic [BANK_W-1:0]    head_bank [NUM_PORTS];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    stoat_ing_port u_port (
+      .clk         (clk),
+      .reset       (reset),
+      .scan_en     (scan_en),
+      .mreq_valid  (mreq_valid[p]),
+      .mreq_flit   (mreq_flit[p][HEAD_W-1:0]),
+      .mreq_credit (mreq_credit[p]),
+      .head_valid  (head_valid[p]),
+      .head_triple (head_triple[p]),
+      .head_flit   (head_flit[p]),
+      .head_bank   (head_bank[p]),
+      .head_pop    (head_pop[p])
+    );
+  end
+
+  // Decode fields
+  logic [OPCODE_W-1:0]   opcode [NUM_PORTS];
+  logic [DOMAIN_W-1:0]   domain [NUM_PORTS];
+  logic [CORE_W-1:0]     core [NUM_PORTS];
+  logic [TAG_W-1:0]      tag [NUM_PORTS];
+  logic [ADDR_W-1:0]     address [NUM_PORTS];
+  logic [63:0]           operand [NUM_PORTS];
+  logic [LINE_W-1:0]     line [NUM_PORTS];
+  logic [BANK_W-1:0]     bank [NUM_PORTS];
+  logic [ENTRY_W-1:0]    entry [NUM_PORTS];
+  logic [LIMIT_W-1:0]    field_limit [NUM_PORTS];
+  logic [WEIGHT_W-1:0]   field_weight [NUM_PORTS];
+  logic [WATCHDOG_W-1:0] field_watchdog [NUM_PORTS];
+  logic [DOMAIN_W-1:0]   field_domain [NUM_PORTS];
+  logic [NEED_W-1:0]     need [NUM_PORTS];
+
+  logic [NUM_PORTS-1:0] is_cas;
+  logic [NUM_PORTS-1:0] is_rel;
+  logic [NUM_PORTS-1:0] is_config;
+  logic [NUM_PORTS-1:0] config_write;
+  logic [NUM_PORTS-1:0] is_error;
+  logic [NUM_PORTS-1:0] is_queued;
+  logic [NUM_PORTS-1:0] is_bound;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_decode
+    logic config_bad;
+    logic cas_misaligned;
+    logic barrier_empty;
+
+    assign opcode[p] = head_flit[p][RQ_OPCODE_LO +: OPCODE_W];
+    assign domain[p] = head_flit[p][RQ_DOMAIN_LO +: DOMAIN_W];
+    assign core[p] = head_flit[p][RQ_CORE_LO +: CORE_W];
+    assign tag[p] = head_flit[p][RQ_TAG_LO +: TAG_W];
+    assign address[p] = head_flit[p][RQ_ADDR_LO +: ADDR_W];
+    assign operand[p] = head_flit[p][RQ_OPERAND_LO +: 64];
+    assign line[p] = address[p][ADDR_W-1:6];
+    assign bank[p] = head_bank[p];
+
+    // Build the queue entry
+    always_comb begin
+      entry[p] = '0;
+      entry[p][EN_OPCODE_LO +: OPCODE_W] = opcode[p];
+      entry[p][EN_CORE_LO +: CORE_W] = core[p];
+      entry[p][EN_TAG_LO +: TAG_W] = tag[p];
+      entry[p][EN_LINE_LO +: LINE_W] = line[p];
+      entry[p][EN_WORD_LO +: WORD_W] = address[p][5:3];
+      entry[p][EN_OPERAND_LO +: 64] = operand[p];
+    end
+
+    // Configuration fields
+    assign field_limit[p] = operand[p][CF_LIMIT_LO +: LIMIT_W];
+    assign field_weight[p] = operand[p][CF_WEIGHT_LO +: WEIGHT_W];
+    assign field_watchdog[p] = operand[p][CF_WATCHDOG_LO +: WATCHDOG_W];
+    assign field_domain[p] = operand[p][CF_DOMAIN_LO +: DOMAIN_W];
+
+    // Classify
+    assign is_cas[p] = opcode[p] == OP_CAS128;
+    assign is_rel[p] = opcode[p] == OP_REL;
+    assign is_config[p] = opcode[p] == OP_CONFIG;
+    assign config_write[p] = operand[p][CF_WRITE];
+    assign config_bad = (field_limit[p] == '0) | (field_limit[p] > LIMIT_W'(QUEUE_DEPTH))
+                      | (field_weight[p] == '0) | (field_watchdog[p] == '0);
+    assign cas_misaligned = address[p][3:0] != 4'd0;
+    assign barrier_empty = operand[p][BR_COUNT_LO +: COUNT_W] == '0;
+
+    // Check errors
+    assign is_error[p] = (opcode[p] == OP_UNUSED)
+                       | (is_cas[p] & cas_misaligned)
+                       | ((opcode[p] == OP_BARRIVE) & barrier_empty)
+                       | (is_config[p] & config_write[p] & config_bad);
+    assign is_bound[p] = ~is_error[p] & ~is_config[p];
+    assign is_queued[p] = is_bound[p] & ~is_rel[p];
+    assign need[p] = is_cas[p] ? NEED_W'(3) : NEED_W'(1);
+  end
+
+  // CAS128 data beats that follow an accepted head
+  logic [1:0]          beats_left [NUM_PORTS];
+  logic [NUM_PORTS-1:0] beats_forward;
+  logic [BANK_W-1:0]   beats_bank [NUM_PORTS];
+  logic [DOMAIN_W-1:0] beats_domain [NUM_PORTS];
+  logic [NUM_PORTS-1:0] in_beats;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_beats_state
+    assign in_beats[p] = beats_left[p] != 2'd0;
+  end
+
+  // A head is ready once decode is free, a CAS128 only with both data flits behind it
+  logic [NUM_PORTS-1:0] candidate;
+  logic [NUM_PORTS-1:0] bound;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_candidate
+    assign candidate[p] = head_valid[p] & ~in_beats[p] & (~is_cas[p] | head_triple[p]);
+    assign bound[p] = candidate[p] & is_bound[p];
+  end
+
+  // Alternate the favoured port on every contested resource
+  logic favour;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      favour <= 1'b0;
+    else
+      favour <= ~favour;
+  end
+
+  // Staging room per bank
+  logic [1:0]           stage_count [NUM_BANKS];
+  logic [NUM_BANKS-1:0] locked;
+  logic [NUM_BANKS-1:0] solo_fits;
+  logic [NUM_BANKS-1:0] pair_fits;
+  logic [NUM_BANKS-1:0] cas_fits;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_room
+    always_comb begin
+      locked[b] = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        locked[b] |= in_beats[p] & beats_forward[p] & (beats_bank[p] == BANK_W'(b));
+    end
+
+    assign solo_fits[b] = ~locked[b] | (stage_count[b] < 2'd2);
+    assign pair_fits[b] = locked[b] ? (stage_count[b] == 2'd0) : (stage_count[b] < 2'd2);
+    assign cas_fits[b] = ~locked[b] & (stage_count[b] == 2'd0);
+  end
+
+  // Stall rules: staging room, answer room, one configuration per cycle
+  logic [NUM_PORTS-1:0] own_fits;
+  logic                 share_bank;
+  logic                 share_fits;
+  logic [NUM_PORTS-1:0] stage_ok;
+  logic [NUM_PORTS-1:0] answer_ok;
+  logic [NUM_PORTS-1:0] config_ok;
+  logic [NUM_PORTS-1:0] go;
+  logic [2:0]           answer_count;
+  logic [2:0]           answer_free;
+
+  assign answer_free = 3'(ANSWER_BUF_DEPTH) - answer_count;
+  assign share_bank = bound[0] & bound[1] & (bank[0] == bank[1]);
+  assign share_fits = share_bank & ~is_cas[0] & ~is_cas[1] & pair_fits[bank[0]];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_stall
+    localparam int Q = 1 - p;
+
+    assign own_fits[p] = is_cas[p] ? cas_fits[bank[p]] : solo_fits[bank[p]];
+    assign stage_ok[p] = ~bound[p]
+                       | (own_fits[p] & (~share_bank | share_fits | (favour == 1'(p)) | ~own_fits[Q]));
+    assign answer_ok[p] = (answer_free >= 3'd2)
+                        | ((answer_free == 3'd1) & (~candidate[Q] | (favour == 1'(p))));
+    assign config_ok[p] = ~(is_config[p] & candidate[Q] & is_config[Q] & (favour != 1'(p)));
+    assign go[p] = candidate[p] & stage_ok[p] & answer_ok[p] & config_ok[p];
+    assign head_pop[p] = go[p] | in_beats[p];
+  end
+
+  // Queue occupancy and release-buffer flags per bank and domain
+  logic [LIMIT_W-1:0]   entry_count [NUM_BANKS][NUM_DOMAINS];
+  logic [NUM_DOMAINS-1:0] release_flag [NUM_BANKS];
+
+  // Admission against the limit; port 1 counts port 0 when both reach one queue
+  logic [LIMIT_W-1:0]   limit [NUM_DOMAINS];
+  logic [WEIGHT_W-1:0]  weight [NUM_DOMAINS];
+  logic [WATCHDOG_W-1:0] watchdog [NUM_DOMAINS];
+  logic [NUM_PORTS-1:0] fits_alone;
+  logic                 fits_behind;
+  logic                 same_queue;
+  logic [NUM_PORTS-1:0] admit;
+  logic [NUM_PORTS-1:0] release_free;
+  logic [NUM_PORTS-1:0] release_take;
+  logic [NUM_PORTS-1:0] to_bank;
+
+  // Compare every bank's count for the port's domain while the bank is still being chosen
+  logic [NUM_BANKS-1:0] fits_bank [NUM_PORTS];
+  logic [NUM_BANKS-1:0] behind_bank;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fits
+    logic [NEED_W-1:0] domain_limit;
+
+    assign domain_limit = NEED_W'(limit[domain[p]]);
+
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+      logic [NEED_W-1:0] held;
+
+      assign held = NEED_W'(entry_count[b][domain[p]]);
+      assign fits_bank[p][b] = (held + need[p] <= domain_limit) | (is_cas[p] & (held == '0));
+      if (p == 1) begin : g_behind
+        assign behind_bank[b] = held + need[0] + need[1] <= domain_limit;
+      end
+    end
+
+    assign fits_alone[p] = fits_bank[p][bank[p]];
+  end
+
+  assign same_queue = (bank[0] == bank[1]) & (domain[0] == domain[1]);
+  assign fits_behind = behind_bank[bank[1]];
+  assign admit[0] = go[0] & is_queued[0] & fits_alone[0];
+  assign admit[1] = go[1] & is_queued[1] & ((same_queue & admit[0]) ? fits_behind : fits_alone[1]);
+
+  // Release buffer: one REL per bank and domain in flight
+  assign release_free[0] = ~release_flag[bank[0]][domain[0]];
+  assign release_free[1] = ~release_flag[bank[1]][domain[1]]
+                         & ~(same_queue & go[0] & is_rel[0] & release_free[0]);
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_take
+    assign release_take[p] = go[p] & is_rel[p] & release_free[p];
+    assign to_bank[p] = admit[p] | release_take[p];
+  end
+
+  // Update occupancy and flags
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_count_bank
+    for (genvar d = 0; d < NUM_DOMAINS; d++) begin : g_count_domain
+      logic [NEED_W-1:0] added;
+      logic [NEED_W-1:0] removed;
+      logic              set_flag;
+      logic              clear_flag;
+
+      always_comb begin
+        added = '0;
+        set_flag = 1'b0;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if ((bank[p] == BANK_W'(b)) & (domain[p] == DOMAIN_W'(d))) begin
+            if (admit[p])
+              added = added + need[p];
+            set_flag |= release_take[p];
+          end
+        end
+      end
+
+      assign removed = (bdq_valid[b] & ~bdq_release[b] & (bdq_domain[b] == DOMAIN_W'(d)))
+                     ? (bdq_triple[b] ? NEED_W'(3) : NEED_W'(1)) : '0;
+      assign clear_flag = bdq_valid[b] & bdq_release[b] & (bdq_domain[b] == DOMAIN_W'(d));
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          entry_count[b][d] <= '0;
+          release_flag[b][d] <= 1'b0;
+        end else begin
+          entry_count[b][d] <= LIMIT_W'(NEED_W'(entry_count[b][d]) + added - removed);
+          release_flag[b][d] <= (release_flag[b][d] & ~clear_flag) | set_flag;
+        end
+      end
+    end
+  end
+
+  // Track the data beats of each CAS128 head
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_beats
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        beats_left[p] <= 2'd0;
+        beats_forward[p] <= 1'b0;
+        beats_bank[p] <= '0;
+        beats_domain[p] <= '0;
+      end else if (go[p] & is_cas[p]) begin
+        beats_left[p] <= 2'd2;
+        beats_forward[p] <= admit[p];
+        beats_bank[p] <= bank[p];
+        beats_domain[p] <= domain[p];
+      end else if (in_beats[p]) begin
+        beats_left[p] <= beats_left[p] - 2'd1;
+      end
+    end
+  end
+
+  // Staging and bank buses
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_stage
+    logic [NUM_PORTS-1:0] arrive_valid;
+    logic                 beat_valid;
+    logic [DOMAIN_W-1:0]  beat_domain;
+    logic [ENTRY_W-1:0]   beat_entry;
+
+    always_comb begin
+      beat_valid = 1'b0;
+      beat_domain = beats_domain[0];
+      beat_entry = head_flit[0][ENTRY_W-1:0];
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        arrive_valid[p] = to_bank[p] & (bank[p] == BANK_W'(b));
+        if (in_beats[p] & beats_forward[p] & (beats_bank[p] == BANK_W'(b))) begin
+          beat_valid = 1'b1;
+          beat_domain = beats_domain[p];
+          beat_entry = head_flit[p][ENTRY_W-1:0];
+        end
+      end
+    end
+
+    stoat_ing_stage u_stage (
+      .clk           (clk),
+      .reset         (reset),
+      .scan_en       (scan_en),
+      .arrive_hint   ((bound[0] & (bank[0] == BANK_W'(b))) | (bound[1] & (bank[1] == BANK_W'(b)))),
+      .arrive_valid  (arrive_valid),
+      .arrive_domain (domain),
+      .arrive_entry  (entry),
+      .beat_valid    (beat_valid),
+      .beat_domain   (beat_domain),
+      .beat_entry    (beat_entry),
+      .stage_count   (stage_count[b]),
+      .bin_valid     (bin_valid[b]),
+      .bin_domain    (bin_domain[b]),
+      .bin_entry     (bin_entry[b])
+    );
+  end
+
+  // Configuration: one port per cycle writes
+  logic config_valid;
+  logic config_port;
+
+  assign config_port = go[1] & is_config[1];
+  assign config_valid = go[config_port] & is_config[config_port] & config_write[config_port]
+                      & ~is_error[config_port];
+
+  stoat_ing_config u_config (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .write_valid    (config_valid),
+    .write_domain   (field_domain[config_port]),
+    .write_limit    (field_limit[config_port]),
+    .write_weight   (field_weight[config_port]),
+    .write_watchdog (field_watchdog[config_port]),
+    .limit          (limit),
+    .weight         (weight),
+    .watchdog       (watchdog),
+    .cfg_valid      (cfg_valid),
+    .cfg_domain     (cfg_domain),
+    .cfg_weight     (cfg_weight),
+    .cfg_watchdog   (cfg_watchdog)
+  );
+
+  // Answers: RETRY, ERROR or configuration
+  logic [NUM_PORTS-1:0] answer_write;
+  logic [2:0]           answer_status [NUM_PORTS];
+  logic [27:0]          answer_value [NUM_PORTS];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_answer
+    logic [DOMAIN_W-1:0] target;
+
+    assign target = field_domain[p];
+    assign answer_write[p] = go[p] & ~to_bank[p];
+
+    // Status by cause
+    always_comb begin
+      if (is_error[p])
+        answer_status[p] = ST_ERROR;
+      else if (is_config[p])
+        answer_status[p] = ST_OK;
+      else
+        answer_status[p] = ST_RETRY;
+    end
+
+    // Configuration fields after the operation, else zero
+    always_comb begin
+      if (is_error[p] | ~is_config[p])
+        answer_value[p] = '0;
+      else if (config_write[p])
+        answer_value[p] = {target, field_watchdog[p], field_weight[p], field_limit[p]};
+      else
+        answer_value[p] = {target, watchdog[target], weight[target], limit[target]};
+    end
+  end
+
+  stoat_ing_answer u_answer (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .write_hint   (candidate != '0),
+    .write_valid  (answer_write),
+    .write_status (answer_status),
+    .write_core   (core),
+    .write_tag    (tag),
+    .write_domain (domain),
+    .write_opcode (opcode),
+    .write_value  (answer_value),
+    .answer_count (answer_count),
+    .read_valid   (answer_valid),
+    .read_flit    (answer_flit),
+    .read_count   (answer_taken)
+  );
+
+endmodule
