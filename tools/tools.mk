@@ -1,1 +1,60 @@
 # Tool bindings: synthesis, place and route, simulation, equivalence
+#
+# Synthesis runs on gatesyn, equivalence on eqcheck. The layout flow's own
+# targets stand in mk/flow.mk.
+
+LEVELS        := amo_bank amo_fop stoat_amo
+TOOL_THREADS  ?= 4
+ASAP7_NLDM    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBERTY    := $(foreach vt,RVT LVT SLVT, \
+                   $(ASAP7_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(ASAP7_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(ASAP7_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                 $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x34, \
+                   $(ASAP7_NLDM)/$(macro).lib)
+EQ_COMMA      := ,
+EQ_CLOCKS     = $(if $(filter stoat_amo,$(1)),'clk'$(EQ_COMMA) 'ref_clk','clk')
+EQ_EXTRA      = $(if $(filter stoat_amo,$(1)),control_rule: off,)
+EQ_VIEWS      = $(if $(filter stoat_amo,$(1)),$(realpath $(wildcard $(BUILD)/amo_bank/views/amo_bank_SS.lib $(BUILD)/amo_fop/views/amo_fop_SS.lib)))
+
+# The per-level targets are pattern rules, which make skips when they are phony
+.PHONY: synth cell-counts
+
+# Synthesize every level
+synth: $(addprefix synth-,$(LEVELS))
+
+# Synthesize one level; STOAT_PACKAGE replaces the package and SYNTH_DIR the folder, for a trial
+synth-%:
+	mkdir -p $(or $(SYNTH_DIR),$(BUILD)/$*/synth)
+	THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl $* $(or $(SYNTH_DIR),$(BUILD)/$*/synth) $(STOAT_PACKAGE) \
+	  > $(or $(SYNTH_DIR),$(BUILD)/$*/synth)/log.txt 2>&1 || (tail -20 $(or $(SYNTH_DIR),$(BUILD)/$*/synth)/log.txt; exit 1)
+	@grep -E 'FLOW-040|PROOF-001' $(or $(SYNTH_DIR),$(BUILD)/$*/synth)/log.txt
+	python3 scripts/cell_counts.py $(or $(SYNTH_DIR),$(BUILD)/$*/synth)/cells.txt
+
+# Prove the synthesized netlist equal to the RTL
+# eqcheck refuses links and inputs beside its job, so it runs in the real
+# folder with its inputs one folder below.
+eqcheck-%:
+	rm -rf $(BUILD)/$*/eqcheck
+	mkdir -p $(BUILD)/$*/eqcheck/in
+	cp -r $(BUILD)/$*/synth/synth.v $(BUILD)/$*/synth/ref.v $(BUILD)/$*/synth/ref.v.boxes \
+	  $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck/in/
+	sed -e "s|@TOP@|$*|g" \
+	    -e "s|@LIBS@|$(shell echo $(SS_LIBERTY) $(call EQ_VIEWS,$*) | sed -e "s/ /', '/g" -e "s/^/'/" -e "s/$$/'/")|" \
+	    -e "s|@CLOCKS@|$(call EQ_CLOCKS,$*)|" \
+	    -e "s|@EXTRA@|$(call EQ_EXTRA,$*)|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" \
+	    tools/eqcheck/synth.yaml.in > $(BUILD)/$*/eqcheck/job.yaml
+	cd $$(realpath $(BUILD)/$*/eqcheck) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; exit $$status
+
+# Early sign-off of a level: the placed DEF where the flow has written it, else the netlist
+early-%:
+	signoff run signoff/$*.toml --early \
+	  $(or $(EARLY_INPUT),$(wildcard $(BUILD)/$*/placed.def),$(BUILD)/$*/synth/synth.v)
+
+# Gather the cell counts of the last syntheses
+cell-counts:
+	python3 scripts/cell_counts.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/cells.txt)
