@@ -836,4 +836,6 @@ The clock tree's structure, its insertion delay and skew at each level and
 across the hierarchy, and its buffer counts come from the synthesized areas
 and the floorplan, and are filled in here with the first layout.
 
+.. include:: model_check.rst
+
 .. include:: ../doc/design_review.rst
