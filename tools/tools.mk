@@ -58,3 +58,6 @@ early-%:
 # Gather the cell counts of the last syntheses
 cell-counts:
 	python3 scripts/cell_counts.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/cells.txt)
+
+# Layout flow bindings
+include tools/flow.mk
