@@ -1,0 +1,58 @@
+# amo_bank layout settings
+
+STOAT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+STOAT_BUILD ?= $(STOAT_ROOT)/build
+
+export DESIGN_NAME = amo_bank
+export DESIGN_NICKNAME = amo_bank
+export PLATFORM = asap7
+
+# Design inputs
+export SYNTH_NETLIST_FILES ?= $(STOAT_BUILD)/amo_bank/synth/synth.v
+export SDC_FILE = $(STOAT_ROOT)/constraints/amo_bank.sdc
+export STOAT_MODE = flow
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: slow for setup, fast for hold, each with the SRAM's one view
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export FLOORPLAN_DATA = $(STOAT_BUILD)/amo_bank/floorplan/floorplan.tcl
+include $(STOAT_BUILD)/amo_bank/floorplan/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(STOAT_ROOT)/flow/hooks/macros.tcl
+# Keep cells and rows 1.08 um off each macro; the platform's 10 um halo would
+# close the channels and the pockets between facing SRAMs
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(STOAT_ROOT)/flow/hooks/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(STOAT_ROOT)/flow/hooks/pdn_partition.tcl
+
+# Scan: swap after the floorplan, stitch four chains after global placement
+export POST_FLOORPLAN_TCL = $(STOAT_ROOT)/flow/hooks/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(STOAT_ROOT)/flow/hooks/scan_stitch.tcl
+export SCAN_CHAINS = clk 0 4
+
+# Placement
+export PLACE_DENSITY = 0.60
+export LAYER_PARASITICS_FILE = $(STOAT_ROOT)/flow/hooks/parasitics.tcl
+
+# Routing layers: signals to M6, supply pins on M6
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Repair and runs
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS = 1
+export NUM_CORES = 8
+export OR_SEED = 1

@@ -1,0 +1,59 @@
+# stoat_amo layout settings
+
+STOAT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+STOAT_BUILD ?= $(STOAT_ROOT)/build
+
+export DESIGN_NAME = stoat_amo
+export DESIGN_NICKNAME = stoat_amo
+export PLATFORM = asap7
+
+# Design inputs: the partitions as hardened blocks, by their placed views
+export SYNTH_NETLIST_FILES ?= $(STOAT_BUILD)/stoat_amo/synth/synth.v
+export SDC_FILE = $(STOAT_ROOT)/constraints/stoat_amo.sdc
+export STOAT_MODE = flow
+PARTITION_VIEWS = $(STOAT_BUILD)/amo_bank/views/amo_bank $(STOAT_BUILD)/amo_fop/views/amo_fop
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: slow for setup, fast for hold, each with the partitions' views
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _SS.lib,$(PARTITION_VIEWS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _FF.lib,$(PARTITION_VIEWS))
+
+# Floorplan: partitions at their slots, unmirrored
+export FLOORPLAN_DATA = $(STOAT_BUILD)/stoat_amo/floorplan/floorplan.tcl
+include $(STOAT_BUILD)/stoat_amo/floorplan/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(STOAT_ROOT)/flow/hooks/macros.tcl
+# Keep cells and rows 1.08 um off each macro; the platform's 10 um halo would
+# close the channels and the pockets between facing SRAMs
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(STOAT_ROOT)/flow/hooks/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_MACRO_PLACE_TCL = $(STOAT_ROOT)/flow/hooks/channels.tcl
+export PDN_TCL = $(STOAT_ROOT)/flow/hooks/pdn_top.tcl
+
+# Scan: three chains on clk from scan_in[20], one on ref_clk at scan_in[23]
+export POST_FLOORPLAN_TCL = $(STOAT_ROOT)/flow/hooks/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(STOAT_ROOT)/flow/hooks/scan_stitch.tcl
+export SCAN_CHAINS = clk 20 3 ref_clk 23 1
+
+# Placement
+export PLACE_DENSITY = 0.60
+export LAYER_PARASITICS_FILE = $(STOAT_ROOT)/flow/hooks/parasitics.tcl
+
+# Routing layers: signals to M7 over the partitions
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Repair and runs
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS = 1
+export NUM_CORES = 8
+export OR_SEED = 1
