@@ -6,10 +6,14 @@ operation (O), limits, errors and mode changes (L), and budgets (B). The
 second worked six further cases (R). Each row gives the failing case, its
 severity, the fix now in the specification and the bench run or layout run
 that must show it closed. A state changes only when that run has passed.
+Where the model check (Model check of the ordering protocol) covers a row,
+its state gives the model's checks, which pass, and the variant whose
+counterexample shows the failing case. The bench runs are still being brought
+up, so every row that waits on one stays open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 16 8
+   :widths: 5 30 8 27 14 16
 
    * - Id
      - Failing case
@@ -39,8 +43,9 @@ that must show it closed. A state changes only when that run has passed.
      - high
      - Two-deep allocation bypass into the lookup, hit way kept current
        (Lock table).
-     - ``+test=ordering``
-     - open
+     - ``make model``, ``+test=ordering``
+     - model: ``bank`` and ``bank_head1`` pass, ``bank_no_bypass`` and
+       ``bank_no_keep`` grant a line twice. Bench: open
    * - O4
      - CAS128 returns on both lanes need more operand reads than the SRAMs
        give, and the LLC cannot be held off.
@@ -153,16 +158,18 @@ that must show it closed. A state changes only when that run has passed.
      - high
      - Each queued read reserves places for its beats until they leave, and
        a read waits when none remain (LLC command queue).
-     - ``+test=credits``, ``+test=random``
-     - open
+     - ``make model``, ``+test=credits``, ``+test=random``, ``+test=ordering``
+     - model: ``messages_data`` passes, ``messages_no_reserve`` deadlocks.
+       Bench: open
    * - R3
      - Four explicit locks in one set block a fetch-op to a free line of that
        set for ever, through repeated TIMEOUTs.
      - high
      - Explicit locks take at most three of the four ways of a domain's set
        (ACQ and REL).
-     - ``+test=release``
-     - open
+     - ``make model``, ``+test=release``
+     - model: ``messages_locks`` passes, ``messages_no_limit`` times a
+       fetch-op out. Bench: open
    * - R4
      - After a reset in mid-traffic, an old LLC return with a reused tag
        answers a new read, and credits overrun a neighbour that was not

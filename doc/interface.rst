@@ -218,7 +218,13 @@ The credit counters of these four interfaces start at zero on reset. Each
 receiver issues its full count after its own reset ends, one credit per cycle.
 The block's first ``mreqN_credit`` and ``llcrN_credit`` pulses come within 8
 ``clk`` cycles after its reset ends (see Reset), and the rest follow in the
-next cycles. The block counts up to 15 credits on ``mrspN`` and ``llcqN``, so a
+next cycles. The block's logic leaves reset a few cycles after ``rst_n``
+rises, because the reset is synchronized and registered again in each unit,
+and it ignores a credit that arrives before then. So a neighbour issues its
+``mrspN_credit`` only after it has seen the block's first ``mreqN_credit`` on
+the same port, and its ``llcqN_credit`` only after the block's first
+``llcrN_credit`` on the same port. The block issues those first credits only
+when every credit counter behind the port is out of reset. The block counts up to 15 credits on ``mrspN`` and ``llcqN``, so a
 neighbour must never hand out more. A valid flit that arrives without a credit
 is a protocol error and its result is not defined. The block never sends
 without a credit.
@@ -260,7 +266,10 @@ Mesh request flits
 
 Every request begins with a head flit. A CAS128 head is followed by two data
 flits, which are the next two flits with valid high on the same port. Cycles
-without valid may come between them, but no other request's flit.
+without valid may come between them, but no other request's flit. The block
+decodes a CAS128 only when both its data flits have arrived, so its cycle
+counts start from its second data flit, and the requests behind it on that
+port wait until then.
 
 .. list-table:: Head flit, ``mreqN_flit``
    :header-rows: 1
@@ -348,8 +357,8 @@ Response flit
 
 Every request gets exactly one answer of one flit, except a CAS128 that is
 granted, which gets two. The second flit of a CAS128 answer follows the first
-on the same port with no other flit between them, though cycles without valid
-may come between them.
+on the same port in the next cycle. The first leaves only when the port holds
+two mesh credits.
 
 .. list-table:: ``mrspN_flit``
    :header-rows: 1
@@ -557,6 +566,16 @@ free line whose set already holds 3 explicit locks of its domain waits for one
 of them to be released. A fetch-op or CAS128 to a free line uses the remaining
 way, which it frees by itself, so a fetch-op to a free line always completes.
 
+Only the oldest request of a (bank, domain) queue can be granted, and every
+request behind it waits, whatever its line. Take a core that holds lock X
+while another core's ACQ of X waits as the head of its queue. If the holder
+now sends a fetch-op to another line of the same bank, that fetch-op queues
+behind the waiter and is granted only after the watchdog answers TIMEOUT to
+the waiter. At the reset watchdog time that is 1000 ticks, or 1 ms. A holder
+that needs fetch-ops inside its critical section should therefore use lines
+of other banks (``line_bank``), or its domain should use a short watchdog
+time. Its REL is not affected, since a REL is never queued.
+
 Fetch-ops and CAS128
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -609,11 +628,13 @@ A write with a limit of 0 or above 16, a weight of 0 or a watchdog time of 0
 changes nothing and answers ERROR. Otherwise it writes all three fields. The
 OK answer's value has the target's limit, weight and watchdog time in the
 operand's bit positions and the target in ``[58:56]``, with every other bit
-zero. A new limit applies to every later request on the same port and to
-every request accepted after the configuration answer has appeared at the
-pins. For a request on the other port accepted in between, it may apply or
-not. A new weight or watchdog time reaches every bank before the configuration
-answer appears at the pins.
+zero. A new limit applies from the cycle after the ingress takes the
+configuration request. So it applies to every later request on the same port
+and to every request accepted after the configuration answer has appeared at
+the pins. For a request on the other port accepted in between, it may apply
+or not, and a request that the ingress takes in the same cycle sees the old
+limit. A new weight or watchdog time reaches every bank before the
+configuration answer appears at the pins.
 
 Answers from the ingress
 ------------------------
@@ -661,20 +682,24 @@ and is not queued.
 - Empty queue: a request to a queue with zero occupancy is always admitted, so
   a CAS128 passes with limits of 1 and 2. With a limit of 3 or less, every
   later request to that queue then answers RETRY until its entries leave.
-- Same cycle: when the ingress takes a head from each port in one cycle, one
-  counts first, in a free order, and the other sees its entries.
+- Same cycle: when the ingress takes a head from each port in one cycle,
+  port 0's counts first and port 1's sees its entries. Since the cycle in
+  which the ingress takes a head is not seen at the pins, two requests that
+  arrive in one cycle may still be counted in either order.
 - Lowered limit: a limit lowered below the occupancy keeps every queued
   request, and new requests answer RETRY until the occupancy falls below the
   new limit.
 - REL: each (bank, domain) pair has a one-entry release buffer. A REL answers
   RETRY only while its buffer holds an earlier REL. The buffer is taken when
   the ingress takes that REL and freed before its answer reaches the mesh
-  response pins. Of two RELs for one buffer taken in one cycle, one
+  response pins. Of two RELs for one buffer taken in one cycle, port 1's
   answers RETRY.
 
-When the ingress has no room left for answers, it stops taking flits from its
-input buffers, so the mesh runs out of request credits rather than answers
-being lost.
+The ingress stops taking flits from its input buffers whenever its answer
+buffer lacks a place for a possible answer, before it knows whether the
+request would be queued. So while the mesh withholds response credits, even
+requests that would be admitted wait, and the mesh runs out of request
+credits rather than answers being lost.
 
 TIMEOUT
 ~~~~~~~
@@ -692,16 +717,30 @@ from the next tick.
 Order and isolation
 -------------------
 
-Within one domain, requests to one line that enter on one port take effect in
-the order of that port. Between the two ports the order is free while both
-requests are outstanding, because each port's input buffer can hold its head
-back behind other traffic. A request accepted after another request's answer
-has reached the response pins takes effect after it. REL is the exception
-given above. Requests
-that answer RETRY or ERROR take no effect. The answers to requests of one
-domain to one line leave on the line's lane's response port in the order the
-requests took effect. Answers from the ingress may leave on either port at any
-time. Between different lines, order is free.
+Within one domain, the requests to one line that take its lock (ACQ,
+fetch-ops and CAS128) and enter on one port take effect in the order of that
+port, and so do the line's barrier requests among themselves. A barrier
+request takes no lock, so its order against the line's other requests is
+free. Between the two ports the order is free while both requests are
+outstanding, because each port's input buffer can hold its head back behind
+other traffic. A request accepted after another request's answer has reached
+the response pins takes effect after it. REL is the exception given above.
+Requests that answer RETRY or ERROR take no effect. Between different lines,
+order is free.
+
+The answers of a line leave on its lane's response port. Within each of these
+groups they keep the order in which their requests took effect:
+
+- fetch-op and CAS128 answers;
+- ACQ, REL and TIMEOUT answers;
+- barrier answers.
+
+Between the groups the order of the answers is free, because the lane takes
+answers of LLC returns and its other answers in turns, and barrier answers
+come from the shared barrier unit. So an ACQ's OK answer can leave before the
+answer of a fetch-op of the same line that was granted first, though the ACQ
+was granted only after that fetch-op's write-back was queued. Answers from the
+ingress may leave on either port at any time.
 
 Domains are isolation domains and never share lines. Requests of two domains
 to one line are not ordered against each other, and the line's contents
@@ -723,7 +762,8 @@ Where requests meet
      - Free order. One takes effect first and the other sees its result, and
        for RETRY the second counts the entries of the first.
    * - One line, one domain, back to back on one port
-     - The second takes effect after the first and sees its result.
+     - The second takes effect after the first and sees its result. A
+       barrier request keeps this order only against other barrier requests.
    * - One line, two domains
      - Not ordered. Each is answered and the line's value is not defined.
    * - REL against a waiting ACQ of the same line
@@ -751,6 +791,10 @@ Where requests meet
    * - RETRY, ERROR or configuration answers and lane answers
      - A lane's answers have priority on their own port. Ingress answers take
        a free slot on either port. Their order against lane answers is free.
+   * - A fetch-op or CAS128 answer and an ACQ, REL, TIMEOUT or barrier answer
+       on one lane
+     - Free order. When both wait, the lane takes them in turns, and no
+       answer comes between the two flits of a CAS128.
    * - Read and write-back in one LLC flit
      - The LLC applies the write-back first, so a read of the same line sees
        it.
@@ -760,16 +804,18 @@ Rates
 
 - Each request port takes one flit per cycle, so the block accepts two
   one-flit requests per cycle. A CAS128 takes three flit cycles of its port.
-- Each bank grants one request per cycle. With one head buffer entry per
-  domain, a domain is granted at most every other cycle.
+- Each bank grants one request per cycle across its domains. One domain is
+  granted about once every two cycles in one bank with two head buffer
+  entries per domain (``HEAD_DEPTH`` = 2), and once every four cycles with
+  one, because refilling an entry from the queue takes 4 cycles.
 - Each lane answers one flit per cycle on its response port and sends one LLC
   flit per cycle. Two answers per cycle therefore need requests spread evenly
   over the two lanes.
-- A lane keeps at most 8 LLC commands, counting the write-back beats that it
+- A lane keeps at most 16 LLC commands, counting the write-back beats that it
   reserves for every read it has sent and not yet completed. It completes one
   fetch-op per cycle while the LLC's round trip (cycles from a read on the
-  ``llcqN`` pins to its data on the ``llcrN`` pins) is at most 4. Beyond that
-  it completes 8 / (4 + round trip) fetch-ops per cycle.
+  ``llcqN`` pins to its data on the ``llcrN`` pins) is at most 10. Beyond that
+  it completes about 16 / (6 + round trip) fetch-ops per cycle.
 - The barrier unit serves one arrival or poll per cycle for both lanes
   together while each domain uses one barrier. One domain that alternates
   between two barriers gets one arrival per two cycles.

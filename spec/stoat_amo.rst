@@ -246,8 +246,9 @@ a read is ``{line, word[2:1]}`` and ``addr[3]`` is ``word[0]``.
 
 The two DATA beats follow their head in the next two cycles, from the same
 bank to the same lane. The lane input flit (142 bits) is ``{bank[1:0],
-dispatch flit}``. A release is ``{bank, domain, set, way}`` (11 bits) and
-names one way of one lock row.
+dispatch flit}``. In a REL_OK or REL_ERR flit the entry's operand field is
+zero. A release is ``{bank, domain, set, way}`` (11 bits) and names one way of
+one lock row.
 
 .. list-table:: In-flight entry header (flops)
    :header-rows: 1
@@ -287,23 +288,36 @@ Ingress
 =======
 
 Each request port has an input flop and an input buffer with one place per
-credit. The ingress decodes the head, makes the error checks, hashes the line
-to its bank and lane and then does one of three things. It answers at once
-(RETRY, ERROR and configuration), passes a REL to its bank, or passes a queued
-request to its bank.
+credit. Head flit bits [159:130] are not sampled. The ingress decodes the head,
+makes the error checks, hashes the line to its bank and then does one of three
+things. It answers at once (RETRY, ERROR and configuration), passes a REL to
+its bank, or passes a queued request to its bank. The queue entry has no lane
+field, so the bank computes the lane from the entry's line.
 
 For each (bank, domain) it keeps an entry counter of 0 to 16 and a release
 flag. A counter rises when a request is admitted and falls by 1 or 3 on the
 bank's dispatch notice. A release flag is set when a REL is passed on and is
-cleared by the bank's release notice. It holds each domain's limit, weight and
-watchdog time, and sends a written weight and watchdog time to all banks on
-the ``cfg_*`` bus.
+cleared by the bank's release notice. A notice takes effect in the cycle after
+it arrives. The ingress holds each domain's limit, weight and watchdog time,
+and sends a written weight and watchdog time to all banks on the ``cfg_*``
+bus. A limit written in cycle ``t`` applies from cycle ``t + 1``.
+
+When the ingress takes a head from each port in one cycle, port 0's goes first
+for the limit check, the release flags and the order on the bank bus. When
+both ports contend for the last staging place or the last answer place, or
+both carry a configuration request, a favoured port goes first, and the favour
+alternates every cycle.
+
+Decode stalls whenever the answer buffer lacks a place for a possible answer.
+It does not wait for the limit check, so while the mesh withholds response
+credits a request that would be admitted waits too.
 
 A staging buffer of two entries per bank absorbs two same-cycle requests to
 one bank, and each bank bus carries one entry per cycle. A CAS128 head is
-passed on only when both its data flits are in the input buffer. Its three
-entries then go onto the bank bus in consecutive cycles, and the other port's
-flit for that bank waits in its input buffer meanwhile.
+decoded only when both its data flits are in the input buffer. Its three
+entries then go onto the bank bus in consecutive cycles. A CAS128 never shares
+its bank with the other port's request in one cycle, so that request waits in
+its input buffer for a cycle.
 
 Bank
 ====
@@ -323,11 +337,23 @@ Head buffers
 Each domain has ``HEAD_DEPTH`` head entries in flops, refilled from its queue
 in order. Only the oldest entry, the head, can be granted. Each new head entry
 reads its lock row once when it arrives, so its lookup is done by the time it
-becomes the oldest. CAS128 beats may occupy head entries behind their head.
-A beat that is not yet in the head buffer is read from the queue in the cycle
-before it enters the dispatch register, and that read goes ahead of other
-refills. A CAS128 head is eligible only when both its beats have reached the
-bank.
+becomes the oldest. A queue read into a head entry starts only for an entry
+that is free at the start of the cycle (decision 7 of `Decisions`_).
+
+Refilling a head entry from the queue takes 4 cycles. With ``HEAD_DEPTH`` = 2
+a domain is granted about once every two cycles in one bank, and with
+``HEAD_DEPTH`` = 1 once every four cycles. The bank as a whole grants one
+request per cycle across its domains.
+
+A CAS128's beats stay in the queue and never enter the head buffer, and refill
+stops behind a CAS128 head until its beats have left. When the head is ready
+and not blocked, its first beat is copied into the bank's one staging
+register, straight from the bus when the head bypassed the queue and otherwise
+from the queue. The copy stays queued, so another domain may take the register
+from a CAS128 head that has become blocked since. The second beat is read from
+the queue in the cycle before it enters the dispatch register, and that read
+goes ahead of refills. A CAS128 head is eligible only when its first beat is
+staged.
 
 Lock table
 ----------
@@ -338,32 +364,44 @@ the other), written only at allocation with a mask of one way. The valid bit
 and the kind (explicit lock or fetch-op in flight) of all 512 ways are flops,
 so a release is a flop clear and any number of releases fit in one cycle.
 
-A lookup reads the row, compares the four tags with the line's tag, and also
-compares the allocations of its domain made in its read and compare cycles
-(a two-deep bypass of ``{set, way, tag}``). The result is a registered hit way
-or a miss. After that, every allocation of the domain updates it. An
-allocation of the hit way to another line clears the hit, and an allocation
-of the line sets it. Valid bits are read live.
+A lookup reads the row and compares the four tags with the line's tag. A
+tag is written into the SRAM in the cycle after its grant, from a register, so
+the compare also takes in the allocations of its domain made in the cycle
+before its read, in its read cycle and in its compare cycle. That gives the
+same result as the plan's write at the grant with a two-deep bypass of
+``{set, way, tag}``. The result is registered as one match bit per way. After
+that, every allocation of the domain updates it: an allocation of the line
+sets that way's bit, and an allocation of another line clears it. The valid
+bits are applied live at the grant, so a way released since the lookup counts
+as a miss.
+
+This is how the bank meets decisions 1 to 4 of `Decisions`_. The live valid
+bits at the grant take the place of the valid check in the compare cycle and
+give the same result.
 
 A head is blocked when it hits a valid way, or when it misses and no way that
 it may take is free. An ACQ may take a way only while fewer than three ways of
-its row hold explicit locks. A grant allocates the lowest free way.
+its row hold explicit locks, also after its hit way was released (decision 4).
+A grant allocates the lowest free way.
 
 Release buffer
 --------------
 
 Each domain has a one-entry release buffer. A REL in it reads its lock row
-with the same bypass as a head. Head and REL lookups alternate on the read
-port when both wait. A REL that hits a valid explicit way clears it and
-dispatches as REL_OK. Otherwise it dispatches as REL_ERR. Its dispatch frees
-the buffer and sends the release notice to the ingress.
+with the same bypass as a head and is kept current in the same way
+(decision 5), so it sees an ACQ of its line granted in its compare cycle. Head
+and REL lookups alternate on the read port when both wait. A REL that hits a
+valid explicit way dispatches as REL_OK and clears the way's valid flop at the
+end of the cycle in which it takes the dispatch register (decision 6).
+Otherwise it dispatches as REL_ERR. Its dispatch frees the buffer and sends
+the release notice to the ingress.
 
 Scheduler
 ---------
 
 A domain is eligible when its head is valid and not blocked, and its lane has
-a dispatch credit. A CAS128 head also needs both its beats in the bank and
-three credits.
+a dispatch credit. A CAS128 head also needs its first beat staged and three
+credits.
 Barrier heads are never blocked. One domain is granted per cycle by weighted
 round robin. The weight is the number of consecutive grants that a domain may
 take while other domains are eligible:
@@ -380,9 +418,9 @@ take while other domains are eligible:
 A grant allocates a way (for ACQ, fetch-ops and CAS128), writes its tag and
 moves the head through an 8:1 select into the dispatch register. The bank
 dispatches one flit per cycle. A CAS128's beats come first, then REL answers
-and TIMEOUTs, which take turns, and then a grant. Each dispatch costs one lane
-credit. A grant or TIMEOUT sends the
-dispatch notice.
+and TIMEOUTs, which take turns, and then a grant, so a REL answer goes ahead
+of a grant in the same cycle (decision 6 of `Decisions`_). Each dispatch costs
+one lane credit. A grant or TIMEOUT sends the dispatch notice.
 
 Release and grant loop
 ----------------------
@@ -395,13 +433,20 @@ A lane's release is the cycle in which it reaches the bank's east input
 register. The 8:1 select shares the loop's cycle but is not part of the loop,
 and the lock-row compare is registered in the cycle before.
 
+At the bank's pins, a release on ``brel`` in cycle 0 is in the east input
+register in cycle 1, clears the valid flop, and the waiter's grant is on
+``bout`` in cycle 3. An uncontended request on ``bin`` in cycle 2 of the cycle
+plan is on ``bout`` in cycle 6. At the mesh response pins, the waiter's answer
+follows the REL's answer by one cycle (``release_to_grant_cycles``).
+
 Watchdog
 --------
 
 Each domain has a 16-bit counter of ticks while its head is blocked, cleared
 whenever the head is not blocked. When it reaches the domain's watchdog time
 the head dispatches as TIMEOUT and leaves its queue, with its beats for a
-CAS128.
+CAS128. A head whose count has reached the watchdog time times out even if
+its line is released before the TIMEOUT takes the dispatch register.
 
 Crossbars
 =========
@@ -457,20 +502,38 @@ waits when no places remain. So the lane input waits rather than the queue
 hanging, and a read never leaves ahead of an older beat. A flit carries the
 oldest command and, if the next one is of the other kind, that one too. Each
 flit needs an ``llcqL`` credit. The release of a fetch-op's or CAS128's line is
-sent when its last beat is queued.
+sent when its last beat is queued. When a read and write-back beats enter the
+queue in the same cycle, the read counts as older. They are always of
+different lines, because a line stays held until its last beat is queued.
 
 LLC returns
 -----------
 
-A return goes from the port flop into a return buffer with one place per
-``llcrL`` credit, bypassed when empty. It leaves when the response buffer
-toward ``u_rsp`` has room for its answer (one flit, or two for a CAS128) and
-its operand reads can be done. A CAS128 return takes two cycles of operand
-reads. A credit returns to the LLC only when a return leaves, so a stalled
-response port holds back only the LLC's returns and no return is dropped.
+A return goes into a return buffer of ``FOP_IN_DEPTH`` places, the port flop
+included, with one place per ``llcrL`` credit, bypassed when empty. It leaves
+when the lane's answer buffer has room for its answer (one flit, or two for a
+CAS128) and its operand reads can be done. A CAS128 return takes two cycles of
+operand reads. A credit is issued for each free place, so no return is
+dropped. It is held back during the second operand-read cycle of a CAS128 and
+while the answer buffer is short of room, so a stalled response port holds
+back only the LLC's returns.
 
-The lane's response register takes an LLC return's answer ahead of a lock,
-REL, TIMEOUT or barrier answer from the lane input.
+A CAS128's read goes to the LLC with its head flit, so its return can arrive
+before the lane holds its swap value. The return then waits for the swap
+value, and its first answer flit must still reach the pins in cycle 6 of the
+cycle plan.
+
+Each lane has two answer buffers of ``ANSWER_BUF_DEPTH`` places: one for the
+answers of LLC returns, and one for lock, REL, TIMEOUT and barrier answers.
+When both hold an answer they take turns at the lane's response port, but no
+answer leaves between the two flits of a CAS128. Answers of the two buffers
+therefore leave in no defined order (Order and isolation).
+
+A TIMEOUT of a CAS128 answers with one flit. The banks never send the
+following flits, and the lane handles them so that it cannot hang. It drops a
+DATA flit with no CAS128 waiting for it and a flit of dispatch kind 7, and
+returns their credits. An OP flit whose opcode is neither a fetch-op nor
+CAS128 writes the old value back and answers OK.
 
 Barrier unit
 ------------
@@ -483,6 +546,10 @@ unit, which takes one operation per cycle and alternates between lanes when
 both have one. After reset the cache is empty and a sweep writes zero to all
 256 rows, one per cycle, before the first barrier operation is served.
 
+The barrier run measured 1.0000 answers per cycle for arrivals at one cached
+barrier and 0.5006 for one domain alternating between two barriers
+(``barrier_cached_rpc`` and ``barrier_alternating_rpc``, ``+test=barrier``).
+
 Response merge
 ==============
 
@@ -492,6 +559,9 @@ from the ingress wait in one buffer of ``ANSWER_BUF_DEPTH`` places shared by
 both ports. In each cycle, each port
 sends its lane's answer if it has one and a mesh credit, and otherwise the
 oldest ingress answer, if any. Lane answers never wait for ingress answers.
+The first flit of a CAS128 answer leaves only when the second is in the merge
+or arrives from ``u_fop`` in that cycle, and the port holds two mesh credits.
+So the two flits leave in consecutive cycles.
 
 Cycle plan
 ==========
@@ -541,9 +611,9 @@ output pins in the cycle given. Each row is a register.
      - 5
 
 Each path leaves one cycle of slack against its limit in the figures below.
-A CAS128 return reads its operands in
-cycles 2 and 3, so its first answer flit is on the pins in cycle 6 and its
-second in cycle 7.
+A CAS128 counts from its second data flit, since its head is decoded only
+then. A CAS128 return reads its operands in cycles 2 and 3, so its first
+answer flit is on the pins in cycle 6 and its second in cycle 7.
 
 Clocks, resets and test
 =======================
@@ -555,9 +625,9 @@ One ``clk`` tree reaches every flop and both clock pins of every SRAM. The
 partitions' ``clk`` pins face the top's tree trunks in the west and crossbar
 strips. ``ref_clk`` drives only ``u_tick``. There a prescaler toggles a flop
 once per tick, a two-flop synchronizer brings the toggle into ``clk``, and an
-edge detector makes a one-cycle tick pulse, which a top register sends to the
-banks. The synchronizer's first stage is the only flop that samples a signal
-of the other clock.
+edge detector, reset by the ``clk`` reset, makes a one-cycle tick pulse, which
+a top register sends to the banks. The synchronizer's first stage is the only
+flop that samples a signal of the other clock.
 
 Resets
 ------
@@ -789,14 +859,16 @@ widens the refill select. The first synthesis counts the cells with 2, and
        bank's credit round trip
    * - ``FOP_IN_DEPTH``
      - 4
-     - one flit per cycle over the crossbar's credit round trip
+     - one flit per cycle over the crossbar's credit round trip, and over the
+       LLC's return credit round trip. Both buffers count their port flop as
+       one place
    * - ``RSP_BUF_DEPTH``
      - 8
      - the round trip to the merge with a CAS128 answer's two flits waiting
    * - ``ANSWER_BUF_DEPTH``
      - 4
      - two ingress answers per cycle, one per request port, over the two
-       registers to the port flops
+       registers to the port flops. Also each lane's two answer buffers
    * - ``LLC_CMD_DEPTH``
      - 16
      - one fetch-op per cycle for an LLC round trip of up to 10 cycles
@@ -806,9 +878,6 @@ widens the refill select. The first synthesis counts the cells with 2, and
    * - ``MAX_LINK_CREDITS``
      - 15
      - the neighbours' credit counts on ``mrspN`` and ``llcqN``
-
-The LLC return buffer has one place per ``llcrN`` credit, and the package has
-no parameter for it yet.
 
 Each lane holds a fetch-op's write-back reservation from cycle 7 of the
 request path until its beat leaves after the return, that is for about 6
