@@ -208,7 +208,7 @@ module amo_fop_lane
   assign fetch_go   = is_op && !is_cas && free_any && space_single && !compare_high_pending;
   assign cas_go     = is_cas && free_even && space_double;
   assign compare_go = is_data && (beats == BEATS_COMPARE) && !compare_high_pending;
-  assign swap_go    = is_data && (beats == BEATS_SWAP) && !swap_valid;
+  assign swap_go    = is_data && (beats == BEATS_SWAP) && !swap_valid && !(cas_second && x_bypass);
   assign drop_go    = (is_data && (beats == BEATS_NONE)) || is_unknown;
   assign pass_go    = is_pass && side_space && !barrier_answer_valid;
   assign barrier_go = barrier_request && barrier_grant;
@@ -250,18 +250,26 @@ module amo_fop_lane
   logic                      reply_space_double;
   logic                      cas_second;
   logic                      issue;
+  logic                      pair_bypass;
+  logic                      operands_ready;
 
   // The tag's top bit names the lane, which the port already implies
   assign return_index = return_head[LLC_W +: INDEX_W];
   assign return_data  = return_head[LLC_W-1:0];
   assign return_cas   = (lookup_header[H_OPCODE_LO +: OPCODE_W] == OP_CAS128);
 
+  // Take the swap pair from its register while it is still being written
+  // An LLC that answers in one cycle returns before the pair reaches the
+  // store; the register holds the pair until the second word is written.
+  assign pair_bypass    = swap_valid && (swap_entry == return_index);
+  assign operands_ready = lookup_ready || pair_bypass;
+
   // Issue the operand read when the answers have places
   // A CAS128 waits for its operands and for two cycles of the swap-pair store.
-  assign swap_read_request = return_valid && !cas_second && lookup_ready && return_cas &&
-                             reply_space_double;
-  assign issue = return_valid && !cas_second && lookup_ready &&
-                 (return_cas ? (reply_space_double && swap_read_grant) : reply_space_single);
+  assign swap_read_request = return_valid && !cas_second && operands_ready && return_cas &&
+                             reply_space_double && !pair_bypass;
+  assign issue = return_valid && !cas_second && operands_ready &&
+                 (return_cas ? (reply_space_double && (pair_bypass || swap_read_grant)) : reply_space_single);
   assign return_consume = issue;
 
   amo_fop_port_buffer #(
@@ -287,6 +295,7 @@ module amo_fop_lane
   logic                      x_valid;
   logic                      x_phase;
   logic                      x_cas;
+  logic                      x_bypass;
   logic [INDEX_W-1:0]        x_index;
   logic [LLC_W-1:0]          x_data;
   logic [ENTRY_HEADER_W-1:0] x_header;
@@ -306,13 +315,14 @@ module amo_fop_lane
   always_ff @(posedge clk) begin
     if (issue) begin
       x_cas <= return_cas;
+      x_bypass <= pair_bypass;
       x_index <= return_index;
       x_data <= return_data;
       x_header <= lookup_header;
     end
   end
 
-  assign swap_read_busy    = cas_second;
+  assign swap_read_busy    = cas_second && !x_bypass;
   assign swap_read_address = cas_second ? SWAP_ADDR_W'({LANE[0], x_index[INDEX_W-1:1], 1'b1})
                                         : SWAP_ADDR_W'({LANE[0], return_index[INDEX_W-1:1], 1'b0});
 
@@ -432,6 +442,7 @@ module amo_fop_lane
   logic        x_cas_done;
   logic        low_equal;
   logic [63:0] swap_low;
+  logic [63:0] swap_word;
   logic        match;
   logic [2:0]  cas_status;
   logic [OPCODE_W-1:0] x_opcode;
@@ -461,11 +472,22 @@ module amo_fop_lane
   assign x_cas_done   = x_valid && x_cas && x_phase;
   assign finish       = x_fetch_done || x_cas_done;
 
+  // Select the swap word from the store or the bypassed register
+  // A new swap beat waits while a bypassed return reads the register.
+  always_comb begin
+    if (!x_bypass)
+      swap_word = swap_read_data;
+    else if (x_phase)
+      swap_word = swap_pair[127:64];
+    else
+      swap_word = swap_pair[63:0];
+  end
+
   // Keep the low half of a CAS128 for its second cycle
   always_ff @(posedge clk) begin
     if (x_cas_low) begin
       low_equal <= word_equal;
-      swap_low <= swap_read_data;
+      swap_low <= swap_word;
     end
   end
 
@@ -488,7 +510,7 @@ module amo_fop_lane
                           !x_cas && x_header[H_WORD_LO],
                           x_llc_tag,
                           1'b1};
-  assign beat1_command = {match ? swap_read_data : x_data[127:64],
+  assign beat1_command = {match ? swap_word : x_data[127:64],
                           1'b1,
                           1'b1,
                           x_llc_tag,

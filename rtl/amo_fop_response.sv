@@ -61,6 +61,8 @@ module amo_fop_response
   logic [REPLY_W-1:0]         reply_first;
   logic [REPLY_W-1:0]         side_first;
   logic                       prefer_side;
+  logic                       pair_open;
+  logic                       pair_first;
   logic                       can_send;
   logic                       send_reply;
   logic                       send_side;
@@ -87,14 +89,19 @@ module amo_fop_response
   assign side_first  = (side_count != '0) ? side_head : side_in;
 
   // Alternate between the kinds when both wait
+  // The merge takes the lane's next flit as a CAS128's second, so no side
+  // answer may leave between the two flits of a pair.
   assign can_send   = (credits != '0);
-  assign send_reply = can_send && reply_ready && (!side_ready || !prefer_side);
-  assign send_side  = can_send && side_ready && (!reply_ready || prefer_side);
+  assign send_reply = can_send && reply_ready && (!side_ready || !prefer_side || pair_open);
+  assign send_side  = can_send && side_ready && !pair_open && (!reply_ready || prefer_side);
   assign chosen     = send_side ? side_first : reply_first;
 
   assign reply_bypass   = send_reply && (reply_count == '0);
   assign side_bypass    = send_side && (side_count == '0);
   assign reply0_written = reply0_push && !reply_bypass;
+
+  // Mark the first flit of a CAS128 pair
+  assign pair_first = (reply_first[RS_OPCODE_LO +: OPCODE_W] == OP_CAS128) && !reply_first[RS_SECOND];
 
   // Write replies behind their gates
   assign reply_tail   = reply_head + reply_count[REPLY_POINTER_W-1:0];
@@ -150,6 +157,7 @@ module amo_fop_response
       reply_reserved <= '0;
       side_reserved <= '0;
       prefer_side <= 1'b0;
+      pair_open <= 1'b0;
       credit_sampled <= 1'b0;
       credits <= CREDIT_W'(RSP_BUF_DEPTH);
     end else begin
@@ -162,6 +170,8 @@ module amo_fop_response
       side_reserved <= side_reserved + SIDE_COUNT_W'(side_reserve) - SIDE_COUNT_W'(barrier_push);
       if (reply_ready && side_ready && can_send)
         prefer_side <= send_reply;
+      if (send_reply)
+        pair_open <= !pair_open && pair_first;
       credit_sampled <= rsp_credit;
       credits <= credits + CREDIT_W'(credit_sampled) - CREDIT_W'(send_reply || send_side);
     end
