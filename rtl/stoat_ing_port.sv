@@ -101,14 +101,16 @@ module stoat_ing_port
     end
   end
 
-  // Return one credit per cycle, one per free place, only after reset
+  // Return one credit per cycle, one per free place, only after reset. A place freed
+  // this cycle is credited in the next unless an older one is still owed, so the round
+  // trip is 3 cycles and one place is spare.
   always_ff @(posedge clk) begin
     if (reset) begin
       credits_owed <= OWED_W'(MREQ_BUF_DEPTH);
       mreq_credit <= 1'b0;
     end else begin
-      credits_owed <= credits_owed - OWED_W'(credits_owed != '0) + OWED_W'(head_pop);
-      mreq_credit <= credits_owed != '0;
+      credits_owed <= head_pop ? credits_owed : (credits_owed - OWED_W'(credits_owed != '0));
+      mreq_credit <= head_pop | (credits_owed != '0);
     end
   end
 

@@ -45,6 +45,7 @@ module stoat_rsp
     stoat_rsp_lane u_lane (
       .clk          (clk),
       .reset        (reset),
+      .link_reset   (~rst_n),
       .scan_en      (scan_en),
       .rsp_valid    (rsp_valid[l]),
       .rsp_flit     (rsp_flit[l]),

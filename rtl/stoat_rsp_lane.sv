@@ -5,6 +5,7 @@ module stoat_rsp_lane
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              link_reset,
   input  logic              scan_en,
 
   // Lane responses from the fetch-op partition
@@ -134,15 +135,18 @@ module stoat_rsp_lane
       rsp_credit <= send_lane;
   end
 
-  // Count the mesh's credits, none until it returns them after reset
+  // Count the mesh's credits, none until it returns them after reset. The mesh may send
+  // its first credit in the first cycle after reset ends, while the local reset register
+  // still holds, so the counter clears on the synchronised reset and the sample has none.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      credit_seen <= 1'b0;
+    credit_seen <= mrsp_credit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_reset)
       link_credit <= '0;
-    end else begin
-      credit_seen <= mrsp_credit;
+    else
       link_credit <= link_credit + LINK_W'(credit_seen) - LINK_W'(port_load);
-    end
   end
 
   // Port flop, cycle 5 of the return plan
