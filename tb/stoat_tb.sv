@@ -1,0 +1,2292 @@
+// Stoat-AMO top-level testbench
+
+`timescale 1ns/1ps
+
+module stoat_tb;
+
+  import stoat_pkg::*;
+  import stoat_model::*;
+
+  // Edges the block may take to act on a reset, and the first credits after it
+  localparam int RESET_GRACE  = 6;
+  localparam int FIRST_CREDIT = 8;
+
+  // Domains of the directed runs
+  localparam int VICTIM_DOMAIN  = 2;
+  localparam int HAMMER_DOMAIN  = 5;
+  localparam int OPCODE_DOMAIN  = 1;
+  localparam int LIMIT_DOMAIN   = 3;
+  localparam int RELEASE_DOMAIN = 4;
+
+  // Run settings
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  longint cycle_limit;
+  int     reset_length;
+
+  // Clocks, reset and test pins
+  logic        clk;
+  logic        ref_clk;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
+
+  // Block ports by interface, index = port or lane
+  logic         mreq_valid  [2];
+  logic [159:0] mreq_flit   [2];
+  logic         mreq_credit [2];
+  logic         mrsp_valid  [2];
+  logic [127:0] mrsp_flit   [2];
+  logic         mrsp_credit [2];
+  logic         llcq_valid  [2];
+  logic [127:0] llcq_flit   [2];
+  logic         llcq_credit [2];
+  logic         llcr_valid  [2];
+  logic [5:0]   llcr_tag    [2];
+  logic [127:0] llcr_flit   [2];
+  logic         llcr_credit [2];
+
+  // Neighbour settings, switchable per run
+  int   sender_gap_percent   [2];
+  logic sender_hold          [2];
+  int   response_depth       [2];
+  int   response_drain_min   [2];
+  int   response_drain_max   [2];
+  int   response_withhold    [2];
+  logic response_hold        [2];
+  int   llc_command_depth    [2];
+  int   llc_command_delay    [2];
+  int   llc_latency_min      [2];
+  int   llc_latency_max      [2];
+  int   llc_withhold         [2];
+  logic llc_hold             [2];
+  int   llc_return_depth     [2];
+  int   llc_held             [2];
+
+  // Bench state
+  Model   model;
+  longint cycle;
+  bit     judging;
+  int     reset_cycles_seen;
+  longint reset_release_cycle;
+  longint first_credit_cycle [2];
+  longint first_return_credit_cycle [2];
+  longint heads_seen;
+  longint heads_port [2];
+  longint llcq_flits [2];
+  longint llcq_paired [2];
+  longint llcq_reads [2];
+  longint llcq_beats [2];
+  longint bench_errors_before;
+  int     tag_next [128];
+  bit     pending_key [bit [14:0]];
+  int     cases_passed;
+  int     reset_count;
+  bit     stalled;
+
+  // Sender state
+  Request send_queue [2][$];
+  Request on_pins [2][$];
+  int     send_credits [2];
+  int     data_left [2];
+  Request data_request [2];
+  int     monitor_data_left [2];
+
+  // Receiver state
+  int     response_free [2];
+  int     response_credits_out [2];
+  longint response_drain [2][$];
+
+  // The block
+  stoat_amo dut (
+    .clk          (clk),
+    .ref_clk      (ref_clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .mreq0_valid  (mreq_valid[0]),
+    .mreq0_flit   (mreq_flit[0]),
+    .mreq0_credit (mreq_credit[0]),
+    .mreq1_valid  (mreq_valid[1]),
+    .mreq1_flit   (mreq_flit[1]),
+    .mreq1_credit (mreq_credit[1]),
+    .mrsp0_valid  (mrsp_valid[0]),
+    .mrsp0_flit   (mrsp_flit[0]),
+    .mrsp0_credit (mrsp_credit[0]),
+    .mrsp1_valid  (mrsp_valid[1]),
+    .mrsp1_flit   (mrsp_flit[1]),
+    .mrsp1_credit (mrsp_credit[1]),
+    .llcq0_valid  (llcq_valid[0]),
+    .llcq0_flit   (llcq_flit[0]),
+    .llcq0_credit (llcq_credit[0]),
+    .llcq1_valid  (llcq_valid[1]),
+    .llcq1_flit   (llcq_flit[1]),
+    .llcq1_credit (llcq_credit[1]),
+    .llcr0_valid  (llcr_valid[0]),
+    .llcr0_tag    (llcr_tag[0]),
+    .llcr0_flit   (llcr_flit[0]),
+    .llcr0_credit (llcr_credit[0]),
+    .llcr1_valid  (llcr_valid[1]),
+    .llcr1_tag    (llcr_tag[1]),
+    .llcr1_flit   (llcr_flit[1]),
+    .llcr1_credit (llcr_credit[1])
+  );
+
+  // LLC slices, one per lane
+  stoat_llc_model u_llc0 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .lane             (0),
+    .cycle            (cycle),
+    .command_depth    (llc_command_depth[0]),
+    .command_delay_max (llc_command_delay[0]),
+    .latency_min      (llc_latency_min[0]),
+    .latency_max      (llc_latency_max[0]),
+    .withhold_percent (llc_withhold[0]),
+    .withhold_all     (llc_hold[0]),
+    .return_depth     (llc_return_depth[0]),
+    .llcq_valid       (llcq_valid[0]),
+    .llcq_flit        (llcq_flit[0]),
+    .llcq_credit      (llcq_credit[0]),
+    .llcr_valid       (llcr_valid[0]),
+    .llcr_tag         (llcr_tag[0]),
+    .llcr_flit        (llcr_flit[0]),
+    .llcr_credit      (llcr_credit[0]),
+    .held             (llc_held[0])
+  );
+
+  stoat_llc_model u_llc1 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .lane             (1),
+    .cycle            (cycle),
+    .command_depth    (llc_command_depth[1]),
+    .command_delay_max (llc_command_delay[1]),
+    .latency_min      (llc_latency_min[1]),
+    .latency_max      (llc_latency_max[1]),
+    .withhold_percent (llc_withhold[1]),
+    .withhold_all     (llc_hold[1]),
+    .return_depth     (llc_return_depth[1]),
+    .llcq_valid       (llcq_valid[1]),
+    .llcq_flit        (llcq_flit[1]),
+    .llcq_credit      (llcq_credit[1]),
+    .llcr_valid       (llcr_valid[1]),
+    .llcr_tag         (llcr_tag[1]),
+    .llcr_flit        (llcr_flit[1]),
+    .llcr_credit      (llcr_credit[1]),
+    .held             (llc_held[1])
+  );
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    period_ns = 1.0718;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Run the reference clock apart from clk
+  initial begin
+    ref_clk = 1'b0;
+    #3.3;
+    forever #5.0 ref_clk = ~ref_clk;
+  end
+
+  // ------------------------------------------------------------------
+  // Mesh request senders
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (!rst_n) begin
+        send_credits[p] = 0;
+        data_left[p] = 0;
+        mreq_valid[p] <= 1'b0;
+        mreq_flit[p] <= '0;
+      end else begin
+        if (mreq_credit[p]) begin
+          send_credits[p]++;
+          if (send_credits[p] > MREQ_BUF_DEPTH)
+            report_error(cycle, $sformatf("mreq%0d credits above the input buffer depth %0d", p, MREQ_BUF_DEPTH));
+        end
+        mreq_valid[p] <= 1'b0;
+
+        // Send a CAS128's data flits as the port's next two flits
+        if (data_left[p] > 0 && $urandom_range(99) >= sender_gap_percent[p]) begin
+          logic [159:0] flit;
+          flit = {$urandom(), 128'd0};
+          flit[127:0] = (data_left[p] == 2) ? data_request[p].compare_value : data_request[p].swap_value;
+          if (send_credits[p] == 0)
+            report_error(cycle, $sformatf("mreq%0d bench sender out of credits inside a CAS128", p));
+          send_credits[p]--;
+          data_left[p]--;
+          mreq_valid[p] <= 1'b1;
+          mreq_flit[p] <= flit;
+        end else if (data_left[p] == 0 && send_queue[p].size() > 0 && !sender_hold[p] &&
+                     send_queue[p][0].not_before <= cycle &&
+                     $urandom_range(99) >= sender_gap_percent[p]) begin
+          Request r;
+          int needed;
+          r = send_queue[p][0];
+          needed = (r.opcode == OP_CAS128) ? 3 : 1;
+          if (send_credits[p] >= needed) begin
+            void'(send_queue[p].pop_front());
+            send_credits[p]--;
+            mreq_valid[p] <= 1'b1;
+            mreq_flit[p] <= r.head_flit();
+            on_pins[p].push_back(r);
+            if (r.opcode == OP_CAS128) begin
+              data_left[p] = 2;
+              data_request[p] = r;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Pin monitor, response receivers and scoreboard calls
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > cycle_limit) begin
+      $display("[%0d] bench watchdog: run exceeded %0d cycles", cycle, cycle_limit);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    if (!rst_n) begin
+      // Start the reset: drop the link state and the model's view
+      if (reset_cycles_seen == 0 && judging)
+        model.reset(cycle);
+      reset_cycles_seen++;
+      for (int p = 0; p < 2; p++) begin
+        response_free[p] = response_depth[p];
+        response_credits_out[p] = 0;
+        response_drain[p].delete();
+        on_pins[p].delete();
+        monitor_data_left[p] = 0;
+        mrsp_credit[p] <= 1'b0;
+        first_credit_cycle[p] = -1;
+        first_return_credit_cycle[p] = -1;
+      end
+
+      // Check that nothing leaves the block once reset has acted
+      if (reset_cycles_seen > RESET_GRACE) begin
+        judging = 1;
+        for (int p = 0; p < 2; p++) begin
+          if (mreq_credit[p] || mrsp_valid[p] || llcq_valid[p] || llcr_credit[p])
+            report_error(cycle, $sformatf("port %0d: credit or valid out of the block in reset (mreq_credit %0d mrsp_valid %0d llcq_valid %0d llcr_credit %0d)",
+                                          p, mreq_credit[p], mrsp_valid[p], llcq_valid[p], llcr_credit[p]));
+        end
+      end
+      reset_release_cycle = cycle + 1;
+    end else begin
+      reset_cycles_seen = 0;
+      if (judging) begin
+        for (int p = 0; p < 2; p++) begin
+          // First credits within the specification's cycles after reset
+          if (mreq_credit[p] && first_credit_cycle[p] < 0)
+            first_credit_cycle[p] = cycle;
+          if (llcr_credit[p] && first_return_credit_cycle[p] < 0)
+            first_return_credit_cycle[p] = cycle;
+          if (cycle == reset_release_cycle + FIRST_CREDIT) begin
+            if (first_credit_cycle[p] < 0)
+              report_error(cycle, $sformatf("no mreq%0d credit within %0d cycles after reset", p, FIRST_CREDIT));
+            if (first_return_credit_cycle[p] < 0)
+              report_error(cycle, $sformatf("no llcr%0d credit within %0d cycles after reset", p, FIRST_CREDIT));
+          end
+
+          // Head and data flits at the request pins
+          if (mreq_valid[p]) begin
+            if (monitor_data_left[p] > 0) begin
+              monitor_data_left[p]--;
+            end else if (on_pins[p].size() == 0) begin
+              report_error(cycle, $sformatf("mreq%0d bench flit with no request", p));
+            end else begin
+              Request r;
+              r = on_pins[p].pop_front();
+              if (mreq_flit[p] != r.head_flit())
+                report_error(cycle, $sformatf("mreq%0d bench head flit differs from its request", p));
+              pending_key.delete(r.key());
+              model.arrive(r, cycle);
+              heads_seen++;
+              heads_port[p]++;
+              if (r.opcode == OP_CAS128)
+                monitor_data_left[p] = 2;
+            end
+          end
+        end
+
+        // LLC ports
+        for (int l = 0; l < 2; l++) begin
+          if (llcq_valid[l]) begin
+            llcq_flits[l]++;
+            if (llcq_flit[l][LQ_RD_VALID])
+              llcq_reads[l]++;
+            if (llcq_flit[l][LQ_WB_VALID])
+              llcq_beats[l]++;
+            if (llcq_flit[l][LQ_RD_VALID] && llcq_flit[l][LQ_WB_VALID])
+              llcq_paired[l]++;
+            model.llc_command(l, llcq_flit[l], cycle);
+          end
+          if (llcr_valid[l])
+            model.llc_return(l, llcr_tag[l], cycle);
+        end
+      end
+
+      // Mesh response receivers
+      for (int p = 0; p < 2; p++) begin
+        if (mrsp_valid[p]) begin
+          int drain;
+          if (response_credits_out[p] == 0)
+            report_error(cycle, $sformatf("mrsp%0d flit without a credit", p));
+          else
+            response_credits_out[p]--;
+          if (judging)
+            model.answer(p, mrsp_flit[p], cycle);
+          drain = response_drain_min[p];
+          if (response_drain_max[p] > response_drain_min[p])
+            drain += $urandom_range(response_drain_max[p] - response_drain_min[p]);
+          response_drain[p].push_back(cycle + drain);
+        end
+        while (response_drain[p].size() > 0 && response_drain[p][0] <= cycle) begin
+          void'(response_drain[p].pop_front());
+          response_free[p]++;
+        end
+        mrsp_credit[p] <= 1'b0;
+        if (response_free[p] > 0 && !response_hold[p] && $urandom_range(99) >= response_withhold[p]) begin
+          mrsp_credit[p] <= 1'b1;
+          response_free[p]--;
+          response_credits_out[p]++;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Request helpers
+
+  function automatic int core_of(input int domain, input int k);
+    return domain * 12 + (k % 12);
+  endfunction
+
+  function automatic logic [7:0] allocate_tag(input int core);
+    for (int i = 0; i < 256; i++) begin
+      logic [7:0] tag;
+      tag = tag_next[core][7:0];
+      tag_next[core]++;
+      if (!model.key_busy({core[6:0], tag}) && !pending_key.exists({core[6:0], tag})) begin
+        pending_key[{core[6:0], tag}] = 1;
+        return tag;
+      end
+    end
+    report_error(cycle, $sformatf("bench: core %0d has no free tag", core));
+    return 8'd0;
+  endfunction
+
+  function automatic Request make(input int opcode, input int domain, input int core,
+                                  input logic [43:0] address, input logic [63:0] operand);
+    Request r;
+    r = new();
+    r.opcode = opcode[3:0];
+    r.domain = domain[2:0];
+    r.core = core[6:0];
+    r.tag = allocate_tag(core);
+    r.address = address;
+    r.operand = operand;
+    r.filler = $urandom();
+    return r;
+  endfunction
+
+  function automatic Request make_cas(input int domain, input int core, input logic [43:0] address,
+                                     input logic [127:0] compare_value, input logic [127:0] swap_value);
+    Request r;
+    r = make(OP_CAS128, domain, core, address, {$urandom(), $urandom()});
+    r.compare_value = compare_value;
+    r.swap_value = swap_value;
+    return r;
+  endfunction
+
+  function automatic void expect_status(Request r, input logic [2:0] status);
+    r.check_status = 1;
+    r.wanted_status = status;
+  endfunction
+
+  function automatic void send(Request r, input int port);
+    r.port = port;
+    send_queue[port].push_back(r);
+  endfunction
+
+  function automatic void send_at(Request r, input int port, input longint at_cycle);
+    r.not_before = at_cycle;
+    send(r, port);
+  endfunction
+
+  // A line of a domain at a chosen bank, set and lane
+  function automatic logic [37:0] pick_line(input int domain, input int bank, input int set,
+                                            input int lane, input int index);
+    logic [31:0] tag;
+    logic [37:0] line;
+    for (int k = 0; k < 2; k++) begin
+      tag = {domain[2:0], 1'b1, k[3:0], index[23:0]};
+      line = line_from_hash(bank[1:0], set[3:0], tag);
+      if (line_lane(line) == lane[0]) begin
+        if (line_bank(line) != bank[1:0] || line_set(line) != set[3:0])
+          report_error(cycle, "bench: line hash does not invert");
+        return line;
+      end
+    end
+    report_error(cycle, "bench: no line for the lane");
+    return line;
+  endfunction
+
+  function automatic logic [43:0] word_address(input logic [37:0] line, input int word);
+    return {line, word[2:0], 3'b000};
+  endfunction
+
+  function automatic logic [43:0] pair_address(input logic [37:0] line, input int pair);
+    return {line, pair[1:0], 4'b0000};
+  endfunction
+
+  function automatic logic [63:0] random_operand();
+    case ($urandom_range(5))
+      0: return {$urandom(), $urandom()};
+      1: return 64'($urandom_range(20));
+      2: return -64'($urandom_range(20));
+      3: return {1'b1, 31'($urandom()), $urandom()};
+      4: return {1'b0, 31'($urandom()), $urandom()};
+      default: return {32'd0, $urandom()};
+    endcase
+  endfunction
+
+  function automatic logic [63:0] config_operand(input bit write, input int domain, input int limit,
+                                                 input int weight, input int watchdog);
+    logic [63:0] operand;
+    operand = {$urandom(), $urandom()} & 64'h78FF_FFFF_0000_F0E0;
+    operand[CF_WRITE] = write;
+    operand[CF_DOMAIN_LO +: DOMAIN_W] = domain[2:0];
+    operand[CF_LIMIT_LO +: LIMIT_W] = limit[4:0];
+    operand[CF_WEIGHT_LO +: WEIGHT_W] = weight[3:0];
+    operand[CF_WATCHDOG_LO +: WATCHDOG_W] = watchdog[15:0];
+    return operand;
+  endfunction
+
+  function automatic logic [63:0] barrier_operand(input int barrier, input int participants);
+    logic [63:0] operand;
+    operand = {$urandom(), $urandom()} & 64'hFFFF_FFFF_FFFF_00E0;
+    operand[BR_ID_LO +: BARRIER_W] = barrier[4:0];
+    operand[BR_COUNT_LO +: COUNT_W] = participants[7:0];
+    return operand;
+  endfunction
+
+  // Barrier lines: one address per (domain, barrier)
+  function automatic logic [37:0] barrier_line(input int domain, input int barrier);
+    return pick_line(domain, barrier % 4, (domain + barrier) % 16, (domain + barrier) % 2,
+                     24'h200000 + domain * 32 + barrier);
+  endfunction
+
+  // Waits
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_done(Request r, input int limit_cycles);
+    int waited;
+    int resets;
+    waited = 0;
+    resets = reset_count;
+    if (stalled && limit_cycles > 300)
+      limit_cycles = 300;
+    while (!r.answered && waited < limit_cycles && resets == reset_count) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!r.answered && resets == reset_count)
+      stalled = 1;
+    if (!r.answered && resets == reset_count)
+      report_error(cycle, $sformatf("no answer within %0d cycles: %s", limit_cycles, r.describe()));
+  endtask
+
+  task automatic wait_all(Request list [$], input int limit_cycles);
+    foreach (list[i])
+      wait_done(list[i], limit_cycles);
+  endtask
+
+  // Send, wait and check one request
+  task automatic run_one(Request r, input int port, input logic [2:0] status);
+    expect_status(r, status);
+    send(r, port);
+    wait_done(r, 4000);
+  endtask
+
+  task automatic check_first_value(Request r, input logic [63:0] value, input string what);
+    if (r.answered && r.first_value != value)
+      report_error(cycle, $sformatf("%s: value %h, want %h", what, r.first_value, value));
+  endtask
+
+  function automatic bit senders_idle();
+    return send_queue[0].size() == 0 && send_queue[1].size() == 0 &&
+           on_pins[0].size() == 0 && on_pins[1].size() == 0 &&
+           data_left[0] == 0 && data_left[1] == 0;
+  endfunction
+
+  // Wait until every request is answered and every beat matched
+  task automatic drain(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while ((!senders_idle() || model.outstanding_count() > 0 || model.beats_pending() > 0 ||
+            llc_held[0] > 0 || llc_held[1] > 0) &&
+           waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(40);
+    model.drain_check(cycle);
+  endtask
+
+  // Neighbours at full speed: LLC round trip 1 to 4 cycles, credits back in the next cycle
+  task automatic neighbours_fast();
+    for (int p = 0; p < 2; p++) begin
+      sender_gap_percent[p] = 0;
+      sender_hold[p] = 0;
+      response_depth[p] = 15;
+      response_drain_min[p] = 0;
+      response_drain_max[p] = 0;
+      response_withhold[p] = 0;
+      response_hold[p] = 0;
+      llc_command_depth[p] = 15;
+      llc_command_delay[p] = 0;
+      llc_latency_min[p] = 0;
+      llc_latency_max[p] = 3;
+      llc_withhold[p] = 0;
+      llc_hold[p] = 0;
+      llc_return_depth[p] = 15;
+    end
+  endtask
+
+  // Neighbours with random latency and stalls
+  task automatic neighbours_random(input int stall_percent);
+    for (int p = 0; p < 2; p++) begin
+      sender_gap_percent[p] = stall_percent;
+      sender_hold[p] = 0;
+      response_depth[p] = 1 + $urandom_range(14);
+      response_drain_min[p] = 0;
+      response_drain_max[p] = $urandom_range(8);
+      response_withhold[p] = stall_percent;
+      response_hold[p] = 0;
+      llc_command_depth[p] = 1 + $urandom_range(14);
+      llc_command_delay[p] = $urandom_range(6);
+      llc_latency_min[p] = $urandom_range(3);
+      llc_latency_max[p] = llc_latency_min[p] + $urandom_range(30);
+      llc_withhold[p] = stall_percent;
+      llc_hold[p] = 0;
+      llc_return_depth[p] = 1 + $urandom_range(7);
+    end
+  endtask
+
+  function automatic void case_passed(input string name, input string detail);
+    if (stoat_model::error_count == bench_errors_before) begin
+      $display("[%0d] case %s passed: %s", cycle, name, detail);
+      cases_passed++;
+    end else begin
+      $display("[%0d] case %s FAILED: %s", cycle, name, detail);
+    end
+    bench_errors_before = stoat_model::error_count;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Configuration and locks
+
+  task automatic configure(input int domain, input int limit, input int weight, input int watchdog);
+    Request r;
+    r = make(OP_CONFIG, domain, core_of(domain, 11), 44'h0, config_operand(1, domain, limit, weight, watchdog));
+    run_one(r, $urandom_range(1), ST_OK);
+  endtask
+
+  task automatic acquire(output Request r, input int domain, input int core, input logic [37:0] line, input int port);
+    r = make(OP_ACQ, domain, core, word_address(line, 0), 64'h0);
+    run_one(r, port, ST_OK);
+  endtask
+
+  // Release, sent again after a RETRY
+  task automatic release_lock(input int domain, input int core, input logic [37:0] line, input int port);
+    Request r;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      r = make(OP_REL, domain, core, word_address(line, 0), 64'h0);
+      send(r, port);
+      wait_done(r, 4000);
+      if (!r.answered || r.status != ST_RETRY)
+        break;
+      wait_cycles(4);
+    end
+    if (r.status != ST_OK)
+      report_error(cycle, $sformatf("release of a held lock answered %s: %s", status_name(r.status), r.describe()));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random traffic for the random, credits and reset runs
+
+  logic [37:0] data_lines [8][24];
+  logic [37:0] lock_lines [8][6];
+  logic [37:0] free_lines [8];
+  bit          traffic_on;
+  bit          config_traffic;
+  Request      lock_watch [$];
+  longint      release_due [$];
+  Request      release_watch [$];
+
+  function automatic void build_pools();
+    for (int d = 0; d < 8; d++) begin
+      for (int i = 0; i < 24; i++)
+        data_lines[d][i] = pick_line(d, i % 4, (i * 5 + d) % 16, (i / 4) % 2, 24'h010000 + d * 64 + i);
+      // Four lock lines of a domain share a set, to reach the way rule
+      for (int i = 0; i < 6; i++)
+        lock_lines[d][i] = pick_line(d, (i < 4) ? 1 : i - 2, (i < 4) ? 7 : i, i % 2, 24'h100000 + d * 64 + i);
+      free_lines[d] = pick_line(d, d % 4, 9, d % 2, 24'h180000 + d);
+    end
+  endfunction
+
+  function automatic Request random_request();
+    int domain;
+    int core;
+    int choice;
+    logic [37:0] line;
+    Request r;
+    domain = $urandom_range(7);
+    core = core_of(domain, $urandom_range(10));
+    choice = $urandom_range(99);
+    line = data_lines[domain][$urandom_range(23)];
+    if (choice < 55) begin
+      r = make(OP_ADD + $urandom_range(8), domain, core, word_address(line, $urandom_range(7)), random_operand());
+    end else if (choice < 65) begin
+      logic [43:0] address;
+      logic [127:0] compare_value;
+      address = pair_address(line, $urandom_range(3));
+      compare_value = ($urandom_range(9) < 7) ? model.peek_pair(address) : {$urandom(), $urandom(), $urandom(), $urandom()};
+      r = make_cas(domain, core, address, compare_value, {random_operand(), random_operand()});
+    end else if (choice < 67) begin
+      r = make_cas(domain, core, word_address(line, 1) | 44'h4, '0, '0);
+    end else if (choice < 79) begin
+      r = make(OP_ACQ, domain, core, word_address(lock_lines[domain][$urandom_range(5)], 0), 64'h0);
+      lock_watch.push_back(r);
+    end else if (choice < 82) begin
+      r = make(OP_ADD, domain, core, word_address(lock_lines[domain][$urandom_range(5)], $urandom_range(7)), 64'd1);
+    end else if (choice < 90) begin
+      int barrier;
+      barrier = $urandom_range(3);
+      r = make(OP_BARRIVE, domain, core, word_address(barrier_line(domain, barrier), 0),
+               barrier_operand(barrier, 1 + $urandom_range(3)));
+    end else if (choice < 93) begin
+      int barrier;
+      barrier = $urandom_range(3);
+      r = make(OP_BPOLL, domain, core, word_address(barrier_line(domain, barrier), 0), barrier_operand(barrier, 0));
+    end else if (choice < 95) begin
+      r = make(OP_BARRIVE, domain, core, word_address(barrier_line(domain, 0), 0), barrier_operand(0, 0));
+    end else if (choice < 96) begin
+      r = make(OP_UNUSED, domain, core, word_address(line, 0), random_operand());
+    end else if (choice < 98) begin
+      r = make(OP_REL, domain, core, word_address(free_lines[domain], 0), 64'h0);
+    end else begin
+      r = make(OP_SWAP, domain, core, word_address(line, $urandom_range(7)), random_operand());
+    end
+    return r;
+  endfunction
+
+  // Senders of random requests while traffic_on is set
+  task automatic random_port(input int port, input int rate_percent);
+    while (traffic_on) begin
+      if (send_queue[port].size() < 2 && $urandom_range(99) < rate_percent)
+        send(random_request(), port);
+      @(posedge clk);
+    end
+  endtask
+
+  // Holders release their locks after a random hold
+  task automatic lock_agent(input int hold_max);
+    while (traffic_on || lock_watch.size() > 0 || release_watch.size() > 0) begin
+      for (int i = lock_watch.size() - 1; i >= 0; i--) begin
+        if (lock_watch[i].answered || (!rst_n)) begin
+          if (lock_watch[i].answered && lock_watch[i].status == ST_OK && rst_n) begin
+            Request rel;
+            rel = make(OP_REL, lock_watch[i].domain, lock_watch[i].core, lock_watch[i].address, 64'h0);
+            rel.not_before = cycle + 2 + $urandom_range(hold_max);
+            rel.port = -1;
+            release_watch.push_back(rel);
+          end
+          lock_watch.delete(i);
+        end
+      end
+      for (int i = release_watch.size() - 1; i >= 0; i--) begin
+        Request rel;
+        rel = release_watch[i];
+        if (!rst_n) begin
+          release_watch.delete(i);
+        end else if (!rel.arrived && rel.port < 0) begin
+          if (rel.not_before <= cycle)
+            send(rel, $urandom_range(1));
+        end else if (rel.answered) begin
+          if (rel.status == ST_RETRY) begin
+            Request again;
+            again = make(OP_REL, rel.domain, rel.core, rel.address, 64'h0);
+            again.not_before = cycle + 3;
+            again.port = -1;
+            release_watch[i] = again;
+          end else begin
+            release_watch.delete(i);
+          end
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // One configuration change at a time
+  task automatic config_agent();
+    while (traffic_on) begin
+      wait_cycles(200 + $urandom_range(300));
+      if (traffic_on && config_traffic && rst_n) begin
+        Request r;
+        int domain;
+        domain = $urandom_range(7);
+        if ($urandom_range(3) == 0)
+          r = make(OP_CONFIG, domain, core_of(domain, 11), 44'h0, config_operand(0, domain, 0, 0, 0));
+        else
+          r = make(OP_CONFIG, domain, core_of(domain, 11), 44'h0,
+                   config_operand(1, domain, 3 + $urandom_range(13), 1 + $urandom_range(14), 1000));
+        send(r, $urandom_range(1));
+        wait_done(r, 4000);
+      end
+    end
+  endtask
+
+  task automatic random_traffic(input int cycles, input int rate_percent, input int hold_max);
+    traffic_on = 1;
+    fork
+      random_port(0, rate_percent);
+      random_port(1, rate_percent);
+      lock_agent(hold_max);
+      config_agent();
+      begin
+        wait_cycles(cycles);
+        traffic_on = 0;
+      end
+    join
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: workload
+
+  // Wait until the block is idle and a port's sender holds every credit
+  task automatic settle(input int port);
+    int waited;
+    waited = 0;
+    while ((model.outstanding_count() > 0 || model.beats_pending() > 0 || !senders_idle() ||
+            llc_held[0] > 0 || llc_held[1] > 0 || send_credits[port] < MREQ_BUF_DEPTH) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic test_workload();
+    Request r;
+    logic [37:0] line;
+    longint window_start;
+    longint window_end;
+    longint heads_start;
+    longint reads_start [2];
+    longint flits_start [2];
+    longint paired_start [2];
+    longint beats_start [2];
+    longint fetch_start;
+    longint reads;
+    longint flits;
+    longint paired;
+    longint beats;
+    real rate;
+    real fetch_rate;
+    reads = 0;
+    flits = 0;
+    paired = 0;
+    beats = 0;
+
+    // Probes: single fetch-ops over every bank and lane, the block idle
+    neighbours_fast();
+    for (int i = 0; i < 72; i++) begin
+      int domain;
+      int bank;
+      int lane;
+      int port;
+      domain = i % 8;
+      bank = (i / 2) % 4;
+      lane = (i / 8) % 2;
+      port = i % 2;
+      line = pick_line(domain, bank, i % 16, lane, 24'h300000 + i);
+      if (i < 64)
+        r = make(OP_ADD + (i % 9), domain, core_of(domain, i), word_address(line, i % 8), random_operand());
+      else
+        r = make_cas(domain, core_of(domain, i), pair_address(line, i % 4),
+                     model.peek_pair(pair_address(line, i % 4)), {random_operand(), random_operand()});
+      r.measure = 1;
+      settle(port);
+      run_one(r, port, ST_OK);
+    end
+    $display("FIGURE req_to_llc_cycles %0d", model.worst_request_to_llc);
+    $display("FIGURE llc_to_rsp_cycles %0d", model.worst_llc_to_response);
+    $display("[%0d] probes: CAS128 first answer flit %0d cycles after its LLC data", cycle, model.worst_cas_to_response);
+    if (model.worst_cas_to_response > 6)
+      report_error(cycle, $sformatf("CAS128 first answer flit %0d cycles after its LLC data, the specification gives 6",
+                                    model.worst_cas_to_response));
+    if (model.measured_request_to_llc < 64 || model.worst_request_to_llc == 0)
+      report_error(cycle, "probes: fetch-ops not measured");
+    if (model.worst_request_to_llc > 9)
+      report_error(cycle, $sformatf("request to LLC read takes %0d cycles, the specification allows 9", model.worst_request_to_llc));
+    if (model.worst_llc_to_response > 6)
+      report_error(cycle, $sformatf("LLC data to answer takes %0d cycles, the specification allows 6", model.worst_llc_to_response));
+    case_passed("probes", $sformatf("%0d single fetch-ops over every bank and lane, worst %0d cycles to the LLC and %0d back",
+                                    model.measured_request_to_llc, model.worst_request_to_llc, model.worst_llc_to_response));
+
+    // Sustained load: both ports every cycle, each port alternating lanes
+    workload_retries = 0;
+    workload_rel_retries = 0;
+    workload_window_open = 0;
+    workload_fetch_only = 0;
+    traffic_on = 1;
+    fork
+      workload_port(0);
+      workload_port(1);
+      begin
+        wait_cycles(300);
+        window_start = cycle;
+        heads_start = heads_seen;
+        workload_window_open = 1;
+        wait_cycles(3000);
+        workload_window_open = 0;
+        window_end = cycle;
+        rate = real'(heads_seen - heads_start) / real'(window_end - window_start);
+
+        // Case 1: fetch-ops only, so each lane needs one LLC flit per fetch-op
+        workload_fetch_only = 1;
+        wait_cycles(300);
+        for (int l = 0; l < 2; l++) begin
+          reads_start[l] = llcq_reads[l];
+          flits_start[l] = llcq_flits[l];
+          paired_start[l] = llcq_paired[l];
+          beats_start[l] = llcq_beats[l];
+        end
+        fetch_start = cycle;
+        heads_start = heads_seen;
+        wait_cycles(2000);
+        fetch_rate = real'(heads_seen - heads_start) / real'(cycle - fetch_start);
+        for (int l = 0; l < 2; l++) begin
+          reads += llcq_reads[l] - reads_start[l];
+          flits += llcq_flits[l] - flits_start[l];
+          paired += llcq_paired[l] - paired_start[l];
+          beats += llcq_beats[l] - beats_start[l];
+        end
+        traffic_on = 0;
+      end
+    join
+    drain(20000);
+    $display("FIGURE req_per_cycle %0.4f", rate);
+    if (workload_retries > 0)
+      report_error(cycle, $sformatf("workload: %0d requests of the window answered RETRY (%0d of them RELs sent again)",
+                                    workload_retries, workload_rel_retries));
+    if (rate < 1.999)
+      report_error(cycle, $sformatf("sustained rate %0.4f requests per cycle, the requirement is 1.999", rate));
+    case_passed("sustained", $sformatf("%0.4f request heads per cycle at mreq0 and mreq1 over %0d cycles, no RETRY",
+                                       rate, window_end - window_start));
+    if (fetch_rate < 1.999)
+      report_error(cycle, $sformatf("case 1: %0.4f fetch-ops per cycle, %0d reads and %0d write-back beats in %0d LLC flits",
+                                    fetch_rate, reads, beats, flits));
+    case_passed("1", $sformatf("%0.4f fetch-ops per cycle over 2000 cycles, %0d reads and %0d write-back beats in %0d LLC flits, %0d with both",
+                               fetch_rate, reads, beats, flits, paired));
+  endtask
+
+  int workload_retries;
+  int workload_rel_retries;
+  bit workload_window_open;
+  bit workload_fetch_only;
+
+  // Sustained sender of one port. Slot s of port p goes to bank (s + 2p) % 4 and lane (s + p) % 2,
+  // so the two requests of a cycle always meet different banks and different lanes.
+  task automatic workload_port(input int port);
+    logic [37:0] pool_line [2][4][64];
+    logic [37:0] lock_line [2][4][2];
+    int          lock_state [2][4][2];
+    Request      lock_request [2][4][2];
+    longint      lock_release [2][4][2];
+    int          lock_domain [2][4][2];
+    int          lock_attempts [2][4][2];
+    Request      counted [$];
+    int          next [2][4];
+    int          slot;
+    slot = 0;
+    for (int l = 0; l < 2; l++) begin
+      for (int b = 0; b < 4; b++) begin
+        next[l][b] = 0;
+        for (int i = 0; i < 64; i++)
+          pool_line[l][b][i] = pick_line(i % 8, b, (i / 8 + i) % 16, l, 24'h020000 + port * 4096 + l * 1024 + b * 256 + i);
+        // Each lock has a (bank, domain) of its own, so no two RELs share a release buffer
+        for (int i = 0; i < 2; i++) begin
+          lock_domain[l][b][i] = 4 * port + 2 * i + l;
+          lock_line[l][b][i] = pick_line(lock_domain[l][b][i], b, (i * 5 + b) % 16, l, 24'h120000 + port * 256 + l * 64 + b * 8 + i);
+          lock_state[l][b][i] = 0;
+        end
+      end
+    end
+    while (traffic_on) begin
+
+      // Move the locks along: 1 acquiring, 2 held, 3 releasing
+      for (int l = 0; l < 2; l++) begin
+        for (int b = 0; b < 4; b++) begin
+          for (int i = 0; i < 2; i++) begin
+            if (lock_state[l][b][i] == 1 && lock_request[l][b][i].answered) begin
+              lock_state[l][b][i] = (lock_request[l][b][i].status == ST_OK) ? 2 : 0;
+              lock_release[l][b][i] = cycle + 4 + $urandom_range(16);
+            end else if (lock_state[l][b][i] == 3 && lock_request[l][b][i].answered) begin
+              lock_state[l][b][i] = (lock_request[l][b][i].status == ST_RETRY) ? 2 : 0;
+            end
+          end
+        end
+      end
+
+      // Count RETRY answers to requests sent in the window
+      for (int i = counted.size() - 1; i >= 0; i--) begin
+        if (counted[i].answered) begin
+          if (counted[i].status == ST_RETRY) begin
+            workload_retries++;
+            if (workload_retries <= 3)
+              $display("[%0d] workload: RETRY to %s", cycle, counted[i].describe());
+          end
+          counted.delete(i);
+        end
+      end
+
+      while (send_queue[port].size() < 4) begin
+        int choice;
+        int domain;
+        int lane;
+        int bank;
+        int due;
+        Request r;
+        lane = (slot + port) % 2;
+        bank = (slot + 2 * port) % 4;
+        choice = $urandom_range(99);
+        r = null;
+
+        // A held lock of this slot's bank and lane due for release
+        due = -1;
+        for (int i = 0; i < 2; i++)
+          if (due < 0 && lock_state[lane][bank][i] == 2 && lock_release[lane][bank][i] <= cycle)
+            due = i;
+        if (due >= 0) begin
+          r = make(OP_REL, lock_domain[lane][bank][due], core_of(lock_domain[lane][bank][due], 11),
+                   word_address(lock_line[lane][bank][due], 0), 64'h0);
+          if (lock_attempts[lane][bank][due] > 0)
+            workload_rel_retries++;
+          lock_attempts[lane][bank][due]++;
+          lock_request[lane][bank][due] = r;
+          lock_state[lane][bank][due] = 3;
+        end
+        if (r == null && choice < 12 && !workload_fetch_only) begin
+          int k;
+          k = $urandom_range(1);
+          if (lock_state[lane][bank][k] == 0) begin
+            r = make(OP_ACQ, lock_domain[lane][bank][k], core_of(lock_domain[lane][bank][k], 10),
+                     word_address(lock_line[lane][bank][k], 0), 64'h0);
+            lock_request[lane][bank][k] = r;
+            lock_state[lane][bank][k] = 1;
+            lock_attempts[lane][bank][k] = 0;
+          end
+        end
+        if (r == null && choice >= 12 && choice < 24 && !workload_fetch_only) begin
+          // Each domain keeps to one barrier, even domains on lane 0 and odd ones on lane 1
+          domain = 2 * $urandom_range(3) + lane;
+          r = make((choice < 21) ? OP_BARRIVE : OP_BPOLL, domain, core_of(domain, $urandom_range(9)),
+                   word_address(pick_line(domain, bank, (domain + 3) % 16, lane, 24'h220000 + lane * 64 + domain * 4 + bank), 0),
+                   barrier_operand(16, 1 + $urandom_range(5)));
+        end
+        if (r == null) begin
+          domain = next[lane][bank] % 8;
+          r = make(OP_ADD + $urandom_range(8), domain, core_of(domain, $urandom_range(9)),
+                   word_address(pool_line[lane][bank][next[lane][bank]], $urandom_range(7)), random_operand());
+          next[lane][bank] = (next[lane][bank] + 1) % 64;
+        end
+        send(r, port);
+        if (workload_window_open)
+          counted.push_back(r);
+        slot++;
+      end
+      @(posedge clk);
+    end
+    // Release every lock still held once the traffic has stopped
+    for (int l = 0; l < 2; l++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < 2; i++) begin
+          if (lock_state[l][b][i] == 1 || lock_state[l][b][i] == 3) begin
+            wait_done(lock_request[l][b][i], 2000);
+            if (lock_state[l][b][i] == 1 && lock_request[l][b][i].status == ST_OK)
+              lock_state[l][b][i] = 2;
+            if (lock_state[l][b][i] == 3 && lock_request[l][b][i].status == ST_RETRY)
+              lock_state[l][b][i] = 2;
+          end
+          if (lock_state[l][b][i] == 2)
+            release_lock(lock_domain[l][b][i], core_of(lock_domain[l][b][i], 11), lock_line[l][b][i], port);
+          lock_state[l][b][i] = 0;
+        end
+      end
+    end
+    foreach (counted[i]) begin
+      wait_done(counted[i], 4000);
+      if (counted[i].status == ST_RETRY)
+        workload_retries++;
+    end
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // Run: isolation
+
+  // Victim: one fetch-op per cycle on mreq1, lane 0 lines then lane 1 lines.
+  // Hammer: an ACQ of one held line on mreq0 every cycle.
+  task automatic victim_phase(input bit hammer, output real rpc);
+    Request victim [$];
+    Request hammer_list [$];
+    Request holder;
+    logic [37:0] lock_x;
+    longint start;
+    longint window_start;
+    int ok_in_window;
+    int on_port [2];
+    int retried;
+    lock_x = pick_line(HAMMER_DOMAIN, 0, 4, 0, 24'h500000);
+
+    // Hold the hammered lock
+    if (hammer)
+      acquire(holder, HAMMER_DOMAIN, core_of(HAMMER_DOMAIN, 0), lock_x, 0);
+    settle(1);
+
+    // Same victim load both times
+    start = cycle + 20;
+    for (int i = 0; i < 2400; i++) begin
+      int lane;
+      logic [37:0] line;
+      Request r;
+      lane = (i < 1200) ? 0 : 1;
+      line = pick_line(VICTIM_DOMAIN, i % 4, (i / 4) % 16, lane, 24'h510000 + i);
+      r = make(OP_ADD + (i % 9), VICTIM_DOMAIN, core_of(VICTIM_DOMAIN, i), word_address(line, i % 8), 64'(i * 7 + 1));
+      expect_status(r, ST_OK);
+      victim.push_back(r);
+      send_at(r, 1, start + i);
+      if (hammer) begin
+        Request h;
+        h = make(OP_ACQ, HAMMER_DOMAIN, core_of(HAMMER_DOMAIN, 1 + (i % 11)), word_address(lock_x, 0), 64'h0);
+        hammer_list.push_back(h);
+        send_at(h, 0, start + i);
+      end
+    end
+    wait_all(victim, 20000);
+
+    // OK answers in a window of 2,000 cycles from 200 cycles after the first request
+    window_start = start + 200;
+    ok_in_window = 0;
+    on_port[0] = 0;
+    on_port[1] = 0;
+    foreach (victim[i]) begin
+      if (victim[i].status == ST_OK && victim[i].answer_cycle >= window_start && victim[i].answer_cycle < window_start + 2000)
+        ok_in_window++;
+      on_port[victim[i].answer_port]++;
+    end
+    rpc = real'(ok_in_window) / 2000.0;
+    if (on_port[0] < 1000 || on_port[1] < 1000)
+      report_error(cycle, $sformatf("isolation: victim answers %0d on mrsp0 and %0d on mrsp1", on_port[0], on_port[1]));
+
+    // Let the hammered lock go round its waiters
+    if (hammer) begin
+      retried = 0;
+      foreach (hammer_list[i])
+        if (hammer_list[i].answered && hammer_list[i].status == ST_RETRY)
+          retried++;
+      $display("[%0d] isolation: hammer sent %0d ACQs, %0d answered RETRY", cycle, hammer_list.size(), retried);
+      if (retried < 2000)
+        report_error(cycle, $sformatf("isolation: the hammer drew only %0d RETRY", retried));
+      release_lock(HAMMER_DOMAIN, core_of(HAMMER_DOMAIN, 0), lock_x, 1);
+      foreach (hammer_list[i]) begin
+        wait_done(hammer_list[i], 4000);
+        if (hammer_list[i].status == ST_OK)
+          release_lock(HAMMER_DOMAIN, hammer_list[i].core, lock_x, 1);
+      end
+    end
+  endtask
+
+  task automatic test_isolation();
+    real alone;
+    real hammered;
+    neighbours_fast();
+    victim_phase(0, alone);
+    victim_phase(1, hammered);
+    drain(20000);
+    $display("FIGURE victim_alone_rpc %0.4f", alone);
+    $display("FIGURE victim_hammer_rpc %0.4f", hammered);
+    if (hammered < 0.999 * alone)
+      report_error(cycle, $sformatf("isolation: victim rate %0.4f alone and %0.4f while hammered", alone, hammered));
+    case_passed("5", $sformatf("victim %0.4f OK answers per cycle alone, %0.4f beside a domain hammering one lock, on lane 0 then lane 1",
+                               alone, hammered));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: opcodes
+
+  task automatic test_opcodes();
+    Request r;
+    Request second;
+    logic [37:0] line;
+    logic [37:0] lock_line;
+    logic [63:0] want [$];
+    logic [3:0]  chain_op [$];
+    logic [63:0] chain_operand [$];
+    neighbours_fast();
+
+    // Chain of fetch-ops on one word of each lane, checked against hand values
+    chain_op = '{OP_SWAP, OP_ADD, OP_SMIN, OP_UMIN, OP_SMAX, OP_UMAX, OP_AND, OP_OR, OP_XOR, OP_ADD,
+                 OP_SWAP, OP_SMAX, OP_SMIN, OP_UMAX, OP_ADD};
+    chain_operand = '{64'd5, 64'd1, -64'd1, 64'd3, -64'd7, 64'd2, 64'd1, 64'd8, 64'hF, 64'd0,
+                      64'h8000_0000_0000_0000, 64'h7FFF_FFFF_FFFF_FFFF, -64'd2, 64'hFFFF_FFFF_FFFF_FFF0, 64'd16};
+    want = '{64'h0, 64'd5, 64'd6, -64'd1, 64'd3, 64'd3, 64'd3, 64'd1, 64'd9, 64'd6,
+             64'd6, 64'h8000_0000_0000_0000, 64'h7FFF_FFFF_FFFF_FFFF, -64'd2, 64'hFFFF_FFFF_FFFF_FFFE};
+    for (int lane = 0; lane < 2; lane++) begin
+      line = pick_line(OPCODE_DOMAIN, lane * 2, 3, lane, 24'h400000 + lane);
+      foreach (chain_op[i]) begin
+        r = make(chain_op[i], OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, i), word_address(line, 5), chain_operand[i]);
+        run_one(r, (i + lane) % 2, ST_OK);
+        if (i > 0)
+          check_first_value(r, want[i], $sformatf("%s in the chain, step %0d", opcode_name(chain_op[i]), i));
+      end
+    end
+    case_passed("fetch-ops", "add, and, or, xor, smin, smax, umin, umax and swap on both lanes");
+
+    // CAS128 match, then mismatch, on a known pair
+    line = pick_line(OPCODE_DOMAIN, 1, 6, 1, 24'h400010);
+    run_one(make(OP_SWAP, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 0), word_address(line, 2), 64'h1111_2222_3333_4444), 0, ST_OK);
+    run_one(make(OP_SWAP, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 1), word_address(line, 3), 64'h5555_6666_7777_8888), 1, ST_OK);
+    r = make_cas(OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 2), pair_address(line, 1), {64'h5555_6666_7777_8888, 64'h1111_2222_3333_4444},
+                 {64'hDDDD_0000_DDDD_0000, 64'hCCCC_0000_CCCC_0000});
+    run_one(r, 0, ST_OK);
+    check_first_value(r, 64'h1111_2222_3333_4444, "CAS128 match old[63:0]");
+    if (r.second_value != 64'h5555_6666_7777_8888)
+      report_error(cycle, "CAS128 match old[127:64]");
+    second = make_cas(OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 3), pair_address(line, 1), {64'h5555_6666_7777_8888, 64'h1111_2222_3333_4444},
+                      {64'h0, 64'h0});
+    run_one(second, 1, ST_FAIL);
+    check_first_value(second, 64'hCCCC_0000_CCCC_0000, "CAS128 mismatch old[63:0]");
+    if (second.second_value != 64'hDDDD_0000_DDDD_0000)
+      report_error(cycle, "CAS128 mismatch old[127:64]");
+    r = make(OP_ADD, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 4), word_address(line, 3), 64'd0);
+    run_one(r, 0, ST_OK);
+    check_first_value(r, 64'hDDDD_0000_DDDD_0000, "word after a failed CAS128");
+
+    // Misaligned CAS128: ERROR, one flit, data flits dropped
+    r = make_cas(OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 5), word_address(line, 3), '0, '1);
+    run_one(r, 1, ST_ERROR);
+    r = make(OP_ADD, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 6), word_address(line, 2), 64'd0);
+    run_one(r, 1, ST_OK);
+    check_first_value(r, 64'hCCCC_0000_CCCC_0000, "word after a misaligned CAS128");
+    case_passed("CAS128", "match, mismatch and misaligned, with the port taking its next request");
+
+    // Locks
+    lock_line = pick_line(OPCODE_DOMAIN, 2, 11, 0, 24'h400020);
+    line = pick_line(OPCODE_DOMAIN, 3, 11, 1, 24'h400021);
+    run_one(make(OP_ACQ, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 0), word_address(lock_line, 0), 64'h0), 0, ST_OK);
+    run_one(make(OP_REL, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 0), word_address(lock_line, 0), 64'h0), 1, ST_OK);
+    run_one(make(OP_REL, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 0), word_address(lock_line, 0), 64'h0), 0, ST_ERROR);
+    run_one(make(OP_REL, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 1), word_address(line, 0), 64'h0), 1, ST_ERROR);
+    case_passed("locks", "ACQ and REL OK, REL of a free line ERROR");
+
+    // Barriers
+    line = barrier_line(OPCODE_DOMAIN, 3);
+    r = make(OP_BARRIVE, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 0), word_address(line, 0), barrier_operand(3, 2));
+    run_one(r, 0, ST_OK);
+    check_first_value(r, 64'h0, "first of two arrivals");
+    r = make(OP_BARRIVE, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 1), word_address(line, 0), barrier_operand(3, 2));
+    run_one(r, 1, ST_OK);
+    check_first_value(r, 64'h1_0000_0000, "last of two arrivals");
+    r = make(OP_BPOLL, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 2), word_address(line, 0), barrier_operand(3, 0));
+    run_one(r, 0, ST_OK);
+    check_first_value(r, 64'h1, "poll after the last arrival");
+    run_one(make(OP_BARRIVE, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 3), word_address(line, 0), barrier_operand(3, 0)), 1, ST_ERROR);
+    case_passed("barriers", "arrive, last arrive, poll, count zero ERROR");
+
+    // Configuration: reset values, write, read back, every bad field
+    r = make(OP_CONFIG, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 0), 44'h0, config_operand(0, 4, 0, 0, 0));
+    run_one(r, 0, ST_OK);
+    check_first_value(r, {5'd0, 3'd4, 24'd0, 16'd1000, 4'd0, 4'd1, 3'd0, 5'd16}, "configuration reset values");
+    r = make(OP_CONFIG, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 1), 44'h0, config_operand(1, 4, 9, 3, 500));
+    run_one(r, 1, ST_OK);
+    check_first_value(r, {5'd0, 3'd4, 24'd0, 16'd500, 4'd0, 4'd3, 3'd0, 5'd9}, "configuration write answer");
+    run_one(make(OP_CONFIG, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 2), 44'h0, config_operand(1, 4, 0, 3, 500)), 0, ST_ERROR);
+    run_one(make(OP_CONFIG, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 3), 44'h0, config_operand(1, 4, 17, 3, 500)), 1, ST_ERROR);
+    run_one(make(OP_CONFIG, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 4), 44'h0, config_operand(1, 4, 31, 3, 500)), 0, ST_ERROR);
+    run_one(make(OP_CONFIG, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 5), 44'h0, config_operand(1, 4, 9, 0, 500)), 1, ST_ERROR);
+    run_one(make(OP_CONFIG, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 6), 44'h0, config_operand(1, 4, 9, 3, 0)), 0, ST_ERROR);
+    r = make(OP_CONFIG, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 7), 44'h0, config_operand(0, 4, 1, 1, 1));
+    run_one(r, 1, ST_OK);
+    check_first_value(r, {5'd0, 3'd4, 24'd0, 16'd500, 4'd0, 4'd3, 3'd0, 5'd9}, "configuration after bad writes");
+    configure(4, 16, 1, 1000);
+    case_passed("configuration", "reset values, write, read back, limit 0, 17 and 31, weight 0 and watchdog 0 ERROR");
+
+    // Unused opcode
+    run_one(make(OP_UNUSED, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 8), word_address(line, 0), 64'h0), 0, ST_ERROR);
+    run_one(make(OP_UNUSED, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 9), word_address(line, 0), 64'h0), 1, ST_ERROR);
+    case_passed("unused opcode", "ERROR on both ports");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: ordering
+
+  task automatic test_ordering();
+    Request list [$];
+    Request a;
+    Request b;
+    logic [37:0] line;
+    longint at;
+    neighbours_fast();
+
+    // O3: same line on both ports in one cycle, and back to back on one port
+    for (int trial = 0; trial < 8; trial++) begin
+      int domain;
+      domain = trial;
+      line = pick_line(domain, trial % 4, (trial * 3) % 16, trial % 2, 24'h600000 + trial);
+      list.delete();
+      at = cycle + 6;
+      a = make(OP_ADD, domain, core_of(domain, 0), word_address(line, trial % 8), 64'd3);
+      b = make(OP_ADD, domain, core_of(domain, 1), word_address(line, trial % 8), 64'd5);
+      send_at(a, 0, at);
+      send_at(b, 1, at);
+      list.push_back(a);
+      list.push_back(b);
+      for (int k = 0; k < 4; k++) begin
+        Request r;
+        r = make(OP_ADD + (k % 9), domain, core_of(domain, 2 + k), word_address(line, trial % 8), random_operand());
+        send_at(r, trial % 2, at + 1 + k);
+        list.push_back(r);
+      end
+      wait_all(list, 4000);
+
+      // ACQ on both ports in one cycle: one grant, the other waits for the REL
+      at = cycle + 6;
+      a = make(OP_ACQ, domain, core_of(domain, 6), word_address(line, 0), 64'h0);
+      b = make(OP_ACQ, domain, core_of(domain, 7), word_address(line, 0), 64'h0);
+      send_at(a, 0, at);
+      send_at(b, 1, at);
+      wait_cycles(150);
+      if (a.answered == b.answered)
+        report_error(cycle, $sformatf("O3: ACQs of one line in one cycle: %0d and %0d answered", a.answered, b.answered));
+      if (a.answered) begin
+        release_lock(domain, a.core, line, 0);
+        wait_done(b, 4000);
+        release_lock(domain, b.core, line, 1);
+      end else begin
+        release_lock(domain, b.core, line, 1);
+        wait_done(a, 4000);
+        release_lock(domain, a.core, line, 0);
+      end
+
+      // ACQ back to back on one port, and a fetch-op behind them
+      at = cycle + 6;
+      a = make(OP_ACQ, domain, core_of(domain, 8), word_address(line, 0), 64'h0);
+      b = make(OP_ACQ, domain, core_of(domain, 9), word_address(line, 0), 64'h0);
+      send_at(a, trial % 2, at);
+      send_at(b, trial % 2, at + 1);
+      wait_done(a, 4000);
+      wait_cycles(100);
+      if (b.answered)
+        report_error(cycle, "O3: second ACQ of one line granted while the first holds it");
+      release_lock(domain, a.core, line, 0);
+      wait_done(b, 4000);
+      release_lock(domain, b.core, line, 1);
+    end
+    case_passed("O3", "fetch-ops and ACQs of one line on both ports in one cycle and back to back, 8 domains");
+
+    // O2: CAS128 and fetch-ops on one line with LLC credit stalls
+    llc_withhold[0] = 60;
+    llc_withhold[1] = 60;
+    llc_latency_min[0] = 1;
+    llc_latency_max[0] = 20;
+    llc_latency_min[1] = 1;
+    llc_latency_max[1] = 20;
+    llc_command_depth[0] = 3;
+    llc_command_depth[1] = 3;
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [37:0] others [4];
+      list.delete();
+      line = pick_line(3, lane + 1, 5, lane, 24'h610000 + lane);
+      for (int k = 0; k < 4; k++)
+        others[k] = pick_line(3, k, 6 + k, lane, 24'h610010 + lane * 8 + k);
+      at = cycle + 4;
+      for (int i = 0; i < 40; i++) begin
+        Request r;
+        int kind;
+        kind = $urandom_range(9);
+        if (kind < 4) begin
+          logic [43:0] address;
+          address = pair_address(line, $urandom_range(1));
+          r = make_cas(3, core_of(3, i), address, ($urandom_range(1) == 0) ? model.peek_pair(address) : '0,
+                       {random_operand(), random_operand()});
+        end else if (kind < 8) begin
+          r = make(OP_ADD + $urandom_range(8), 3, core_of(3, i), word_address(line, $urandom_range(3)), random_operand());
+        end else begin
+          r = make(OP_ADD, 3, core_of(3, i), word_address(others[$urandom_range(3)], 1), 64'd1);
+        end
+        send_at(r, i % 2, at + i + $urandom_range(2));
+        list.push_back(r);
+      end
+      wait_all(list, 8000);
+    end
+    neighbours_fast();
+    case_passed("O2", "40 CAS128 and fetch-ops on one line per lane with LLC credits withheld 60% and 1 to 20 cycles latency");
+
+    // O4 and L5: CAS128 returns in one cycle on both lanes, then CAS128 before fetch-ops
+    llc_latency_min[0] = 3;
+    llc_latency_max[0] = 3;
+    llc_latency_min[1] = 3;
+    llc_latency_max[1] = 3;
+    list.delete();
+    at = cycle + 4;
+    for (int i = 0; i < 8; i++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        Request r;
+        logic [43:0] address;
+        line = pick_line(i % 8, i % 4, i + lane, lane, 24'h620000 + i * 2 + lane);
+        address = pair_address(line, i % 4);
+        r = make_cas(i % 8, core_of(i % 8, lane), address, (i % 3 == 0) ? '0 : model.peek_pair(address),
+                     {random_operand(), random_operand()});
+        send_at(r, lane, at + i * 3);
+        list.push_back(r);
+      end
+    end
+    wait_all(list, 4000);
+    case_passed("O4", "8 pairs of CAS128 sent in one cycle on both ports, one per lane");
+    list.delete();
+    at = cycle + 4;
+    for (int i = 0; i < 6; i++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        Request r;
+        logic [43:0] address;
+        line = pick_line(i, (i + 1) % 4, i + 2, lane, 24'h630000 + i * 4 + lane);
+        address = pair_address(line, 0);
+        r = make_cas(i, core_of(i, 0), address, model.peek_pair(address), {random_operand(), random_operand()});
+        send_at(r, lane, at + i * 5);
+        list.push_back(r);
+        for (int k = 0; k < 2; k++) begin
+          line = pick_line(i, (i + 2 + k) % 4, i + 4 + k, lane, 24'h631000 + i * 8 + lane * 2 + k);
+          r = make(OP_ADD + $urandom_range(8), i, core_of(i, 1 + k), word_address(line, k), random_operand());
+          send_at(r, lane, at + i * 5 + 3 + k);
+          list.push_back(r);
+        end
+      end
+    end
+    wait_all(list, 4000);
+    case_passed("L5", "CAS128 followed by two fetch-ops on each lane, 6 rounds");
+    neighbours_fast();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: limits
+
+  // Hold a line, queue a waiter behind it, then count admissions exactly
+  task automatic limit_trial(input int limit, input bit lower_later);
+    Request holder;
+    Request waiter;
+    Request list [$];
+    Request pair_a;
+    Request pair_b;
+    logic [37:0] lock_x;
+    int occupancy;
+    int kinds [$];
+    lock_x = pick_line(LIMIT_DOMAIN, 1, 2, 0, 24'h700000);
+    configure(LIMIT_DOMAIN, limit, 1, 1000);
+    acquire(holder, LIMIT_DOMAIN, core_of(LIMIT_DOMAIN, 0), lock_x, 0);
+
+    // A CAS128 into the empty queue is admitted at any limit, and waits on the held line
+    if (lower_later) begin
+      waiter = make(OP_ACQ, LIMIT_DOMAIN, core_of(LIMIT_DOMAIN, 1), word_address(lock_x, 0), 64'h0);
+      occupancy = 1;
+    end else begin
+      waiter = make_cas(LIMIT_DOMAIN, core_of(LIMIT_DOMAIN, 1), pair_address(lock_x, 2), '0, '1);
+      occupancy = 3;
+    end
+    send(waiter, 1);
+    wait_cycles(30);
+    if (waiter.answered)
+      report_error(cycle, $sformatf("limits %0d: the head was answered %s while its line is held",
+                                    limit, status_name(waiter.status)));
+
+    // Requests one at a time: 3 = CAS128, 1 = fetch-op, 6 and 2 = the same pairs on both ports
+    kinds = '{3, 3, 1, 6, 3, 3, 1, 2, 3, 1, 1, 6, 2, 1, 1};
+    foreach (kinds[i]) begin
+      if (kinds[i] == 6 || kinds[i] == 2) begin
+        int e;
+        bit fits_a;
+        bit fits_b;
+        e = (kinds[i] == 6) ? 3 : 1;
+        pair_a = limit_request(e, i * 2, 0);
+        pair_b = limit_request(e, i * 2 + 1, 1);
+        send_at(pair_a, 0, cycle + 2);
+        send_at(pair_b, 1, cycle + 2);
+        wait_cycles(40);
+        // Either order is allowed; the outcome must match one of them
+        fits_a = (occupancy + e <= limit);
+        fits_b = (occupancy + 2 * e <= limit);
+        if (pair_a.answered && pair_a.status != ST_RETRY)
+          report_error(cycle, "limits: a queued request was answered while its head waits");
+        if (pair_b.answered && pair_b.status != ST_RETRY)
+          report_error(cycle, "limits: a queued request was answered while its head waits");
+        if (fits_b) begin
+          if (pair_a.answered || pair_b.answered)
+            report_error(cycle, $sformatf("limits %0d: pair of %0d entries at %0d refused", limit, e, occupancy));
+          occupancy += 2 * e;
+        end else if (fits_a) begin
+          if (pair_a.answered == pair_b.answered)
+            report_error(cycle, $sformatf("limits %0d: pair of %0d entries at %0d: %0d and %0d refused, one is due",
+                                          limit, e, occupancy, pair_a.answered, pair_b.answered));
+          occupancy += e;
+        end else begin
+          if (!pair_a.answered || !pair_b.answered)
+            report_error(cycle, $sformatf("limits %0d: pair of %0d entries at %0d admitted over the limit", limit, e, occupancy));
+        end
+        list.push_back(pair_a);
+        list.push_back(pair_b);
+      end else begin
+        Request r;
+        bit fits;
+        r = limit_request(kinds[i], i * 2, i % 2);
+        fits = (occupancy + kinds[i] <= limit);
+        if (!fits)
+          expect_status(r, ST_RETRY);
+        send(r, i % 2);
+        wait_cycles(30);
+        if (fits && r.answered)
+          report_error(cycle, $sformatf("limits %0d: %0d entries at %0d refused or answered early", limit, kinds[i], occupancy));
+        if (!fits && !r.answered)
+          report_error(cycle, $sformatf("limits %0d: %0d entries at %0d admitted over the limit", limit, kinds[i], occupancy));
+        if (fits)
+          occupancy += kinds[i];
+        list.push_back(r);
+      end
+    end
+
+    // A lowered limit holds below the occupancy
+    if (lower_later) begin
+      Request r;
+      configure(LIMIT_DOMAIN, 2, 1, 1000);
+      for (int i = 0; i < 3; i++) begin
+        r = limit_request(1, 40 + i, i % 2);
+        expect_status(r, ST_RETRY);
+        send(r, i % 2);
+        list.push_back(r);
+      end
+      wait_cycles(40);
+    end
+
+    // Release: the head goes, then the queue drains
+    release_lock(LIMIT_DOMAIN, holder.core, lock_x, 0);
+    wait_done(waiter, 4000);
+    if (lower_later)
+      release_lock(LIMIT_DOMAIN, waiter.core, lock_x, 1);
+    wait_all(list, 8000);
+    $display("[%0d] limits: limit %0d held %0d entries behind a blocked head", cycle, limit, occupancy);
+  endtask
+
+  function automatic Request limit_request(input int entries, input int index, input int lane);
+    logic [37:0] line;
+    line = pick_line(LIMIT_DOMAIN, 1, 3 + index % 12, lane, 24'h701000 + index);
+    if (entries == 3)
+      return make_cas(LIMIT_DOMAIN, core_of(LIMIT_DOMAIN, 2 + index % 9), pair_address(line, 0), '0, '1);
+    return make(OP_ADD, LIMIT_DOMAIN, core_of(LIMIT_DOMAIN, 2 + index % 9), word_address(line, 1), 64'd1);
+  endfunction
+
+  task automatic test_limits();
+    neighbours_fast();
+    limit_trial(1, 0);
+    limit_trial(2, 0);
+    limit_trial(15, 0);
+    limit_trial(16, 0);
+    case_passed("O5", "limits 1, 2, 15 and 16 with CAS128 on both ports: admissions exact, queue never over its limit");
+    limit_trial(16, 1);
+    case_passed("L4", "pairs in one cycle at the limit, and a limit lowered below the occupancy");
+
+    // Limits changed in traffic: RETRY only above the limit
+    neighbours_random(10);
+    llc_latency_min[0] = 10;
+    llc_latency_max[0] = 40;
+    llc_latency_min[1] = 10;
+    llc_latency_max[1] = 40;
+    traffic_on = 1;
+    fork
+      limit_traffic_port(0);
+      limit_traffic_port(1);
+      begin
+        int limits [5];
+        limits = '{2, 8, 1, 5, 16};
+        foreach (limits[i]) begin
+          wait_cycles(400);
+          configure(3, limits[i], 1 + i, 1000);
+        end
+        traffic_on = 0;
+      end
+    join
+    drain(20000);
+    neighbours_fast();
+    case_passed("RETRY", $sformatf("limits 2, 8, 1, 5 and 16 set in traffic, %0d RETRY answers all above the limit",
+                                   model.status_count[ST_RETRY]));
+  endtask
+
+  task automatic limit_traffic_port(input int port);
+    int index;
+    index = 0;
+    while (traffic_on) begin
+      if (send_queue[port].size() < 2) begin
+        logic [37:0] line;
+        Request r;
+        line = pick_line(3, index % 4, (index / 4) % 16, port, 24'h710000 + port * 4096 + (index % 200));
+        if (index % 5 == 0)
+          r = make_cas(3, core_of(3, index), pair_address(line, index % 4), '0, '1);
+        else
+          r = make(OP_ADD + (index % 9), 3, core_of(3, index), word_address(line, index % 8), random_operand());
+        send(r, port);
+        index++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: release
+
+  task automatic test_release();
+    Request holder;
+    Request waiter;
+    Request rel;
+    Request list [$];
+    Request r;
+    logic [37:0] lock_x;
+    int worst;
+    neighbours_fast();
+
+    // O1 and L2: a REL behind a full queue
+    lock_x = pick_line(RELEASE_DOMAIN, 0, 1, 0, 24'h800000);
+    configure(RELEASE_DOMAIN, 4, 1, 1000);
+    acquire(holder, RELEASE_DOMAIN, core_of(RELEASE_DOMAIN, 0), lock_x, 0);
+    waiter = make(OP_ACQ, RELEASE_DOMAIN, core_of(RELEASE_DOMAIN, 1), word_address(lock_x, 0), 64'h0);
+    send(waiter, 1);
+    wait_cycles(20);
+    for (int i = 0; i < 3; i++) begin
+      r = make(OP_ADD, RELEASE_DOMAIN, core_of(RELEASE_DOMAIN, 2 + i), word_address(pick_line(RELEASE_DOMAIN, 0, 2 + i, i % 2, 24'h800010 + i), 0), 64'd1);
+      send(r, i % 2);
+      list.push_back(r);
+    end
+    wait_cycles(20);
+    r = make(OP_ADD, RELEASE_DOMAIN, core_of(RELEASE_DOMAIN, 5), word_address(pick_line(RELEASE_DOMAIN, 0, 9, 1, 24'h800020), 0), 64'd1);
+    run_one(r, 0, ST_RETRY);
+    foreach (list[i])
+      if (list[i].answered)
+        report_error(cycle, "O1: a request behind the blocked head was answered");
+    rel = make(OP_REL, RELEASE_DOMAIN, holder.core, word_address(lock_x, 0), 64'h0);
+    run_one(rel, 1, ST_OK);
+    wait_done(waiter, 4000);
+    foreach (list[i])
+      if (list[i].answered && list[i].answer_cycle < waiter.answer_cycle)
+        report_error(cycle, "O1: the waiter was not granted next");
+    if (waiter.answer_port != rel.answer_port || waiter.answer_cycle < rel.answer_cycle)
+      report_error(cycle, "O1: the waiter's grant did not follow the REL on its port");
+    worst = int'(waiter.answer_cycle - rel.answer_cycle);
+    release_lock(RELEASE_DOMAIN, waiter.core, lock_x, 0);
+    wait_all(list, 4000);
+    configure(RELEASE_DOMAIN, 16, 1, 1000);
+    case_passed("O1", "holder's REL answered OK behind a queue at its limit of 4, the waiter granted next");
+    case_passed("L2", "same sequence from the limit side: RETRY to the fifth request, never to the REL");
+
+    // Release to grant on every bank and lane, both ports
+    for (int i = 0; i < 8; i++) begin
+      int domain;
+      int port;
+      domain = i;
+      port = i % 2;
+      lock_x = pick_line(domain, i % 4, (i * 5) % 16, (i / 4) % 2, 24'h810000 + i);
+      acquire(holder, domain, core_of(domain, 0), lock_x, port);
+      waiter = make(OP_ACQ, domain, core_of(domain, 1), word_address(lock_x, 0), 64'h0);
+      send(waiter, 1 - port);
+      wait_cycles(30);
+      rel = make(OP_REL, domain, holder.core, word_address(lock_x, 0), 64'h0);
+      run_one(rel, port, ST_OK);
+      wait_done(waiter, 4000);
+      if (waiter.answer_port != rel.answer_port)
+        report_error(cycle, "release to grant: REL and grant on different ports");
+      if (int'(waiter.answer_cycle - rel.answer_cycle) > worst)
+        worst = int'(waiter.answer_cycle - rel.answer_cycle);
+      if (waiter.answer_cycle <= rel.answer_cycle)
+        report_error(cycle, "release to grant: grant before the REL's answer");
+      release_lock(domain, waiter.core, lock_x, port);
+    end
+    $display("FIGURE release_to_grant_cycles %0d", worst);
+    if (worst > 1)
+      report_error(cycle, $sformatf("release to grant takes %0d cycles, the specification allows 1", worst));
+    case_passed("release-to-grant", $sformatf("9 REL answers, worst %0d cycles to the waiter's grant", worst));
+
+    // Three-way rule: a fetch-op to a free line completes beside three explicit locks
+    begin
+      logic [37:0] lines [5];
+      Request fourth;
+      Request holders [3];
+      for (int i = 0; i < 5; i++)
+        lines[i] = pick_line(6, 2, 5, i % 2, 24'h820000 + i);
+      for (int i = 0; i < 3; i++)
+        acquire(holders[i], 6, core_of(6, i), lines[i], i % 2);
+      r = make(OP_ADD, 6, core_of(6, 4), word_address(lines[4], 2), 64'd7);
+      run_one(r, 1, ST_OK);
+      r = make_cas(6, core_of(6, 5), pair_address(lines[4], 1), model.peek_pair(pair_address(lines[4], 1)), '1);
+      run_one(r, 0, ST_OK);
+
+      // A fourth explicit lock in the set waits for a REL
+      fourth = make(OP_ACQ, 6, core_of(6, 3), word_address(lines[3], 0), 64'h0);
+      send(fourth, 1);
+      wait_cycles(150);
+      if (fourth.answered)
+        report_error(cycle, "case 3: a fourth explicit lock granted in one set");
+      release_lock(6, holders[0].core, lines[0], 0);
+      wait_done(fourth, 4000);
+      release_lock(6, holders[1].core, lines[1], 1);
+      release_lock(6, holders[2].core, lines[2], 0);
+      release_lock(6, fourth.core, lines[3], 1);
+      case_passed("3", "three explicit locks in one set: a fetch-op and a CAS128 to a free line of the set complete, a fourth ACQ waits for a REL");
+    end
+
+    // Two RELs of one bank and domain in one cycle: RETRY only while the buffer is taken
+    begin
+      logic [37:0] lines [2];
+      Request holders [2];
+      Request rels [2];
+      for (int i = 0; i < 2; i++) begin
+        lines[i] = pick_line(2, 3, 4 + i, i, 24'h830000 + i);
+        acquire(holders[i], 2, core_of(2, i), lines[i], i);
+      end
+      for (int i = 0; i < 2; i++) begin
+        rels[i] = make(OP_REL, 2, holders[i].core, word_address(lines[i], 0), 64'h0);
+        send_at(rels[i], i, cycle + 3);
+      end
+      wait_done(rels[0], 4000);
+      wait_done(rels[1], 4000);
+      if ((rels[0].status == ST_RETRY) == (rels[1].status == ST_RETRY))
+        report_error(cycle, $sformatf("two RELs for one release buffer in one cycle answered %s and %s, one RETRY is due",
+                                      status_name(rels[0].status), status_name(rels[1].status)));
+      for (int i = 0; i < 2; i++)
+        if (rels[i].status == ST_RETRY)
+          release_lock(2, holders[i].core, lines[i], i);
+      case_passed("release buffer", $sformatf("two RELs of one bank and domain in one cycle answered %s and %s",
+                                              status_name(rels[0].status), status_name(rels[1].status)));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: watchdog
+
+  task automatic test_watchdog();
+    Request holder_x;
+    Request holder_z;
+    Request holder_w;
+    Request waiter_x;
+    Request waiter_z;
+    Request waiter_w;
+    Request behind;
+    Request fetch;
+    logic [37:0] line_x;
+    logic [37:0] line_y;
+    logic [37:0] line_z;
+    logic [37:0] line_w;
+    real tick_cycles;
+    neighbours_fast();
+    tick_cycles = TICK_NS / period_ns;
+    line_x = pick_line(5, 1, 3, 0, 24'h900000);
+    line_y = pick_line(5, 1, 4, 1, 24'h900001);
+    line_z = pick_line(6, 2, 3, 1, 24'h900002);
+    line_w = pick_line(7, 3, 3, 0, 24'h900003);
+    configure(5, 16, 1, 2);
+    configure(6, 16, 1, 3);
+    configure(7, 16, 1, 4);
+    acquire(holder_x, 5, core_of(5, 0), line_x, 0);
+    acquire(holder_z, 6, core_of(6, 0), line_z, 1);
+    acquire(holder_w, 7, core_of(7, 0), line_w, 0);
+
+    // Blocked heads in two domains, and a request behind one of them
+    waiter_x = make(OP_ACQ, 5, core_of(5, 1), word_address(line_x, 0), 64'h0);
+    expect_status(waiter_x, ST_TIMEOUT);
+    send(waiter_x, 1);
+    behind = make(OP_ADD, 5, core_of(5, 2), word_address(line_y, 0), 64'd1);
+    expect_status(behind, ST_OK);
+    send_at(behind, 0, cycle + 3);
+    waiter_z = make(OP_ACQ, 6, core_of(6, 1), word_address(line_z, 0), 64'h0);
+    expect_status(waiter_z, ST_TIMEOUT);
+    send(waiter_z, 0);
+    waiter_w = make(OP_ACQ, 7, core_of(7, 1), word_address(line_w, 0), 64'h0);
+    expect_status(waiter_w, ST_OK);
+    send(waiter_w, 1);
+
+    // A wait shorter than the watchdog ends in a grant
+    wait_cycles(int'(1.5 * tick_cycles));
+    release_lock(7, holder_w.core, line_w, 0);
+    wait_done(waiter_w, 4000);
+    wait_done(waiter_x, int'(5.0 * tick_cycles));
+    wait_done(waiter_z, int'(5.0 * tick_cycles));
+    wait_done(behind, 4000);
+    check_timeout_window(waiter_x, 2, tick_cycles);
+    check_timeout_window(waiter_z, 3, tick_cycles);
+    if (behind.answered && waiter_x.answered && behind.answer_cycle < waiter_x.answer_cycle)
+      report_error(cycle, "watchdog: the request behind the blocked head left first");
+
+    // A fetch-op to a line its own domain holds waits for the watchdog
+    fetch = make(OP_ADD, 5, core_of(5, 3), word_address(line_x, 1), 64'd1);
+    expect_status(fetch, ST_TIMEOUT);
+    send(fetch, 0);
+    wait_done(fetch, int'(5.0 * tick_cycles));
+    check_timeout_window(fetch, 2, tick_cycles);
+
+    release_lock(5, holder_x.core, line_x, 0);
+    release_lock(6, holder_z.core, line_z, 1);
+    release_lock(7, waiter_w.core, line_w, 1);
+    for (int d = 5; d < 8; d++)
+      configure(d, 16, 1, 1000);
+    case_passed("watchdog", $sformatf("TIMEOUT after %0d and %0d cycles at 2 and 3 ticks of %0.0f cycles, fetch-op to a held line after %0d",
+                                      waiter_x.answer_cycle - waiter_x.arrival_cycle,
+                                      waiter_z.answer_cycle - waiter_z.arrival_cycle, tick_cycles,
+                                      fetch.answer_cycle - fetch.arrival_cycle));
+  endtask
+
+  // TIMEOUT within one tick of the watchdog time
+  task automatic check_timeout_window(Request r, input int ticks, input real tick_cycles);
+    longint waited;
+    if (!r.answered)
+      return;
+    waited = r.answer_cycle - r.arrival_cycle;
+    if (real'(waited) > real'(ticks) * tick_cycles + 32.0)
+      report_error(cycle, $sformatf("TIMEOUT after %0d cycles, watchdog %0d ticks of %0.0f cycles: %s",
+                                    waited, ticks, tick_cycles, r.describe()));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: barrier
+
+  // 400 arrivals of one domain, at most 16 in flight for each address, both ports.
+  // Returns answers per cycle from the first answer to the last.
+  task automatic barrier_rate(input int domain, input int barrier_a, input int barrier_b,
+                              input logic [37:0] lines [$], output real rate);
+    Request list [$];
+    int sent;
+    int in_flight;
+    longint last;
+    longint first;
+    sent = 0;
+    while (sent < 400) begin
+      in_flight = 0;
+      foreach (list[i])
+        if (!list[i].answered)
+          in_flight++;
+      for (int p = 0; p < 2; p++) begin
+        if (in_flight < 16 * lines.size() && send_queue[p].size() < 2 && sent < 400) begin
+          Request r;
+          int barrier;
+          barrier = (sent % 2 == 0) ? barrier_a : barrier_b;
+          r = make(OP_BARRIVE, domain, core_of(domain, sent), word_address(lines[sent % lines.size()], 0),
+                   barrier_operand(barrier, 16));
+          expect_status(r, ST_OK);
+          send(r, p);
+          list.push_back(r);
+          sent++;
+          in_flight++;
+        end
+      end
+      @(posedge clk);
+    end
+    wait_all(list, 4000);
+    first = list[0].answer_cycle;
+    last = 0;
+    foreach (list[i]) begin
+      if (list[i].answer_cycle > last)
+        last = list[i].answer_cycle;
+      if (list[i].answer_cycle < first)
+        first = list[i].answer_cycle;
+    end
+    rate = real'(list.size()) / real'(last - first + 1);
+  endtask
+
+  task automatic test_barrier();
+    Request list [$];
+    Request r;
+    logic [37:0] line;
+    real cached;
+    real alternating;
+    neighbours_fast();
+
+    // Case 6: the participant count comes with each arrival
+    line = barrier_line(2, 5);
+    for (int i = 0; i < 4; i++) begin
+      r = make(OP_BARRIVE, 2, core_of(2, i), word_address(line, 0), barrier_operand(5, 4));
+      run_one(r, i % 2, ST_OK);
+      check_first_value(r, (i == 3) ? 64'h1_0000_0000 : 64'h0, $sformatf("arrival %0d of 4", i + 1));
+    end
+    r = make(OP_BPOLL, 2, core_of(2, 4), word_address(line, 0), barrier_operand(5, 0));
+    run_one(r, 0, ST_OK);
+    check_first_value(r, 64'h1, "poll after four of four");
+    run_one(make(OP_BARRIVE, 2, core_of(2, 5), word_address(line, 0), barrier_operand(5, 0)), 1, ST_ERROR);
+    r = make(OP_BPOLL, 2, core_of(2, 6), word_address(line, 0), barrier_operand(5, 0));
+    run_one(r, 0, ST_OK);
+    check_first_value(r, 64'h1, "poll after a count of zero");
+    case_passed("6", "four arrivals with count 4 complete the barrier, count 0 answers ERROR and changes nothing");
+
+    // Participant counts: 1 completes every time, a smaller count ends a larger one's round
+    line = barrier_line(3, 6);
+    for (int i = 0; i < 3; i++) begin
+      r = make(OP_BARRIVE, 3, core_of(3, i), word_address(line, 0), barrier_operand(6, 1));
+      run_one(r, i % 2, ST_OK);
+      check_first_value(r, 64'h1_0000_0000 | 64'(i), "count 1");
+    end
+    for (int i = 0; i < 3; i++) begin
+      r = make(OP_BARRIVE, 3, core_of(3, i), word_address(line, 0), barrier_operand(6, (i < 2) ? 5 : 2));
+      run_one(r, i % 2, ST_OK);
+      check_first_value(r, (i == 2) ? 64'h1_0000_0003 : 64'h3, "count 5, 5 then 2");
+    end
+    case_passed("participants", "count 1 on every arrival, counts 5, 5 and 2 complete on the third");
+
+    // Barriers of eight domains with one id, interleaved from both ports
+    list.delete();
+    for (int round = 0; round < 6; round++) begin
+      for (int d = 0; d < 8; d++) begin
+        r = make(OP_BARRIVE, d, core_of(d, round), word_address(barrier_line(d, 9), 0), barrier_operand(9, 2 + d % 3));
+        expect_status(r, ST_OK);
+        send(r, (d + round) % 2);
+        list.push_back(r);
+      end
+    end
+    for (int d = 0; d < 8; d++) begin
+      r = make(OP_BPOLL, d, core_of(d, 7), word_address(barrier_line(d, 9), 0), barrier_operand(9, 0));
+      expect_status(r, ST_OK);
+      send(r, d % 2);
+      list.push_back(r);
+    end
+    wait_all(list, 4000);
+    case_passed("domains", "eight domains on barrier 9 at once, counters kept apart");
+
+    // Rates: one barrier, then two barriers of one domain alternating, addresses over four banks of lane 0
+    begin
+      logic [37:0] lines [$];
+      logic [37:0] one [$];
+      real single;
+      for (int b = 0; b < 4; b++)
+        lines.push_back(pick_line(4, b, 8 + b, 0, 24'hA00000 + b));
+      barrier_rate(4, 12, 12, lines, cached);
+      barrier_rate(4, 13, 14, lines, alternating);
+      one.push_back(lines[0]);
+      barrier_rate(4, 15, 15, one, single);
+      $display("[%0d] barrier: %0.4f arrivals per cycle at one barrier through one address (one bank)", cycle, single);
+    end
+    $display("FIGURE barrier_cached_rpc %0.4f", cached);
+    $display("FIGURE barrier_alternating_rpc %0.4f", alternating);
+    if (cached < 0.99)
+      report_error(cycle, $sformatf("barrier: %0.4f cached arrivals per cycle, the specification gives 0.99", cached));
+    if (alternating < 0.49)
+      report_error(cycle, $sformatf("barrier: %0.4f alternating arrivals per cycle, the specification gives 0.49", alternating));
+    case_passed("B5", $sformatf("400 arrivals: %0.4f per cycle at one barrier, %0.4f alternating two", cached, alternating));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: credits
+
+  task automatic test_credits();
+    neighbours_random(40);
+
+    // Credits withheld on every interface in turn, over random traffic
+    traffic_on = 1;
+    config_traffic = 1;
+    fork
+      random_port(0, 70);
+      random_port(1, 70);
+      lock_agent(60);
+      config_agent();
+      begin
+        for (int step = 0; step < 12; step++) begin
+          wait_cycles(250);
+          sender_hold[step % 2] = (step % 4) < 2;
+          response_hold[(step / 2) % 2] = (step % 3) == 0;
+          llc_hold[(step / 3) % 2] = (step % 5) < 2;
+        end
+        for (int p = 0; p < 2; p++) begin
+          sender_hold[p] = 0;
+          response_hold[p] = 0;
+          llc_hold[p] = 0;
+        end
+        traffic_on = 0;
+      end
+    join
+    drain(30000);
+    case_passed("credits withheld", $sformatf("%0d requests with senders, response credits and LLC credits withheld in turn",
+                                              model.responses_compared));
+
+    // L1: RETRY load on port 0 while lane 0 returns results, response credits withheld
+    neighbours_fast();
+    begin
+      Request holder;
+      Request hammer_list [$];
+      Request victim [$];
+      logic [37:0] lock_x;
+      longint at;
+      int delivered;
+      delivered = 0;
+      lock_x = pick_line(5, 0, 1, 0, 24'hB00000);
+      configure(5, 2, 1, 1000);
+      acquire(holder, 5, core_of(5, 0), lock_x, 0);
+      response_withhold[0] = 50;
+      response_depth[0] = 4;
+      at = cycle + 10;
+      for (int i = 0; i < 800; i++) begin
+        Request h;
+        Request v;
+        logic [37:0] line;
+        h = make(OP_ACQ, 5, core_of(5, 1 + i % 10), word_address(lock_x, 0), 64'h0);
+        send_at(h, 0, at + 2 * i);
+        hammer_list.push_back(h);
+        line = pick_line(2, i % 4, (i / 4) % 16, 0, 24'hB01000 + (i % 300));
+        v = make(OP_ADD + (i % 9), 2, core_of(2, i), word_address(line, i % 8), random_operand());
+        send_at(v, 1, at + 2 * i);
+        victim.push_back(v);
+        if (i % 200 == 100)
+          response_hold[0] = 1;
+        if (i % 200 == 140)
+          response_hold[0] = 0;
+      end
+      wait_all(victim, 30000);
+      response_hold[0] = 0;
+      foreach (victim[i])
+        if (victim[i].status == ST_OK)
+          delivered++;
+      release_lock(5, holder.core, lock_x, 1);
+      foreach (hammer_list[i]) begin
+        wait_done(hammer_list[i], 4000);
+        if (hammer_list[i].status == ST_OK)
+          release_lock(5, hammer_list[i].core, lock_x, 1);
+      end
+      configure(5, 16, 1, 1000);
+      drain(20000);
+      case_passed("L1", $sformatf("%0d of 800 lane 0 requests done and every answer delivered once, beside 800 hammer ACQs on port 0, mrsp0 credits withheld",
+                                  delivered));
+    end
+
+    // Case 2: CAS128 reads fill the LLC queue while the block must hold returns
+    begin
+      Request list [$];
+      neighbours_fast();
+      llc_command_depth[0] = 4;
+      llc_return_depth[0] = 1;
+      llc_latency_min[0] = 3;
+      llc_latency_max[0] = 3;
+      response_hold[0] = 1;
+      for (int i = 0; i < 24; i++) begin
+        Request r;
+        logic [37:0] line;
+        logic [43:0] address;
+        line = pick_line(i % 8, i % 4, (i / 4) % 16, 0, 24'hB10000 + i);
+        address = pair_address(line, i % 4);
+        if (i % 4 == 3)
+          r = make(OP_ADD, i % 8, core_of(i % 8, i), word_address(line, 1), 64'd1);
+        else
+          r = make_cas(i % 8, core_of(i % 8, i), address, model.peek_pair(address), {random_operand(), random_operand()});
+        send(r, i % 2);
+        list.push_back(r);
+      end
+      wait_cycles(1500);
+      response_hold[0] = 0;
+      wait_all(list, 6000);
+      neighbours_fast();
+      case_passed("2", "18 CAS128 and 6 fetch-ops on lane 0 with an LLC of 4 commands and 1 return, mrsp0 held for 1500 cycles");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: reset
+
+  // Reset the block and its neighbours for the specification's length
+  task automatic pulse_reset(input real offset_ns);
+    #(offset_ns);
+    $display("[%0d] reset: mrsp credits %0d and %0d, llcq credits %0d and %0d after release",
+             cycle, response_depth[0], response_depth[1], llc_command_depth[0], llc_command_depth[1]);
+    rst_n = 1'b0;
+    reset_count++;
+    stalled = 0;
+    traffic_on = 0;
+    for (int p = 0; p < 2; p++)
+      send_queue[p].delete();
+    lock_watch.delete();
+    release_watch.delete();
+    pending_key.delete();
+    repeat (reset_length) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // After reset: configuration at reset values and barriers at generation zero
+  task automatic check_reset_state(input string when);
+    Request r;
+    for (int d = 0; d < 8; d++) begin
+      r = make(OP_CONFIG, d, core_of(d, 0), 44'h0, config_operand(0, d, 0, 0, 0));
+      run_one(r, d % 2, ST_OK);
+      check_first_value(r, {5'd0, d[2:0], 24'd0, 16'd1000, 4'd0, 4'd1, 3'd0, 5'd16}, {"configuration ", when});
+    end
+    for (int d = 0; d < 8; d += 3) begin
+      for (int b = 0; b < 32; b += 11) begin
+        r = make(OP_BPOLL, d, core_of(d, 1), word_address(barrier_line(d, b), 0), barrier_operand(b, 0));
+        run_one(r, b % 2, ST_OK);
+        check_first_value(r, 64'h0, {"barrier generation ", when});
+        r = make(OP_BARRIVE, d, core_of(d, 2), word_address(barrier_line(d, b), 0), barrier_operand(b, 2));
+        run_one(r, b % 2, ST_OK);
+        check_first_value(r, 64'h0, {"barrier count ", when});
+      end
+    end
+  endtask
+
+  // Queue requests before release so they leave at the first credit
+  task automatic first_access(output Request first [$]);
+    first.delete();
+    for (int p = 0; p < 2; p++) begin
+      Request r;
+      logic [37:0] line;
+      line = pick_line(p, p, 7, p, 24'hC00000 + p + $urandom_range(1000) * 2);
+      r = make(OP_ADD, p, core_of(p, 0), word_address(line, 0), 64'd1);
+      expect_status(r, ST_OK);
+      send(r, p);
+      first.push_back(r);
+    end
+  endtask
+
+  task automatic check_first_access(Request first [$], input string when);
+    wait_all(first, 4000);
+    foreach (first[i])
+      $display("[%0d] reset: first credit on mreq%0d in cycle %0d after release, first request accepted in cycle %0d, answered %s",
+               cycle, i, first_credit_cycle[i] - reset_release_cycle, first[i].arrival_cycle - reset_release_cycle,
+               first[i].answered ? status_name(first[i].status) : "never");
+  endtask
+
+  task automatic test_reset();
+    Request first [$];
+    int resets_failed;
+    neighbours_fast();
+
+    // Random start, then reset: the first access and the reset state
+    check_first_access(startup_requests, "after power-up");
+    check_reset_state("after a random start");
+    case_passed("L3", "configuration of eight domains at reset values and barriers at generation zero after a random start");
+
+    // One credit on every link: credits issued in the first cycle after reset must count
+    neighbours_fast();
+    for (int p = 0; p < 2; p++) begin
+      response_depth[p] = 1;
+      llc_command_depth[p] = 1;
+    end
+    wait_cycles(20);
+    pulse_reset(1.7);
+    begin
+      Request list [$];
+      first_access(list);
+      for (int i = 0; i < 8; i++) begin
+        Request r;
+        logic [37:0] line;
+        line = pick_line(i % 8, i % 4, 13, i % 2, 24'hC20000 + i);
+        if (i < 6)
+          r = make(OP_ADD, i % 8, core_of(i % 8, 4), word_address(line, 3), 64'd5);
+        else
+          r = make_cas(i % 8, core_of(i % 8, 4), pair_address(line, 1), model.peek_pair(pair_address(line, 1)), '0);
+        expect_status(r, ST_OK);
+        send(r, i % 2);
+        list.push_back(r);
+      end
+      wait_all(list, 1500);
+      drain(3000);
+    end
+    neighbours_fast();
+    case_passed("one credit", "reset with one mrsp and one llcq credit on each port, requests on both lanes complete");
+
+    // Resets in traffic at several phases of ref_clk
+    resets_failed = 0;
+    for (int k = 0; k < 3; k++) begin
+      neighbours_random(15);
+      for (int p = 0; p < 2; p++) begin
+        llc_latency_min[p] = 10;
+        llc_latency_max[p] = 40;
+      end
+      config_traffic = 1;
+      traffic_on = 1;
+      fork
+        random_port(0, 80);
+        random_port(1, 80);
+        lock_agent(40);
+        config_agent();
+        begin
+          wait_cycles(600 + $urandom_range(600));
+          pulse_reset(0.37 + 3.1 * k);
+          first_access(first);
+        end
+      join
+      neighbours_fast();
+      check_first_access(first, "after a reset in traffic");
+      check_reset_state("after a reset in traffic");
+      // Case 4: reads after reset reuse LLC tags of discarded reads
+      begin
+        Request list [$];
+        for (int i = 0; i < 16; i++) begin
+          Request r;
+          logic [37:0] line;
+          line = pick_line(i % 8, i % 4, 12, i % 2, 24'hC10000 + k * 32 + i);
+          r = make(OP_ADD, i % 8, core_of(i % 8, 3), word_address(line, 2), 64'd1);
+          expect_status(r, ST_OK);
+          send(r, i % 2);
+          list.push_back(r);
+        end
+        wait_all(list, 4000);
+      end
+      drain(20000);
+      if (stoat_model::error_count != bench_errors_before)
+        resets_failed++;
+      case_passed($sformatf("reset %0d", k + 1), "reset in traffic with the neighbours, first access, reset state, new reads on reused tags");
+    end
+    if (resets_failed > 0)
+      report_error(cycle, $sformatf("case 4: %0d of 3 resets in traffic failed", resets_failed));
+    case_passed("4", "three resets with LLC reads outstanding, no stale return taken");
+
+  endtask
+
+  // Requests queued before the first reset ends (reset run only)
+  Request startup_requests [$];
+
+  // ------------------------------------------------------------------
+  // Run: random
+
+  task automatic test_random();
+    neighbours_random(5 + $urandom_range(30));
+    config_traffic = 1;
+    random_traffic(12000, 60 + $urandom_range(40), 60);
+    drain(30000);
+    case_passed("random", $sformatf("seed %0d: %0d requests of every kind", seed, model.responses_compared));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    // Settings and the bench's own state
+    test_name = "random";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    period_ns = 1.0718;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    cycle_limit = 120000;
+    clear_errors();
+    bench_errors_before = 0;
+    cases_passed = 0;
+    reset_count = 0;
+    stalled = 0;
+    cycle = 0;
+    judging = 0;
+    reset_cycles_seen = 0;
+    reset_release_cycle = 0;
+    heads_seen = 0;
+    traffic_on = 0;
+    config_traffic = 0;
+    for (int p = 0; p < 2; p++) begin
+      heads_port[p] = 0;
+      llcq_flits[p] = 0;
+      llcq_paired[p] = 0;
+      llcq_reads[p] = 0;
+      llcq_beats[p] = 0;
+      send_queue[p].delete();
+      on_pins[p].delete();
+      send_credits[p] = 0;
+      data_left[p] = 0;
+      monitor_data_left[p] = 0;
+      response_free[p] = 0;
+      response_credits_out[p] = 0;
+      response_drain[p].delete();
+      first_credit_cycle[p] = -1;
+      first_return_credit_cycle[p] = -1;
+    end
+    for (int c = 0; c < 128; c++)
+      tag_next[c] = 0;
+    pending_key.delete();
+    lock_watch.delete();
+    release_watch.delete();
+    startup_requests.delete();
+    llc_store[0] = new();
+    llc_store[1] = new();
+    model = new(period_ns);
+    neighbours_fast();
+    build_pools();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // Reset from a random start: 4 ref_clk cycles and 16 clk cycles at least
+    reset_length = int'($ceil(40.0 / period_ns)) + 2;
+    if (reset_length < 18)
+      reset_length = 18;
+    rst_n = 1'b0;
+    $display("[0] run %s, seed %0d, clk period %0.4f ns, reset %0d cycles", test_name, seed, period_ns, reset_length);
+    repeat (reset_length) @(posedge clk);
+    if (test_name == "reset")
+      first_access(startup_requests);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    @(posedge clk);
+
+    case (test_name)
+      "workload":  test_workload();
+      "isolation": test_isolation();
+      "opcodes":   test_opcodes();
+      "ordering":  test_ordering();
+      "limits":    test_limits();
+      "release":   test_release();
+      "watchdog":  test_watchdog();
+      "barrier":   test_barrier();
+      "credits":   test_credits();
+      "reset":     test_reset();
+      "random":    test_random();
+      default:     report_error(cycle, $sformatf("unknown run %s", test_name));
+    endcase
+
+    // Drain, then compare the LLC's memory with the model's
+    drain(30000);
+    model.memory_check(cycle);
+    $display("[%0d] compared %0d responses (%0d flits) and %0d write-backs, %0d LLC reads, %0d memory words",
+             cycle, model.responses_compared, model.flits_compared, model.beats_compared,
+             model.reads_seen, model.words_compared);
+    $display("[%0d] answers: %0d OK, %0d FAIL, %0d RETRY, %0d TIMEOUT, %0d ERROR; %0d cases passed",
+             cycle, model.status_count[ST_OK], model.status_count[ST_FAIL], model.status_count[ST_RETRY],
+             model.status_count[ST_TIMEOUT], model.status_count[ST_ERROR], cases_passed);
+    if (model.responses_compared == 0)
+      report_error(cycle, "no response compared");
+    if (stoat_model::error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", stoat_model::error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
