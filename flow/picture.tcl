@@ -20,5 +20,9 @@ if {$::env(LEVEL) eq "stoat_amo"} {
 }
 
 read_def $::env(PLACED_DEF)
-save_image -resolution 0.05 $::env(PICTURE)
+
+# Scale the longer side to about 1600 pixels, so committed pictures stay small
+set die [[ord::get_db_block] getDieArea]
+set die_side_um [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDefUnits])}]
+save_image -resolution [expr {$die_side_um / 1600.0}] $::env(PICTURE)
 puts "picture: $::env(PICTURE)"
