@@ -36,7 +36,7 @@ synth-%:
 # Prove the synthesized netlist equal to the RTL
 # eqcheck refuses links and inputs beside its job, so it runs in the real
 # folder with its inputs one folder below.
-eqcheck-%:
+equiv-%:
 	rm -rf $(BUILD)/$*/eqcheck
 	mkdir -p $(BUILD)/$*/eqcheck/in
 	cp -r $(BUILD)/$*/synth/synth.v $(BUILD)/$*/synth/ref.v $(BUILD)/$*/synth/ref.v.boxes \
@@ -49,6 +49,34 @@ eqcheck-%:
 	    tools/eqcheck/synth.yaml.in > $(BUILD)/$*/eqcheck/job.yaml
 	cd $$(realpath $(BUILD)/$*/eqcheck) && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
+
+# Prove the netlist after global placement equal to the RTL
+# The scan chains are stitched by then, so scan_en is held at 0 and the
+# scan outputs, which the RTL ties low, leave both the reference and a copy
+# of the netlist. PLACED_DB names another database.
+EQ_PLACED_SOURCES = rtl/stoat_pkg.sv $(filter-out rtl/stoat_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+EQ_BOXES          = $(if $(filter stoat_amo,$(1)),--blackbox amo_bank --blackbox amo_fop,)
+equiv-placed-%:
+	rm -rf $(BUILD)/$*/eqcheck_placed
+	mkdir -p $(BUILD)/$*/eqcheck_placed/in
+	gatesyn ref --top $* $(addprefix --lib ,$(SS_LIBERTY) $(call EQ_VIEWS,$*)) $(call EQ_BOXES,$*) \
+	  --ignore-assertions --remove-port scan_out --findings $(BUILD)/$*/eqcheck_placed/ref.findings \
+	  -o $(BUILD)/$*/eqcheck_placed/in/ref.v $(EQ_PLACED_SOURCES) > $(BUILD)/$*/eqcheck_placed/ref.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/eqcheck_placed/ref.log; exit 1)
+	DATABASE=$(or $(PLACED_DB),$(call orfs_results,$*)/3_3_place_gp.odb) REMOVE_PORTS=scan_out \
+	  NETLIST=$(BUILD)/$*/eqcheck_placed/placed.v CHECK_NETLIST=$(BUILD)/$*/eqcheck_placed/in/placed.v \
+	  $(PNR_SCRIPT) tools/eqcheck/placed_netlist.tcl > $(BUILD)/$*/eqcheck_placed/netlist.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/eqcheck_placed/netlist.log; exit 1)
+	grep '^placed_netlist' $(BUILD)/$*/eqcheck_placed/netlist.log
+	cp -r $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck_placed/in/
+	sed -e "s|@TOP@|$*|g" \
+	    -e "s|@LIBS@|$(shell echo $(SS_LIBERTY) $(call EQ_VIEWS,$*) | sed -e "s/ /', '/g" -e "s/^/'/" -e "s/$$/'/")|" \
+	    -e "s|@CLOCKS@|$(call EQ_CLOCKS,$*)|" \
+	    -e "s|@EXTRA@|$(call EQ_EXTRA,$*)|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" \
+	    tools/eqcheck/placed.yaml.in > $(BUILD)/$*/eqcheck_placed/job.yaml
+	cd $$(realpath $(BUILD)/$*/eqcheck_placed) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -1 run.log; exit $$status
 
 # Early sign-off of a level: the placed DEF where the flow has written it, else the netlist
 early-%:
