@@ -4,9 +4,11 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test sim model synth place signoff clean
+.PHONY: all test clean
 
+# The test command that CI runs
 all: test
+test: ci
 
 include tools/tools.mk
 include $(wildcard mk/*.mk)
