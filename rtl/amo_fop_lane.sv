@@ -80,8 +80,8 @@ module amo_fop_lane
   localparam int H_WORD_LO   = H_WAY_LO + WAY_W;
   localparam int ENTRY_HEADER_W = H_WORD_LO + WORD_W;
 
-  // LLC command fields
-  localparam int COMMAND_W = 1 + LLC_TAG_W + 1 + 1 + 64;
+  // LLC command fields: a beat is {data, last, word, tag}
+  localparam int BEAT_W    = LLC_TAG_W + 1 + 1 + 64;
   localparam int RD_ADDR_W = ADDR_W - 4;
 
   // Expected CAS128 data beats
@@ -495,9 +495,9 @@ module amo_fop_lane
   assign cas_status = match ? ST_OK : ST_FAIL;
 
   // Queue the write-back beats
-  logic [COMMAND_W-1:0] beat0_command;
-  logic [COMMAND_W-1:0] beat1_command;
-  logic [COMMAND_W-1:0] read_command;
+  logic [BEAT_W-1:0]    beat0_command;
+  logic [BEAT_W-1:0]    beat1_command;
+  logic [RD_ADDR_W-1:0] read_address;
   logic [LLC_TAG_W-1:0] x_llc_tag;
   logic [LLC_TAG_W-1:0] alloc_llc_tag;
 
@@ -508,22 +508,14 @@ module amo_fop_lane
   assign beat0_command = {x_cas ? (match ? swap_low : x_data[63:0]) : new_value,
                           !x_cas,
                           !x_cas && x_header[H_WORD_LO],
-                          x_llc_tag,
-                          1'b1};
+                          x_llc_tag};
   assign beat1_command = {match ? swap_word : x_data[127:64],
                           1'b1,
                           1'b1,
-                          x_llc_tag,
-                          1'b1};
+                          x_llc_tag};
 
-  // Queue the read, addressed by its 16 bytes
-  assign read_command = {(64 - RD_ADDR_W)'(0),
-                         head_line,
-                         head_word[WORD_W-1:1],
-                         1'b0,
-                         1'b0,
-                         alloc_llc_tag,
-                         1'b0};
+  // Address the read by its 16 bytes
+  assign read_address = {head_line, head_word[WORD_W-1:1]};
 
   amo_fop_llc_queue u_llc_queue (
     .clk           (clk),
@@ -533,7 +525,8 @@ module amo_fop_lane
     .space_double  (space_double),
     .read_push     (fetch_go || cas_go),
     .read_double   (cas_go),
-    .read_command  (read_command),
+    .read_tag      (alloc_llc_tag),
+    .read_address  (read_address),
     .beat0_push    (finish),
     .beat0_command (beat0_command),
     .beat1_push    (x_cas_done),

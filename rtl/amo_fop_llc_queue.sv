@@ -1,9 +1,10 @@
-// Ordered LLC command queue of one lane
+// LLC command queue of one lane
 
 module amo_fop_llc_queue
   import stoat_pkg::*;
 #(
-  localparam int COMMAND_W = 1 + LLC_TAG_W + 1 + 1 + 64
+  localparam int BEAT_W    = LLC_TAG_W + 1 + 1 + 64,
+  localparam int RD_ADDR_W = ADDR_W - 4
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -14,13 +15,14 @@ module amo_fop_llc_queue
   output logic                 space_double,
   input  logic                 read_push,
   input  logic                 read_double,
-  input  logic [COMMAND_W-1:0] read_command,
+  input  logic [LLC_TAG_W-1:0] read_tag,
+  input  logic [RD_ADDR_W-1:0] read_address,
 
-  // Write-back beats from the ALU
+  // Write-back beats from the ALU: {data, last, word, tag}
   input  logic                 beat0_push,
-  input  logic [COMMAND_W-1:0] beat0_command,
+  input  logic [BEAT_W-1:0]    beat0_command,
   input  logic                 beat1_push,
-  input  logic [COMMAND_W-1:0] beat1_command,
+  input  logic [BEAT_W-1:0]    beat1_command,
 
   // LLC request port
   output logic                 llcq_valid,
@@ -28,142 +30,179 @@ module amo_fop_llc_queue
   input  logic                 llcq_credit
 );
 
-  // Command fields
-  localparam int KIND_BIT   = 0;
-  localparam int TAG_LO     = 1;
-  localparam int WORD_BIT   = TAG_LO + LLC_TAG_W;
-  localparam int LAST_BIT   = WORD_BIT + 1;
-  localparam int PAYLOAD_LO = LAST_BIT + 1;
-  localparam int RD_ADDR_W  = ADDR_W - 4;
+  // Beat fields
+  localparam int WORD_BIT = LLC_TAG_W;
+  localparam int LAST_BIT = WORD_BIT + 1;
+  localparam int DATA_LO  = LAST_BIT + 1;
 
-  localparam int POINTER_W = $clog2(LLC_CMD_DEPTH);
-  localparam int OCCUPANCY_W   = POINTER_W + 1;
-  localparam int CREDIT_W  = $clog2(MAX_LINK_CREDITS + 1);
+  // Every queued read holds at least two places, so half the places hold every read
+  localparam int READ_DEPTH   = LLC_CMD_DEPTH / 2;
+  localparam int BEAT_DEPTH   = LLC_CMD_DEPTH;
+  localparam int STAMP_W      = $clog2(BEAT_DEPTH) + 2;
+  localparam int READ_W       = STAMP_W + LLC_TAG_W + RD_ADDR_W;
+  localparam int READ_PTR_W   = $clog2(READ_DEPTH);
+  localparam int BEAT_PTR_W   = $clog2(BEAT_DEPTH);
+  localparam int OCCUPANCY_W  = $clog2(LLC_CMD_DEPTH) + 1;
+  localparam int READ_COUNT_W = READ_PTR_W + 1;
+  localparam int CREDIT_W     = $clog2(MAX_LINK_CREDITS + 1);
 
-  logic [COMMAND_W-1:0] entries [LLC_CMD_DEPTH];
-  logic [POINTER_W-1:0] head;
-  logic [OCCUPANCY_W-1:0]   count;
-  logic [OCCUPANCY_W-1:0]   used;
-  logic [POINTER_W-1:0] tail;
-  logic                 credit_sampled;
-  logic [CREDIT_W-1:0]  credits;
+  logic [READ_W-1:0]       reads [READ_DEPTH];
+  logic [READ_PTR_W-1:0]   read_head;
+  logic [READ_COUNT_W-1:0] read_count;
+  logic [BEAT_W-1:0]       beats [BEAT_DEPTH];
+  logic [BEAT_PTR_W-1:0]   beat_head;
+  logic [OCCUPANCY_W-1:0]  beat_count;
+  logic [STAMP_W-1:0]      beats_pushed;
+  logic [STAMP_W-1:0]      beats_sent;
+  logic [OCCUPANCY_W-1:0]  used;
+  logic                    credit_sampled;
+  logic [CREDIT_W-1:0]     credits;
 
-  logic [COMMAND_W-1:0] first;
-  logic [COMMAND_W-1:0] second;
-  logic                 first_valid;
-  logic                 second_valid;
-  logic                 send;
-  logic                 pair;
-  logic                 read_taken;
-  logic                 read_written;
-  logic [1:0]           popped_total;
-  logic [1:0]           popped_queue;
-  logic [LLC_TAG_W-1:0] read_tag;
-  logic [RD_ADDR_W-1:0] read_address;
-  logic [COMMAND_W-1:1] beat_part;
-  logic                 read_present;
-  logic                 beat_present;
-  logic [LLC_W-1:0]     flit;
-  logic [POINTER_W-1:0] beat0_index;
-  logic [POINTER_W-1:0] beat1_index;
-  logic [COMMAND_W-1:0] read_bus;
-  logic [COMMAND_W-1:0] beat0_bus;
-  logic [COMMAND_W-1:0] beat1_bus;
-  logic [LLC_W-1:0]     flit_bus;
+  logic                    read_empty;
+  logic [READ_W-1:0]       read_new;
+  logic [READ_W-1:0]       read_first;
+  logic [STAMP_W-1:0]      beats_ahead;
+  logic                    read_ready;
+  logic                    beat_ready;
+  logic                    send;
+  logic                    send_read;
+  logic                    send_beat;
+  logic                    read_bypass;
+  logic                    read_written;
+  logic [BEAT_W-1:0]       beat_first;
+  logic [LLC_W-1:0]        flit;
+  logic [READ_PTR_W-1:0]   read_tail;
+  logic [BEAT_PTR_W-1:0]   beat0_index;
+  logic [BEAT_PTR_W-1:0]   beat1_index;
+  logic [READ_W-1:0]       read_bus;
+  logic [BEAT_W-1:0]       beat0_bus;
+  logic [BEAT_W-1:0]       beat1_bus;
+  logic [LLC_W-1:0]        flit_bus;
+  logic [1:0]              sent_total;
 
   // Check places, write-back reservations included
   assign space_single = (used <= OCCUPANCY_W'(LLC_CMD_DEPTH - 2));
   assign space_double = (used <= OCCUPANCY_W'(LLC_CMD_DEPTH - 3));
 
-  // Look at the two oldest commands, the new read counted last
-  assign first_valid  = (count != '0) || read_push;
-  assign second_valid = (count >= OCCUPANCY_W'(2)) || ((count == OCCUPANCY_W'(1)) && read_push);
-  assign first        = (count != '0) ? entries[head] : read_command;
-  assign second       = (count >= OCCUPANCY_W'(2)) ? entries[head + 1'b1] : read_command;
+  // Stamp each read with the beats queued before it
+  // Beats queued in the same cycle count as younger than the read.
+  assign read_new = {beats_pushed, read_tag, read_address};
 
-  // Send with a credit, pairing the next command if it is of the other kind
-  assign send = first_valid && (credits != '0);
-  assign pair = send && second_valid && (first[KIND_BIT] != second[KIND_BIT]);
+  // Look at the oldest read, a new one passing an empty read FIFO
+  assign read_empty = (read_count == '0);
+  assign read_first = read_empty ? read_new : reads[read_head];
+  assign beat_first = beats[beat_head];
+  assign beat_ready = (beat_count != '0);
 
-  assign popped_total = send ? (pair ? 2'd2 : 2'd1) : 2'd0;
-  assign read_taken   = read_push && send && ((count == '0) || ((count == OCCUPANCY_W'(1)) && pair));
-  assign popped_queue = popped_total - {1'b0, read_taken};
-  assign read_written = read_push && !read_taken;
+  // Let a read leave once no older beat stays behind
+  // A beat may pass an older read: that read is always of another line,
+  // because a line stays held until its last beat is queued. Beats that
+  // passed make the difference negative, by at most READ_DEPTH, so one
+  // bit above the beat count holds the sign.
+  assign beats_ahead = read_first[LLC_TAG_W + RD_ADDR_W +: STAMP_W] - beats_sent;
+  assign read_ready  = (!read_empty || read_push) &&
+                       (beats_ahead[STAMP_W-1] || (beats_ahead == '0) ||
+                        ((beats_ahead == STAMP_W'(1)) && beat_ready));
 
-  // Split the flit into its read and write-back halves
-  assign read_tag     = first[KIND_BIT] ? second[TAG_LO +: LLC_TAG_W] : first[TAG_LO +: LLC_TAG_W];
-  assign read_address = first[KIND_BIT] ? second[PAYLOAD_LO +: RD_ADDR_W] : first[PAYLOAD_LO +: RD_ADDR_W];
-  assign beat_part    = first[KIND_BIT] ? first[COMMAND_W-1:1] : second[COMMAND_W-1:1];
-  assign read_present = send && (!first[KIND_BIT] || pair);
-  assign beat_present = send && (first[KIND_BIT] || pair);
+  // Send the oldest beat and the oldest ready read in one flit
+  assign send      = (credits != '0) && (beat_ready || read_ready);
+  assign send_beat = send && beat_ready;
+  assign send_read = send && read_ready;
 
+  assign read_bypass  = read_empty && read_push && send_read;
+  assign read_written = read_push && !read_bypass;
+  assign sent_total   = {1'b0, send_read} + {1'b0, send_beat};
+
+  // Build the flit, write-back applied first at the LLC
   always_comb begin
     flit = '0;
-    flit[LQ_RD_VALID] = read_present;
-    flit[LQ_RD_TAG_LO +: LLC_TAG_W] = read_present ? read_tag : '0;
-    flit[LQ_RD_ADDR_LO +: RD_ADDR_W] = read_present ? read_address : '0;
-    flit[LQ_WB_VALID] = beat_present;
-    flit[LQ_WB_TAG_LO +: LLC_TAG_W] = beat_present ? beat_part[TAG_LO +: LLC_TAG_W] : '0;
-    flit[LQ_WB_WORD] = beat_present && beat_part[WORD_BIT];
-    flit[LQ_WB_LAST] = beat_present && beat_part[LAST_BIT];
-    flit[LQ_WB_DATA_LO +: 64] = beat_present ? beat_part[PAYLOAD_LO +: 64] : '0;
+    flit[LQ_RD_VALID] = send_read;
+    flit[LQ_RD_TAG_LO +: LLC_TAG_W] = send_read ? read_first[RD_ADDR_W +: LLC_TAG_W] : '0;
+    flit[LQ_RD_ADDR_LO +: RD_ADDR_W] = send_read ? read_first[RD_ADDR_W-1:0] : '0;
+    flit[LQ_WB_VALID] = send_beat;
+    flit[LQ_WB_TAG_LO +: LLC_TAG_W] = send_beat ? beat_first[LLC_TAG_W-1:0] : '0;
+    flit[LQ_WB_WORD] = send_beat && beat_first[WORD_BIT];
+    flit[LQ_WB_LAST] = send_beat && beat_first[LAST_BIT];
+    flit[LQ_WB_DATA_LO +: 64] = send_beat ? beat_first[DATA_LO +: 64] : '0;
   end
 
-  // Place the read first, then the beats
-  assign tail        = head + count[POINTER_W-1:0];
-  assign beat0_index = tail + POINTER_W'(read_written);
-  assign beat1_index = beat0_index + 1'b1;
+  // Place new commands at the tails
+  assign read_tail   = read_head + read_count[READ_PTR_W-1:0];
+  assign beat0_index = beat_head + beat_count[BEAT_PTR_W-1:0];
+  assign beat1_index = beat0_index + BEAT_PTR_W'(beat0_push);
 
   // Clear the shared write buses during reset
-  assign read_bus  = reset ? '0 : read_command;
+  assign read_bus  = reset ? '0 : read_new;
   assign beat0_bus = reset ? '0 : beat0_command;
   assign beat1_bus = reset ? '0 : beat1_command;
 
-  for (genvar i = 0; i < LLC_CMD_DEPTH; i++) begin : g_entry
-    logic entry_clk;
-    logic write_read;
-    logic write_beat0;
-    logic write_beat1;
-
-    assign write_read  = read_written && (tail == POINTER_W'(i));
-    assign write_beat0 = beat0_push && (beat0_index == POINTER_W'(i));
-    assign write_beat1 = beat1_push && (beat1_index == POINTER_W'(i));
+  for (genvar i = 0; i < READ_DEPTH; i++) begin : g_read
+    logic              entry_clk;
+    logic [READ_W-1:0] stored;
 
     stoat_icg u_icg (
       .clk         (clk),
-      .enable      (write_read || write_beat0 || write_beat1 || reset),
+      .enable      ((read_written && (read_tail == READ_PTR_W'(i))) || reset),
       .test_enable (test_enable),
       .gclk        (entry_clk)
     );
 
-    logic [COMMAND_W-1:0] stored;
+    always_ff @(posedge entry_clk) begin
+      stored <= read_bus;
+    end
+
+    assign reads[i] = stored;
+  end
+
+  for (genvar i = 0; i < BEAT_DEPTH; i++) begin : g_beat
+    logic              entry_clk;
+    logic              write_beat0;
+    logic              write_beat1;
+    logic [BEAT_W-1:0] stored;
+
+    assign write_beat0 = beat0_push && (beat0_index == BEAT_PTR_W'(i));
+    assign write_beat1 = beat1_push && (beat1_index == BEAT_PTR_W'(i));
+
+    stoat_icg u_icg (
+      .clk         (clk),
+      .enable      (write_beat0 || write_beat1 || reset),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
 
     always_ff @(posedge entry_clk) begin
-      if (write_read)
-        stored <= read_bus;
-      else if (write_beat0)
+      if (write_beat0)
         stored <= beat0_bus;
       else
         stored <= beat1_bus;
     end
 
-    assign entries[i] = stored;
+    assign beats[i] = stored;
   end
 
   // Update pointers, places in use and LLC credits
   always_ff @(posedge clk) begin
     if (reset) begin
-      head <= '0;
-      count <= '0;
+      read_head <= '0;
+      read_count <= '0;
+      beat_head <= '0;
+      beat_count <= '0;
+      beats_pushed <= '0;
+      beats_sent <= '0;
       used <= '0;
       credit_sampled <= 1'b0;
       credits <= '0;
     end else begin
-      head <= head + POINTER_W'(popped_queue);
-      count <= count + OCCUPANCY_W'(read_written) + OCCUPANCY_W'(beat0_push) + OCCUPANCY_W'(beat1_push)
-               - OCCUPANCY_W'(popped_queue);
+      if (send_read && !read_empty)
+        read_head <= read_head + 1'b1;
+      read_count <= read_count + READ_COUNT_W'(read_written) - READ_COUNT_W'(send_read && !read_empty);
+      if (send_beat)
+        beat_head <= beat_head + 1'b1;
+      beat_count <= beat_count + OCCUPANCY_W'(beat0_push) + OCCUPANCY_W'(beat1_push) - OCCUPANCY_W'(send_beat);
+      beats_pushed <= beats_pushed + STAMP_W'(beat0_push) + STAMP_W'(beat1_push);
+      beats_sent <= beats_sent + STAMP_W'(send_beat);
       used <= used + (read_push ? (read_double ? OCCUPANCY_W'(3) : OCCUPANCY_W'(2)) : '0)
-              - OCCUPANCY_W'(popped_total);
+              - OCCUPANCY_W'(sent_total);
       credit_sampled <= llcq_credit;
       credits <= credits + CREDIT_W'(credit_sampled) - CREDIT_W'(send);
     end
