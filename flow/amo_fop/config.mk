@@ -56,3 +56,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export NUM_CORES = 8
 export OR_SEED = 1
+
+# Clock tree
+# Each SRAM gets a clock buffer first, so that the builder balances it with
+# the flops. The skew bound keeps the builder from spending skew on timing,
+# and the slew aim at the slow corner keeps the sign-off's 60 ps at TT. LVT
+# buffers took the bank's insertion at SS from 290 to 230 ps.
+export PRE_CTS_TCL = $(STOAT_ROOT)/flow/hooks/cts_sram_buffers.tcl
+export CTS_ARGS = -max_skew 40 -max_slew 60 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Repair after the tree
+# The SDC is read again with the tree built. SDC_FILE is unset by then.
+export POST_CTS_TCL = $(STOAT_ROOT)/flow/hooks/post_cts.tcl
+export STOAT_SDC_FILE = $(STOAT_ROOT)/constraints/$(DESIGN_NAME).sdc
+
+# Routing, with no antenna repair, since ASAP7 has no antenna rules
+export PRE_GLOBAL_ROUTE_TCL = $(STOAT_ROOT)/flow/hooks/route_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(STOAT_ROOT)/flow/hooks/route_obstructions_off.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

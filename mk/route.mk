@@ -1,0 +1,80 @@
+# Layout flow after placement: clock tree, routing, fill, GDS and views
+
+# Folder of the later stages under build/LEVEL. The default is the flow's own;
+# a trial names another (ROUTE_WORK=orfs-trial), seeded from the placement.
+ROUTE_WORK ?= orfs
+ROUTE_LEVELS := amo_bank amo_fop
+route_home = $(BUILD)/$(1)/$(ROUTE_WORK)
+route_results = $(call route_home,$(1))/results/asap7/$(1)/base
+route_logs = $(call route_home,$(1))/logs/asap7/$(1)/base
+route_reports = $(call route_home,$(1))/reports/asap7/$(1)/base
+final_dir = $(BUILD)/$(1)/final
+orfs_later = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOLS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call route_home,$(1)) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(THREADS)
+
+.PHONY: $(foreach level,$(ROUTE_LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level) route-figures-$(level))
+
+define route_rules
+# Seed a trial folder with the placed database, keeping its time stamps
+ifneq ($(ROUTE_WORK),orfs)
+$(call route_results,$(1))/3_place.odb: $(call orfs_results,$(1))/3_place.odb
+	@mkdir -p $$(dir $$@) $(call route_reports,$(1))
+	cp -p $(call orfs_results,$(1))/3_place.odb $(call orfs_results,$(1))/3_place.sdc $$(dir $$@)
+	cp -p $(call orfs_reports,$(1))/scan_chains.rpt $(call route_reports,$(1))/
+endif
+
+# Build the clock tree and repair timing behind it
+$(call route_results,$(1))/4_cts.odb: $(call route_results,$(1))/3_place.odb flow/$(1)/config.mk \
+  flow/hooks/cts_sram_buffers.tcl flow/hooks/post_cts.tcl constraints/$(1).sdc
+	$$(call orfs_later,$(1)) do-cts
+
+# Route globally, with repair on the global routes
+$(call route_results,$(1))/5_1_grt.odb: $(call route_results,$(1))/4_cts.odb flow/hooks/route_layers.tcl
+	$$(call orfs_later,$(1)) do-5_1_grt
+
+# Route in detail and fill the rows
+$(call route_results,$(1))/5_route.odb: $(call route_results,$(1))/5_1_grt.odb flow/hooks/route_obstructions_off.tcl
+	$$(call orfs_later,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Extract, report and stream the GDS
+$(call route_results,$(1))/6_final.gds: $(call route_results,$(1))/5_route.odb
+	$$(call orfs_later,$(1)) do-finish
+	$$(call orfs_later,$(1)) do-gds
+
+cts-$(1): $(call route_results,$(1))/4_cts.odb
+grt-$(1): $(call route_results,$(1))/5_1_grt.odb
+route-$(1): $(call route_results,$(1))/5_route.odb
+
+# Final DEF and GDS for the sign-off, views one corner a session, figures
+# and a picture
+final-$(1): $(call route_results,$(1))/6_final.gds
+	@mkdir -p $(call final_dir,$(1))
+	LEVEL=$(1) RESULTS=$(call route_results,$(1)) FINAL_DEF=$(call final_dir,$(1))/final.def \
+	  $$(PNR_SCRIPT) flow/hooks/final_def.tcl
+	cp $(call route_results,$(1))/6_final.gds $(call final_dir,$(1))/final.gds
+	for corner in SS TT FF; do \
+	  LEVEL=$(1) VIEW_CORNER=$$$$corner RESULTS=$(call route_results,$(1)) VIEWS=$(call final_dir,$(1)) \
+	  STOAT_ROOT=$(CURDIR) STOAT_MODE=func STOAT_DRIVING_CELL= FLOW_HOME=$(FLOW_HOME) \
+	  $$(PNR_SCRIPT) flow/hooks/final_views.tcl > $(call final_dir,$(1))/views_$$$$corner.log 2>&1 || exit 1; done
+	$$(MAKE) --no-print-directory route-figures-$(1)
+	LEVEL=$(1) PLACED_DEF=$(call final_dir,$(1))/final.def PICTURE=runs/$(1)_routed.png FLOW_HOME=$(FLOW_HOME) \
+	  BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+# Routed timing at SS and FF, at the base and the 978 MHz periods, and the
+# figures of each stage
+route-figures-$(1):
+	@mkdir -p $(call final_dir,$(1))
+	for period in 1071.8 1022.5; do \
+	  LEVEL=$(1) CLOCK_PERIOD_PS=$$$$period STOAT_MODE=func STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  RESULTS=$(call route_results,$(1)) $$(PNR_SCRIPT) flow/hooks/final_timing.tcl \
+	  > $(call final_dir,$(1))/timing_func_$$$$period.txt 2>&1 || exit 1; done
+	LEVEL=$(1) STOAT_MODE=shift STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  RESULTS=$(call route_results,$(1)) $$(PNR_SCRIPT) flow/hooks/final_timing.tcl \
+	  > $(call final_dir,$(1))/timing_shift.txt 2>&1
+	grep -hE '^(timing|slack|clock|cells|scan_en):' $(call final_dir,$(1))/timing_*.txt
+	grep -E 'Number of violations|Total wire length' $(call route_logs,$(1))/5_2_route.log | tail -n 3
+	@for log in $(call route_logs,$(1))/[456]_*.log; do \
+	  printf '%-24s %s\n' "$$$$(basename $$$$log .log)" "$$$$(grep -h '^Elapsed time' $$$$log | tail -n 1)"; done
+endef
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
