@@ -165,8 +165,8 @@ package stoat_model;
     bit           release_expect_ok;
     int           release_others;
     int           others_max;
-    bit           bypassed;
-    string        bypassed_by;
+    bit           overtaken [3];
+    string        overtaken_by [3];
     logic [63:0]  expect_value;
     // Answer
     bit           arrived;
@@ -208,8 +208,10 @@ package stoat_model;
       release_expect_ok = 0;
       release_others = 0;
       others_max = 0;
-      bypassed = 0;
-      bypassed_by = "";
+      foreach (overtaken[g]) begin
+        overtaken[g] = 0;
+        overtaken_by[g] = "";
+      end
       expect_value = '0;
       arrived = 0;
       flits_seen = 0;
@@ -259,7 +261,12 @@ package stoat_model;
     logic [25:0]  generation [NUM_DOMAINS][BARRIERS_PER_DOMAIN];
     int           arrivals [NUM_DOMAINS][BARRIERS_PER_DOMAIN];
     bit           lock_held [bit [37:0]];
-    longint       lock_serial [bit [37:0]];
+    Request       lock_owner [bit [37:0]];
+    bit           lock_release_sent [bit [37:0]];
+    logic [63:0]  config_alternative [NUM_DOMAINS];
+    bit           config_open [NUM_DOMAINS];
+    longint       config_write_cycle [NUM_DOMAINS];
+    int           config_write_port [NUM_DOMAINS];
     int           explicit_count [bit [9:0]];
 
     // Scoreboard state
@@ -332,7 +339,14 @@ package stoat_model;
         end
       end
       lock_held.delete();
-      lock_serial.delete();
+      lock_owner.delete();
+      lock_release_sent.delete();
+      for (int d = 0; d < NUM_DOMAINS; d++) begin
+        config_open[d] = 0;
+        config_alternative[d] = '0;
+        config_write_cycle[d] = -1;
+        config_write_port[d] = -1;
+      end
       explicit_count.delete();
       outstanding.delete();
       line_order.delete();
@@ -427,6 +441,15 @@ package stoat_model;
           r.expect_error = 1;
           return;
         end
+        // Two writes to one domain in one cycle apply in a free order, so keep the other outcome
+        if (config_write_cycle[target] == cycle && config_write_port[target] != r.port) begin
+          config_open[target] = 1;
+          config_alternative[target] = config_value(target);
+        end else begin
+          config_open[target] = 0;
+        end
+        config_write_cycle[target] = cycle;
+        config_write_port[target] = r.port;
         change.cycle = cycle;
         if (new_limit != limit[target]) begin
           change.value = new_limit;
@@ -441,6 +464,19 @@ package stoat_model;
         watchdog[target] = new_watchdog;
       end
       r.expect_value = config_value(target);
+    endfunction
+
+    // Fields of a domain as a read showed them
+    function void adopt_config(input int target, input logic [63:0] value, input longint cycle);
+      change_t change;
+      change.cycle = cycle;
+      limit[target] = value[CF_LIMIT_LO +: LIMIT_W];
+      weight[target] = value[CF_WEIGHT_LO +: WEIGHT_W];
+      watchdog[target] = value[CF_WATCHDOG_LO +: WATCHDOG_W];
+      change.value = limit[target];
+      limit_history[target].push_back(change);
+      change.value = watchdog[target];
+      watchdog_history[target].push_back(change);
     endfunction
 
     // Head flit accepted at a mesh request port
@@ -467,6 +503,8 @@ package stoat_model;
         OP_CONFIG: apply_config(r, cycle);
         OP_REL: begin
           r.release_expect_ok = lock_held.exists(r.line);
+          if (lock_held.exists(r.line))
+            lock_release_sent[r.line] = 1;
           r.release_others = release_pending[index].size();
           foreach (release_pending[index][i])
             release_pending[index][i].release_others++;
@@ -531,20 +569,39 @@ package stoat_model;
       end
     endfunction
 
-    // Per-line order: every older request of the line must be gone
-    function void check_line_order(Request r, input longint cycle);
+    // Line order within one port and one answer group.
+    // Group 0 is fetch-op and CAS128 answers, 1 ACQ, REL and TIMEOUT answers, 2 barrier answers.
+    // Within a group a line's answers keep effect order, and requests of one port take effect
+    // in port order. Across ports the order is free while both are outstanding, and a request
+    // accepted after another's answer is younger in the list and cannot overtake it. Fetch-op
+    // and CAS128 values are computed in answer order, which is the effect order the block chose,
+    // so each old value must be the result of the previous operation in that order.
+    function void check_line_order(Request r, input int group, input longint cycle);
       foreach (line_order[r.line][i]) begin
         Request older;
         older = line_order[r.line][i];
         if (older == r)
           break;
-        if (older.arrival_cycle < r.arrival_cycle && !older.bypassed) begin
-          older.bypassed = 1;
-          older.bypassed_by = $sformatf("%s answered %0d", r.describe(), cycle);
+        if (older.port == r.port && older.arrival_cycle < r.arrival_cycle && !older.overtaken[group]) begin
+          older.overtaken[group] = 1;
+          older.overtaken_by[group] = $sformatf("%s answered %0d", r.describe(), cycle);
         end
       end
-      if (r.bypassed)
-        report_error(cycle, $sformatf("line order: %s answered after the younger %s", r.describe(), r.bypassed_by));
+      if (r.overtaken[group])
+        report_error(cycle, $sformatf("line order on one port: %s answered after the younger %s",
+                                      r.describe(), r.overtaken_by[group]));
+    endfunction
+
+    // A fetch-op or CAS128 done while an explicit lock holds its line. It may have taken effect
+    // before the ACQ only if it came on the other port and was accepted before the ACQ's answer.
+    function void check_not_locked(Request r, input longint cycle);
+      Request owner;
+      if (!lock_held.exists(r.line) || lock_release_sent.exists(r.line))
+        return;
+      owner = lock_owner[r.line];
+      if ((owner.port == r.port && owner.serial < r.serial) || r.arrival_cycle > owner.answer_cycle)
+        report_error(cycle, $sformatf("%s done while its line is locked by %s answered %0d",
+                                      opcode_name(r.opcode), owner.describe(), owner.answer_cycle));
     endfunction
 
     function void check_lane_port(Request r, input int port, input longint cycle);
@@ -667,7 +724,7 @@ package stoat_model;
       case (r.opcode)
         OP_ACQ: begin
           check_lane_port(r, port, cycle);
-          check_line_order(r, cycle);
+          check_line_order(r, 1, cycle);
           if (value != 0)
             report_error(cycle, $sformatf("ACQ value %h, want 0: %s", value, r.describe()));
           if (lock_held.exists(r.line))
@@ -678,7 +735,8 @@ package stoat_model;
               !release_in_set(r))
             report_error(cycle, $sformatf("more than %0d explicit locks in one set: %s", LOCK_WAYS_EXPLICIT, r.describe()));
           lock_held[r.line] = 1;
-          lock_serial[r.line] = r.serial;
+          lock_owner[r.line] = r;
+          lock_release_sent.delete(r.line);
           if (explicit_count.exists({r.domain, r.bank[1:0], r.set[3:0]}))
             explicit_count[{r.domain, r.bank[1:0], r.set[3:0]}]++;
           else
@@ -692,13 +750,15 @@ package stoat_model;
             report_error(cycle, $sformatf("REL answered OK for a line with no explicit lock: %s", r.describe()));
           else if (lock_held.exists(r.line)) begin
             lock_held.delete(r.line);
-            lock_serial.delete(r.line);
+            lock_owner.delete(r.line);
+            lock_release_sent.delete(r.line);
             explicit_count[{r.domain, r.bank[1:0], r.set[3:0]}]--;
           end
         end
         OP_CAS128: begin
           check_lane_port(r, port, cycle);
-          check_line_order(r, cycle);
+          check_line_order(r, 0, cycle);
+          check_not_locked(r, cycle);
           take_read(r, cycle);
           old_pair = peek_pair(r.address);
           if (old_pair == r.compare_value) begin
@@ -720,7 +780,7 @@ package stoat_model;
         end
         OP_BARRIVE: begin
           check_lane_port(r, port, cycle);
-          check_line_order(r, cycle);
+          check_line_order(r, 2, cycle);
           barrier = r.operand[BR_ID_LO +: BARRIER_W];
           participants = r.operand[BR_COUNT_LO +: COUNT_W];
           want = '0;
@@ -737,7 +797,7 @@ package stoat_model;
         end
         OP_BPOLL: begin
           check_lane_port(r, port, cycle);
-          check_line_order(r, cycle);
+          check_line_order(r, 2, cycle);
           barrier = r.operand[BR_ID_LO +: BARRIER_W];
           want = '0;
           want[GEN_W-1:0] = generation[r.domain][barrier];
@@ -745,18 +805,26 @@ package stoat_model;
             report_error(cycle, $sformatf("BPOLL value %h, want %h: %s", value, want, r.describe()));
         end
         OP_CONFIG: begin
-          if (value != r.expect_value)
+          int target;
+          target = r.operand[CF_DOMAIN_LO +: DOMAIN_W];
+          if (!r.operand[CF_WRITE] && config_open[target] && value == config_alternative[target] &&
+              value != r.expect_value) begin
+            // Follow the order the block chose for two writes in one cycle
+            adopt_config(target, value, cycle);
+          end else if (value != r.expect_value) begin
             report_error(cycle, $sformatf("CONFIG value %h, want %h: %s", value, r.expect_value, r.describe()));
+          end
+          if (!r.operand[CF_WRITE])
+            config_open[target] = 0;
         end
         default: begin
           if (!is_fetch_op(r.opcode)) begin
             report_error(cycle, $sformatf("OK for an unknown opcode: %s", r.describe()));
           end else begin
             check_lane_port(r, port, cycle);
-            check_line_order(r, cycle);
+            check_line_order(r, 0, cycle);
             take_read(r, cycle);
-            if (lock_held.exists(r.line) && lock_serial[r.line] < r.serial)
-              report_error(cycle, $sformatf("fetch-op done while its line is locked: %s", r.describe()));
+            check_not_locked(r, cycle);
             old_word = memory.read(word_address);
             if (value != old_word)
               report_error(cycle, $sformatf("%s old value %h, want %h: %s", opcode_name(r.opcode), value, old_word, r.describe()));
@@ -813,6 +881,9 @@ package stoat_model;
           report_error(cycle, $sformatf("CAS128 flits disagree on status: %s", r.describe()));
         if (port != r.answer_port)
           report_error(cycle, $sformatf("CAS128 flits on two ports: %s", r.describe()));
+        if (cycle != r.answer_cycle + 1)
+          report_error(cycle, $sformatf("CAS128 second flit %0d cycles after the first: %s",
+                                        cycle - r.answer_cycle, r.describe()));
         if (value != r.value[127:64])
           report_error(cycle, $sformatf("CAS128 old[127:64] %h, want %h: %s", value, r.value[127:64], r.describe()));
         r.flits_seen = 2;
@@ -853,7 +924,7 @@ package stoat_model;
         ST_TIMEOUT: begin
           check_timeout(r, cycle);
           check_lane_port(r, port, cycle);
-          check_line_order(r, cycle);
+          check_line_order(r, 1, cycle);
           finish(r, cycle);
         end
         ST_OK, ST_FAIL: begin

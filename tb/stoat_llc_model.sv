@@ -51,6 +51,7 @@ module stoat_llc_model (
   int          free_places;
   int          credits_out;
   int          return_credits;
+  bit          armed;
   logic [39:0] tag_address [64];
   bit          tag_busy [64];
   longint      now;
@@ -71,6 +72,7 @@ module stoat_llc_model (
       free_places = command_depth;
       credits_out = 0;
       return_credits = 0;
+      armed = 0;
       for (int t = 0; t < 64; t++)
         tag_busy[t] = 0;
       now = 0;
@@ -86,6 +88,7 @@ module stoat_llc_model (
 
       // Count the block's return credits
       if (llcr_credit) begin
+        armed = 1;
         return_credits++;
         if (return_credits > MAX_LINK_CREDITS)
           report_error(cycle, $sformatf("llcr%0d credits above %0d", lane, MAX_LINK_CREDITS));
@@ -155,9 +158,9 @@ module stoat_llc_model (
         llcr_flit <= entry.data;
       end
 
-      // Offer a command credit for each free place
+      // Offer a command credit for each free place, once the block has issued its first return credit
       llcq_credit <= 1'b0;
-      if (free_places > 0 && !withhold_all && $urandom_range(99) >= withhold_percent) begin
+      if (armed && free_places > 0 && !withhold_all && $urandom_range(99) >= withhold_percent) begin
         llcq_credit <= 1'b1;
         free_places--;
         credits_out++;

@@ -74,6 +74,8 @@ module stoat_tb;
   longint reset_release_cycle;
   longint first_credit_cycle [2];
   longint first_return_credit_cycle [2];
+  longint first_mesh_credit_cycle [2];
+  longint first_llc_credit_cycle [2];
   longint heads_seen;
   longint heads_port [2];
   longint llcq_flits [2];
@@ -96,6 +98,7 @@ module stoat_tb;
   int     monitor_data_left [2];
 
   // Receiver state
+  bit     response_armed [2];
   int     response_free [2];
   int     response_credits_out [2];
   longint response_drain [2][$];
@@ -270,12 +273,15 @@ module stoat_tb;
       for (int p = 0; p < 2; p++) begin
         response_free[p] = response_depth[p];
         response_credits_out[p] = 0;
+        response_armed[p] = 0;
         response_drain[p].delete();
         on_pins[p].delete();
         monitor_data_left[p] = 0;
         mrsp_credit[p] <= 1'b0;
         first_credit_cycle[p] = -1;
         first_return_credit_cycle[p] = -1;
+        first_mesh_credit_cycle[p] = -1;
+        first_llc_credit_cycle[p] = -1;
       end
 
       // Check that nothing leaves the block once reset has acted
@@ -297,6 +303,10 @@ module stoat_tb;
             first_credit_cycle[p] = cycle;
           if (llcr_credit[p] && first_return_credit_cycle[p] < 0)
             first_return_credit_cycle[p] = cycle;
+          if (mrsp_credit[p] && first_mesh_credit_cycle[p] < 0)
+            first_mesh_credit_cycle[p] = cycle;
+          if (llcq_credit[p] && first_llc_credit_cycle[p] < 0)
+            first_llc_credit_cycle[p] = cycle;
           if (cycle == reset_release_cycle + FIRST_CREDIT) begin
             if (first_credit_cycle[p] < 0)
               report_error(cycle, $sformatf("no mreq%0d credit within %0d cycles after reset", p, FIRST_CREDIT));
@@ -344,8 +354,16 @@ module stoat_tb;
 
       // Mesh response receivers
       for (int p = 0; p < 2; p++) begin
+        // Issue credits only after the block's first mreq credit on this port
+        if (mreq_credit[p])
+          response_armed[p] = 1;
         if (mrsp_valid[p]) begin
           int drain;
+          // The first flit of a granted CAS128 leaves only with two mesh credits
+          if (mrsp_flit[p][RS_OPCODE_LO +: OPCODE_W] == OP_CAS128 && !mrsp_flit[p][RS_SECOND] &&
+              (mrsp_flit[p][RS_STATUS_LO +: 3] == ST_OK || mrsp_flit[p][RS_STATUS_LO +: 3] == ST_FAIL) &&
+              response_credits_out[p] < 2)
+            report_error(cycle, $sformatf("mrsp%0d CAS128 first flit with %0d mesh credits held", p, response_credits_out[p]));
           if (response_credits_out[p] == 0)
             report_error(cycle, $sformatf("mrsp%0d flit without a credit", p));
           else
@@ -362,7 +380,8 @@ module stoat_tb;
           response_free[p]++;
         end
         mrsp_credit[p] <= 1'b0;
-        if (response_free[p] > 0 && !response_hold[p] && $urandom_range(99) >= response_withhold[p]) begin
+        if (response_armed[p] && response_free[p] > 0 && !response_hold[p] &&
+            $urandom_range(99) >= response_withhold[p]) begin
           mrsp_credit[p] <= 1'b1;
           response_free[p]--;
           response_credits_out[p]++;
@@ -977,17 +996,21 @@ module stoat_tb;
         int lane;
         int bank;
         int due;
+        int lock_pick;
         Request r;
         lane = (slot + port) % 2;
         bank = (slot + 2 * port) % 4;
         choice = $urandom_range(99);
-        r = null;
 
         // A held lock of this slot's bank and lane due for release
         due = -1;
         for (int i = 0; i < 2; i++)
           if (due < 0 && lock_state[lane][bank][i] == 2 && lock_release[lane][bank][i] <= cycle)
             due = i;
+        lock_pick = $urandom_range(1);
+
+        // Choose one kind in an else-if chain. A chain of tests of r against null here once
+        // ran the barrier branch after a REL was made, so that REL was never sent.
         if (due >= 0) begin
           r = make(OP_REL, lock_domain[lane][bank][due], core_of(lock_domain[lane][bank][due], 11),
                    word_address(lock_line[lane][bank][due], 0), 64'h0);
@@ -996,26 +1019,19 @@ module stoat_tb;
           lock_attempts[lane][bank][due]++;
           lock_request[lane][bank][due] = r;
           lock_state[lane][bank][due] = 3;
-        end
-        if (r == null && choice < 12 && !workload_fetch_only) begin
-          int k;
-          k = $urandom_range(1);
-          if (lock_state[lane][bank][k] == 0) begin
-            r = make(OP_ACQ, lock_domain[lane][bank][k], core_of(lock_domain[lane][bank][k], 10),
-                     word_address(lock_line[lane][bank][k], 0), 64'h0);
-            lock_request[lane][bank][k] = r;
-            lock_state[lane][bank][k] = 1;
-            lock_attempts[lane][bank][k] = 0;
-          end
-        end
-        if (r == null && choice >= 12 && choice < 24 && !workload_fetch_only) begin
+        end else if (choice < 12 && !workload_fetch_only && lock_state[lane][bank][lock_pick] == 0) begin
+          r = make(OP_ACQ, lock_domain[lane][bank][lock_pick], core_of(lock_domain[lane][bank][lock_pick], 10),
+                   word_address(lock_line[lane][bank][lock_pick], 0), 64'h0);
+          lock_request[lane][bank][lock_pick] = r;
+          lock_state[lane][bank][lock_pick] = 1;
+          lock_attempts[lane][bank][lock_pick] = 0;
+        end else if (choice >= 12 && choice < 24 && !workload_fetch_only) begin
           // Each domain keeps to one barrier, even domains on lane 0 and odd ones on lane 1
           domain = 2 * $urandom_range(3) + lane;
           r = make((choice < 21) ? OP_BARRIVE : OP_BPOLL, domain, core_of(domain, $urandom_range(9)),
                    word_address(pick_line(domain, bank, (domain + 3) % 16, lane, 24'h220000 + lane * 64 + domain * 4 + bank), 0),
                    barrier_operand(16, 1 + $urandom_range(5)));
-        end
-        if (r == null) begin
+        end else begin
           domain = next[lane][bank] % 8;
           r = make(OP_ADD + $urandom_range(8), domain, core_of(domain, $urandom_range(9)),
                    word_address(pool_line[lane][bank][next[lane][bank]], $urandom_range(7)), random_operand());
@@ -1128,9 +1144,79 @@ module stoat_tb;
     end
   endtask
 
+  // Scheduler weights: two domains in bank 2 on a throttled lane 0, so both are eligible
+  // whenever the bank has a lane credit. Grant order is read from the answer order on mrsp0.
+  Request share_sent [2][$];
+
+  task automatic share_sender(input int k, input int domain, input int salt);
+    for (int i = 0; i < 240; i++) begin
+      Request r;
+      logic [37:0] line;
+      int open;
+
+      // Keep each queue below its limit so that nothing draws RETRY
+      do begin
+        open = 0;
+        foreach (share_sent[k][j])
+          if (!share_sent[k][j].answered)
+            open++;
+        if (open >= 12)
+          @(posedge clk);
+      end while (open >= 12);
+      line = pick_line(domain, 2, i % 16, 0, 24'h540000 + salt * 4096 + k * 1024 + i);
+      r = make(OP_ADD, domain, core_of(domain, i), word_address(line, i % 8), 64'd1);
+      expect_status(r, ST_OK);
+      send(r, k);
+      share_sent[k].push_back(r);
+    end
+  endtask
+
+  task automatic weight_share(input int weight_a, output real share);
+    Request answered_list [$];
+    int count_a;
+    int window;
+    configure(6, 16, weight_a, 1000);
+    configure(7, 16, 1, 1000);
+    neighbours_fast();
+    llc_withhold[0] = 75;
+    llc_command_depth[0] = 2;
+    share_sent[0].delete();
+    share_sent[1].delete();
+    fork
+      share_sender(0, 6, weight_a);
+      share_sender(1, 7, weight_a);
+    join
+    for (int k = 0; k < 2; k++)
+      wait_all(share_sent[k], 8000);
+    // Put the answers in answer order, by insertion
+    for (int k = 0; k < 2; k++) begin
+      foreach (share_sent[k][i]) begin
+        int place;
+        place = answered_list.size();
+        while (place > 0 && answered_list[place - 1].answer_cycle > share_sent[k][i].answer_cycle)
+          place--;
+        answered_list.insert(place, share_sent[k][i]);
+      end
+    end
+
+    // Count domain 6's share of answers 40 to 279, while both queues still hold requests
+    count_a = 0;
+    window = 0;
+    for (int i = 40; i < 280 && i < answered_list.size(); i++) begin
+      window++;
+      if (answered_list[i].domain == 6)
+        count_a++;
+    end
+    share = (window > 0) ? real'(count_a) / real'(window) : 0.0;
+    neighbours_fast();
+    configure(6, 16, 1, 1000);
+  endtask
+
   task automatic test_isolation();
     real alone;
     real hammered;
+    real share_even;
+    real share_weighted;
     neighbours_fast();
     victim_phase(0, alone);
     victim_phase(1, hammered);
@@ -1139,6 +1225,17 @@ module stoat_tb;
     $display("FIGURE victim_hammer_rpc %0.4f", hammered);
     if (hammered < 0.999 * alone)
       report_error(cycle, $sformatf("isolation: victim rate %0.4f alone and %0.4f while hammered", alone, hammered));
+    weight_share(1, share_even);
+    weight_share(3, share_weighted);
+    $display("[%0d] weights: domain 6 took %0.4f of the grants at weight 1 and %0.4f at weight 3 against domain 7 at weight 1",
+             cycle, share_even, share_weighted);
+    // The specification's share: weight w against weight 1, both always eligible, is w / (w + 1)
+    if (share_even < 0.45 || share_even > 0.55)
+      report_error(cycle, $sformatf("weights: share %0.4f at weight 1 against 1, the specification gives 0.5000", share_even));
+    if (share_weighted < 0.70 || share_weighted > 0.80)
+      report_error(cycle, $sformatf("weights: share %0.4f at weight 3 against 1, the specification gives 0.7500", share_weighted));
+    case_passed("weights", $sformatf("two domains of bank 2 with a lane credit every few cycles: share %0.4f at weights 1 and 1 (0.5000 due), %0.4f at 3 and 1 (0.7500 due)",
+                                     share_even, share_weighted));
     case_passed("5", $sformatf("victim %0.4f OK answers per cycle alone, %0.4f beside a domain hammering one lock, on lane 0 then lane 1",
                                alone, hammered));
   endtask
@@ -1242,6 +1339,35 @@ module stoat_tb;
     check_first_value(r, {5'd0, 3'd4, 24'd0, 16'd500, 4'd0, 4'd3, 3'd0, 5'd9}, "configuration after bad writes");
     configure(4, 16, 1, 1000);
     case_passed("configuration", "reset values, write, read back, limit 0, 17 and 31, weight 0 and watchdog 0 ERROR");
+
+    // Two writes to one domain in one cycle: each answer shows its own write, and one of them stays
+    begin
+      Request writes [2];
+      logic [63:0] fields [2];
+      longint at;
+      fields[0] = {5'd0, 3'd4, 24'd0, 16'd300, 4'd0, 4'd2, 3'd0, 5'd7};
+      fields[1] = {5'd0, 3'd4, 24'd0, 16'd700, 4'd0, 4'd5, 3'd0, 5'd12};
+      writes[0] = make(OP_CONFIG, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 0), 44'h0, config_operand(1, 4, 7, 2, 300));
+      writes[1] = make(OP_CONFIG, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 1), 44'h0, config_operand(1, 4, 12, 5, 700));
+      at = cycle + 4;
+      for (int k = 0; k < 2; k++) begin
+        expect_status(writes[k], ST_OK);
+        send_at(writes[k], k, at);
+      end
+      wait_done(writes[0], 4000);
+      wait_done(writes[1], 4000);
+      if (writes[0].arrival_cycle != writes[1].arrival_cycle)
+        report_error(cycle, "two configuration writes: not accepted in one cycle");
+      for (int k = 0; k < 2; k++)
+        check_first_value(writes[k], fields[k], $sformatf("configuration write %0d of two in one cycle", k));
+      r = make(OP_CONFIG, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 2), 44'h0, config_operand(0, 4, 0, 0, 0));
+      run_one(r, 0, ST_OK);
+      if (r.first_value != fields[0] && r.first_value != fields[1])
+        report_error(cycle, $sformatf("two configuration writes in one cycle: read back %h, neither write", r.first_value));
+      configure(4, 16, 1, 1000);
+      case_passed("two writes", $sformatf("two writes to domain 4 in cycle %0d answered with their own fields, read back limit %0d",
+                                          writes[0].arrival_cycle, r.first_value[4:0]));
+    end
 
     // Unused opcode
     run_one(make(OP_UNUSED, OPCODE_DOMAIN, core_of(OPCODE_DOMAIN, 8), word_address(line, 0), 64'h0), 0, ST_ERROR);
@@ -1708,6 +1834,9 @@ module stoat_tb;
     Request waiter_w;
     Request behind;
     Request fetch;
+    Request cas;
+    Request cas_behind;
+    Request cas_after;
     logic [37:0] line_x;
     logic [37:0] line_y;
     logic [37:0] line_z;
@@ -1759,7 +1888,29 @@ module stoat_tb;
     wait_done(fetch, int'(5.0 * tick_cycles));
     check_timeout_window(fetch, 2, tick_cycles);
 
+    // A CAS128 to a held line times out with one flit, and the lane goes on
+    cas = make_cas(5, core_of(5, 4), pair_address(line_x, 1), model.peek_pair(pair_address(line_x, 1)),
+                   {64'h0123_4567_89AB_CDEF, 64'hFEDC_BA98_7654_3210});
+    expect_status(cas, ST_TIMEOUT);
+    send(cas, 1);
+    cas_behind = make(OP_ADD, 5, core_of(5, 5), word_address(line_y, 2), 64'd3);
+    expect_status(cas_behind, ST_OK);
+    send_at(cas_behind, 1, cycle + 8);
+    wait_done(cas, int'(5.0 * tick_cycles));
+    wait_done(cas_behind, 4000);
+    check_timeout_window(cas, 2, tick_cycles);
+    if (cas.answered && cas.flits_seen != 1)
+      report_error(cycle, $sformatf("CAS128 TIMEOUT answered with %0d flits", cas.flits_seen));
+
     release_lock(5, holder_x.core, line_x, 0);
+
+    // The timed-out CAS128 left the pair unchanged, so a CAS128 with the old pair matches
+    cas_after = make_cas(5, core_of(5, 6), pair_address(line_x, 1), model.peek_pair(pair_address(line_x, 1)),
+                         {64'h1111_0000_2222_0000, 64'h3333_0000_4444_0000});
+    run_one(cas_after, 0, ST_OK);
+    run_one(make(OP_ADD, 5, core_of(5, 7), word_address(line_x, 3), 64'd1), 1, ST_OK);
+    case_passed("CAS128 TIMEOUT", $sformatf("CAS128 to a held line: one TIMEOUT flit after %0d cycles, the request behind it served, pair unchanged after",
+                                            cas.answer_cycle - cas.arrival_cycle));
     release_lock(6, holder_z.core, line_z, 1);
     release_lock(7, waiter_w.core, line_w, 1);
     for (int d = 5; d < 8; d++)
@@ -2092,10 +2243,12 @@ module stoat_tb;
     check_reset_state("after a random start");
     case_passed("L3", "configuration of eight domains at reset values and barriers at generation zero after a random start");
 
-    // One credit on every link: credits issued in the first cycle after reset must count
+    // One llcq credit on each port, and two mrsp credits, the fewest that let a CAS128 answer
+    // leave. The neighbours give their first credit in the cycle after the block's first, so a
+    // credit lost after reset stops the CAS128 answers or the lane's LLC reads for good.
     neighbours_fast();
     for (int p = 0; p < 2; p++) begin
-      response_depth[p] = 1;
+      response_depth[p] = 2;
       llc_command_depth[p] = 1;
     end
     wait_cycles(20);
@@ -2117,9 +2270,18 @@ module stoat_tb;
       end
       wait_all(list, 1500);
       drain(3000);
+
+      // Neighbours' first credits: in the cycle after the block's first on the paired interface
+      for (int p = 0; p < 2; p++) begin
+        $display("[%0d] reset: port %0d first mreq credit %0d, mrsp credit %0d, llcr credit %0d, llcq credit %0d cycles after release",
+                 cycle, p, first_credit_cycle[p] - reset_release_cycle, first_mesh_credit_cycle[p] - reset_release_cycle,
+                 first_return_credit_cycle[p] - reset_release_cycle, first_llc_credit_cycle[p] - reset_release_cycle);
+        if (first_mesh_credit_cycle[p] != first_credit_cycle[p] + 1 || first_llc_credit_cycle[p] != first_return_credit_cycle[p] + 1)
+          report_error(cycle, $sformatf("bench: port %0d neighbour credits not in the cycle after the block's first", p));
+      end
     end
     neighbours_fast();
-    case_passed("one credit", "reset with one mrsp and one llcq credit on each port, requests on both lanes complete");
+    case_passed("one credit", "reset with two mrsp and one llcq credit on each port, first credits in the cycle after the block's, fetch-ops and CAS128 on both lanes complete");
 
     // Resets in traffic at several phases of ref_clk
     resets_failed = 0;
@@ -2222,9 +2384,12 @@ module stoat_tb;
       monitor_data_left[p] = 0;
       response_free[p] = 0;
       response_credits_out[p] = 0;
+      response_armed[p] = 0;
       response_drain[p].delete();
       first_credit_cycle[p] = -1;
       first_return_credit_cycle[p] = -1;
+      first_mesh_credit_cycle[p] = -1;
+      first_llc_credit_cycle[p] = -1;
     end
     for (int c = 0; c < 128; c++)
       tag_next[c] = 0;
