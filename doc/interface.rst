@@ -395,9 +395,12 @@ two mesh credits.
 LLC flits
 ---------
 
-A lane keeps its LLC commands in one ordered queue of reads and write-back
-beats. A request flit carries the oldest command and, if the next one is of
-the other kind, that one too. A read is addressed by its 16-byte address and a
+A lane sends its reads in order and its write-back beats in order. A request
+flit carries the lane's oldest write-back beat, its oldest read, or both. A
+read never leaves ahead of a write-back beat that the lane queued before it,
+so at the earliest it shares a flit with the last such beat. A write-back beat
+may leave ahead of an older read, in an earlier flit or in the same one, and is
+then always of another line. A read is addressed by its 16-byte address and a
 6-bit tag. A write-back beat is addressed by the tag alone, and the LLC keeps
 each read's address until that tag's beat with ``wb_last`` set.
 
@@ -804,6 +807,9 @@ Rates
 
 - Each request port takes one flit per cycle, so the block accepts two
   one-flit requests per cycle. A CAS128 takes three flit cycles of its port.
+- An uncontended fetch-op's read is on the ``llcqN`` pins 9 cycles after its
+  head is on the ``mreqN`` pins, the specification's limit. Its answer is on the
+  ``mrspN`` pins 5 cycles after the read data is on the ``llcrN`` pins.
 - Each bank grants one request per cycle across its domains. One domain is
   granted about once every two cycles in one bank with two head buffer
   entries per domain (``HEAD_DEPTH`` = 2), and once every four cycles with

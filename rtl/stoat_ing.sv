@@ -51,6 +51,11 @@ module stoat_ing
   logic [NUM_PORTS-1:0] head_pop;
   logic [HEAD_W-1:0]    head_flit [NUM_PORTS];
   logic [BANK_W-1:0]    head_bank [NUM_PORTS];
+  logic [DOMAIN_W-1:0]  head_domain [NUM_PORTS];
+  logic [NUM_PORTS-1:0] head_cas;
+  logic [NUM_PORTS-1:0] head_rel;
+  logic [NUM_PORTS-1:0] head_config;
+  logic [NUM_PORTS-1:0] head_error;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     stoat_ing_port u_port (
@@ -64,6 +69,11 @@ module stoat_ing
       .head_triple (head_triple[p]),
       .head_flit   (head_flit[p]),
       .head_bank   (head_bank[p]),
+      .head_domain (head_domain[p]),
+      .head_cas    (head_cas[p]),
+      .head_rel    (head_rel[p]),
+      .head_config (head_config[p]),
+      .head_error  (head_error[p]),
       .head_pop    (head_pop[p])
     );
   end
@@ -93,12 +103,8 @@ module stoat_ing
   logic [NUM_PORTS-1:0] is_bound;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_decode
-    logic config_bad;
-    logic cas_misaligned;
-    logic barrier_empty;
-
     assign opcode[p] = head_flit[p][RQ_OPCODE_LO +: OPCODE_W];
-    assign domain[p] = head_flit[p][RQ_DOMAIN_LO +: DOMAIN_W];
+    assign domain[p] = head_domain[p];
     assign core[p] = head_flit[p][RQ_CORE_LO +: CORE_W];
     assign tag[p] = head_flit[p][RQ_TAG_LO +: TAG_W];
     assign address[p] = head_flit[p][RQ_ADDR_LO +: ADDR_W];
@@ -123,21 +129,12 @@ module stoat_ing
     assign field_watchdog[p] = operand[p][CF_WATCHDOG_LO +: WATCHDOG_W];
     assign field_domain[p] = operand[p][CF_DOMAIN_LO +: DOMAIN_W];
 
-    // Classify
-    assign is_cas[p] = opcode[p] == OP_CAS128;
-    assign is_rel[p] = opcode[p] == OP_REL;
-    assign is_config[p] = opcode[p] == OP_CONFIG;
+    // Classify, from the class bits that the port buffer keeps
+    assign is_cas[p] = head_cas[p];
+    assign is_rel[p] = head_rel[p];
+    assign is_config[p] = head_config[p];
     assign config_write[p] = operand[p][CF_WRITE];
-    assign config_bad = (field_limit[p] == '0) | (field_limit[p] > LIMIT_W'(QUEUE_DEPTH))
-                      | (field_weight[p] == '0) | (field_watchdog[p] == '0);
-    assign cas_misaligned = address[p][3:0] != 4'd0;
-    assign barrier_empty = operand[p][BR_COUNT_LO +: COUNT_W] == '0;
-
-    // Check errors
-    assign is_error[p] = (opcode[p] == OP_UNUSED)
-                       | (is_cas[p] & cas_misaligned)
-                       | ((opcode[p] == OP_BARRIVE) & barrier_empty)
-                       | (is_config[p] & config_write[p] & config_bad);
+    assign is_error[p] = head_error[p];
     assign is_bound[p] = ~is_error[p] & ~is_config[p];
     assign is_queued[p] = is_bound[p] & ~is_rel[p];
     assign need[p] = is_cas[p] ? NEED_W'(3) : NEED_W'(1);
@@ -220,9 +217,62 @@ module stoat_ing
     assign head_pop[p] = go[p] | in_beats[p];
   end
 
-  // Queue occupancy and release-buffer flags per bank and domain
-  logic [LIMIT_W-1:0]   entry_count [NUM_BANKS][NUM_DOMAINS];
-  logic [NUM_DOMAINS-1:0] release_flag [NUM_BANKS];
+  // Queue occupancy per bank and domain: entries, and places left under the limit
+  // The places left are kept as a register of their own, negative after a limit is
+  // lowered below the occupancy, so that admission compares no sums in its cycle.
+  localparam int ROOM_W = LIMIT_W + 1;
+
+  logic [LIMIT_W-1:0]       entry_count [NUM_BANKS][NUM_DOMAINS];
+  logic signed [ROOM_W-1:0] room [NUM_BANKS][NUM_DOMAINS];
+  logic [NUM_DOMAINS-1:0]   release_flag [NUM_BANKS];
+
+  // Register the banks' notices, which then count in the cycle after they arrive
+  // as before: each queue's registers are seen with its notice applied.
+  logic [NUM_BANKS-1:0] notice_valid;
+  logic [NUM_BANKS-1:0] notice_release;
+  logic [DOMAIN_W-1:0]  notice_domain [NUM_BANKS];
+  logic [NUM_BANKS-1:0] notice_triple;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      notice_valid <= '0;
+    else
+      notice_valid <= bdq_valid;
+    notice_release <= bdq_release;
+    notice_domain <= bdq_domain;
+    notice_triple <= bdq_triple;
+  end
+
+  // Occupancy as seen this cycle, and room flags, ahead of decode
+  logic [LIMIT_W-1:0]       count_seen [NUM_BANKS][NUM_DOMAINS];
+  logic signed [ROOM_W-1:0] room_seen [NUM_BANKS][NUM_DOMAINS];
+  logic [NUM_DOMAINS-1:0]   release_seen [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0]   queue_empty [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0]   room_one [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0]   room_two [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0]   room_three [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0]   room_four [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0]   room_six [NUM_BANKS];
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_flag_bank
+    for (genvar d = 0; d < NUM_DOMAINS; d++) begin : g_flag_domain
+      logic              noticed;
+      logic [NEED_W-1:0] removed;
+
+      assign noticed = notice_valid[b] & (notice_domain[b] == DOMAIN_W'(d));
+      assign removed = (noticed & ~notice_release[b]) ? (notice_triple[b] ? NEED_W'(3) : NEED_W'(1)) : '0;
+      assign count_seen[b][d] = entry_count[b][d] - LIMIT_W'(removed);
+      assign room_seen[b][d] = room[b][d] + $signed(ROOM_W'(removed));
+      assign release_seen[b][d] = release_flag[b][d] & ~(noticed & notice_release[b]);
+
+      assign queue_empty[b][d] = count_seen[b][d] == '0;
+      assign room_one[b][d] = room_seen[b][d] >= ROOM_W'(1);
+      assign room_two[b][d] = room_seen[b][d] >= ROOM_W'(2);
+      assign room_three[b][d] = room_seen[b][d] >= ROOM_W'(3);
+      assign room_four[b][d] = room_seen[b][d] >= ROOM_W'(4);
+      assign room_six[b][d] = room_seen[b][d] >= ROOM_W'(6);
+    end
+  end
 
   // Admission against the limit; port 1 counts port 0 when both reach one queue
   logic [LIMIT_W-1:0]   limit [NUM_DOMAINS];
@@ -236,22 +286,23 @@ module stoat_ing
   logic [NUM_PORTS-1:0] release_take;
   logic [NUM_PORTS-1:0] to_bank;
 
-  // Compare every bank's count for the port's domain while the bank is still being chosen
+  // Select every bank's flags for the port's domain while the bank is still being chosen
   logic [NUM_BANKS-1:0] fits_bank [NUM_PORTS];
   logic [NUM_BANKS-1:0] behind_bank;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fits
-    logic [NEED_W-1:0] domain_limit;
-
-    assign domain_limit = NEED_W'(limit[domain[p]]);
-
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-      logic [NEED_W-1:0] held;
-
-      assign held = NEED_W'(entry_count[b][domain[p]]);
-      assign fits_bank[p][b] = (held + need[p] <= domain_limit) | (is_cas[p] & (held == '0));
+      assign fits_bank[p][b] = is_cas[p]
+                             ? (room_three[b][domain[p]] | queue_empty[b][domain[p]])
+                             : room_one[b][domain[p]];
       if (p == 1) begin : g_behind
-        assign behind_bank[b] = held + need[0] + need[1] <= domain_limit;
+        always_comb begin
+          case ({is_cas[0], is_cas[1]})
+            2'b00:   behind_bank[b] = room_two[b][domain[1]];
+            2'b11:   behind_bank[b] = room_six[b][domain[1]];
+            default: behind_bank[b] = room_four[b][domain[1]];
+          endcase
+        end
       end
     end
 
@@ -264,8 +315,8 @@ module stoat_ing
   assign admit[1] = go[1] & is_queued[1] & ((same_queue & admit[0]) ? fits_behind : fits_alone[1]);
 
   // Release buffer: one REL per bank and domain in flight
-  assign release_free[0] = ~release_flag[bank[0]][domain[0]];
-  assign release_free[1] = ~release_flag[bank[1]][domain[1]]
+  assign release_free[0] = ~release_seen[bank[0]][domain[0]];
+  assign release_free[1] = ~release_seen[bank[1]][domain[1]]
                          & ~(same_queue & go[0] & is_rel[0] & release_free[0]);
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_take
@@ -273,37 +324,114 @@ module stoat_ing
     assign to_bank[p] = admit[p] | release_take[p];
   end
 
-  // Update occupancy and flags
+  // Limit writes, at most one per cycle; the port is picked before decode decides
+  logic                 config_pick;
+  logic                 limit_written;
+  logic [LIMIT_W-1:0]   written_limit;
+  logic [DOMAIN_W-1:0]  written_domain;
+  logic [NUM_PORTS-1:0] limit_write;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_limit_write
+    assign limit_write[p] = go[p] & is_config[p] & config_write[p] & ~is_error[p];
+  end
+
+  assign config_pick = candidate[1] & is_config[1] & config_ok[1];
+  assign limit_written = limit_write != '0;
+  assign written_limit = config_pick ? field_limit[1] : field_limit[0];
+  assign written_domain = config_pick ? field_domain[1] : field_domain[0];
+
+  // Update occupancy, places left and release flags
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_count_bank
     for (genvar d = 0; d < NUM_DOMAINS; d++) begin : g_count_domain
-      logic [NEED_W-1:0] added;
-      logic [NEED_W-1:0] removed;
-      logic              set_flag;
-      logic              clear_flag;
+      logic                     set_flag;
 
-      always_comb begin
-        added = '0;
-        set_flag = 1'b0;
-        for (int p = 0; p < NUM_PORTS; p++) begin
-          if ((bank[p] == BANK_W'(b)) & (domain[p] == DOMAIN_W'(d))) begin
-            if (admit[p])
-              added = added + need[p];
-            set_flag |= release_take[p];
-          end
-        end
+      // Repeat the admission check with this queue's own flags
+      // Only the go signals then reach every queue, not the muxed admissions.
+      logic [NUM_PORTS-1:0] here;
+      logic [NUM_PORTS-1:0] hit;
+      logic                 fits_first;
+      logic                 fits_second;
+      logic                 behind_here;
+
+      for (genvar p = 0; p < NUM_PORTS; p++) begin : g_here
+        assign here[p] = (bank[p] == BANK_W'(b)) & (domain[p] == DOMAIN_W'(d));
       end
 
-      assign removed = (bdq_valid[b] & ~bdq_release[b] & (bdq_domain[b] == DOMAIN_W'(d)))
-                     ? (bdq_triple[b] ? NEED_W'(3) : NEED_W'(1)) : '0;
-      assign clear_flag = bdq_valid[b] & bdq_release[b] & (bdq_domain[b] == DOMAIN_W'(d));
+      always_comb begin
+        case ({is_cas[0], is_cas[1]})
+          2'b00:   behind_here = room_two[b][d];
+          2'b11:   behind_here = room_six[b][d];
+          default: behind_here = room_four[b][d];
+        endcase
+      end
+
+      assign fits_first = is_cas[0] ? (room_three[b][d] | queue_empty[b][d]) : room_one[b][d];
+      assign fits_second = is_cas[1] ? (room_three[b][d] | queue_empty[b][d]) : room_one[b][d];
+      assign hit[0] = here[0] & go[0] & is_queued[0] & fits_first;
+      assign hit[1] = here[1] & go[1] & is_queued[1] & (hit[0] ? behind_here : fits_second);
+
+      assign set_flag = (here[0] & release_take[0]) | (here[1] & release_take[1]);
+
+      // Take a limit write first
+      logic [LIMIT_W-1:0]       count_kept;
+      logic signed [ROOM_W-1:0] room_kept;
+
+      assign count_kept = count_seen[b][d];
+
+      always_comb begin
+        if (limit_written & (written_domain == DOMAIN_W'(d)))
+          room_kept = $signed({1'b0, written_limit}) - $signed({1'b0, count_kept});
+        else
+          room_kept = room_seen[b][d];
+      end
+
+      // Work out each outcome of admission, then select it by the late hits
+      logic [LIMIT_W-1:0]       count_first;
+      logic [LIMIT_W-1:0]       count_second;
+      logic [LIMIT_W-1:0]       count_both;
+      logic signed [ROOM_W-1:0] room_first;
+      logic signed [ROOM_W-1:0] room_second;
+      logic signed [ROOM_W-1:0] room_both;
+      logic [LIMIT_W-1:0]       count_next;
+      logic signed [ROOM_W-1:0] room_next;
+
+      assign count_first = count_kept + LIMIT_W'(need[0]);
+      assign count_second = count_kept + LIMIT_W'(need[1]);
+      assign count_both = count_kept + LIMIT_W'(need[0] + need[1]);
+      assign room_first = room_kept - $signed(ROOM_W'(need[0]));
+      assign room_second = room_kept - $signed(ROOM_W'(need[1]));
+      assign room_both = room_kept - $signed(ROOM_W'(need[0] + need[1]));
+
+      always_comb begin
+        case (hit)
+          2'b01: begin
+            count_next = count_first;
+            room_next = room_first;
+          end
+          2'b10: begin
+            count_next = count_second;
+            room_next = room_second;
+          end
+          2'b11: begin
+            count_next = count_both;
+            room_next = room_both;
+          end
+          default: begin
+            count_next = count_kept;
+            room_next = room_kept;
+          end
+        endcase
+      end
 
       always_ff @(posedge clk) begin
         if (reset) begin
           entry_count[b][d] <= '0;
+          room[b][d] <= $signed(ROOM_W'(LIMIT_RESET));
           release_flag[b][d] <= 1'b0;
         end else begin
-          entry_count[b][d] <= LIMIT_W'(NEED_W'(entry_count[b][d]) + added - removed);
-          release_flag[b][d] <= (release_flag[b][d] & ~clear_flag) | set_flag;
+          entry_count[b][d] <= count_next;
+          room[b][d] <= room_next;
+          release_flag[b][d] <= release_seen[b][d] | set_flag;
         end
       end
     end

@@ -90,6 +90,20 @@ module stoat_ing_answer
     assign store[i] = word;
   end
 
+  // Work out the fill for each number of writes before decode decides
+  logic [2:0] fill_kept;
+  logic [2:0] fill_next;
+
+  assign fill_kept = answer_count - 3'(read_count);
+
+  always_comb begin
+    case (push_count)
+      2'd0:    fill_next = fill_kept;
+      2'd1:    fill_next = fill_kept + 3'd1;
+      default: fill_next = fill_kept + 3'd2;
+    endcase
+  end
+
   // Pointers and fill count
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,7 +113,7 @@ module stoat_ing_answer
     end else begin
       write_pointer <= write_pointer + PTR_W'(push_count);
       read_pointer <= read_pointer + PTR_W'(read_count);
-      answer_count <= answer_count + 3'(push_count) - 3'(read_count);
+      answer_count <= fill_next;
     end
   end
 

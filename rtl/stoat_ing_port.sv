@@ -5,38 +5,45 @@ module stoat_ing_port
 #(
   localparam int FLIT_W = RQ_OPERAND_LO + 64
 ) (
-  input  logic              clk,
-  input  logic              reset,
-  input  logic              scan_en,
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
 
   // Mesh request port
-  input  logic              mreq_valid,
-  input  logic [FLIT_W-1:0] mreq_flit,
-  output logic              mreq_credit,
+  input  logic                mreq_valid,
+  input  logic [FLIT_W-1:0]   mreq_flit,
+  output logic                mreq_credit,
 
-  // Oldest flit toward decode
-  output logic              head_valid,
-  output logic              head_triple,
-  output logic [FLIT_W-1:0] head_flit,
-  output logic [BANK_W-1:0] head_bank,
-  input  logic              head_pop
+  // Oldest flit toward decode, with its class worked out ahead
+  output logic                head_valid,
+  output logic                head_triple,
+  output logic [FLIT_W-1:0]   head_flit,
+  output logic [BANK_W-1:0]   head_bank,
+  output logic [DOMAIN_W-1:0] head_domain,
+  output logic                head_cas,
+  output logic                head_rel,
+  output logic                head_config,
+  output logic                head_error,
+  input  logic                head_pop
 );
 
-  localparam int PTR_W = $clog2(MREQ_BUF_DEPTH);
   localparam int FILL_W = $clog2(MREQ_BUF_DEPTH + 1);
   localparam int OWED_W = $clog2(MREQ_BUF_DEPTH + 1);
+  localparam int CLASS_W = BANK_W + DOMAIN_W + 4;
 
-  logic              port_valid;
-  logic [FLIT_W-1:0] port_flit;
-  logic [BANK_W-1:0] port_bank;
-  logic [FLIT_W-1:0] store [MREQ_BUF_DEPTH];
-  logic [BANK_W-1:0] store_bank [MREQ_BUF_DEPTH];
-  logic [PTR_W-1:0]  write_pointer;
-  logic [PTR_W-1:0]  read_pointer;
-  logic [FILL_W-1:0] count;
-  logic [OWED_W-1:0] credits_owed;
-  logic              push;
-  logic              pop_store;
+  logic                port_valid;
+  logic [FLIT_W-1:0]   port_flit;
+  logic [CLASS_W-1:0]  port_class;
+  logic [FILL_W-1:0]   count;
+  logic [FILL_W-1:0]   count_next;
+  logic                stored;
+  logic                class_stored;
+  logic [MREQ_BUF_DEPTH-1:0] write_select;
+  logic [MREQ_BUF_DEPTH-1:0] read_select;
+  logic [MREQ_BUF_DEPTH-1:0] class_select;
+  logic                push;
+  logic                pop_store;
+  logic [OWED_W-1:0]   credits_owed;
 
   // Port flop; a valid during reset is ignored
   always_ff @(posedge clk) begin
@@ -44,60 +51,117 @@ module stoat_ing_port
     port_flit <= mreq_flit;
   end
 
-  // Hash the bank as the flit arrives, so a stored flit has it ready
-  assign port_bank = line_bank(port_flit[RQ_ADDR_LO + 6 +: LINE_W]);
+  // Classify the flit as it arrives, so a stored flit has its class ready
+  // Decode then selects a few class bits instead of decoding the selected flit.
+  logic [OPCODE_W-1:0] opcode;
+  logic [63:0]         operand;
+  logic                config_bad;
+  logic                cas_misaligned;
+  logic                barrier_empty;
+  logic                class_cas;
+  logic                class_rel;
+  logic                class_config;
+  logic                class_error;
+
+  assign opcode = port_flit[RQ_OPCODE_LO +: OPCODE_W];
+  assign operand = port_flit[RQ_OPERAND_LO +: 64];
+  assign config_bad = (operand[CF_LIMIT_LO +: LIMIT_W] == '0)
+                    | (operand[CF_LIMIT_LO +: LIMIT_W] > LIMIT_W'(QUEUE_DEPTH))
+                    | (operand[CF_WEIGHT_LO +: WEIGHT_W] == '0)
+                    | (operand[CF_WATCHDOG_LO +: WATCHDOG_W] == '0);
+  assign cas_misaligned = port_flit[RQ_ADDR_LO +: 4] != 4'd0;
+  assign barrier_empty = operand[BR_COUNT_LO +: COUNT_W] == '0;
+
+  assign class_cas = opcode == OP_CAS128;
+  assign class_rel = opcode == OP_REL;
+  assign class_config = opcode == OP_CONFIG;
+  assign class_error = (opcode == OP_UNUSED)
+                     | (class_cas & cas_misaligned)
+                     | ((opcode == OP_BARRIVE) & barrier_empty)
+                     | (class_config & operand[CF_WRITE] & config_bad);
+
+  assign port_class = {line_bank(port_flit[RQ_ADDR_LO + 6 +: LINE_W]),
+                       port_flit[RQ_DOMAIN_LO +: DOMAIN_W],
+                       class_cas, class_rel, class_config, class_error};
+
+  // Store entries, each behind its own clock gate. The place at the write pointer is
+  // always free, so it takes every arriving flit and the gate needs no decode result.
+  logic [FLIT_W-1:0]  store_flit [MREQ_BUF_DEPTH];
+  logic [CLASS_W-1:0] store_class [MREQ_BUF_DEPTH];
+
+  for (genvar i = 0; i < MREQ_BUF_DEPTH; i++) begin : g_entry
+    logic               entry_clk;
+    logic [FLIT_W-1:0]  word;
+    logic [CLASS_W-1:0] class_bits;
+
+    stoat_icg u_gate (
+      .clk         (clk),
+      .enable      ((port_valid & write_select[i]) | reset),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= port_flit;
+      class_bits <= port_class;
+    end
+
+    assign store_flit[i] = word;
+    assign store_class[i] = class_bits;
+  end
 
   // Present the oldest flit, the port flop when the store is empty
-  assign head_valid = (count != '0) | port_valid;
-  assign head_flit = (count != '0) ? store[read_pointer] : port_flit;
-  assign head_bank = (count != '0) ? store_bank[read_pointer] : port_bank;
+  // The selects are registers, one-hot, and the class bits have their own copy, so
+  // the class is ready early in the cycle, ahead of the wide flit select.
+  logic [FLIT_W-1:0]  oldest_flit;
+  logic [CLASS_W-1:0] oldest_class;
+  logic [CLASS_W-1:0] head_class;
+
+  always_comb begin
+    oldest_flit = '0;
+    oldest_class = '0;
+    for (int i = 0; i < MREQ_BUF_DEPTH; i++) begin
+      if (read_select[i]) begin
+        oldest_flit = oldest_flit | store_flit[i];
+      end
+      if (class_select[i]) begin
+        oldest_class = oldest_class | store_class[i];
+      end
+    end
+  end
+
+  assign head_valid = stored | port_valid;
+  assign head_flit = stored ? oldest_flit : port_flit;
+  assign head_class = class_stored ? oldest_class : port_class;
+  assign {head_bank, head_domain, head_cas, head_rel, head_config, head_error} = head_class;
 
   // Tell decode when a CAS128 triple is complete
   assign head_triple = ({1'b0, count} + {{FILL_W{1'b0}}, port_valid}) >= (FILL_W + 1)'(3);
 
   // Keep the port flop unless decode takes it straight
-  assign push = port_valid & ~((count == '0) & head_pop);
-  assign pop_store = head_pop & (count != '0);
+  assign push = port_valid & ~(~stored & head_pop);
+  assign pop_store = head_pop & stored;
+  assign count_next = count + FILL_W'(push) - FILL_W'(pop_store);
 
-  // Store entries, each behind its own clock gate. The place at the write pointer is
-  // always free, so it takes every arriving flit and the gate needs no decode result.
-  for (genvar i = 0; i < MREQ_BUF_DEPTH; i++) begin : g_entry
-    logic entry_clk;
-    logic entry_write;
-
-    assign entry_write = port_valid & (write_pointer == PTR_W'(i));
-
-    stoat_icg u_gate (
-      .clk         (clk),
-      .enable      (entry_write | reset),
-      .test_enable (scan_en),
-      .gclk        (entry_clk)
-    );
-
-    logic [FLIT_W-1:0] word;
-    logic [BANK_W-1:0] bank;
-
-    always_ff @(posedge entry_clk) begin
-      word <= port_flit;
-      bank <= port_bank;
-    end
-
-    assign store[i] = word;
-    assign store_bank[i] = bank;
-  end
-
-  // Pointers and fill count
+  // Pointers, one-hot, and fill count
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_select <= MREQ_BUF_DEPTH'(1);
+      read_select <= MREQ_BUF_DEPTH'(1);
+      class_select <= MREQ_BUF_DEPTH'(1);
       count <= '0;
+      stored <= 1'b0;
+      class_stored <= 1'b0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 1'b1;
-      if (pop_store)
-        read_pointer <= read_pointer + 1'b1;
-      count <= count + FILL_W'(push) - FILL_W'(pop_store);
+        write_select <= {write_select[MREQ_BUF_DEPTH-2:0], write_select[MREQ_BUF_DEPTH-1]};
+      if (pop_store) begin
+        read_select <= {read_select[MREQ_BUF_DEPTH-2:0], read_select[MREQ_BUF_DEPTH-1]};
+        class_select <= {class_select[MREQ_BUF_DEPTH-2:0], class_select[MREQ_BUF_DEPTH-1]};
+      end
+      count <= count_next;
+      stored <= count_next != '0;
+      class_stored <= count_next != '0;
     end
   end
 

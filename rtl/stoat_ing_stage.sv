@@ -97,6 +97,23 @@ module stoat_ing_stage
     assign store[i] = word;
   end
 
+  // Work out the fill for each number of arrivals before admission decides
+  // An arrival into an empty stage with a free bus goes straight onto the bus.
+  logic [1:0] stage_kept;
+  logic       stage_bypass;
+  logic [1:0] stage_next;
+
+  assign stage_kept = stage_count - 2'(bus_from_store);
+  assign stage_bypass = ~beat_valid & (stage_count == 2'd0);
+
+  always_comb begin
+    case (arrive_valid)
+      2'b00:   stage_next = stage_kept;
+      2'b11:   stage_next = stage_kept + (stage_bypass ? 2'd1 : 2'd2);
+      default: stage_next = stage_kept + (stage_bypass ? 2'd0 : 2'd1);
+    endcase
+  end
+
   // Pointers and fill count
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -107,7 +124,7 @@ module stoat_ing_stage
       write_pointer <= write_pointer ^ push_count[0];
       if (bus_from_store)
         read_pointer <= ~read_pointer;
-      stage_count <= stage_count + push_count - 2'(bus_from_store);
+      stage_count <= stage_next;
     end
   end
 

@@ -43,6 +43,7 @@ module stoat_xbar
 
   // Dispatch FIFOs per bank and lane
   logic [NUM_BANKS-1:0]  head_valid [NUM_LANES];
+  logic [NUM_BANKS-1:0]  head_cas [NUM_LANES];
   logic [DISPATCH_W-1:0] head_flit [NUM_LANES][NUM_BANKS];
   logic [NUM_BANKS-1:0]  head_pop [NUM_LANES];
 
@@ -55,6 +56,7 @@ module stoat_xbar
         .push_valid (bout_valid[b] & (bout_lane[b] == 1'(l))),
         .push_flit  (bout_flit[b]),
         .head_valid (head_valid[l][b]),
+        .head_cas   (head_cas[l][b]),
         .head_flit  (head_flit[l][b]),
         .head_pop   (head_pop[l][b])
       );
@@ -62,48 +64,79 @@ module stoat_xbar
   end
 
   // Lane arbiters: round-robin over banks, held for a CAS128's beats
+  // Every input of the arbiter and the select is a register of the crossbar, so
+  // the bank's output delay and the FIFO state are off the path to the lanes.
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-    logic [CREDIT_W-1:0]  credit;
-    logic [1:0]           beats_left;
-    logic [BANK_W-1:0]    held_bank;
-    logic [BANK_W-1:0]    pointer;
-    logic [NUM_BANKS-1:0] cas_head;
-    logic                 found;
-    logic [BANK_W-1:0]    winner;
-    logic                 grant;
-    logic [BANK_W-1:0]    granted_bank;
+    logic [CREDIT_W-1:0]   credit;
+    logic                  credit_one;
+    logic                  credit_three;
+    logic [1:0]            beats_left;
+    logic [BANK_W-1:0]     held_bank;
+    logic [BANK_W-1:0]     pointer;
+    logic [BANK_W-1:0]     winner;
+    logic                  grant;
+    logic [BANK_W-1:0]     granted_bank;
+    logic [LANE_IN_W-1:0]  selected;
 
-    // Spot CAS128 heads, which need three lane credits
-    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_head
-      assign cas_head[b] = (head_flit[l][b][DS_KIND_LO +: 3] == DK_OP)
-                         & (head_flit[l][b][EN_OPCODE_LO +: OPCODE_W] == OP_CAS128);
-    end
+    // Pick the first requesting bank from the pointer, one-hot and flat
+    logic [NUM_BANKS-1:0] pick;
+    logic [NUM_BANKS-1:0] enough;
 
-    // Find the next requesting bank from the pointer
     always_comb begin
-      found = 1'b0;
-      winner = pointer;
-      for (int k = 0; k < NUM_BANKS; k++) begin
-        if (!found && head_valid[l][BANK_W'(pointer + BANK_W'(k))]) begin
-          found = 1'b1;
-          winner = BANK_W'(pointer + BANK_W'(k));
+      pick = '0;
+      for (int p = 0; p < NUM_BANKS; p++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          logic passed;
+          passed = 1'b0;
+          for (int k = 0; k < NUM_BANKS; k++) begin
+            if (k < ((b - p + NUM_BANKS) % NUM_BANKS))
+              passed |= head_valid[l][(p + k) % NUM_BANKS];
+          end
+          if ((pointer == BANK_W'(p)) & head_valid[l][b] & ~passed)
+            pick[b] = 1'b1;
         end
       end
     end
 
-    // Grant against the lane's input credits
     always_comb begin
-      if (beats_left != 2'd0) begin
-        granted_bank = held_bank;
-        grant = head_valid[l][held_bank] & (credit != '0);
-      end else begin
-        granted_bank = winner;
-        grant = found & (credit >= (cas_head[winner] ? CREDIT_W'(3) : CREDIT_W'(1)));
+      winner = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (pick[b])
+          winner = BANK_W'(b);
       end
     end
 
+    // Count returned credits before the grant is known
+    logic [CREDIT_W-1:0] credit_kept;
+    logic [CREDIT_W-1:0] credit_after_grant;
+
+    assign credit_kept = credit + CREDIT_W'(lin_credit[l]);
+    assign credit_after_grant = credit_kept - CREDIT_W'(1);
+
+    // Grant against the lane's input credits; a CAS128 head needs three
+    assign credit_one = credit != '0;
+    assign credit_three = credit >= CREDIT_W'(3);
+
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_enough
+      assign enough[b] = head_cas[l][b] ? credit_three : credit_one;
+    end
+
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_pop
-      assign head_pop[l][b] = grant & (granted_bank == BANK_W'(b));
+      assign head_pop[l][b] = (beats_left != 2'd0)
+                            ? ((held_bank == BANK_W'(b)) & head_valid[l][b] & credit_one)
+                            : (pick[b] & enough[b]);
+    end
+
+    assign grant = head_pop[l] != '0;
+    assign granted_bank = (beats_left != 2'd0) ? held_bank : winner;
+
+    // Select the granted head
+    always_comb begin
+      selected = {granted_bank, {DISPATCH_W{1'b0}}};
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (head_pop[l][b])
+          selected[DISPATCH_W-1:0] = selected[DISPATCH_W-1:0] | head_flit[l][b];
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -113,13 +146,13 @@ module stoat_xbar
         held_bank <= '0;
         pointer <= '0;
       end else begin
-        credit <= credit + CREDIT_W'(lin_credit[l]) - CREDIT_W'(grant);
+        credit <= grant ? credit_after_grant : credit_kept;
         if (beats_left != 2'd0) begin
           if (grant)
             beats_left <= beats_left - 2'd1;
         end else if (grant) begin
           pointer <= winner + 1'b1;
-          if (cas_head[winner]) begin
+          if (head_cas[l][winner]) begin
             beats_left <= 2'd2;
             held_bank <= winner;
           end
@@ -127,9 +160,9 @@ module stoat_xbar
       end
     end
 
-    // Lane register input, cycle 7 of the request plan
+    // Drive the lane register, cycle 8 of the request plan
     assign lin_valid[l] = grant;
-    assign lin_flit[l] = {granted_bank, head_flit[l][granted_bank]};
+    assign lin_flit[l] = selected;
   end
 
   // Return a dispatch credit as an entry leaves toward its lane

@@ -454,11 +454,17 @@ Crossbars
 The forward crossbar takes the four banks' dispatches to the two lanes by the
 lane bit. Each lane takes one flit per cycle, picks banks in round robin, and
 stays on one bank for a CAS128's three flits. Each (bank, lane) has a FIFO
-with one place per dispatch credit (``LANE_CREDITS``), bypassed when empty,
-and a credit returns to the bank when its flit leaves. Each lane input has
-``FOP_IN_DEPTH`` credits. These internal credit counters, like the merge's,
-start full when their partition leaves reset. The return crossbar carries
-each lane's release to its bank, two per cycle.
+with one place per dispatch credit (``LANE_CREDITS``). Every dispatch is
+written into its FIFO, and the round robin and the select read only the
+crossbar's registers, so a flit on ``bout`` in cycle 6 of the cycle plan is in
+the lane register in cycle 8. A credit returns to the bank in the cycle after
+its flit leaves the FIFO. A dispatch credit therefore comes back 5 cycles after
+the grant that took it, and one bank sends at most 3 flits in 5 cycles to one
+lane. Each lane input has ``FOP_IN_DEPTH`` credits, which come back 3 cycles
+after the flit that took them, so each lane takes one flit per cycle. These
+internal credit counters, like the merge's, start full when their partition
+leaves reset. The return crossbar carries each lane's release to its bank, two
+per cycle.
 
 Fetch-op partition
 ==================
@@ -495,16 +501,24 @@ selects.
 LLC command queue
 -----------------
 
-Each lane keeps one ordered queue of ``LLC_CMD_DEPTH`` places for reads and
-write-back beats. When a read is queued it also reserves places for its beats
-(one, or two for a CAS128), which it keeps until those beats leave. A new read
-waits when no places remain. So the lane input waits rather than the queue
-hanging, and a read never leaves ahead of an older beat. A flit carries the
-oldest command and, if the next one is of the other kind, that one too. Each
-flit needs an ``llcqL`` credit. The release of a fetch-op's or CAS128's line is
-sent when its last beat is queued. When a read and write-back beats enter the
-queue in the same cycle, the read counts as older. They are always of
-different lines, because a line stays held until its last beat is queued.
+Each lane keeps its LLC commands in ``LLC_CMD_DEPTH`` places, in two queues
+in order of arrival: one for reads and one for write-back beats. When a read is
+queued it also reserves places for its beats (one, or two for a CAS128), which
+it keeps until those beats leave. A new read waits when no places remain. So
+the lane input waits rather than the queue hanging. The release of a
+fetch-op's or CAS128's line is sent when its last beat is queued. When a read
+and write-back beats enter the queue in the same cycle, the read counts as
+older.
+
+A flit carries the oldest beat and the oldest read. The read goes only when no
+older beat stays behind, so a read never leaves ahead of an older beat. A beat
+may leave ahead of an older read, in an earlier flit or in the same one, where
+the LLC applies the beat first. That read is always of another line. The
+beat's line stays held until the beat is queued, so no request to that line
+was granted before, and the read was queued at its grant. Each read notes how
+many beats were queued before it, and each flit needs an ``llcqL`` credit. At
+one fetch-op per cycle every flit carries a read and a beat, also after an LLC
+credit stall, so the lane keeps pace with its LLC port.
 
 LLC returns
 -----------
@@ -588,10 +602,13 @@ output pins in the cycle given. Each row is a register.
    * - eligible, round robin, grant, way allocation, 8:1 select: dispatch
        register
      - 6
-   * - crossbar with FIFO bypassed, in-flight allocation: lane register
+   * - crossbar FIFO register (``u_xbar``)
      - 7
-   * - ``llcqN`` port flop, read on the pins
+   * - round robin and 4:1 select from the FIFO registers, in-flight
+       allocation: lane register
      - 8
+   * - ``llcqN`` port flop, read on the pins
+     - 9
 
 .. list-table:: LLC data to mesh response
    :header-rows: 1
@@ -610,7 +627,8 @@ output pins in the cycle given. Each row is a register.
    * - ``mrspN`` port flop, answer on the pins
      - 5
 
-Each path leaves one cycle of slack against its limit in the figures below.
+The request path takes exactly the specification's 9 cycles, so no cycle can
+be added to it. The response path leaves one cycle of slack against its limit.
 A CAS128 counts from its second data flit, since its head is decoded only
 then. A CAS128 return reads its operands in cycles 2 and 3, so its first
 answer flit is on the pins in cycle 6 and its second in cycle 7.
@@ -855,8 +873,9 @@ widens the refill select. The first synthesis counts the cells with 2, and
      - two same-cycle requests to one bank
    * - ``LANE_CREDITS``
      - 3
-     - a CAS128 needs three, and one flit per cycle needs three over the
-       bank's credit round trip
+     - a CAS128 needs three. The bank's credit round trip is 5 cycles, so
+       one flit per cycle from one bank to one lane would need 5, and with 3
+       a bank sends 3 flits in 5 cycles to one lane
    * - ``FOP_IN_DEPTH``
      - 4
      - one flit per cycle over the crossbar's credit round trip, and over the
@@ -879,7 +898,7 @@ widens the refill select. The first synthesis counts the cells with 2, and
      - 15
      - the neighbours' credit counts on ``mrspN`` and ``llcqN``
 
-Each lane holds a fetch-op's write-back reservation from cycle 7 of the
+Each lane holds a fetch-op's write-back reservation from cycle 8 of the
 request path until its beat leaves after the return, that is for about 6
 cycles plus the LLC's round trip. The same span bounds the in-flight entry.
 The requirements give no LLC round trip. With 16 places a lane keeps one
