@@ -124,7 +124,7 @@ up, so every row that waits on one stays open.
        miss the 978 MHz period.
      - high
      - Compare registered in cycle 5, loop and select in cycle 6, LLC read
-       still on the pins in cycle 8 (Cycle plan).
+       on the pins in cycle 9, the limit (Cycle plan).
      - run: placed timing of ``amo_bank``
      - open
    * - B4

@@ -21,7 +21,7 @@ package stoat_pkg;
   // Credits and buffers
   localparam int MREQ_BUF_DEPTH   = 4;
   localparam int STAGE_DEPTH      = 2;
-  localparam int LANE_CREDITS     = 3;
+  localparam int LANE_CREDITS     = 5;
   localparam int FOP_IN_DEPTH     = 4;
   localparam int RSP_BUF_DEPTH    = 8;
   localparam int ANSWER_BUF_DEPTH = 4;

@@ -7,7 +7,7 @@ starts from the placement of ``runs/placement.rst`` (netlist
 ``build/amo_bank/synth/synth.v``) and works on a copy of it in
 ``build/amo_bank/orfs-trial``, so the placement folder stays as it was.
 The stages are ``mk/route.mk`` and the hooks ``flow/hooks/cts_*.tcl``,
-``post_cts.tcl``, ``route_*.tcl`` and ``final_*.tcl``, on laypnr with 8
+``post_cts.tcl``, ``route_*.tcl`` and ``final_*.tcl``, on the layout tool with 8
 threads. The fetch-op partition went through the same flow afterwards
 (last section).
 

@@ -459,8 +459,8 @@ written into its FIFO, and the round robin and the select read only the
 crossbar's registers, so a flit on ``bout`` in cycle 6 of the cycle plan is in
 the lane register in cycle 8. A credit returns to the bank in the cycle after
 its flit leaves the FIFO. A dispatch credit therefore comes back 5 cycles after
-the grant that took it, and one bank sends at most 3 flits in 5 cycles to one
-lane. Each lane input has ``FOP_IN_DEPTH`` credits, which come back 3 cycles
+the grant that took it, and the 5 credits of each (bank, lane) let one bank
+send one flit per cycle to one lane. Each lane input has ``FOP_IN_DEPTH`` credits, which come back 3 cycles
 after the flit that took them, so each lane takes one flit per cycle. These
 internal credit counters, like the merge's, start full when their partition
 leaves reset. The return crossbar carries each lane's release to its bank, two
@@ -872,10 +872,9 @@ widens the refill select. The first synthesis counts the cells with 2, and
      - 2
      - two same-cycle requests to one bank
    * - ``LANE_CREDITS``
-     - 3
-     - a CAS128 needs three. The bank's credit round trip is 5 cycles, so
-       one flit per cycle from one bank to one lane would need 5, and with 3
-       a bank sends 3 flits in 5 cycles to one lane
+     - 5
+     - the bank's credit round trip of 5 cycles, so that one bank can send
+       one flit per cycle to one lane (a CAS128 needs three)
    * - ``FOP_IN_DEPTH``
      - 4
      - one flit per cycle over the crossbar's credit round trip, and over the
