@@ -909,19 +909,69 @@ figure for the LLC's designer.
 Floorplan
 =========
 
-The floorplan follows the Stoat-AMO architecture, Floorplan, as a rectangle of
-about 1.5:1 with the mesh ports on the west edge, the LLC ports on the east
-edge and the clock, reset and scan pins on the south. Its dimensions, the
-partitions' outlines at 52% (bank) and 54% (fetch-op) utilization, the channel
-widths and the SRAM positions come from the synthesized areas and are filled
-in here with the first layout.
+The floorplan follows the Stoat-AMO architecture, Floorplan. The generator
+``flow/floorplan.py`` sizes every level from its synthesized netlist each
+time the netlist changes, so the figures below are rules and the sizes of a
+given run stand in its record (``runs/placement.rst`` and
+``build/LEVEL/floorplan/floorplan.rpt``).
+
+Partitions
+----------
+
+Each partition's core holds its cells at the specification's utilization:
+52% for ``amo_bank`` and 54% for ``amo_fop``, counting cells, taps and SRAMs
+over the core. The cell area is the synthesized area plus the growth that
+placement repair added in the first placement (6.9% in the bank, 5.6% in
+the fetch-op partition). The bank is a slab about four times as wide as it
+is high, because the four banks stack between the ingress strip and the
+crossbar strip. Its bank bus, configuration bus, tick and notices enter on
+its west edge, and its dispatch, credit and release pins sit at the middle
+of its east edge. The queue SRAMs stand behind the input register and the
+lock-table SRAMs beside the head buffers and the scheduler, with their pin
+edges facing that logic. The fetch-op partition is a tall column. Its lane
+inputs, releases and responses enter at the middle of its west edge, and its
+LLC pins and port flops are on its east edge. Each lane's operand SRAM sits
+beside its lane, the swap SRAM between the lanes and the barrier SRAM beside
+the barrier unit. Every SRAM has a 1.08 um halo and 4 um of rows on its pin
+edge for the hold buffers that its pins need. Partitions route signals to M6
+and have their supply pins on M6.
+
+Top
+---
+
+The top is a rectangle of about 1.5:1. From west to east it holds the
+ingress and response strip with ``u_ing`` and ``u_rsp``, the four bank
+slabs, the crossbar strip with ``u_xbar``, the fetch-op partition and a
+4.32 um strip for the LLC port buffers. The strips are sized for their own
+logic at 45%, because logic in a strip that is filled past the placement
+density spills round the partitions, far from its pins. The two response
+channels, between ``u_bank0`` and ``u_bank1`` and between ``u_bank2`` and
+``u_bank3``, each carry one lane's responses westward (about 130 signals)
+on M4 and M6 at half use, 18.2 signals per um, which gives 7.1 um plus a
+repeater row, rounded to 8.64 um. The plain channels are 4.32 um, under the
+12 um limit. Mesh pins are on the west edge, LLC pins on the east edge, and
+``clk``, ``ref_clk``, ``rst_n``, ``test_mode`` and the scan pins on the south
+edge, with ``clk`` facing the crossbar strip, where the tree's trunk enters
+the partitions' clock pins. The top routes signals to M7 and joins the
+partitions' grids from M7 and above. ``scripts/check_floorplan.py`` holds
+each placed level to these rules.
 
 Clock tree
 ==========
 
-The clock tree's structure, its insertion delay and skew at each level and
-across the hierarchy, and its buffer counts come from the synthesized areas
-and the floorplan, and are filled in here with the first layout.
+One ``clk`` tree reaches every flop and both clock pins of every SRAM. The
+budget across the hierarchy is 595 ps of insertion delay from the top's
+``clk`` pin and 100 ps of skew, in both revisions, at every corner. Each
+partition spends about 250 ps of it inside, and the top's tree to the
+partitions' clock pins and to its own flops takes the rest. The partitions
+build their trees with LVT clock buffers, with the clock wires estimated on
+M5, and with a skew bound so that the tree builder does not trade skew for
+slack. Each SRAM clock pin gets a buffer of its own ahead of the tree, so the
+builder balances it with the flops. The first routed bank reached 228.5 ps
+mean insertion at SS with a 31.1 ps spread over its flops, and its SRAM clock
+pins came 4 to 15 ps after the flops' mean (``runs/amo_bank_route_trial.rst``).
+The top's tree and the figure across the hierarchy come with the top's clock
+tree.
 
 .. include:: model_check.rst
 
