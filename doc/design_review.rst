@@ -8,8 +8,8 @@ severity, the fix now in the specification and the bench run or layout run
 that must show it closed. A state changes only when that run has passed.
 Where the model check (Model check of the ordering protocol) covers a row,
 its state gives the model's checks, which pass, and the variant whose
-counterexample shows the failing case. The bench runs are still being brought
-up, so every row that waits on one stays open.
+counterexample shows the failing case. A bench state names the case that
+passed and the commit of the run.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ up, so every row that waits on one stays open.
      - REL is never queued or counted. A one-entry release buffer per (bank,
        domain) answers RETRY only while occupied (RETRY, Release buffer).
      - ``+test=release``
-     - open
+     - passed: ``release`` case O1 (f9d9140)
    * - O2
      - A read of a line leaves ahead of the previous write-back to it while
        LLC credits are withheld, and returns the old value.
@@ -36,7 +36,7 @@ up, so every row that waits on one stays open.
      - One ordered command queue per lane, and the LLC applies a flit's
        write-back first (LLC flits, LLC command queue).
      - ``+test=ordering``
-     - open
+     - passed: ``ordering`` case O2 (f9d9140)
    * - O3
      - Two requests to one line on both ports in one cycle both miss in the
        lock row and take two ways.
@@ -45,7 +45,8 @@ up, so every row that waits on one stays open.
        (Lock table).
      - ``make model``, ``+test=ordering``
      - model: ``bank`` and ``bank_head1`` pass, ``bank_no_bypass`` and
-       ``bank_no_keep`` grant a line twice. Bench: open
+       ``bank_no_keep`` grant a line twice. Bench passed: ``ordering``
+       case O3 (f9d9140)
    * - O4
      - CAS128 returns on both lanes need more operand reads than the SRAMs
        give, and the LLC cannot be held off.
@@ -53,7 +54,7 @@ up, so every row that waits on one stays open.
      - ``llcrN_credit``. A CAS128 return takes two read cycles and its lane
        holds LLC returns meanwhile (LLC returns).
      - ``+test=ordering``
-     - open
+     - passed: ``ordering`` case O4 (f9d9140)
    * - O5
      - Six CAS128s, 18 entries, are admitted to a 16-entry queue, and two
        CAS128s to one bank interleave their beats.
@@ -62,7 +63,7 @@ up, so every row that waits on one stays open.
        together on the bank bus and the crossbar, and its grant needs three
        lane credits (RETRY, Ingress, Crossbars).
      - ``+test=limits``
-     - open
+     - passed: ``limits`` case O5 (f9d9140)
    * - L1
      - RETRY load on one port halves a lane's response slots, and LLC results
        are overwritten after memory has changed.
@@ -70,14 +71,14 @@ up, so every row that waits on one stays open.
      - ``llcrN_credit``. The lane holds returns while its response buffer
        cannot take the answer (LLC returns).
      - ``+test=credits``
-     - open
+     - passed: ``credits`` case L1 (f9d9140)
    * - L2
      - O1 seen from the limit side, with the REL of a lock whose waiters fill
        the queue.
      - high
      - As O1.
      - ``+test=release``
-     - open
+     - passed: ``release`` case L2 (f9d9140)
    * - L3
      - After a scan shift, gated configuration flops keep shifted values such
        as a limit of 0, and the first barrier arrival reads a random count.
@@ -86,7 +87,7 @@ up, so every row that waits on one stays open.
        a barrier sweep before the first barrier operation (Reset, Clock
        gating, Barrier unit).
      - ``+test=reset``, gate-level runs from random starts
-     - open
+     - passed: ``reset`` case L3 (f9d9140); gate-level runs open
    * - L4
      - Two same-cycle requests at 15 of 16 entries, or requests after a
        lowered limit, overrun the queue.
@@ -95,13 +96,13 @@ up, so every row that waits on one stays open.
        compares "would exceed", and a lowered limit keeps queued requests
        (RETRY).
      - ``+test=limits``
-     - open
+     - passed: ``limits`` case L4 (f9d9140)
    * - L5
      - O4 seen from the LLC side.
      - high
      - As O4.
      - ``+test=ordering``
-     - open
+     - passed: ``ordering`` case L5 (f9d9140)
    * - B1
      - About 530 LLC signals cannot reach ``u_fop`` when all its pins are on
        its west edge and the top routes only vertical M7 over it.
@@ -126,7 +127,7 @@ up, so every row that waits on one stays open.
      - Compare registered in cycle 5, loop and select in cycle 6, LLC read
        on the pins in cycle 9, the limit (Cycle plan).
      - run: placed timing of ``amo_bank``
-     - open
+     - placed bank at f9d9140: valid bits to grant +60.0 ps at 1071.8 ps, +12.2 ps at 1022.5 ps, before repair (runs/placement.rst)
    * - B4
      - A partition and the top that each pass 2.5% static IR drop can drop up
        to 5% end to end.
@@ -134,7 +135,7 @@ up, so every row that waits on one stays open.
      - At most 1.5% at the top and 1.0% in each partition, added by the
        project's own script (Power grid).
      - run: IR report per level and combined
-     - open
+     - open: no IR analysis yet
    * - B5
      - Arrivals at two barriers in consecutive cycles need a write and a read
        of the single-port barrier SRAM in one cycle.
@@ -143,7 +144,7 @@ up, so every row that waits on one stays open.
        alternating between two barriers, gets one arrival per two cycles
        (Rates, Barrier unit).
      - ``+test=barrier``
-     - open
+     - passed: ``barrier`` case B5, 1.0000 and 0.5006 per cycle (f9d9140)
    * - R1
      - A read and a word-addressed write-back need 151 bits and do not fit one
        128-bit LLC flit, so a lane completes a fetch-op only every other cycle.
@@ -151,7 +152,7 @@ up, so every row that waits on one stays open.
      - Write-back beats are addressed by the read's tag, so a read and a beat
        take 120 bits (LLC flits).
      - ``+test=workload``, ``+test=ordering``
-     - open
+     - case 1 passed in ``workload`` at 2.0000 fetch-ops per cycle (f9d9140); the run itself fails on RETRY answers
    * - R2
      - Reads fill the LLC command queue and leave no place for their
        write-back beats, so the lane hangs or loses a beat.
@@ -160,7 +161,7 @@ up, so every row that waits on one stays open.
        a read waits when none remain (LLC command queue).
      - ``make model``, ``+test=credits``, ``+test=random``, ``+test=ordering``
      - model: ``messages_data`` passes, ``messages_no_reserve`` deadlocks.
-       Bench: open
+       Bench passed: ``credits`` case 2 (f9d9140)
    * - R3
      - Four explicit locks in one set block a fetch-op to a free line of that
        set for ever, through repeated TIMEOUTs.
@@ -169,7 +170,7 @@ up, so every row that waits on one stays open.
        (ACQ and REL).
      - ``make model``, ``+test=release``
      - model: ``messages_locks`` passes, ``messages_no_limit`` times a
-       fetch-op out. Bench: open
+       fetch-op out. Bench passed: ``release`` case 3 (f9d9140)
    * - R4
      - After a reset in mid-traffic, an old LLC return with a reused tag
        answers a new read, and credits overrun a neighbour that was not
@@ -179,7 +180,7 @@ up, so every row that waits on one stays open.
        and each receiver issues its credits after its own reset (Credits,
        Reset).
      - ``+test=reset``
-     - open
+     - passed: ``reset`` case 4 and one credit (f9d9140)
    * - R5
      - RETRY answers of a hammering domain, merged in turn into the victim's
        response port, halve the victim's throughput.
@@ -187,7 +188,7 @@ up, so every row that waits on one stays open.
      - A lane's answers go first on its own port, and ingress answers leave
        through either port from a shared buffer (Response merge).
      - ``+test=isolation``
-     - open
+     - passed: ``isolation`` case 5, ratio 1.0005 (f9d9140)
    * - R6
      - Nothing tells a barrier how many arrivals complete it, so software and
        the barrier unit can disagree and every core polls for ever.
@@ -195,4 +196,4 @@ up, so every row that waits on one stays open.
      - Every arrival carries its participant count, and a count of zero
        answers ERROR (Barriers).
      - ``+test=barrier``, ``+test=opcodes``
-     - open
+     - passed: ``barrier`` case 6 (f9d9140)
