@@ -1,0 +1,105 @@
+Runs
+====
+
+One line for each layout run that decided something. Slacks are at SS in
+mode ``func``, before repair where the stage is placement, and in ps. The
+record of each run gives its paths, causes and commands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 10 14 13 13 9 8 6 9
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS / TNS at 1071.8
+     - WNS at 1022.5
+     - Hold (SS / FF)
+     - Overflow
+     - DRC
+     - Cells
+   * - P1
+     - RTL ``c9d461c``, flow ``a8c6146``
+     - amo_bank
+     - placement
+     - -54.0 / -192.5
+     - -101.8
+     - not run
+     - not run
+     - not run
+     - 24,668
+   * - P1
+     - same
+     - amo_fop
+     - placement
+     - +73.7 / 0
+     - +25.9
+     - not run
+     - not run
+     - not run
+     - 32,198
+   * - P1
+     - same
+     - stoat_amo
+     - placement, global route
+     - -123.4 / -4,697
+     - -171.2
+     - not run
+     - 0
+     - not run
+     - 35,748
+   * - R1
+     - netlist of P1, flow ``4012bff``
+     - amo_bank
+     - routed, GDS
+     - +20.3 / 0
+     - -27.5
+     - +8.9 / +4.3
+     - 0
+     - 0
+     - 26,863
+   * - R1
+     - netlist of P1, flow ``4012bff``
+     - amo_fop
+     - routed, GDS
+     - +40.6 / 0
+     - -7.2
+     - not read / +7.8
+     - 0
+     - 0
+     - see record
+   * - P2
+     - ``f9d9140``
+     - amo_bank
+     - placement
+     - -53.6 / -757.6
+     - -101.4
+     - not run
+     - not run
+     - not run
+     - 24,616
+   * - P2
+     - ``f9d9140``
+     - amo_fop
+     - placement
+     - +73.5 / 0
+     - +25.7
+     - not run
+     - not run
+     - not run
+     - 32,551
+   * - P2
+     - ``4b37104``
+     - stoat_amo
+     - placement, global route
+     - -19.0 / -19.0
+     - -66.8
+     - not run
+     - 0
+     - not run
+     - 44,029
+
+Records: P1 in ``placement.rst``, R1 in ``amo_bank_route_trial.rst``, P2 in
+``placement_2.rst``, cell counts of both syntheses in ``cell_counts.rst``.
+DRC is the router's own check; the sign-off's DRC and LVS have not run.
