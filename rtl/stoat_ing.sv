@@ -221,6 +221,7 @@ module stoat_ing
   // The places left are kept as a register of their own, negative after a limit is
   // lowered below the occupancy, so that admission compares no sums in its cycle.
   localparam int ROOM_W = LIMIT_W + 1;
+  localparam int STEP_W = 4;
 
   logic [LIMIT_W-1:0]       entry_count [NUM_BANKS][NUM_DOMAINS];
   logic signed [ROOM_W-1:0] room [NUM_BANKS][NUM_DOMAINS];
@@ -243,34 +244,60 @@ module stoat_ing
     notice_triple <= bdq_triple;
   end
 
+  // Compare places left, with the notice's freed entries, against a bound
+  // The freed entries move the bound instead of the register, so each flag is a
+  // compare of a register with a constant.
+  function automatic logic seen_at_least(input logic signed [ROOM_W-1:0] places,
+                                         input logic freed_one,
+                                         input logic freed_three,
+                                         input int threshold);
+    if (freed_three)
+      return places >= $signed(ROOM_W'(threshold - 3));
+    else if (freed_one)
+      return places >= $signed(ROOM_W'(threshold - 1));
+    else
+      return places >= $signed(ROOM_W'(threshold));
+  endfunction
+
   // Occupancy as seen this cycle, and room flags, ahead of decode
-  logic [LIMIT_W-1:0]       count_seen [NUM_BANKS][NUM_DOMAINS];
-  logic signed [ROOM_W-1:0] room_seen [NUM_BANKS][NUM_DOMAINS];
-  logic [NUM_DOMAINS-1:0]   release_seen [NUM_BANKS];
-  logic [NUM_DOMAINS-1:0]   queue_empty [NUM_BANKS];
-  logic [NUM_DOMAINS-1:0]   room_one [NUM_BANKS];
-  logic [NUM_DOMAINS-1:0]   room_two [NUM_BANKS];
-  logic [NUM_DOMAINS-1:0]   room_three [NUM_BANKS];
-  logic [NUM_DOMAINS-1:0]   room_four [NUM_BANKS];
-  logic [NUM_DOMAINS-1:0]   room_six [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0] freed_one [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0] freed_three [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0] release_seen [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0] queue_empty [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0] room_one [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0] room_two [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0] room_three [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0] room_four [NUM_BANKS];
+  logic [NUM_DOMAINS-1:0] room_six [NUM_BANKS];
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_flag_bank
     for (genvar d = 0; d < NUM_DOMAINS; d++) begin : g_flag_domain
-      logic              noticed;
-      logic [NEED_W-1:0] removed;
+      logic noticed;
+      logic one;
+      logic three;
 
       assign noticed = notice_valid[b] & (notice_domain[b] == DOMAIN_W'(d));
-      assign removed = (noticed & ~notice_release[b]) ? (notice_triple[b] ? NEED_W'(3) : NEED_W'(1)) : '0;
-      assign count_seen[b][d] = entry_count[b][d] - LIMIT_W'(removed);
-      assign room_seen[b][d] = room[b][d] + $signed(ROOM_W'(removed));
+      assign one = noticed & ~notice_release[b] & ~notice_triple[b];
+      assign three = noticed & ~notice_release[b] & notice_triple[b];
+      assign freed_one[b][d] = one;
+      assign freed_three[b][d] = three;
       assign release_seen[b][d] = release_flag[b][d] & ~(noticed & notice_release[b]);
 
-      assign queue_empty[b][d] = count_seen[b][d] == '0;
-      assign room_one[b][d] = room_seen[b][d] >= ROOM_W'(1);
-      assign room_two[b][d] = room_seen[b][d] >= ROOM_W'(2);
-      assign room_three[b][d] = room_seen[b][d] >= ROOM_W'(3);
-      assign room_four[b][d] = room_seen[b][d] >= ROOM_W'(4);
-      assign room_six[b][d] = room_seen[b][d] >= ROOM_W'(6);
+      // Test for an empty queue against the freed entries
+      always_comb begin
+        if (three)
+          queue_empty[b][d] = entry_count[b][d] == LIMIT_W'(3);
+        else if (one)
+          queue_empty[b][d] = entry_count[b][d] == LIMIT_W'(1);
+        else
+          queue_empty[b][d] = entry_count[b][d] == '0;
+      end
+
+      assign room_one[b][d] = seen_at_least(room[b][d], one, three, 1);
+      assign room_two[b][d] = seen_at_least(room[b][d], one, three, 2);
+      assign room_three[b][d] = seen_at_least(room[b][d], one, three, 3);
+      assign room_four[b][d] = seen_at_least(room[b][d], one, three, 4);
+      assign room_six[b][d] = seen_at_least(room[b][d], one, three, 6);
     end
   end
 
@@ -324,21 +351,63 @@ module stoat_ing
     assign to_bank[p] = admit[p] | release_take[p];
   end
 
-  // Limit writes, at most one per cycle; the port is picked before decode decides
-  logic                 config_pick;
-  logic                 limit_written;
-  logic [LIMIT_W-1:0]   written_limit;
-  logic [DOMAIN_W-1:0]  written_domain;
+  // Limit writes, at most one per cycle
   logic [NUM_PORTS-1:0] limit_write;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_limit_write
     assign limit_write[p] = go[p] & is_config[p] & config_write[p] & ~is_error[p];
   end
 
-  assign config_pick = candidate[1] & is_config[1] & config_ok[1];
-  assign limit_written = limit_write != '0;
-  assign written_limit = config_pick ? field_limit[1] : field_limit[0];
-  assign written_domain = config_pick ? field_domain[1] : field_domain[0];
+  // Entries that each outcome of admission takes: none, port 0, port 1, both
+  // Each queue's next registers are worked out for all four outcomes from these and
+  // the notice alone, so the late admission only selects among them.
+  localparam int OUTCOMES = 4;
+
+  logic signed [STEP_W-1:0] step_plain [OUTCOMES];
+  logic signed [STEP_W-1:0] step_one [OUTCOMES];
+  logic signed [STEP_W-1:0] step_three [OUTCOMES];
+
+  logic [STEP_W-1:0] taken [OUTCOMES];
+
+  assign taken[0] = '0;
+  assign taken[1] = STEP_W'(need[0]);
+  assign taken[2] = STEP_W'(need[1]);
+  assign taken[3] = STEP_W'(need[0]) + STEP_W'(need[1]);
+
+  always_comb begin
+    for (int j = 0; j < OUTCOMES; j++) begin
+      step_plain[j] = $signed(STEP_W'(0) - taken[j]);
+      step_one[j] = $signed(STEP_W'(1) - taken[j]);
+      step_three[j] = $signed(STEP_W'(3) - taken[j]);
+    end
+  end
+
+  // Places left after a limit write, per bank and port for the port's target domain
+  // A new limit applies from the next cycle, so the written queue's places left
+  // become the new limit less its occupancy after this cycle's admissions. Each port
+  // works out its own, so that the limit write only selects.
+  logic signed [ROOM_W-1:0] limit_option [NUM_PORTS][NUM_BANKS][OUTCOMES];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_limit_port
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_limit_bank
+      logic [LIMIT_W-1:0]       count_target;
+      logic                     one_target;
+      logic                     three_target;
+      logic signed [ROOM_W-1:0] base_target;
+
+      assign count_target = entry_count[b][field_domain[p]];
+      assign one_target = freed_one[b][field_domain[p]];
+      assign three_target = freed_three[b][field_domain[p]];
+      assign base_target = $signed(ROOM_W'(field_limit[p]) - ROOM_W'(count_target));
+
+      for (genvar j = 0; j < OUTCOMES; j++) begin : g_option
+        logic signed [STEP_W-1:0] step;
+
+        assign step = three_target ? step_three[j] : (one_target ? step_one[j] : step_plain[j]);
+        assign limit_option[p][b][j] = base_target + {{(ROOM_W - STEP_W){step[STEP_W-1]}}, step};
+      end
+    end
+  end
 
   // Update occupancy, places left and release flags
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_count_bank
@@ -372,55 +441,37 @@ module stoat_ing
 
       assign set_flag = (here[0] & release_take[0]) | (here[1] & release_take[1]);
 
-      // Take a limit write first
-      logic [LIMIT_W-1:0]       count_kept;
-      logic signed [ROOM_W-1:0] room_kept;
+      // Work out each outcome from the registers and the notice
+      logic signed [ROOM_W-1:0] room_option [OUTCOMES];
+      logic [LIMIT_W-1:0]       count_option [OUTCOMES];
 
-      assign count_kept = count_seen[b][d];
+      for (genvar j = 0; j < OUTCOMES; j++) begin : g_option
+        logic signed [STEP_W-1:0] step;
 
-      always_comb begin
-        if (limit_written & (written_domain == DOMAIN_W'(d)))
-          room_kept = $signed({1'b0, written_limit}) - $signed({1'b0, count_kept});
-        else
-          room_kept = room_seen[b][d];
+        assign step = freed_three[b][d] ? step_three[j]
+                    : (freed_one[b][d] ? step_one[j] : step_plain[j]);
+        assign room_option[j] = room[b][d] + {{(ROOM_W - STEP_W){step[STEP_W-1]}}, step};
+        assign count_option[j] = entry_count[b][d] - {{(LIMIT_W - STEP_W){step[STEP_W-1]}}, step};
       end
 
-      // Work out each outcome of admission, then select it by the late hits
-      logic [LIMIT_W-1:0]       count_first;
-      logic [LIMIT_W-1:0]       count_second;
-      logic [LIMIT_W-1:0]       count_both;
-      logic signed [ROOM_W-1:0] room_first;
-      logic signed [ROOM_W-1:0] room_second;
-      logic signed [ROOM_W-1:0] room_both;
+      // Select the outcome by the late hits, a limit write by its domain
+      logic [NUM_PORTS-1:0]     limit_here;
       logic [LIMIT_W-1:0]       count_next;
       logic signed [ROOM_W-1:0] room_next;
 
-      assign count_first = count_kept + LIMIT_W'(need[0]);
-      assign count_second = count_kept + LIMIT_W'(need[1]);
-      assign count_both = count_kept + LIMIT_W'(need[0] + need[1]);
-      assign room_first = room_kept - $signed(ROOM_W'(need[0]));
-      assign room_second = room_kept - $signed(ROOM_W'(need[1]));
-      assign room_both = room_kept - $signed(ROOM_W'(need[0] + need[1]));
+      for (genvar p = 0; p < NUM_PORTS; p++) begin : g_limit_here
+        assign limit_here[p] = limit_write[p] & (field_domain[p] == DOMAIN_W'(d));
+      end
+
+      assign count_next = count_option[hit];
 
       always_comb begin
-        case (hit)
-          2'b01: begin
-            count_next = count_first;
-            room_next = room_first;
-          end
-          2'b10: begin
-            count_next = count_second;
-            room_next = room_second;
-          end
-          2'b11: begin
-            count_next = count_both;
-            room_next = room_both;
-          end
-          default: begin
-            count_next = count_kept;
-            room_next = room_kept;
-          end
-        endcase
+        if (limit_here[1])
+          room_next = limit_option[1][b][hit];
+        else if (limit_here[0])
+          room_next = limit_option[0][b][hit];
+        else
+          room_next = room_option[hit];
       end
 
       always_ff @(posedge clk) begin

@@ -45,14 +45,9 @@ module stoat_ing_port
   logic                pop_store;
   logic [OWED_W-1:0]   credits_owed;
 
-  // Port flop; a valid during reset is ignored
-  always_ff @(posedge clk) begin
-    port_valid <= mreq_valid & ~reset;
-    port_flit <= mreq_flit;
-  end
-
-  // Classify the flit as it arrives, so a stored flit has its class ready
-  // Decode then selects a few class bits instead of decoding the selected flit.
+  // Classify the flit at the pins, so the port flop holds its class with it
+  // Decode then starts from class registers instead of decoding the flit.
+  logic [CLASS_W-1:0]  arrive_class;
   logic [OPCODE_W-1:0] opcode;
   logic [63:0]         operand;
   logic                config_bad;
@@ -63,13 +58,13 @@ module stoat_ing_port
   logic                class_config;
   logic                class_error;
 
-  assign opcode = port_flit[RQ_OPCODE_LO +: OPCODE_W];
-  assign operand = port_flit[RQ_OPERAND_LO +: 64];
+  assign opcode = mreq_flit[RQ_OPCODE_LO +: OPCODE_W];
+  assign operand = mreq_flit[RQ_OPERAND_LO +: 64];
   assign config_bad = (operand[CF_LIMIT_LO +: LIMIT_W] == '0)
                     | (operand[CF_LIMIT_LO +: LIMIT_W] > LIMIT_W'(QUEUE_DEPTH))
                     | (operand[CF_WEIGHT_LO +: WEIGHT_W] == '0)
                     | (operand[CF_WATCHDOG_LO +: WATCHDOG_W] == '0);
-  assign cas_misaligned = port_flit[RQ_ADDR_LO +: 4] != 4'd0;
+  assign cas_misaligned = mreq_flit[RQ_ADDR_LO +: 4] != 4'd0;
   assign barrier_empty = operand[BR_COUNT_LO +: COUNT_W] == '0;
 
   assign class_cas = opcode == OP_CAS128;
@@ -80,9 +75,16 @@ module stoat_ing_port
                      | ((opcode == OP_BARRIVE) & barrier_empty)
                      | (class_config & operand[CF_WRITE] & config_bad);
 
-  assign port_class = {line_bank(port_flit[RQ_ADDR_LO + 6 +: LINE_W]),
-                       port_flit[RQ_DOMAIN_LO +: DOMAIN_W],
-                       class_cas, class_rel, class_config, class_error};
+  assign arrive_class = {line_bank(mreq_flit[RQ_ADDR_LO + 6 +: LINE_W]),
+                         mreq_flit[RQ_DOMAIN_LO +: DOMAIN_W],
+                         class_cas, class_rel, class_config, class_error};
+
+  // Port flop; a valid during reset is ignored
+  always_ff @(posedge clk) begin
+    port_valid <= mreq_valid & ~reset;
+    port_flit <= mreq_flit;
+    port_class <= arrive_class;
+  end
 
   // Store entries, each behind its own clock gate. The place at the write pointer is
   // always free, so it takes every arriving flit and the gate needs no decode result.
@@ -111,23 +113,44 @@ module stoat_ing_port
   end
 
   // Present the oldest flit, the port flop when the store is empty
-  // The selects are registers, one-hot, and the class bits have their own copy, so
-  // the class is ready early in the cycle, ahead of the wide flit select.
+  // The read select is a register, one-hot, and the oldest flit's class has a
+  // register of its own, so the class is ready at the start of the cycle.
   logic [FLIT_W-1:0]  oldest_flit;
   logic [CLASS_W-1:0] oldest_class;
   logic [CLASS_W-1:0] head_class;
 
   always_comb begin
     oldest_flit = '0;
-    oldest_class = '0;
     for (int i = 0; i < MREQ_BUF_DEPTH; i++) begin
       if (read_select[i]) begin
         oldest_flit = oldest_flit | store_flit[i];
       end
+    end
+  end
+
+  // Work out the oldest class for a kept and a popped head before decode decides
+  // An entry written in this cycle gives the port flop's class.
+  logic [MREQ_BUF_DEPTH-1:0] class_after;
+  logic [CLASS_W-1:0]        class_kept;
+  logic [CLASS_W-1:0]        class_popped;
+
+  assign class_after = {class_select[MREQ_BUF_DEPTH-2:0], class_select[MREQ_BUF_DEPTH-1]};
+
+  always_comb begin
+    class_kept = '0;
+    class_popped = '0;
+    for (int i = 0; i < MREQ_BUF_DEPTH; i++) begin
       if (class_select[i]) begin
-        oldest_class = oldest_class | store_class[i];
+        class_kept = (port_valid & write_select[i]) ? port_class : store_class[i];
+      end
+      if (class_after[i]) begin
+        class_popped = (port_valid & write_select[i]) ? port_class : store_class[i];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    oldest_class <= pop_store ? class_popped : class_kept;
   end
 
   assign head_valid = stored | port_valid;
