@@ -1144,70 +1144,165 @@ module stoat_tb;
     end
   endtask
 
-  // Scheduler weights: two domains in bank 2 on a throttled lane 0, so both are eligible
-  // whenever the bank has a lane credit. Grant order is read from the answer order on mrsp0.
+  // Scheduler weights: domains 6 and 7 in bank 2, both on lane 0. Each sender keeps its
+  // (bank, domain) queue at the limit, so every grant finds both heads eligible, and the
+  // RETRY answers to the surplus are expected. The mesh issues one mrsp0 credit every
+  // SHARE_PERIOD cycles, which spaces the grants wider than a head refill. The LLC
+  // answers in order, so the order of the OK answers on mrsp0 is the bank's grant order.
+  // The first grants fill the lane and the buffers behind it at one per cycle, before
+  // the queues are full, so the window starts after them.
+  localparam int SHARE_GRANTS = 360;
+  localparam int SHARE_FIRST  = 100;
+  localparam int SHARE_LAST   = 339;
+  localparam int SHARE_REFILL = 4;
+  localparam int SHARE_PERIOD = 6;
+
   Request share_sent [2][$];
+  int     share_ok;
 
   task automatic share_sender(input int k, input int domain, input int salt);
-    for (int i = 0; i < 240; i++) begin
+    int i;
+    i = 0;
+    while (share_ok < SHARE_GRANTS) begin
       Request r;
       logic [37:0] line;
       int open;
 
-      // Keep each queue below its limit so that nothing draws RETRY
-      do begin
-        open = 0;
-        foreach (share_sent[k][j])
-          if (!share_sent[k][j].answered)
-            open++;
-        if (open >= 12)
-          @(posedge clk);
-      end while (open >= 12);
-      line = pick_line(domain, 2, i % 16, 0, 24'h540000 + salt * 4096 + k * 1024 + i);
-      r = make(OP_ADD, domain, core_of(domain, i), word_address(line, i % 8), 64'd1);
-      expect_status(r, ST_OK);
-      send(r, k);
-      share_sent[k].push_back(r);
+      // Offer two requests every four cycles, at most 64 without an answer
+      open = 0;
+      foreach (share_sent[k][j])
+        if (!share_sent[k][j].answered)
+          open++;
+      if (open < 64 && (cycle % 4) < 2) begin
+        line = pick_line(domain, 2, i % 16, 0, 24'h540000 + salt * 8192 + k * 4096 + i);
+        r = make(OP_ADD, domain, core_of(domain, i), word_address(line, i % 8), 64'd1);
+        send(r, k);
+        share_sent[k].push_back(r);
+        i++;
+      end
+      @(posedge clk);
     end
   endtask
 
-  task automatic weight_share(input int weight_a, output real share);
-    Request answered_list [$];
+  // Pace mrsp0 at one credit every SHARE_PERIOD cycles and count the OK answers
+  task automatic share_counter();
+    while (share_ok < SHARE_GRANTS) begin
+      int ok;
+      ok = 0;
+      for (int k = 0; k < 2; k++)
+        foreach (share_sent[k][j])
+          if (share_sent[k][j].answered && share_sent[k][j].status == ST_OK)
+            ok++;
+      share_ok = ok;
+      response_hold[0] = ((cycle % SHARE_PERIOD) != 0);
+      @(posedge clk);
+    end
+    response_hold[0] = 0;
+  endtask
+
+  // Check the grant order against the specification's rule with both domains eligible
+  task automatic weight_share(input int weight_a, output real share, output int broken, output int spacing_min,
+                              output real spacing_mean, output int retried_min);
+    Request granted [$];
+    int weight [2];
+    int current;
+    int run;
+    int start;
     int count_a;
-    int window;
+    int retried [2];
+    share = 0.0;
+    broken = 0;
+    spacing_min = 0;
+    spacing_mean = 0.0;
+    retried_min = 0;
     configure(6, 16, weight_a, 1000);
     configure(7, 16, 1, 1000);
     neighbours_fast();
-    llc_withhold[0] = 75;
-    llc_command_depth[0] = 2;
+    llc_latency_min[0] = 2;
+    llc_latency_max[0] = 2;
     share_sent[0].delete();
     share_sent[1].delete();
+    share_ok = 0;
     fork
       share_sender(0, 6, weight_a);
       share_sender(1, 7, weight_a);
+      share_counter();
     join
     for (int k = 0; k < 2; k++)
       wait_all(share_sent[k], 8000);
-    // Put the answers in answer order, by insertion
+
+    // Put the OK answers in answer order, by insertion
     for (int k = 0; k < 2; k++) begin
       foreach (share_sent[k][i]) begin
         int place;
-        place = answered_list.size();
-        while (place > 0 && answered_list[place - 1].answer_cycle > share_sent[k][i].answer_cycle)
+        if (share_sent[k][i].status != ST_OK)
+          continue;
+        if (share_sent[k][i].answer_port != 0)
+          report_error(cycle, $sformatf("weights: lane 0 answer on mrsp%0d", share_sent[k][i].answer_port));
+        place = granted.size();
+        while (place > 0 && granted[place - 1].answer_cycle > share_sent[k][i].answer_cycle)
           place--;
-        answered_list.insert(place, share_sent[k][i]);
+        granted.insert(place, share_sent[k][i]);
       end
     end
-
-    // Count domain 6's share of answers 40 to 279, while both queues still hold requests
-    count_a = 0;
-    window = 0;
-    for (int i = 40; i < 280 && i < answered_list.size(); i++) begin
-      window++;
-      if (answered_list[i].domain == 6)
-        count_a++;
+    if (granted.size() <= SHARE_LAST) begin
+      report_error(cycle, $sformatf("weights: only %0d grants", granted.size()));
+      neighbours_fast();
+      configure(6, 16, 1, 1000);
+      return;
     end
-    share = (window > 0) ? real'(count_a) / real'(window) : 0.0;
+
+    // Count each domain's RETRY answers inside the window
+    for (int k = 0; k < 2; k++) begin
+      retried[k] = 0;
+      foreach (share_sent[k][i])
+        if (share_sent[k][i].status == ST_RETRY &&
+            share_sent[k][i].answer_cycle >= granted[SHARE_FIRST].answer_cycle &&
+            share_sent[k][i].answer_cycle <= granted[SHARE_LAST].answer_cycle)
+          retried[k]++;
+    end
+    retried_min = (retried[0] < retried[1]) ? retried[0] : retried[1];
+
+    // Replay the rule from the first change of domain in the window
+    weight[0] = weight_a;
+    weight[1] = 1;
+    broken = 0;
+    count_a = 0;
+    spacing_min = 1000000;
+    spacing_mean = 0.0;
+    start = SHARE_FIRST;
+    while (start < SHARE_LAST && granted[start].domain == granted[start - 1].domain)
+      start++;
+    current = granted[start].domain - 6;
+    run = 1;
+    for (int i = SHARE_FIRST; i <= SHARE_LAST && i < granted.size(); i++) begin
+      int spacing;
+      int domain;
+      domain = granted[i].domain - 6;
+      if (domain == 0)
+        count_a++;
+      spacing = int'(granted[i].answer_cycle - granted[i - 1].answer_cycle);
+      spacing_mean += real'(spacing) / real'(SHARE_LAST - SHARE_FIRST + 1);
+      if (spacing < spacing_min)
+        spacing_min = spacing;
+      if (i > start) begin
+        int due;
+        due = (run < weight[current]) ? current : 1 - current;
+        if (domain != due) begin
+          broken++;
+          if (broken <= 3)
+            $display("[%0d] weights: grant %0d went to domain %0d after %0d in a row of domain %0d at weight %0d",
+                     cycle, i, domain + 6, run, current + 6, weight[current]);
+        end
+        if (domain == current) begin
+          run++;
+        end else begin
+          current = domain;
+          run = 1;
+        end
+      end
+    end
+    share = real'(count_a) / real'(SHARE_LAST - SHARE_FIRST + 1);
     neighbours_fast();
     configure(6, 16, 1, 1000);
   endtask
@@ -1217,6 +1312,14 @@ module stoat_tb;
     real hammered;
     real share_even;
     real share_weighted;
+    real mean_even;
+    real mean_weighted;
+    int  broken_even;
+    int  broken_weighted;
+    int  spacing_even;
+    int  spacing_weighted;
+    int  retried_even;
+    int  retried_weighted;
     neighbours_fast();
     victim_phase(0, alone);
     victim_phase(1, hammered);
@@ -1225,17 +1328,27 @@ module stoat_tb;
     $display("FIGURE victim_hammer_rpc %0.4f", hammered);
     if (hammered < 0.999 * alone)
       report_error(cycle, $sformatf("isolation: victim rate %0.4f alone and %0.4f while hammered", alone, hammered));
-    weight_share(1, share_even);
-    weight_share(3, share_weighted);
+    weight_share(1, share_even, broken_even, spacing_even, mean_even, retried_even);
+    weight_share(3, share_weighted, broken_weighted, spacing_weighted, mean_weighted, retried_weighted);
     $display("[%0d] weights: domain 6 took %0.4f of the grants at weight 1 and %0.4f at weight 3 against domain 7 at weight 1",
              cycle, share_even, share_weighted);
-    // The specification's share: weight w against weight 1, both always eligible, is w / (w + 1)
-    if (share_even < 0.45 || share_even > 0.55)
-      report_error(cycle, $sformatf("weights: share %0.4f at weight 1 against 1, the specification gives 0.5000", share_even));
-    if (share_weighted < 0.70 || share_weighted > 0.80)
-      report_error(cycle, $sformatf("weights: share %0.4f at weight 3 against 1, the specification gives 0.7500", share_weighted));
-    case_passed("weights", $sformatf("two domains of bank 2 with a lane credit every few cycles: share %0.4f at weights 1 and 1 (0.5000 due), %0.4f at 3 and 1 (0.7500 due)",
-                                     share_even, share_weighted));
+    $display("[%0d] weights: grant answers at least %0d cycles apart (mean %0.2f) at weights 1 and 1, %0d (mean %0.2f) at 3 and 1; fewest RETRY of a domain %0d and %0d",
+             cycle, spacing_even, mean_even, spacing_weighted, mean_weighted, retried_even, retried_weighted);
+
+    // Both heads must be refilled at every grant, and both queues at their limit
+    if (spacing_even <= SHARE_REFILL || spacing_weighted <= SHARE_REFILL)
+      report_error(cycle, $sformatf("weights: grant answers %0d and %0d cycles apart, a head refill takes %0d",
+                                    spacing_even, spacing_weighted, SHARE_REFILL));
+    if (retried_even == 0 || retried_weighted == 0)
+      report_error(cycle, "weights: a domain drew no RETRY in the window, so its queue was not kept full");
+
+    // The specification's rule: w grants in a row against 1, both always eligible
+    if (broken_even > 0)
+      report_error(cycle, $sformatf("weights: %0d of the grants at weights 1 and 1 break the rule", broken_even));
+    if (broken_weighted > 0)
+      report_error(cycle, $sformatf("weights: %0d of the grants at weights 3 and 1 break the rule", broken_weighted));
+    case_passed("weights", $sformatf("two domains of bank 2 with full queues, grants at least %0d cycles apart on mrsp0: share %0.4f at weights 1 and 1, %0.4f at 3 and 1, every grant by the rule",
+                                     (spacing_even < spacing_weighted) ? spacing_even : spacing_weighted, share_even, share_weighted));
     case_passed("5", $sformatf("victim %0.4f OK answers per cycle alone, %0.4f beside a domain hammering one lock, on lane 0 then lane 1",
                                alone, hammered));
   endtask
