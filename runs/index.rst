@@ -100,6 +100,9 @@ record of each run gives its paths, causes and commands.
      - not run
      - 44,029
 
+P3 (``c1b8b6a``, stoat_amo, placement and global route): -152.8 / -10,810
+at 1071.8 ps, -200.6 at 1022.5 ps, no overflow, see ``placement_2.rst``.
+
 Records: P1 in ``placement.rst``, R1 in ``amo_bank_route_trial.rst``, P2 in
 ``placement_2.rst``, cell counts of both syntheses in ``cell_counts.rst``.
 DRC is the router's own check; the sign-off's DRC and LVS have not run.

@@ -71,3 +71,29 @@ repair after the clock tree is expected to recover it, as it did in the
 routed trial (``runs/amo_bank_route_trial.rst``: +20.3 ps).
 
 Not checked here: hold, the clock tree, routing, IR drop.
+
+Third placement of the top (P3)
+-------------------------------
+
+The top was synthesized and placed again at commit ``c1b8b6a``, with the
+ingress counter updates precomputed for every admission outcome (32,232
+cells of its own). Its trial global route again has no overflow. Timing
+got worse, on a path that had met before::
+
+   u_fop/rsp1_valid (amo_fop)                                  149.6
+   load_slew16375 ... load_slew16379 (BUFx2, the wire west)    568.2
+   ... second_ready, send_lane, 4 full adders ...
+   u_rsp.g_lane[1].u_lane.count[3]$_DFF_P_/D                  1151.9
+   slack                                   -152.8 at 1071.8 ps, -200.6 at 1022.5 ps
+
+The response from lane 1 crosses about 250 um from the fetch-op partition's
+west edge to the response strip, and ``u_rsp`` uses its valid bit in the
+same cycle to decide whether a CAS128 pair may leave ("the second flit is
+arriving"). In P2 the placer happened to put that logic nearer; here it did
+not. The cause is the RTL: the long-haul input must only be registered
+first. The fix is to drop the same-cycle term, which keeps the 6-cycle limit
+only if the fetch-op partition sends a CAS128's first flit when it holds
+credits for both, so that the second always follows in the next cycle. That
+change, in both ``amo_fop_response`` and ``stoat_rsp_lane``, is open. The
+figures of P2 (commit ``4b37104``) stand for the stage's target; at
+``c1b8b6a`` the top misses it by 99 ps.
