@@ -203,7 +203,7 @@ and two data flits) and a CAS128 answer two.
      - the flit leaves the port's input buffer
    * - ``mrspN``
      - the mesh
-     - 1 to 15
+     - 2 to 15, because a CAS128 answer's two flits leave together
      - the mesh frees a response place
    * - ``llcqN``
      - the LLC
