@@ -36,7 +36,7 @@ if {$level eq "stoat_amo"} {
   set partitions {amo_bank amo_fop}
 }
 foreach block $partitions {
-  set view build/$block/views/${block}_SS.lib
+  set view build/$block/final/${block}_SS.lib
   if {[file exists $view]} {
     read_liberty $view
   }

@@ -17,7 +17,7 @@ SS_LIBERTY    := $(foreach vt,RVT LVT SLVT, \
 EQ_COMMA      := ,
 EQ_CLOCKS     = $(if $(filter stoat_amo,$(1)),'clk'$(EQ_COMMA) 'ref_clk','clk')
 EQ_EXTRA      = $(if $(filter stoat_amo,$(1)),control_rule: off,)
-EQ_VIEWS      = $(if $(filter stoat_amo,$(1)),$(realpath $(wildcard $(BUILD)/amo_bank/views/amo_bank_SS.lib $(BUILD)/amo_fop/views/amo_fop_SS.lib)))
+EQ_VIEWS      = $(if $(filter stoat_amo,$(1)),$(realpath $(wildcard $(BUILD)/amo_bank/final/amo_bank_SS.lib $(BUILD)/amo_fop/final/amo_fop_SS.lib)))
 
 # The per-level targets are pattern rules, which make skips when they are phony
 .PHONY: synth cell-counts
