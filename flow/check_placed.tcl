@@ -1,7 +1,7 @@
 # Placed database check
 #
 # Reads DATABASE, a placed database of LEVEL, the slow corner's Liberty (the
-# placed partitions' SS views at the top) and the level's SDC in the mode
+# routed partitions' SS views at the top) and the level's SDC in the mode
 # STOAT_MODE. Fails on an SDC line that matches nothing, an unconstrained
 # endpoint, a supply pin without its net after global_connect, and a macro
 # that is unplaced, off the grid, outside the core or overlapping. Prints
@@ -39,7 +39,7 @@ foreach sram {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x34} {
 }
 if {$level eq "stoat_amo"} {
   foreach partition {amo_bank amo_fop} {
-    read_liberty $::env(BUILD)/$partition/views/${partition}_SS.lib
+    read_liberty $::env(BUILD)/$partition/final/${partition}_SS.lib
   }
 }
 read_db $::env(DATABASE)

@@ -12,10 +12,10 @@ foreach sram {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x34} {
   read_lef $platform/$sram.lef
 }
 
-# Read the partitions' placed views at the top
+# Read the partitions' routed views at the top
 if {$::env(LEVEL) eq "stoat_amo"} {
   foreach partition {amo_bank amo_fop} {
-    read_lef $::env(BUILD)/$partition/views/$partition.lef
+    read_lef $::env(BUILD)/$partition/final/$partition.lef
   }
 }
 

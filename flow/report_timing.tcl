@@ -1,6 +1,6 @@
 # Placed timing report
 #
-# Reads RESULTS/3_place.odb, the slow corner's Liberty (the placed partitions'
+# Reads RESULTS/3_place.odb, the slow corner's Liberty (the routed partitions'
 # SS views at the top) and the level's SDC in mode func at CLOCK_PERIOD_PS,
 # with estimated wires and ideal clocks. Writes the worst setup slack, the
 # total negative slack and the worst paths to the log; for the bank also the
@@ -20,7 +20,7 @@ foreach sram {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x34} {
 }
 if {$level eq "stoat_amo"} {
   foreach partition {amo_bank amo_fop} {
-    read_liberty $::env(BUILD)/$partition/views/${partition}_SS.lib
+    read_liberty $::env(BUILD)/$partition/final/${partition}_SS.lib
   }
 }
 

@@ -65,7 +65,7 @@ place-$(1): $(FLOORPLAN_STAMP)
 endef
 $(foreach level,amo_bank amo_fop,$(eval $(call partition_rules,$(level))))
 
-# Top: the partitions' placed views first
+# Top: the partitions routed and their views written first
 floorplan-stoat_amo: $(FLOORPLAN_STAMP) partition-views
 	$(call layout_inputs,stoat_amo)
 	$(call orfs,stoat_amo) floorplan
@@ -75,23 +75,15 @@ place-stoat_amo: $(FLOORPLAN_STAMP) partition-views
 	$(call orfs,stoat_amo) place
 	$(MAKE) --no-print-directory placed-outputs-stoat_amo
 
-# Place every level in order: the top reads the partitions' placed views
+# Place every level in order: the top reads the partitions' routed views
 place:
 	$(MAKE) --no-print-directory place-amo_bank
 	$(MAKE) --no-print-directory place-amo_fop
 	$(MAKE) --no-print-directory place-stoat_amo
 
-# Views of the placed partitions for the top, one corner a session
+# The top reads the routed partitions' views (mk/route.mk)
 .PHONY: partition-views
-partition-views: $(foreach level,amo_bank amo_fop,$(BUILD)/$(level)/views/$(level).lef)
-define view_rules
-$(BUILD)/$(1)/views/$(1).lef: $(call orfs_results,$(1))/3_place.odb flow/views.tcl
-	@mkdir -p $$(dir $$@)
-	for corner in SS TT FF; do \
-	  LEVEL=$(1) VIEW_CORNER=$$$$corner RESULTS=$(call orfs_results,$(1)) VIEWS=$$(dir $$@) \
-	  STOAT_ROOT=$(CURDIR) STOAT_MODE=func STOAT_DRIVING_CELL= FLOW_HOME=$(FLOW_HOME) $$(PNR_SCRIPT) flow/views.tcl || exit 1; done
-endef
-$(foreach level,amo_bank amo_fop,$(eval $(call view_rules,$(level))))
+partition-views: $(foreach level,amo_bank amo_fop,$(BUILD)/$(level)/final/$(level).lef)
 
 # DEF for the early sign-off and a picture of each placed level
 .PHONY: $(addprefix placed-outputs-,$(LAYOUT_LEVELS))
@@ -110,7 +102,7 @@ $(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%:
 	python3 scripts/check_floorplan.py $* --def $(BUILD)/$*/placed.def \
 	  --floorplan $(BUILD)/$*/floorplan/floorplan.tcl --config flow/$*/config.mk \
 	  --chains $(call orfs_reports,$*)/scan_chains.rpt $(addprefix --lef ,$(CELL_LEFS)) \
-	  $(if $(filter stoat_amo,$*),--lef $(BUILD)/amo_bank/views/amo_bank.lef --lef $(BUILD)/amo_fop/views/amo_fop.lef \
+	  $(if $(filter stoat_amo,$*),--lef $(BUILD)/amo_bank/final/amo_bank.lef --lef $(BUILD)/amo_fop/final/amo_fop.lef \
 	  --congestion $(BUILD)/stoat_amo/congestion.rpt)
 
 # Time each placed level against the base and the 978 MHz periods

@@ -3,7 +3,8 @@
 # Folder of the later stages under build/LEVEL. The default is the flow's own;
 # a trial names another (ROUTE_WORK=orfs-trial), seeded from the placement.
 ROUTE_WORK ?= orfs
-ROUTE_LEVELS := amo_bank amo_fop
+ROUTE_LEVELS := amo_bank amo_fop stoat_amo
+PARTITION_LEVELS := amo_bank amo_fop
 route_home = $(BUILD)/$(1)/$(ROUTE_WORK)
 route_results = $(call route_home,$(1))/results/asap7/$(1)/base
 route_logs = $(call route_home,$(1))/logs/asap7/$(1)/base
@@ -14,6 +15,7 @@ orfs_later = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOLS)
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(THREADS)
 
 .PHONY: $(foreach level,$(ROUTE_LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level) route-figures-$(level))
+.PHONY: $(foreach level,$(PARTITION_LEVELS),views-$(level))
 
 define route_rules
 # Seed a trial folder with the placed database, keeping its time stamps
@@ -46,30 +48,27 @@ cts-$(1): $(call route_results,$(1))/4_cts.odb
 grt-$(1): $(call route_results,$(1))/5_1_grt.odb
 route-$(1): $(call route_results,$(1))/5_route.odb
 
-# Final DEF and GDS for the sign-off, views one corner a session, figures
-# and a picture
-final-$(1): $(call route_results,$(1))/6_final.gds
+# Final DEF and GDS for the sign-off, a picture, and the routed figures
+final-$(1): $(call final_dir,$(1))/final.gds
+
+$(call final_dir,$(1))/final.gds: $(call route_results,$(1))/6_final.gds flow/hooks/final_def.tcl flow/hooks/final_timing.tcl
 	@mkdir -p $(call final_dir,$(1))
 	LEVEL=$(1) RESULTS=$(call route_results,$(1)) FINAL_DEF=$(call final_dir,$(1))/final.def \
 	  $$(PNR_SCRIPT) flow/hooks/final_def.tcl
-	cp $(call route_results,$(1))/6_final.gds $(call final_dir,$(1))/final.gds
-	for corner in SS TT FF; do \
-	  LEVEL=$(1) VIEW_CORNER=$$$$corner RESULTS=$(call route_results,$(1)) VIEWS=$(call final_dir,$(1)) \
-	  STOAT_ROOT=$(CURDIR) STOAT_MODE=func STOAT_DRIVING_CELL= FLOW_HOME=$(FLOW_HOME) \
-	  $$(PNR_SCRIPT) flow/hooks/final_views.tcl > $(call final_dir,$(1))/views_$$$$corner.log 2>&1 || exit 1; done
 	$$(MAKE) --no-print-directory route-figures-$(1)
 	LEVEL=$(1) PLACED_DEF=$(call final_dir,$(1))/final.def PICTURE=runs/$(1)_routed.png FLOW_HOME=$(FLOW_HOME) \
 	  BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	cp $(call route_results,$(1))/6_final.gds $$@
 
 # Routed timing at SS and FF, at the base and the 978 MHz periods, and the
 # figures of each stage
 route-figures-$(1):
 	@mkdir -p $(call final_dir,$(1))
 	for period in 1071.8 1022.5; do \
-	  LEVEL=$(1) CLOCK_PERIOD_PS=$$$$period STOAT_MODE=func STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  LEVEL=$(1) CLOCK_PERIOD_PS=$$$$period STOAT_MODE=func STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) \
 	  RESULTS=$(call route_results,$(1)) $$(PNR_SCRIPT) flow/hooks/final_timing.tcl \
 	  > $(call final_dir,$(1))/timing_func_$$$$period.txt 2>&1 || exit 1; done
-	LEVEL=$(1) STOAT_MODE=shift STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	LEVEL=$(1) STOAT_MODE=shift STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) \
 	  RESULTS=$(call route_results,$(1)) $$(PNR_SCRIPT) flow/hooks/final_timing.tcl \
 	  > $(call final_dir,$(1))/timing_shift.txt 2>&1
 	grep -hE '^(timing|slack|clock|cells|scan_en):' $(call final_dir,$(1))/timing_*.txt
@@ -78,3 +77,17 @@ route-figures-$(1):
 	  printf '%-24s %s\n' "$$$$(basename $$$$log .log)" "$$$$(grep -h '^Elapsed time' $$$$log | tail -n 1)"; done
 endef
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
+
+# Views of a routed partition for the top, one corner a session, so that
+# each keeps its own clock-to-output; the clock port's driver stays out of
+# every arc (STOAT_DRIVING_CELL empty)
+define view_rules
+views-$(1): $(call final_dir,$(1))/$(1).lef
+
+$(call final_dir,$(1))/$(1).lef: $(call final_dir,$(1))/final.gds flow/hooks/final_views.tcl constraints/$(1).sdc
+	for corner in SS TT FF; do \
+	  LEVEL=$(1) VIEW_CORNER=$$$$corner RESULTS=$(call route_results,$(1)) VIEWS=$(call final_dir,$(1)) \
+	  STOAT_ROOT=$(CURDIR) STOAT_MODE=func STOAT_DRIVING_CELL= FLOW_HOME=$(FLOW_HOME) \
+	  $$(PNR_SCRIPT) flow/hooks/final_views.tcl > $(call final_dir,$(1))/views_$$$$corner.log 2>&1 || exit 1; done
+endef
+$(foreach level,$(PARTITION_LEVELS),$(eval $(call view_rules,$(level))))

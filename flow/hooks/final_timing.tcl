@@ -1,8 +1,9 @@
 # Routed timing and layout figures
 #
 # Reads RESULTS/6_final.odb, RESULTS/6_final.spef, the SS and FF Liberty as
-# two corners (the SPEF read for each with read_spef -corner) and the level's
-# SDC at CLOCK_PERIOD_PS in STOAT_MODE. Prints to the log the worst setup and
+# two corners (the SPEF read for each with read_spef -corner; at the top
+# also BUILD/PARTITION/final views of each corner) and the level's SDC at
+# CLOCK_PERIOD_PS in STOAT_MODE. Prints to the log the worst setup and
 # hold slack at each corner with their paths, the clock insertion delay and
 # spread to the flops and to the SRAM clock pins, the slowest clock edge,
 # the SLVT share, the cell count and utilization, and the scan enable's
@@ -22,6 +23,11 @@ foreach {corner grade} {ss SS ff FF} {
   foreach sram {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x34} {
     read_liberty -corner $corner $lib_folder/$sram.lib
   }
+  if {$level eq "stoat_amo"} {
+    foreach partition {amo_bank amo_fop} {
+      read_liberty -corner $corner $::env(BUILD)/$partition/final/${partition}_$grade.lib
+    }
+  }
 }
 
 # Read the layout, its parasitics for each corner, then the constraints
@@ -34,13 +40,14 @@ set_propagated_clock [all_clocks]
 puts "timing: $level mode $::env(STOAT_MODE) at [get_property [get_clocks clk] period] ps"
 
 # Report the worst setup and hold slack at each corner
+# The top has a path group for each clock, so the worst path comes first.
 foreach corner {ss ff} {
   foreach {side label} {max setup min hold} {
-    set path [find_timing_paths -path_delay $side -scenes $corner]
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
     puts [format "slack: %s %s %.1f ps" $label $corner [get_property $path slack]]
   }
 }
-set path [find_timing_paths -path_delay max -scenes ss -to [all_registers -data_pins]]
+set path [lindex [find_timing_paths -path_delay max -scenes ss -to [all_registers -data_pins] -sort_by_slack] 0]
 puts [format "slack: setup ss to registers %.1f ps, %s" [get_property $path slack] \
   [get_full_name [get_property $path endpoint]]]
 report_tns -max -digits 1

@@ -7,12 +7,14 @@ export DESIGN_NAME = stoat_amo
 export DESIGN_NICKNAME = stoat_amo
 export PLATFORM = asap7
 
-# Design inputs: the partitions as hardened blocks, by their placed views
+# Design inputs: the partitions as hardened blocks, by their routed views,
+# with their GDS merged into the top's
 export SYNTH_NETLIST_FILES ?= $(STOAT_BUILD)/stoat_amo/synth/synth.v
 export SDC_FILE = $(STOAT_ROOT)/constraints/stoat_amo.sdc
 export STOAT_MODE = flow
-PARTITION_VIEWS = $(STOAT_BUILD)/amo_bank/views/amo_bank $(STOAT_BUILD)/amo_fop/views/amo_fop
+PARTITION_VIEWS = $(STOAT_BUILD)/amo_bank/final/amo_bank $(STOAT_BUILD)/amo_fop/final/amo_fop
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
+export ADDITIONAL_GDS = $(STOAT_BUILD)/amo_bank/final/final.gds $(STOAT_BUILD)/amo_fop/final/final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Corners: slow for setup, fast for hold, each with the partitions' views
@@ -77,3 +79,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(STOAT_ROOT)/flow/hooks/route_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(STOAT_ROOT)/flow/hooks/route_obstructions_off.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Final report: M8 straps need a resistance for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(STOAT_ROOT)/flow/hooks/final_report_rc.tcl
