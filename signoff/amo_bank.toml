@@ -24,6 +24,26 @@ vars = { STOAT_MODE = "shift" }
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
 
+# The fetch-op partition's SRAMs: the top's bench, which tests this
+# partition where it stands, instantiates them.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["model/macros/fakeram7_256x34.sv"]
+
+# ---- allowed ----------------------------------------------------------------
+# The partition declares the whole scan interface of the Stoat-AMO
+# architecture, section 5 (Clocks, reset, test). Its registers take their
+# reset from the top's synchroniser, which holds the test bypass, and its
+# clock gates take scan_en, so nothing inside reads test_mode.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "scan interface port kept for the partition's LEF; the reset bypass it controls lies in the top's synchroniser"
+
 # ---- scan -----------------------------------------------------------------
 [[inserted]]
 hold = { scan_en = 0 }

@@ -36,15 +36,15 @@ model = ["model/macros/fakeram7_256x34.sv"]
 # Hardened partitions: simulated as their RTL, timed by their own views.
 [[macro]]
 name = "amo_bank"
-lef = "build/amo_bank/views/amo_bank.lef"
+lef = "build/amo_bank/final/amo_bank.lef"
 gds = "build/amo_bank/final/final.gds"
-lib = { slow = "build/amo_bank/views/amo_bank_SS.lib", typical = "build/amo_bank/views/amo_bank_TT.lib", fast = "build/amo_bank/views/amo_bank_FF.lib" }
+lib = { slow = "build/amo_bank/final/amo_bank_SS.lib", typical = "build/amo_bank/final/amo_bank_TT.lib", fast = "build/amo_bank/final/amo_bank_FF.lib" }
 
 [[macro]]
 name = "amo_fop"
-lef = "build/amo_fop/views/amo_fop.lef"
+lef = "build/amo_fop/final/amo_fop.lef"
 gds = "build/amo_fop/final/final.gds"
-lib = { slow = "build/amo_fop/views/amo_fop_SS.lib", typical = "build/amo_fop/views/amo_fop_TT.lib", fast = "build/amo_fop/views/amo_fop_FF.lib" }
+lib = { slow = "build/amo_fop/final/amo_fop_SS.lib", typical = "build/amo_fop/final/amo_fop_TT.lib", fast = "build/amo_fop/final/amo_fop_FF.lib" }
 
 # ---- scan -----------------------------------------------------------------
 [[inserted]]
