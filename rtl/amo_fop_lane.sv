@@ -69,6 +69,12 @@ module amo_fop_lane
   localparam int RETURN_DEPTH = FOP_IN_DEPTH;
   localparam int RETURN_W     = LLC_TAG_W + LLC_W;
 
+  // Barrier requests waiting for the shared unit: two places let a
+  // barrier operation leave the lane input while the other lane is served
+  localparam int BARRIER_DEPTH   = 2;
+  localparam int BARRIER_COUNT_W = $clog2(BARRIER_DEPTH + 1);
+  localparam int BARRIER_REQ_W   = DOMAIN_W + BARRIER_W + COUNT_W + 1 + HEADER_W;
+
   // In-flight header fields
   localparam int H_OPCODE_LO = 0;
   localparam int H_DOMAIN_LO = H_OPCODE_LO + OPCODE_W;
@@ -194,7 +200,9 @@ module amo_fop_lane
   logic [INDEX_W-1:0]   free_even_index;
   logic                 space_single;
   logic                 space_double;
-  logic                 side_space;
+  logic                 pass_space;
+  logic                 barrier_space;
+  logic                 barrier_room;
 
   // Decide what the head may do this cycle
   logic fetch_go;
@@ -203,17 +211,17 @@ module amo_fop_lane
   logic swap_go;
   logic drop_go;
   logic pass_go;
-  logic barrier_go;
+  logic barrier_take;
 
-  assign fetch_go   = is_op && !is_cas && free_any && space_single && !compare_high_pending;
-  assign cas_go     = is_cas && free_even && space_double;
-  assign compare_go = is_data && (beats == BEATS_COMPARE) && !compare_high_pending;
-  assign swap_go    = is_data && (beats == BEATS_SWAP) && !swap_valid && !(cas_second && x_bypass);
-  assign drop_go    = (is_data && (beats == BEATS_NONE)) || is_unknown;
-  assign pass_go    = is_pass && side_space && !barrier_answer_valid;
-  assign barrier_go = barrier_request && barrier_grant;
+  assign fetch_go     = is_op && !is_cas && free_any && space_single && !compare_high_pending;
+  assign cas_go       = is_cas && free_even && space_double;
+  assign compare_go   = is_data && (beats == BEATS_COMPARE) && !compare_high_pending;
+  assign swap_go      = is_data && (beats == BEATS_SWAP) && !swap_valid && !(cas_second && x_bypass);
+  assign drop_go      = (is_data && (beats == BEATS_NONE)) || is_unknown;
+  assign pass_go      = is_pass && pass_space;
+  assign barrier_take = is_barrier && barrier_space && barrier_room;
 
-  assign head_consume = fetch_go || cas_go || compare_go || swap_go || drop_go || pass_go || barrier_go;
+  assign head_consume = fetch_go || cas_go || compare_go || swap_go || drop_go || pass_go || barrier_take;
 
   // ------------------------------------------------------------------
   // In-flight allocation
@@ -578,13 +586,45 @@ module amo_fop_lane
   assign pass_reply = {64'd0,
                        make_header(pass_status, head_core, head_tag, 1'b0, head_domain, head_opcode)};
 
-  // Hand barrier operations to the shared unit
-  assign barrier_request      = is_barrier && side_space;
-  assign barrier_domain       = head_domain;
-  assign barrier_id           = head_operand[BR_ID_LO +: BARRIER_W];
-  assign barrier_participants = head_operand[BR_COUNT_LO +: COUNT_W];
-  assign barrier_arrive       = (head_opcode == OP_BARRIVE);
-  assign barrier_header       = make_header(ST_OK, head_core, head_tag, 1'b0, head_domain, head_opcode);
+  // Queue barrier operations for the shared unit
+  // A new operation passes the empty queue, so a barrier served at once
+  // takes no extra cycle.
+  logic [BARRIER_REQ_W-1:0]   barrier_new;
+  logic [BARRIER_REQ_W-1:0]   barrier_queued;
+  logic [BARRIER_REQ_W-1:0]   barrier_first;
+  logic [BARRIER_COUNT_W-1:0] barrier_count;
+  logic                       barrier_empty;
+  logic                       barrier_bypass;
+
+  assign barrier_new = {head_domain,
+                        head_operand[BR_ID_LO +: BARRIER_W],
+                        head_operand[BR_COUNT_LO +: COUNT_W],
+                        (head_opcode == OP_BARRIVE),
+                        make_header(ST_OK, head_core, head_tag, 1'b0, head_domain, head_opcode)};
+
+  assign barrier_empty  = (barrier_count == '0);
+  assign barrier_room   = (barrier_count != BARRIER_COUNT_W'(BARRIER_DEPTH));
+  assign barrier_first  = barrier_empty ? barrier_new : barrier_queued;
+  assign barrier_bypass = barrier_empty && barrier_take && barrier_grant;
+
+  amo_fop_fifo #(
+    .WIDTH (BARRIER_REQ_W),
+    .DEPTH (BARRIER_DEPTH)
+  ) u_barrier_queue (
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .write       (barrier_take),
+    .push        (barrier_take && !barrier_bypass),
+    .push_data   (barrier_new),
+    .pop         (barrier_grant && !barrier_empty),
+    .head_data   (barrier_queued),
+    .count       (barrier_count)
+  );
+
+  // Hand the oldest barrier operation to the shared unit
+  assign barrier_request = !barrier_empty || barrier_take;
+  assign {barrier_domain, barrier_id, barrier_participants, barrier_arrive, barrier_header} = barrier_first;
 
   amo_fop_response u_response (
     .clk                (clk),
@@ -597,10 +637,11 @@ module amo_fop_lane
     .reply0             (reply0),
     .reply1_push        (x_cas_done),
     .reply1             (reply1),
-    .side_space         (side_space),
-    .side_reserve       (barrier_go),
+    .pass_space         (pass_space),
     .pass_push          (pass_go),
     .pass_reply         (pass_reply),
+    .barrier_space      (barrier_space),
+    .barrier_reserve    (barrier_take),
     .barrier_push       (barrier_answer_valid),
     .barrier_reply      (barrier_answer_reply),
     .rsp_valid          (rsp_valid),

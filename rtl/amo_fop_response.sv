@@ -4,7 +4,7 @@ module amo_fop_response
   import stoat_pkg::*;
 #(
   localparam int REPLY_W    = RS_OPCODE_LO + OPCODE_W + 64,
-  localparam int REPLY_DEPTH = ANSWER_BUF_DEPTH,
+  localparam int REPLY_DEPTH = REPLY_BUF_DEPTH,
   localparam int SIDE_DEPTH  = ANSWER_BUF_DEPTH
 ) (
   input  logic               clk,
@@ -20,11 +20,12 @@ module amo_fop_response
   input  logic               reply1_push,
   input  logic [REPLY_W-1:0] reply1,
 
-  // Lock answers and barrier answers
-  output logic               side_space,
-  input  logic               side_reserve,
+  // Lock answers and barrier answers, one buffer each
+  output logic               pass_space,
   input  logic               pass_push,
   input  logic [REPLY_W-1:0] pass_reply,
+  output logic               barrier_space,
+  input  logic               barrier_reserve,
   input  logic               barrier_push,
   input  logic [REPLY_W-1:0] barrier_reply,
 
@@ -50,13 +51,21 @@ module amo_fop_response
   logic [REPLY_W-1:0]         reply0_bus;
   logic [REPLY_W-1:0]         reply1_bus;
 
-  logic                       side_push;
-  logic [REPLY_W-1:0]         side_in;
-  logic [REPLY_W-1:0]         side_head;
-  logic [SIDE_COUNT_W-1:0]    side_count;
-  logic [SIDE_COUNT_W-1:0]    side_reserved;
+  logic [REPLY_W-1:0]         pass_head;
+  logic [SIDE_COUNT_W-1:0]    pass_count;
+  logic [REPLY_W-1:0]         barrier_head;
+  logic [SIDE_COUNT_W-1:0]    barrier_count;
+  logic [SIDE_COUNT_W-1:0]    barrier_reserved;
+  logic                       pass_ready;
+  logic                       barrier_ready;
+  logic                       prefer_barrier;
+  logic                       send_pass;
+  logic                       send_barrier;
+  logic                       pass_bypass;
+  logic                       barrier_bypass;
 
   logic                       reply_ready;
+  logic                       reply_go;
   logic                       side_ready;
   logic [REPLY_W-1:0]         reply_first;
   logic [REPLY_W-1:0]         side_first;
@@ -67,7 +76,6 @@ module amo_fop_response
   logic                       send_reply;
   logic                       send_side;
   logic                       reply_bypass;
-  logic                       side_bypass;
   logic [REPLY_W-1:0]         chosen;
   logic [MRSP_W-1:0]          flit_bus;
   logic                       credit_sampled;
@@ -76,28 +84,39 @@ module amo_fop_response
   // Check places, answers of issued returns included
   assign reply_space_single = (reply_count + reply_reserved) <= REPLY_COUNT_W'(REPLY_DEPTH - 1);
   assign reply_space_double = (reply_count + reply_reserved) <= REPLY_COUNT_W'(REPLY_DEPTH - 2);
-  assign side_space         = (side_count + side_reserved) <= SIDE_COUNT_W'(SIDE_DEPTH - 1);
-
-  // Merge the two side sources; the lane never pushes both at once
-  assign side_push = pass_push || barrier_push;
-  assign side_in   = barrier_push ? barrier_reply : pass_reply;
+  assign pass_space         = pass_count <= SIDE_COUNT_W'(SIDE_DEPTH - 1);
+  assign barrier_space      = (barrier_count + barrier_reserved) <= SIDE_COUNT_W'(SIDE_DEPTH - 1);
 
   // Look at the oldest answer of each kind, new ones passing empty buffers
-  assign reply_ready = (reply_count != '0) || reply0_push;
-  assign reply_first = (reply_count != '0) ? reply_entries[reply_head] : reply0;
-  assign side_ready  = (side_count != '0) || side_push;
-  assign side_first  = (side_count != '0) ? side_head : side_in;
+  assign reply_ready   = (reply_count != '0) || reply0_push;
+  assign reply_first   = (reply_count != '0) ? reply_entries[reply_head] : reply0;
+  assign pass_ready    = (pass_count != '0) || pass_push;
+  assign barrier_ready = (barrier_count != '0) || barrier_push;
+
+  // Take turns between lock and barrier answers
+  // A lock answer and a barrier answer may arrive in one cycle, so each
+  // has its own buffer and the lane input never waits for the other.
+  assign side_ready = pass_ready || barrier_ready;
+  assign side_first = (barrier_ready && (!pass_ready || prefer_barrier)) ?
+                      ((barrier_count != '0) ? barrier_head : barrier_reply) :
+                      ((pass_count != '0) ? pass_head : pass_reply);
 
   // Alternate between the kinds when both wait
   // The merge takes the lane's next flit as a CAS128's second, so no side
-  // answer may leave between the two flits of a pair.
+  // answer may leave between the two flits of a pair. A pair starts only
+  // with two credits, so its second flit always follows in the next cycle
+  // and the merge needs no look at this lane's port in the same cycle.
   assign can_send   = (credits != '0);
-  assign send_reply = can_send && reply_ready && (!side_ready || !prefer_side || pair_open);
-  assign send_side  = can_send && side_ready && !pair_open && (!reply_ready || prefer_side);
+  assign reply_go   = reply_ready && (!pair_first || (credits > CREDIT_W'(1)));
+  assign send_reply = can_send && reply_go && (!side_ready || !prefer_side || pair_open);
+  assign send_side  = can_send && side_ready && !pair_open && (!reply_go || prefer_side);
   assign chosen     = send_side ? side_first : reply_first;
 
+  assign send_barrier   = send_side && barrier_ready && (!pass_ready || prefer_barrier);
+  assign send_pass      = send_side && !send_barrier;
   assign reply_bypass   = send_reply && (reply_count == '0);
-  assign side_bypass    = send_side && (side_count == '0);
+  assign pass_bypass    = send_pass && (pass_count == '0);
+  assign barrier_bypass = send_barrier && (barrier_count == '0);
   assign reply0_written = reply0_push && !reply_bypass;
 
   // Mark the first flit of a CAS128 pair
@@ -133,20 +152,36 @@ module amo_fop_response
     assign reply_entries[i] = stored;
   end
 
-  // Keep side answers in order
+  // Keep lock answers in order
   amo_fop_fifo #(
     .WIDTH (REPLY_W),
     .DEPTH (SIDE_DEPTH)
-  ) u_side (
+  ) u_pass (
     .clk         (clk),
     .reset       (reset),
     .test_enable (test_enable),
-    .write       (side_push),
-    .push        (side_push && !side_bypass),
-    .push_data   (side_in),
-    .pop         (send_side && !side_bypass),
-    .head_data   (side_head),
-    .count       (side_count)
+    .write       (pass_push),
+    .push        (pass_push && !pass_bypass),
+    .push_data   (pass_reply),
+    .pop         (send_pass && !pass_bypass),
+    .head_data   (pass_head),
+    .count       (pass_count)
+  );
+
+  // Keep barrier answers in order
+  amo_fop_fifo #(
+    .WIDTH (REPLY_W),
+    .DEPTH (SIDE_DEPTH)
+  ) u_barrier (
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .write       (barrier_push),
+    .push        (barrier_push && !barrier_bypass),
+    .push_data   (barrier_reply),
+    .pop         (send_barrier && !barrier_bypass),
+    .head_data   (barrier_head),
+    .count       (barrier_count)
   );
 
   // Update pointers, reservations and credits
@@ -155,8 +190,9 @@ module amo_fop_response
       reply_head <= '0;
       reply_count <= '0;
       reply_reserved <= '0;
-      side_reserved <= '0;
+      barrier_reserved <= '0;
       prefer_side <= 1'b0;
+      prefer_barrier <= 1'b0;
       pair_open <= 1'b0;
       credit_sampled <= 1'b0;
       credits <= CREDIT_W'(RSP_BUF_DEPTH);
@@ -167,9 +203,11 @@ module amo_fop_response
                      - REPLY_COUNT_W'(send_reply && !reply_bypass);
       reply_reserved <= reply_reserved + REPLY_COUNT_W'(reply_reserve)
                         - REPLY_COUNT_W'(reply0_push) - REPLY_COUNT_W'(reply1_push);
-      side_reserved <= side_reserved + SIDE_COUNT_W'(side_reserve) - SIDE_COUNT_W'(barrier_push);
-      if (reply_ready && side_ready && can_send)
+      barrier_reserved <= barrier_reserved + SIDE_COUNT_W'(barrier_reserve) - SIDE_COUNT_W'(barrier_push);
+      if (reply_go && side_ready && can_send)
         prefer_side <= send_reply;
+      if (pass_ready && barrier_ready && send_side)
+        prefer_barrier <= send_pass;
       if (send_reply)
         pair_open <= !pair_open && pair_first;
       credit_sampled <= rsp_credit;

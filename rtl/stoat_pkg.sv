@@ -25,6 +25,10 @@ package stoat_pkg;
   localparam int FOP_IN_DEPTH     = 4;
   localparam int RSP_BUF_DEPTH    = 8;
   localparam int ANSWER_BUF_DEPTH = 4;
+  // A lane's fetch-op answers wait behind its lock and barrier answers,
+  // which leave about 10 cycles sooner after the lane input; 8 places hold
+  // that backlog at one request per cycle, so the ALU never stalls
+  localparam int REPLY_BUF_DEPTH  = 8;
   localparam int LLC_CMD_DEPTH    = 16;
   localparam int MAX_LINK_CREDITS = 15;
 

@@ -42,8 +42,6 @@ module stoat_rsp_lane
   logic                head_valid;
   logic                head_pair;
   logic [MRSP_W-1:0]   head_flit;
-  logic [FILL_W-1:0]   available;
-  logic                second_ready;
   logic                send_lane;
   logic                credit_seen;
   logic [LINK_W-1:0]   link_credit;
@@ -79,13 +77,12 @@ module stoat_rsp_lane
   assign head_valid = (count != '0) | west_valid;
   assign {head_pair, head_flit} = (count != '0) ? store[read_pointer] : {west_pair, west_flit};
 
-  // The second flit of a pair is the lane's next flit, so one on the way counts
-  assign available = FILL_W'(count + FILL_W'(west_valid));
-  assign second_ready = (available > FILL_W'(1)) | ((available == FILL_W'(1)) & rsp_valid);
-
-  // Send a CAS128 pair only when both flits and two credits are here, so they leave back to back
+  // Send a CAS128 pair only with two credits, so its flits leave back to back
+  // The fetch-op partition sends a pair's second flit in the cycle after the
+  // first (it starts a pair only with two of this buffer's credits), so the
+  // second is always here one cycle behind the first and is not looked for.
   assign send_lane = head_valid
-                   & (head_pair ? (second_ready & (link_credit > LINK_W'(1))) : (link_credit != '0));
+                   & (head_pair ? (link_credit > LINK_W'(1)) : (link_credit != '0));
 
   // Give the slot to an answer only when the lane has nothing waiting
   assign answer_take = ~head_valid & answer_ready & (link_credit != '0);

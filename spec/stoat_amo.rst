@@ -537,11 +537,20 @@ before the lane holds its swap value. The return then waits for the swap
 value, and its first answer flit must still reach the pins in cycle 6 of the
 cycle plan.
 
-Each lane has two answer buffers of ``ANSWER_BUF_DEPTH`` places: one for the
-answers of LLC returns, and one for lock, REL, TIMEOUT and barrier answers.
-When both hold an answer they take turns at the lane's response port, but no
-answer leaves between the two flits of a CAS128. Answers of the two buffers
-therefore leave in no defined order (Order and isolation).
+Each lane has three answer buffers. Answers of LLC returns wait in one of
+``REPLY_BUF_DEPTH`` places. Lock, REL and TIMEOUT answers wait in one of
+``ANSWER_BUF_DEPTH`` places, and barrier answers in another of the same size,
+so a lock answer and a barrier answer can arrive in one cycle. Fetch-op
+answers reach the port about 10 cycles after the lane input, while lock and
+barrier answers take 1 to 3, so at one request per cycle the fetch-op answers
+queue behind the others. The reply buffer's 8 places hold that backlog, and
+the ALU never waits for the port. When answers of the LLC buffer and of the
+other two wait together, the two groups take turns at the lane's response
+port, and lock and barrier answers take turns between themselves. No answer
+leaves between the two flits of a CAS128, and a CAS128's first flit leaves
+only with two of the merge's credits, so its second flit always follows in
+the next cycle. Answers of different buffers leave in no defined order (Order
+and isolation).
 
 A TIMEOUT of a CAS128 answers with one flit. The banks never send the
 following flits, and the lane handles them so that it cannot hang. It drops a
@@ -557,7 +566,9 @@ barrier}``, behind a write-back cache of one row per domain in flops. An
 operation on the cached row takes one cycle. A miss writes the cached row back
 if it is dirty, then reads the new row, one cycle each. Both lanes share the
 unit, which takes one operation per cycle and alternates between lanes when
-both have one. After reset the cache is empty and a sweep writes zero to all
+both have one. Each lane hands its barrier operations to the unit through a
+queue of two places, bypassed when empty, so a barrier operation leaves the
+lane input while the unit serves the other lane. After reset the cache is empty and a sweep writes zero to all
 256 rows, one per cycle, before the first barrier operation is served.
 
 The barrier run measured 1.0000 answers per cycle for arrivals at one cached
@@ -573,9 +584,12 @@ from the ingress wait in one buffer of ``ANSWER_BUF_DEPTH`` places shared by
 both ports. In each cycle, each port
 sends its lane's answer if it has one and a mesh credit, and otherwise the
 oldest ingress answer, if any. Lane answers never wait for ingress answers.
-The first flit of a CAS128 answer leaves only when the second is in the merge
-or arrives from ``u_fop`` in that cycle, and the port holds two mesh credits.
-So the two flits leave in consecutive cycles.
+The first flit of a CAS128 answer leaves only when the port holds two mesh
+credits. ``u_fop`` sends the second flit in the cycle after the first (LLC returns),
+so it is in the merge in the next cycle, and the two flits leave in
+consecutive cycles. The merge therefore never looks at the lane's input in the
+cycle it arrives. The testbench checks at both of ``u_fop``'s response ports
+that each CAS128 first flit is followed by its second in the next cycle.
 
 Cycle plan
 ==========
@@ -886,7 +900,12 @@ widens the refill select. The first synthesis counts the cells with 2, and
    * - ``ANSWER_BUF_DEPTH``
      - 4
      - two ingress answers per cycle, one per request port, over the two
-       registers to the port flops. Also each lane's two answer buffers
+       registers to the port flops. Also each lane's lock and barrier answer
+       buffers
+   * - ``REPLY_BUF_DEPTH``
+     - 8
+     - the backlog of fetch-op answers behind lock and barrier answers at one
+       request per cycle per lane (5 places used in ``+test=workload``)
    * - ``LLC_CMD_DEPTH``
      - 16
      - one fetch-op per cycle for an LLC round trip of up to 10 cycles
