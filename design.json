@@ -66,7 +66,6 @@
     "files": [
       "model/stoat_model.sv",
       "tb/stoat_llc_model.sv",
-      "tb/stoat_pair_check.sv",
       "tb/stoat_tb.sv"
     ],
     "inc": [],

@@ -61,7 +61,6 @@
       "rtl/stoat_xbar_fifo.sv",
       "model/stoat_model.sv",
       "tb/stoat_llc_model.sv",
-      "tb/stoat_pair_check.sv",
       "tb/stoat_tb.sv"
     ],
     "inc": [],

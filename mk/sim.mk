@@ -5,7 +5,7 @@ SIM_THREADS   ?= 4
 SIM_PERIOD_NS ?= 1.0718
 SIM_RTL       := rtl/stoat_pkg.sv $(filter-out rtl/stoat_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                  $(sort $(wildcard model/macros/*.sv)) $(sort $(wildcard model/cells/*.sv))
-SIM_BENCH     := model/stoat_model.sv tb/stoat_llc_model.sv tb/stoat_pair_check.sv tb/stoat_tb.sv
+SIM_BENCH     := model/stoat_model.sv tb/stoat_llc_model.sv tb/stoat_tb.sv
 SIM_BIN       := $(SIM_DIR)/obj/Vstoat_tb
 
 

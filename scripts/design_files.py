@@ -15,7 +15,7 @@ from pathlib import Path
 PACKAGE = "rtl/stoat_pkg.sv"
 PARTITIONS = {"amo_bank": "dut.u_bank0", "amo_fop": "dut.u_fop"}
 MACROS = ["fakeram7_256x34", "fakeregfile_128x64", "fakeregfile_64x64"]
-BENCH_FILES = ["model/stoat_model.sv", "tb/stoat_llc_model.sv", "tb/stoat_pair_check.sv", "tb/stoat_tb.sv"]
+BENCH_FILES = ["model/stoat_model.sv", "tb/stoat_llc_model.sv", "tb/stoat_tb.sv"]
 BENCH_SECONDS = 40
 INSTANCE = re.compile(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(u_\w+)\s*\(", re.MULTILINE)
 

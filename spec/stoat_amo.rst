@@ -588,8 +588,9 @@ The first flit of a CAS128 answer leaves only when the port holds two mesh
 credits. ``u_fop`` sends the second flit in the cycle after the first (LLC returns),
 so it is in the merge in the next cycle, and the two flits leave in
 consecutive cycles. The merge therefore never looks at the lane's input in the
-cycle it arrives. The testbench checks at both of ``u_fop``'s response ports
-that each CAS128 first flit is followed by its second in the next cycle.
+cycle it arrives. An assertion in the merge fails any bench run in which a
+CAS128 first flit from ``u_fop`` is not followed by its second in the next
+cycle.
 
 Cycle plan
 ==========
