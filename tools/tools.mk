@@ -53,30 +53,36 @@ equiv-%:
 # Prove the netlist after global placement equal to the RTL
 # The scan chains are stitched by then, so scan_en is held at 0 and the
 # scan outputs, which the RTL ties low, leave both the reference and a copy
-# of the netlist. PLACED_DB names another database.
+# of the netlist. PLACED_DB names another database, EQ_PLACED_DIR the folder.
 EQ_PLACED_SOURCES = rtl/stoat_pkg.sv $(filter-out rtl/stoat_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 EQ_BOXES          = $(if $(filter stoat_amo,$(1)),--blackbox amo_bank --blackbox amo_fop,)
+EQ_PLACED_DIR    ?= eqcheck_placed
 equiv-placed-%:
-	rm -rf $(BUILD)/$*/eqcheck_placed
-	mkdir -p $(BUILD)/$*/eqcheck_placed/in
+	rm -rf $(BUILD)/$*/$(EQ_PLACED_DIR)
+	mkdir -p $(BUILD)/$*/$(EQ_PLACED_DIR)/in
 	gatesyn ref --top $* $(addprefix --lib ,$(SS_LIBERTY) $(call EQ_VIEWS,$*)) $(call EQ_BOXES,$*) \
-	  --ignore-assertions --remove-port scan_out --findings $(BUILD)/$*/eqcheck_placed/ref.findings \
-	  -o $(BUILD)/$*/eqcheck_placed/in/ref.v $(EQ_PLACED_SOURCES) > $(BUILD)/$*/eqcheck_placed/ref.log 2>&1 \
-	  || (tail -20 $(BUILD)/$*/eqcheck_placed/ref.log; exit 1)
+	  --ignore-assertions --remove-port scan_out --findings $(BUILD)/$*/$(EQ_PLACED_DIR)/ref.findings \
+	  -o $(BUILD)/$*/$(EQ_PLACED_DIR)/in/ref.v $(EQ_PLACED_SOURCES) > $(BUILD)/$*/$(EQ_PLACED_DIR)/ref.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/$(EQ_PLACED_DIR)/ref.log; exit 1)
 	DATABASE=$(or $(PLACED_DB),$(call orfs_results,$*)/3_3_place_gp.odb) REMOVE_PORTS=scan_out \
-	  NETLIST=$(BUILD)/$*/eqcheck_placed/placed.v CHECK_NETLIST=$(BUILD)/$*/eqcheck_placed/in/placed.v \
-	  $(PNR_SCRIPT) tools/eqcheck/placed_netlist.tcl > $(BUILD)/$*/eqcheck_placed/netlist.log 2>&1 \
-	  || (tail -20 $(BUILD)/$*/eqcheck_placed/netlist.log; exit 1)
-	grep '^placed_netlist' $(BUILD)/$*/eqcheck_placed/netlist.log
-	cp -r $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck_placed/in/
+	  NETLIST=$(BUILD)/$*/$(EQ_PLACED_DIR)/placed.v CHECK_NETLIST=$(BUILD)/$*/$(EQ_PLACED_DIR)/in/placed.v \
+	  $(PNR_SCRIPT) tools/eqcheck/placed_netlist.tcl > $(BUILD)/$*/$(EQ_PLACED_DIR)/netlist.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/$(EQ_PLACED_DIR)/netlist.log; exit 1)
+	grep '^placed_netlist' $(BUILD)/$*/$(EQ_PLACED_DIR)/netlist.log
+	cp -r $(BUILD)/$*/synth/stages $(BUILD)/$*/$(EQ_PLACED_DIR)/in/
 	sed -e "s|@TOP@|$*|g" \
 	    -e "s|@LIBS@|$(shell echo $(SS_LIBERTY) $(call EQ_VIEWS,$*) | sed -e "s/ /', '/g" -e "s/^/'/" -e "s/$$/'/")|" \
 	    -e "s|@CLOCKS@|$(call EQ_CLOCKS,$*)|" \
 	    -e "s|@EXTRA@|$(call EQ_EXTRA,$*)|" \
 	    -e "s|@THREADS@|$(TOOL_THREADS)|" \
-	    tools/eqcheck/placed.yaml.in > $(BUILD)/$*/eqcheck_placed/job.yaml
-	cd $$(realpath $(BUILD)/$*/eqcheck_placed) && eqcheck --config job.yaml > run.log 2>&1; \
+	    tools/eqcheck/placed.yaml.in > $(BUILD)/$*/$(EQ_PLACED_DIR)/job.yaml
+	cd $$(realpath $(BUILD)/$*/$(EQ_PLACED_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -1 run.log; exit $$status
+
+# Prove the routed netlist equal to the RTL, by the same job on the final database
+equiv-routed-%:
+	$(MAKE) --no-print-directory equiv-placed-$* PLACED_DB=$(BUILD)/$*/orfs/results/asap7/$*/base/6_final.odb \
+	  EQ_PLACED_DIR=eqcheck_routed
 
 # Early sign-off of a level: the placed DEF where the flow has written it, else the netlist
 early-%:
@@ -86,6 +92,60 @@ early-%:
 # Gather the cell counts of the last syntheses
 cell-counts:
 	python3 scripts/cell_counts.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/cells.txt)
+
+# Four-state reset check of the top, on poppy
+# The bench, its file list and the fault patches stand in tb/xcheck.
+# xcheck-broken runs the same bench where it must fail: on two copies of
+# the RTL with one deliberate fault each, and on the RTL with every register
+# started at 0, and passes only when each fails for its own reason.
+XCHECK_DIR     := $(BUILD)/xcheck
+XCHECK_SEED    ?= 1
+XCHECK_THREADS ?= 2
+XCHECK_SIM      = poppy sim --top stoat_xcheck_tb --timescale 1ns/1ps --seed $(XCHECK_SEED) \
+                  --threads $(XCHECK_THREADS) --build-threads $(XCHECK_THREADS)
+
+.PHONY: xcheck xcheck-broken
+
+# Run the bench on the RTL folder $(1) in the build folder $(2), with extra options $(3)
+define xcheck_run
+	rm -rf $(2)
+	mkdir -p $(2)
+	python3 tb/xcheck/file_list.py --rtl $(1) --out $(2)/files.f
+	{ echo "date $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; echo "commit $$(git rev-parse --short HEAD)"; \
+	  echo "uncommitted rtl files $$(git status --short rtl | wc -l)"; \
+	  echo "sources md5 $$(cat $$(cat $(2)/files.f) | md5sum | cut -c1-12)"; } > $(2)/sources.txt
+	cat $(2)/sources.txt
+	$(XCHECK_SIM) $(3) -f $(2)/files.f > $(2)/sim.log 2>&1; echo $$? > $(2)/exit_code
+	@grep -E '^xcheck:|^BENCH' $(2)/sim.log
+endef
+
+# Pass when the run in folder $(1) failed and its log holds the text $(2)
+define xcheck_failed
+	@log=$(1)/sim.log; \
+	  if [ "$$(cat $(1)/exit_code)" != 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH FAIL" ] \
+	    && grep -q -E '$(2)' $$log; then \
+	    echo "xcheck-broken: $(notdir $(1)) failed on '$(2)', as it must"; \
+	  else \
+	    echo "xcheck-broken: $(notdir $(1)) was not caught on '$(2)'"; exit 1; \
+	  fi
+endef
+
+# Check the RTL; passes on exit 0 and BENCH PASS
+xcheck:
+	$(call xcheck_run,rtl,$(XCHECK_DIR)/rtl)
+	@[ "$$(cat $(XCHECK_DIR)/rtl/exit_code)" = 0 ] \
+	  && [ "$$(grep '^BENCH' $(XCHECK_DIR)/rtl/sim.log | tail -1)" = "BENCH PASS" ]
+
+# Check where the bench must fail
+xcheck-broken:
+	python3 tb/xcheck/break_rtl.py --fault credit-reset --out $(XCHECK_DIR)/credit-reset-rtl
+	$(call xcheck_run,$(XCHECK_DIR)/credit-reset-rtl,$(XCHECK_DIR)/credit-reset)
+	$(call xcheck_failed,$(XCHECK_DIR)/credit-reset,X-CHECK mreq0_credit is x)
+	python3 tb/xcheck/break_rtl.py --fault flit-bit --out $(XCHECK_DIR)/flit-bit-rtl
+	$(call xcheck_run,$(XCHECK_DIR)/flit-bit-rtl,$(XCHECK_DIR)/flit-bit)
+	$(call xcheck_failed,$(XCHECK_DIR)/flit-bit,X-CHECK llcq[01]_flit \(valid\))
+	$(call xcheck_run,rtl,$(XCHECK_DIR)/zero-start,--x-initial 0)
+	$(call xcheck_failed,$(XCHECK_DIR)/zero-start,^start state of u_tick.prescale)
 
 # Layout flow bindings
 include tools/flow.mk
