@@ -60,8 +60,8 @@ $(call final_dir,$(1))/final.gds: $(call route_results,$(1))/6_final.gds flow/ho
 	  BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 	cp $(call route_results,$(1))/6_final.gds $$@
 
-# Routed timing at SS and FF, at the base and the 978 MHz periods, and the
-# figures of each stage
+# Routed timing at SS and FF, at the base and the 978 MHz periods, the
+# scope of a 978 MHz ECO, and the figures of each stage
 route-figures-$(1):
 	@mkdir -p $(call final_dir,$(1))
 	for period in 1071.8 1022.5; do \
@@ -71,7 +71,11 @@ route-figures-$(1):
 	LEVEL=$(1) STOAT_MODE=shift STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) \
 	  RESULTS=$(call route_results,$(1)) $$(PNR_SCRIPT) flow/hooks/final_timing.tcl \
 	  > $(call final_dir,$(1))/timing_shift.txt 2>&1
+	LEVEL=$(1) CLOCK_PERIOD_PS=1022.5 STOAT_MODE=func STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) \
+	  RESULTS=$(call route_results,$(1)) $$(PNR_SCRIPT) flow/hooks/eco_scope.tcl \
+	  > $(call final_dir,$(1))/eco_scope_1022.5.txt 2>&1
 	grep -hE '^(timing|slack|clock|cells|scan_en):' $(call final_dir,$(1))/timing_*.txt
+	grep -h '^eco_scope' $(call final_dir,$(1))/eco_scope_1022.5.txt | head -n 2
 	grep -E 'Number of violations|Total wire length' $(call route_logs,$(1))/5_2_route.log | tail -n 3
 	@for log in $(call route_logs,$(1))/[456]_*.log; do \
 	  printf '%-24s %s\n' "$$$$(basename $$$$log .log)" "$$$$(grep -h '^Elapsed time' $$$$log | tail -n 1)"; done

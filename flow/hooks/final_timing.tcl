@@ -5,9 +5,9 @@
 # also BUILD/PARTITION/final views of each corner) and the level's SDC at
 # CLOCK_PERIOD_PS in STOAT_MODE. Prints to the log the worst setup and
 # hold slack at each corner with their paths, the clock insertion delay and
-# spread to the flops and to the SRAM clock pins, the slowest clock edge,
-# the SLVT share, the cell count and utilization, and the scan enable's
-# buffer tree.
+# spread to the flops, to the SRAM clock pins and to the partitions' clock
+# pins, the slowest clock edge, the SLVT share, the cell count and
+# utilization, and the scan enable's buffer tree.
 
 set level $::env(LEVEL)
 set lib_folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -60,8 +60,8 @@ report_checks -path_delay min -scenes ff -fields {fanout} -digits 1
 # Read the early and late arrival of the rising clock at a pin
 proc pin_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  set at [string first "(clk ^) r " $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+  # Match clk alone, not the tail of ref_clk
+  if {![regexp {(?:^|[^_[:alnum:]])\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return {}
   }
   return [list $early $late]
@@ -71,6 +71,7 @@ proc pin_arrival {pin corner} {
 foreach corner {ss ff} {
   set flop_times {}
   set sram_times {}
+  set partition_times {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set arrival [pin_arrival $pin $corner]
@@ -79,6 +80,8 @@ foreach corner {ss ff} {
     }
     if {[string match fake* $master]} {
       lappend sram_times [list [get_full_name $pin] {*}$arrival]
+    } elseif {$master in {amo_bank amo_fop}} {
+      lappend partition_times [list [get_full_name $pin] {*}$arrival]
     } elseif {![string match ICG* $master]} {
       lappend flop_times [list [get_full_name $pin] {*}$arrival]
     }
@@ -93,6 +96,11 @@ foreach corner {ss ff} {
     lassign $entry name early late
     puts [format "clock: %s sram %s early %.1f late %.1f, %+.1f ps from the flops' mean" \
       $corner $name $early $late [expr {($early + $late) / 2 - $mean}]]
+  }
+  # A partition's own tree adds its latency behind its pin
+  foreach entry $partition_times {
+    lassign $entry name early late
+    puts [format "clock: %s partition pin %s early %.1f late %.1f" $corner $name $early $late]
   }
   # The tool's skew counts the clock gates' own checks too
   report_clock_skew -scenes $corner -digits 1

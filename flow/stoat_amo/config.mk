@@ -54,7 +54,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Repair and runs
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps: the first routes of the top lost up to 14 ps of
+# hold between the repair after the tree and the extracted layout.
+export HOLD_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export NUM_CORES = 8
