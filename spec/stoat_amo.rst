@@ -976,6 +976,16 @@ the partitions' clock pins. The top routes signals to M7 and joins the
 partitions' grids from M7 and above. ``scripts/check_floorplan.py`` holds
 each placed level to these rules.
 
+The chip feeds the top from its own M9 straps, which run north to south
+with each rail's straps 43.2 um apart (VDD from x = 21.6 um, VSS from
+43.2 um), and every crossing with a top M8 strap of the same net is a feed
+point. ``flow/power_sources.py`` lists these points, and the top's sign-off
+configuration holds the same list. The 2.5% static IR drop is shared as
+1.5% in the top, from the feed points to each partition's M6 pins, and
+1.0% inside each partition, from its pins to its cells, so you add the two
+levels' drops for each partition instance (``make ir-report``), and the
+top's own cells may take the whole 2.5%.
+
 Clock tree
 ==========
 

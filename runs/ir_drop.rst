@@ -1,0 +1,168 @@
+Static IR drop: first analysis of the routed levels
+===================================================
+
+The static drop of VDD and VSS was analyzed on the routed database of each
+level by ``flow/ir_drop.tcl``, one level a session, and the two levels were
+added for each partition instance by ``scripts/ir_end_to_end.py``. You
+repeat the run with::
+
+   make ir-report
+
+which runs ``ir-amo_bank``, ``ir-amo_fop``, ``power-sources`` and
+``ir-stoat_amo`` first and writes ``build/ir/LEVEL/`` (``power.txt``,
+``summary.txt``, ``VDD.voltage.csv``, ``VSS.voltage.csv``) and
+``build/ir/end_to_end.txt``.
+
+Sources
+-------
+
+The first analysis was made on 2026-12-23 at commit ``1d82ed9`` with the
+analysis files uncommitted beside it, on the top of 04:21, whose M8 straps
+were 1.6 um wide at a 21.6 um pitch. That grid failed on the top's own
+cells (Cause, Trials), and the top's grid was changed. The figures below
+are from the second analysis, on the layouts of run L1 (``layout_1.rst``)
+with the changed grid, at 04:41 UTC:
+
+============  =================================================================  =======
+Level         Database                                                           Written
+============  =================================================================  =======
+amo_bank      ``build/amo_bank/orfs/results/asap7/amo_bank/base/6_final.odb``    03:21
+amo_fop       ``build/amo_fop/orfs/results/asap7/amo_fop/base/6_final.odb``      04:14
+stoat_amo     ``build/stoat_amo/orfs/results/asap7/stoat_amo/base/6_final.odb``  04:37
+============  =================================================================  =======
+
+The top (die 361.584 x 233.28 um) has M5 straps at a 2.7 um pitch and M8
+straps 2.0 um wide at a 10.8 um pitch with a 1.2 um gap. A first analysis
+on the top of 03:58 (354.24 um wide, 0.8 um gap) gave 17.5 mV on VDD and
+29.8 mV on VSS.
+
+Conditions
+----------
+
+- Corner TT (0.70 V, 25 C). It is the sign-off's default power corner, and
+  the limit is stated against 0.7 V. At SS the same layouts drew less power
+  (bank 31.0 mW against 37.0 mW) and dropped less in mV.
+- Cells at the power report's figure with every input toggling at 0.1 per
+  cycle (``IR_ACTIVITY``), and the clocks at the SDC's periods in mode
+  ``func``. The workload's activity was not available, because the
+  sign-off's power check did not run.
+- Each SRAM at 1.5 mW in place of its Liberty figure.
+- M1 to M7 and the vias at the platform's resistances, M8 and M9 at the
+  extraction rules' 8.4e-3 and 8.9e-3 per um.
+- A partition is fed over its M6 pins. The analysis feeds a net that has
+  block pins over those pins whatever source type it is given (BUMPS,
+  STRAPS and FULL gave the same 5.52 mV on the bank).
+- The top is fed at the chip grid's points alone. The chip's M9 straps run
+  north to south, each rail's 43.2 um apart (VDD from x = 21.6 um, VSS from
+  43.2 um), and each crossing with a top M8 strap of the same net is a
+  square source of the strap's width: 168 points per rail on this top
+  (``build/stoat_amo/floorplan/power_sources.csv``, and the ``[power]``
+  table of ``signoff/stoat_amo.toml``). The chip's own drop to those
+  points is outside this budget.
+- At the top each partition instance draws its own run's total at its
+  supply pins: ``u_bank0`` to ``u_bank3`` 37.0 mW each, ``u_fop`` 59.7 mW.
+  The analysis joins every supply pin of an instance to one node, where it
+  draws the power, and the top's drop at the instance is that node's drop.
+
+Figures
+-------
+
+Each level alone:
+
+=========  ==========  =========  =============  =============
+Level      Cells (mW)  Grid (mW)  VDD (mV)       VSS (mV)
+=========  ==========  =========  =============  =============
+amo_bank   30.96       37.0       5.52 (0.79%)   4.93 (0.70%)
+amo_fop    53.68       59.7       4.21 (0.60%)   4.86 (0.69%)
+stoat_amo  57.56       265        8.30 (1.19%)   13.90 (1.99%)
+=========  ==========  =========  =============  =============
+
+The grid column is the power that the analysis draws: the cells, the
+SRAMs at 1.5 mW and, at the top, the partitions.
+
+Across the hierarchy, against 2.5% of 0.7 V (17.50 mV):
+
+=========  ====  ========  ===========  =============  =======
+Instance   Rail  Top (mV)  Inside (mV)  Total (mV)     Verdict
+=========  ====  ========  ===========  =============  =======
+u_bank1    VDD   3.71      5.52         9.24 (1.32%)   pass
+u_bank1    VSS   5.31      4.93         10.24 (1.46%)  pass
+u_fop      VDD   4.89      4.21         9.09 (1.30%)   pass
+u_fop      VSS   3.29      4.86         8.15 (1.16%)   pass
+top cells  VDD   8.30      0            8.30 (1.19%)   pass
+top cells  VSS   13.94     0            13.94 (1.99%)  pass
+=========  ====  ========  ===========  =============  =======
+
+The table keeps the worst bank per rail; ``build/ir/end_to_end.txt`` has
+every instance. Every figure passes. The top keeps within its 1.5% share at
+the partition pins (at most 5.31 mV, 0.76%), and each partition within its
+1.0% (at most 0.79%). The first analysis, on the grid before the change,
+gave these figures:
+
+=========  ====  ========  ===========  =============  =======
+Instance   Rail  Top (mV)  Inside (mV)  Total (mV)     Verdict
+=========  ====  ========  ===========  =============  =======
+u_bank2    VSS   9.86      4.93         14.79 (2.11%)  pass
+u_fop      VDD   10.50     4.21         14.71 (2.10%)  pass
+top cells  VDD   15.92     0            15.92 (2.27%)  pass
+top cells  VSS   25.23     0            25.23 (3.60%)  fail
+=========  ====  ========  ===========  =============  =======
+
+Cause
+-----
+
+The west strip (``u_ing`` and ``u_rsp``, x below 53.1 um) draws 41.6 mW of
+the top's 58.3 mW in about 11,700 um2, 3.6 W/mm2. Its worst VSS cell lies at
+x = 12.9 um, y = 149.3 um. The nearest VSS feed points are 30 um east on
+the chip strap at x = 43.2 um, and VDD's 9 um away at x = 21.6 um, which
+is why VSS drops further. Fed along every M8 strap over its whole length
+the same grid still drops 10.3 mV on VDD and 10.9 mV on VSS, so the feed
+alone does not close it: the current runs along M8 to a feed point and
+then down through M7, the 0.12 um M5 straps every 5.4 um and the stacked
+vias to the 18 nm rails.
+
+Trials
+------
+
+Each trial rebuilt the top's grid on a copy of the routed top with a
+scratch copy of ``flow/hooks/pdn_top.tcl`` (the signal wires left as they
+were, so only the drop is meaningful), found the feed points again and
+analyzed it as above. The committed hooks were not changed.
+
+=================================================  =========  =========  ==========  =============
+Grid of the top                                    Top cells  Top cells  Partition   End to end,
+                                                   VDD (mV)   VSS (mV)   pins (mV)   worst (mV)
+=================================================  =========  =========  ==========  =============
+script as it stands (M8 1.6 um at 21.6 um)         15.92      25.23      10.50       14.79 (2.11%)
+routed top, chip straps each rail every 21.6 um    13.53      18.24      7.00        11.92 (1.70%)
+routed top, fed along every M8 strap               10.26      10.94      5.64        10.71 (1.53%)
+M8 at 10.8 um                                      11.24      17.92      5.81        10.74 (1.53%)
+M5 and M6 at 2.7 um, M8 at 10.8 um                 7.49       13.72      5.81        10.74 (1.53%)
+M5 at 2.7 um, M8 2.0 um wide at 10.8 um            8.09       14.47      5.31        10.24 (1.46%)
+M5 and M6 at 2.7 um, M7 and M8 at 5.4 and 10.8 um  6.40       12.10      5.05        9.25 (1.32%)
+=================================================  =========  =========  ==========  =============
+
+The second and third rows change only the feed, the others only the grid.
+A denser M8 also gains feed points, because the chip's straps cross every
+M8 strap (168 points per rail at 10.8 um).
+
+The change taken into the flow is the sixth row: M8 straps 2.0 um wide at a
+10.8 um pitch and the M5 straps of the strips and channels at 2.7 um. M8 carries
+no signal at the top, so its straps cost no tracks; the denser M5 takes
+11.6% of M5's tracks in the strips in place of 5.8%. It leaves 3.0 mV
+(0.43%) of margin on VSS at the assumed activity, and the top's drop at
+the partition pins falls to 5.31 mV (0.76%). Denser M6 is left out,
+because the response channels route on M6, and denser M7 is left out,
+because M7 carries the top's signals over the partitions. The top then
+routed without markers (run L1); the sign-off's deck has not yet judged the
+new M7 to M8 vias.
+
+Open
+----
+
+- The ``[power]`` list follows the top's M8 straps and die: after each
+  change copy it again from ``build/stoat_amo/floorplan/power_sources.toml``
+  (``make ir-report`` fails until you do, as it did once in this run).
+- The workload's activity replaces the assumed 0.1 once the sign-off's
+  power check runs.
+- The sign-off's own ir check has not run on the top.
