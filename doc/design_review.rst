@@ -110,7 +110,8 @@ passed and the commit of the run.
      - LLC pins and port flops on ``u_fop``'s east edge behind a narrow top
        strip (Partition ports).
      - run: floorplan pin report, run: global route of the top
-     - open
+     - passed: the top routed without overflow and without router markers,
+       LLC pins on ``u_fop``'s east edge (run L1, ``runs/layout_1.rst``)
    * - B2
      - A spine between two rows of banks needs at least 46 um for about 834
        signals, against about 10 um of logic.
@@ -119,7 +120,9 @@ passed and the commit of the run.
        answers run westward, one lane in each of two channels (Levels and
        units).
      - run: global route of the top, run: floorplan channel widths
-     - open
+     - passed: no overflow in the response channels at global route and no
+       router marker after detailed routing (run L1); channel widths held by
+       ``check_floorplan.py`` (P2)
    * - B3
      - Lock-row SRAM read, tag compare, grant loop and 8:1 select in one cycle
        miss the 978 MHz period.
@@ -135,7 +138,9 @@ passed and the commit of the run.
      - At most 1.5% at the top and 1.0% in each partition, added by the
        project's own script (Power grid).
      - run: IR report per level and combined
-     - open: no IR analysis yet
+     - passed: worst end to end 1.46% (a bank's VSS: 5.31 mV at the top, 4.93
+       mV inside), the top's share at most 0.76% and each partition's at
+       most 0.79%, at TT with 0.1 input activity (``runs/ir_drop.rst``)
    * - B5
      - Arrivals at two barriers in consecutive cycles need a write and a read
        of the single-port barrier SRAM in one cycle.
@@ -152,7 +157,9 @@ passed and the commit of the run.
      - Write-back beats are addressed by the read's tag, so a read and a beat
        take 120 bits (LLC flits).
      - ``+test=workload``, ``+test=ordering``
-     - case 1 passed in ``workload`` at 2.0000 fetch-ops per cycle (f9d9140); the run itself fails on RETRY answers
+     - passed: ``workload`` case 1 at 2.0000 fetch-ops per cycle, every LLC
+       flit with a read and a beat, and the sustained case at 2.0000 with no
+       RETRY (1d82ed9)
    * - R2
      - Reads fill the LLC command queue and leave no place for their
        write-back beats, so the lane hangs or loses a beat.

@@ -99,10 +99,64 @@ record of each run gives its paths, causes and commands.
      - 0
      - not run
      - 44,029
+   * - P4
+     - ``aec1697``
+     - amo_fop
+     - placement
+     - +56.9 / 0
+     - +9.1
+     - not run
+     - not run
+     - not run
+     - see L1
+   * - P4
+     - ``aec1697``
+     - stoat_amo
+     - placement
+     - +6.5 / 0
+     - -41.3
+     - not run
+     - not run
+     - not run
+     - see L1
+   * - L1
+     - ``f9d9140``, flow ``402106b``
+     - amo_bank
+     - routed, GDS, views
+     - +25.0 / 0
+     - -22.8
+     - +13.6 / +5.4
+     - 0
+     - 0
+     - 26,890
+   * - L1
+     - ``aec1697``, flow ``402106b``
+     - amo_fop
+     - routed, GDS, views
+     - +56.5 / 0
+     - +8.7
+     - +24.9 / +8.0
+     - 0
+     - 0
+     - 42,294
+   * - L1
+     - ``aec1697``, flow ``62831ce``
+     - stoat_amo
+     - routed, GDS
+     - +14.2 / 0
+     - -33.6
+     - +30.0 / +13.6
+     - 0
+     - 0
+     - 62,530
 
 P3 (``c1b8b6a``, stoat_amo, placement and global route): -152.8 / -10,810
 at 1071.8 ps, -200.6 at 1022.5 ps, no overflow, see ``placement_2.rst``.
 
+P4 left the bank's placement of P2 as it was, since its netlist did not
+change.
+
 Records: P1 in ``placement.rst``, R1 in ``amo_bank_route_trial.rst``, P2 in
-``placement_2.rst``, cell counts of both syntheses in ``cell_counts.rst``.
-DRC is the router's own check; the sign-off's DRC and LVS have not run.
+``placement_2.rst``, P4 and L1 in ``layout_1.rst``, cell counts of both
+syntheses in ``cell_counts.rst``. DRC is the router's own check; the
+sign-off's runs stand in ``signoff_1.rst``.

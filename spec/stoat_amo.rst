@@ -719,6 +719,13 @@ cell, with 1.5 mW per SRAM. It is planned as at most 1.5% at the top, to the
 partitions' pins, and 1.0% inside each partition. Each level's sign-off holds
 2.5%, and a script of the project adds the two.
 
+Each partition has rails on M1 and M2, M5 and M6 straps at a 5.4 um pitch
+(M5 at 2.16 um over its SRAMs) and its supply pins on M6. The top has rails on M1 and M2, M5 straps at a 2.7 um pitch and M6
+straps at 5.4 um in its strips and channels, M7 straps 0.544 um wide at
+10.8 um over the whole die, and M8 straps 2.0 um wide at 10.8 um, where its
+supply pins are. M7 joins the partitions' M6 pins. The west strip draws about
+3.6 W/mm2, which sets the M5 pitch there.
+
 Bench runs and figures
 ======================
 
