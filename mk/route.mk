@@ -49,16 +49,21 @@ grt-$(1): $(call route_results,$(1))/5_1_grt.odb
 route-$(1): $(call route_results,$(1))/5_route.odb
 
 # Final DEF and GDS for the sign-off, a picture, and the routed figures
-final-$(1): $(call final_dir,$(1))/final.gds
+# The figures have a rule of their own, so that a changed report script
+# never rewrites the files that a sign-off run may be reading.
+final-$(1): $(call final_dir,$(1))/final.gds $(call final_dir,$(1))/timing_func_1071.8.txt
 
-$(call final_dir,$(1))/final.gds: $(call route_results,$(1))/6_final.gds flow/hooks/final_def.tcl flow/hooks/final_timing.tcl
+$(call final_dir,$(1))/final.gds: $(call route_results,$(1))/6_final.gds flow/hooks/final_def.tcl
 	@mkdir -p $(call final_dir,$(1))
 	LEVEL=$(1) RESULTS=$(call route_results,$(1)) FINAL_DEF=$(call final_dir,$(1))/final.def \
 	  $$(PNR_SCRIPT) flow/hooks/final_def.tcl
-	$$(MAKE) --no-print-directory route-figures-$(1)
 	LEVEL=$(1) PLACED_DEF=$(call final_dir,$(1))/final.def PICTURE=runs/$(1)_routed.png FLOW_HOME=$(FLOW_HOME) \
 	  BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 	cp $(call route_results,$(1))/6_final.gds $$@
+
+$(call final_dir,$(1))/timing_func_1071.8.txt: $(call route_results,$(1))/6_final.gds constraints/$(1).sdc \
+  flow/hooks/final_timing.tcl flow/hooks/eco_scope.tcl $(if $(filter stoat_amo,$(1)),$(foreach partition,$(PARTITION_LEVELS),$(BUILD)/$(partition)/final/$(partition).lef))
+	$$(MAKE) --no-print-directory route-figures-$(1)
 
 # Routed timing at SS and FF, at the base and the 978 MHz periods, the
 # scope of a 978 MHz ECO, and the figures of each stage
