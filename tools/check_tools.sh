@@ -6,7 +6,7 @@ set -euo pipefail
 # These come with the machine and are not installed by the project.
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 absent=()
-for tool in python3 verilator openroad gatesyn laypnr eqcheck signoff; do
+for tool in python3 verilator openroad gatesyn laypnr eqcheck poppy signoff; do
   command -v "$tool" >/dev/null || absent+=("$tool")
 done
 [ -d "$flow_home/platforms/asap7/lib/NLDM" ] || absent+=("the ASAP7 kit in $flow_home/platforms/asap7")
