@@ -9,7 +9,7 @@ CI_DIR         := $(BUILD)/$(CI_LEVEL)/ci
 CI_DB           = $(call orfs_results,$(CI_LEVEL))/3_3_place_gp.odb
 CI_DEF         := $(CI_DIR)/placed.def
 CI_LEGAL_DEF   := $(CI_DIR)/legal.def
-CI_STEPS       := ci-function ci-synth ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS       := ci-function ci-xcheck ci-synth ci-place ci-equiv ci-early ci-floorplan
 CHECK_PLACED_MODES ?= func shift
 
 .PHONY: ci $(CI_STEPS) $(addprefix check-placed-,$(LEVELS))
@@ -38,6 +38,11 @@ ci:
 # Check the function: lock, design and bench, then mutants
 ci-function:
 	signoff run signoff/stoat_amo.toml --only $(CI_FUNCTION_CHECKS)
+
+# Run the four-state reset check, and see it fail on its faulty copies
+ci-xcheck:
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-broken
 
 # Synthesize every level
 ci-synth:
