@@ -84,14 +84,6 @@ module stoat_rsp_lane
   assign send_lane = head_valid
                    & (head_pair ? (link_credit > LINK_W'(1)) : (link_credit != '0));
 
-  // Check that the second flit of a pair arrives behind the first
-  always_ff @(posedge clk) begin
-    if (!reset && west_valid && west_pair)
-      assert (rsp_valid && rsp_flit[RS_SECOND])
-        else $error("CAS128 answer to core %0d tag %0d: no second flit in the next cycle",
-                    west_flit[RS_CORE_LO +: CORE_W], west_flit[RS_TAG_LO +: TAG_W]);
-  end
-
   // Give the slot to an answer only when the lane has nothing waiting
   assign answer_take = ~head_valid & answer_ready & (link_credit != '0);
 

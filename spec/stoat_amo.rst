@@ -588,9 +588,10 @@ The first flit of a CAS128 answer leaves only when the port holds two mesh
 credits. ``u_fop`` sends the second flit in the cycle after the first (LLC returns),
 so it is in the merge in the next cycle, and the two flits leave in
 consecutive cycles. The merge therefore never looks at the lane's input in the
-cycle it arrives. An assertion in the merge fails any bench run in which a
-CAS128 first flit from ``u_fop`` is not followed by its second in the next
-cycle.
+cycle it arrives. Should ``u_fop`` send the second flit late, the merge
+would send something else or nothing between the two flits at the mesh
+port, and the testbench's model fails any run in which a CAS128 answer's
+second flit does not leave in the cycle after its first.
 
 Cycle plan
 ==========
