@@ -44,6 +44,13 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "scan interface port kept for the partition's LEF; the reset bypass it controls lies in the top's synchroniser"
 
+# An LLC return's tag names the in-flight entry; its top bit names the lane,
+# which the port it arrives on already gives.
+[[allow]]
+what = "unread_input"
+names = ["llcr0_tag[5]", "llcr1_tag[5]"]
+reason = "the tag's top bit is the lane number, implied by the LLC port"
+
 # ---- scan -----------------------------------------------------------------
 [[inserted]]
 hold = { scan_en = 0 }

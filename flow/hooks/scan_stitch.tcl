@@ -169,7 +169,12 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       $sink disconnect
       $sink connect $previous
     } else {
+      # Rename the tie's net, which keeps the port's name and other loads
+      set tie_net [$out_bterm getNet]
       $out_bterm disconnect
+      if {$tie_net ne "NULL" && [$tie_net getName] eq [$out_bterm getName]} {
+        $tie_net rename "scan_tie_$index"
+      }
       $out_bterm connect $previous
     }
 
