@@ -588,10 +588,12 @@ The first flit of a CAS128 answer leaves only when the port holds two mesh
 credits. ``u_fop`` sends the second flit in the cycle after the first (LLC returns),
 so it is in the merge in the next cycle, and the two flits leave in
 consecutive cycles. The merge therefore never looks at the lane's input in the
-cycle it arrives. Should ``u_fop`` send the second flit late, the merge
-would send something else or nothing between the two flits at the mesh
-port, and the testbench's model fails any run in which a CAS128 answer's
-second flit does not leave in the cycle after its first.
+cycle it arrives. The testbench's model fails any run in which a CAS128
+answer's second flit does not leave the mesh port in the cycle after its
+first. The bench sees only the top's ports, so it does not hold ``u_fop``'s
+own port to the rule. In a trial with the rule taken out of ``u_fop``, the
+credits, ordering, opcodes and random runs all still passed, so no bench
+run shows the rule broken.
 
 Cycle plan
 ==========
