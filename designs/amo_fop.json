@@ -3,7 +3,14 @@
   "files": [
     "rtl/stoat_pkg.sv",
     "rtl/amo_fop.sv",
+    "rtl/amo_fop_alu.sv",
     "rtl/amo_fop_barrier.sv",
+    "rtl/amo_fop_fifo.sv",
+    "rtl/amo_fop_inflight.sv",
+    "rtl/amo_fop_lane.sv",
+    "rtl/amo_fop_llc_queue.sv",
+    "rtl/amo_fop_port_buffer.sv",
+    "rtl/amo_fop_response.sv",
     "rtl/amo_fop_swap_arbiter.sv",
     "rtl/stoat_icg.sv",
     "rtl/stoat_rf64x64.sv",
@@ -37,13 +44,6 @@
       "rtl/amo_bank_release.sv",
       "rtl/amo_bank_sched.sv",
       "rtl/amo_bank_watchdog.sv",
-      "rtl/amo_fop_alu.sv",
-      "rtl/amo_fop_fifo.sv",
-      "rtl/amo_fop_inflight.sv",
-      "rtl/amo_fop_lane.sv",
-      "rtl/amo_fop_llc_queue.sv",
-      "rtl/amo_fop_port_buffer.sv",
-      "rtl/amo_fop_response.sv",
       "rtl/stoat_amo.sv",
       "rtl/stoat_ing.sv",
       "rtl/stoat_ing_answer.sv",

@@ -17,7 +17,8 @@ PARTITIONS = {"amo_bank": "dut.u_bank0", "amo_fop": "dut.u_fop"}
 MACROS = ["fakeram7_256x34", "fakeregfile_128x64", "fakeregfile_64x64"]
 BENCH_FILES = ["model/stoat_model.sv", "tb/stoat_llc_model.sv", "tb/stoat_tb.sv"]
 BENCH_SECONDS = 40
-INSTANCE = re.compile(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(u_\w+)\s*\(", re.MULTILINE)
+# A module name, an optional parameter list over several lines, an instance name
+INSTANCE = re.compile(r"^\s*(\w+)\s+(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(u_\w+)\s*\(", re.MULTILINE)
 
 
 def rtl_files():
