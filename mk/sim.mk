@@ -42,4 +42,4 @@ sim-%: $(SIM_BIN)
 	done < tb/runs.txt); \
 	[ -n "$$args" ] || (echo "no run named $*"; exit 1); \
 	$(SIM_BIN) $$args +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $(SIM_DIR)/$*.log | grep -E 'case|FIGURE|MISMATCH|compared|answers|BENCH'; \
-	[ "$$(tail -1 $(SIM_DIR)/$*.log)" = "BENCH PASS" ]
+	[ "$$(grep -v "^- " $(SIM_DIR)/$*.log | tail -1)" = "BENCH PASS" ]

@@ -1942,9 +1942,11 @@ module stoat_tb;
     Request holder_x;
     Request holder_z;
     Request holder_w;
+    Request holder_v;
     Request waiter_x;
     Request waiter_z;
     Request waiter_w;
+    Request waiter_v;
     Request behind;
     Request fetch;
     Request cas;
@@ -1954,6 +1956,7 @@ module stoat_tb;
     logic [37:0] line_y;
     logic [37:0] line_z;
     logic [37:0] line_w;
+    logic [37:0] line_v;
     real tick_cycles;
     neighbours_fast();
     tick_cycles = TICK_NS / period_ns;
@@ -1961,12 +1964,15 @@ module stoat_tb;
     line_y = pick_line(5, 1, 4, 1, 24'h900001);
     line_z = pick_line(6, 2, 3, 1, 24'h900002);
     line_w = pick_line(7, 3, 3, 0, 24'h900003);
+    line_v = pick_line(4, 0, 3, 1, 24'h900004);
     configure(5, 16, 1, 2);
     configure(6, 16, 1, 3);
     configure(7, 16, 1, 4);
+    configure(4, 16, 1, 2);
     acquire(holder_x, 5, core_of(5, 0), line_x, 0);
     acquire(holder_z, 6, core_of(6, 0), line_z, 1);
     acquire(holder_w, 7, core_of(7, 0), line_w, 0);
+    acquire(holder_v, 4, core_of(4, 0), line_v, 1);
 
     // Blocked heads in two domains, and a request behind one of them
     waiter_x = make(OP_ACQ, 5, core_of(5, 1), word_address(line_x, 0), 64'h0);
@@ -1982,15 +1988,22 @@ module stoat_tb;
     expect_status(waiter_w, ST_OK);
     send(waiter_w, 1);
 
+    // A blocked head in bank 0 too, so every bank's watchdog fires
+    waiter_v = make(OP_ACQ, 4, core_of(4, 1), word_address(line_v, 0), 64'h0);
+    expect_status(waiter_v, ST_TIMEOUT);
+    send(waiter_v, 0);
+
     // A wait shorter than the watchdog ends in a grant
     wait_cycles(int'(1.5 * tick_cycles));
     release_lock(7, holder_w.core, line_w, 0);
     wait_done(waiter_w, 4000);
     wait_done(waiter_x, int'(5.0 * tick_cycles));
     wait_done(waiter_z, int'(5.0 * tick_cycles));
+    wait_done(waiter_v, int'(5.0 * tick_cycles));
     wait_done(behind, 4000);
     check_timeout_window(waiter_x, 2, tick_cycles);
     check_timeout_window(waiter_z, 3, tick_cycles);
+    check_timeout_window(waiter_v, 2, tick_cycles);
     if (behind.answered && waiter_x.answered && behind.answer_cycle < waiter_x.answer_cycle)
       report_error(cycle, "watchdog: the request behind the blocked head left first");
 
@@ -2026,12 +2039,105 @@ module stoat_tb;
                                             cas.answer_cycle - cas.arrival_cycle));
     release_lock(6, holder_z.core, line_z, 1);
     release_lock(7, waiter_w.core, line_w, 1);
-    for (int d = 5; d < 8; d++)
+    release_lock(4, holder_v.core, line_v, 0);
+    for (int d = 4; d < 8; d++)
       configure(d, 16, 1, 1000);
-    case_passed("watchdog", $sformatf("TIMEOUT after %0d and %0d cycles at 2 and 3 ticks of %0.0f cycles, fetch-op to a held line after %0d",
+    case_passed("watchdog", $sformatf("TIMEOUT after %0d, %0d and %0d cycles at 2, 3 and 2 ticks of %0.0f cycles in banks 1, 2 and 0, fetch-op to a held line after %0d",
                                       waiter_x.answer_cycle - waiter_x.arrival_cycle,
-                                      waiter_z.answer_cycle - waiter_z.arrival_cycle, tick_cycles,
+                                      waiter_z.answer_cycle - waiter_z.arrival_cycle,
+                                      waiter_v.answer_cycle - waiter_v.arrival_cycle, tick_cycles,
                                       fetch.answer_cycle - fetch.arrival_cycle));
+    side_turns(tick_cycles);
+  endtask
+
+  // REL answers and TIMEOUTs waiting together in one bank take turns in its dispatch slot.
+  // LLC credits withheld under 60 fetch-ops of bank 1 back lane 0 up into the bank, so two
+  // expired heads and two RELs of bank 1 wait for one lane 0 credit together.
+  task automatic side_turns(input real tick_cycles);
+    Request holders [4];
+    Request side [$];
+    Request filler [$];
+    Request order [$];
+    logic [37:0] lines [4];
+    int side_domain [4];
+    string kinds;
+    bit alternate;
+    longint lifted;
+    side_domain = '{5, 7, 6, 4};
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = pick_line(side_domain[k], 1, 8 + k, 0, 24'h910000 + k);
+      acquire(holders[k], side_domain[k], core_of(side_domain[k], 0), lines[k], k % 2);
+    end
+    configure(5, 16, 1, 2);
+    configure(7, 16, 1, 2);
+
+    // Block a head of domains 5 and 7 on their held lines
+    for (int k = 0; k < 2; k++) begin
+      Request r;
+      r = make(OP_ACQ, side_domain[k], core_of(side_domain[k], 1), word_address(lines[k], 0), 64'h0);
+      expect_status(r, ST_TIMEOUT);
+      send(r, k);
+      side.push_back(r);
+    end
+    wait_cycles(20);
+
+    // Back lane 0 up into bank 1
+    llc_hold[0] = 1;
+    for (int i = 0; i < 60; i++) begin
+      Request r;
+      int domain;
+      domain = i % 4;
+      r = make(OP_ADD + (i % 9), domain, core_of(domain, i), word_address(pick_line(domain, 1, i % 16, 0, 24'h911000 + i), i % 8),
+               random_operand());
+      expect_status(r, ST_OK);
+      send(r, i % 2);
+      filler.push_back(r);
+    end
+    wait_cycles(200);
+
+    // RELs of domains 6 and 4, whose answers now wait for a credit
+    for (int k = 2; k < 4; k++) begin
+      Request r;
+      r = make(OP_REL, side_domain[k], holders[k].core, word_address(lines[k], 0), 64'h0);
+      expect_status(r, ST_OK);
+      send(r, k % 2);
+      side.push_back(r);
+    end
+
+    // Let both watchdogs expire, then free the lane
+    wait_cycles(int'(3.0 * tick_cycles));
+    foreach (side[k])
+      if (side[k].answered)
+        report_error(cycle, $sformatf("side turns: answered while bank 1 had no lane 0 credit: %s", side[k].describe()));
+    lifted = cycle;
+    llc_hold[0] = 0;
+    wait_all(side, 4000);
+    wait_all(filler, 8000);
+
+    // Answer order on mrsp0 is the dispatch order, so the kinds must alternate
+    foreach (side[k]) begin
+      int place;
+      place = order.size();
+      while (place > 0 && order[place - 1].answer_cycle > side[k].answer_cycle)
+        place--;
+      order.insert(place, side[k]);
+    end
+    kinds = "";
+    alternate = 1;
+    foreach (order[k]) begin
+      kinds = {kinds, (order[k].opcode == OP_REL) ? "R" : "T"};
+      if (k > 0 && (order[k].opcode == OP_REL) == (order[k - 1].opcode == OP_REL))
+        alternate = 0;
+    end
+    if (!alternate)
+      report_error(cycle, $sformatf("side turns: REL answers (R) and TIMEOUTs (T) of bank 1 left as %s, not in turns", kinds));
+
+    release_lock(5, holders[0].core, lines[0], 0);
+    release_lock(7, holders[1].core, lines[1], 1);
+    configure(5, 16, 1, 1000);
+    configure(7, 16, 1, 1000);
+    case_passed("side turns", $sformatf("two TIMEOUTs and two REL OKs of bank 1 held together behind lane 0, sent as %s from %0d cycles after the lane was freed, 60 fetch-ops beside them",
+                                        kinds, order[0].answer_cycle - lifted));
   endtask
 
   // TIMEOUT within one tick of the watchdog time
@@ -2304,6 +2410,17 @@ module stoat_tb;
     rst_n = 1'b1;
   endtask
 
+  // Reset, with test_mode changed while rst_n is low
+  task automatic reset_in_mode(input real offset_ns, input logic mode);
+    fork
+      pulse_reset(offset_ns);
+      begin
+        wait (!rst_n);
+        test_mode = mode;
+      end
+    join
+  endtask
+
   // After reset: configuration at reset values and barriers at generation zero
   task automatic check_reset_state(input string when);
     Request r;
@@ -2395,6 +2512,44 @@ module stoat_tb;
     end
     neighbours_fast();
     case_passed("one credit", "reset with two mrsp and one llcq credit on each port, first credits in the cycle after the block's, fetch-ops and CAS128 on both lanes complete");
+
+    // Reset in test mode: test_mode hands rst_n past both synchroniser flops, so the
+    // first credits come two cycles earlier than in func mode
+    begin
+      Request list [$];
+      int func_delay [2];
+      int test_delay [2];
+      for (int p = 0; p < 2; p++)
+        func_delay[p] = int'(first_credit_cycle[p] - reset_release_cycle);
+      reset_in_mode(1.7, 1'b1);
+      first_access(list);
+      for (int i = 0; i < 4; i++) begin
+        Request r;
+        logic [37:0] line;
+        line = pick_line(i, i, 14, i % 2, 24'hC30000 + i);
+        if (i < 2)
+          r = make(OP_ADD, i, core_of(i, 5), word_address(line, 1), 64'd9);
+        else
+          r = make_cas(i, core_of(i, 5), pair_address(line, 2), model.peek_pair(pair_address(line, 2)), {64'd1, 64'd2});
+        expect_status(r, ST_OK);
+        send(r, i % 2);
+        list.push_back(r);
+      end
+      wait_all(list, 1500);
+      drain(3000);
+      for (int p = 0; p < 2; p++) begin
+        test_delay[p] = int'(first_credit_cycle[p] - reset_release_cycle);
+        if (test_delay[p] != func_delay[p] - 2)
+          report_error(cycle, $sformatf("test-mode reset: first mreq%0d credit %0d cycles after release, %0d in func mode; the two synchroniser flops are not bypassed",
+                                        p, test_delay[p], func_delay[p]));
+      end
+
+      // Leave test mode, also inside a reset
+      reset_in_mode(1.7, 1'b0);
+      wait_cycles(FIRST_CREDIT + 2);
+      case_passed("test-mode reset", $sformatf("first mreq credits %0d and %0d cycles after release with test_mode, %0d and %0d without; fetch-ops and CAS128 on both lanes complete",
+                                               test_delay[0], test_delay[1], func_delay[0], func_delay[1]));
+    end
 
     // Resets in traffic at several phases of ref_clk
     resets_failed = 0;
