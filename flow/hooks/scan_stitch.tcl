@@ -5,10 +5,13 @@
 # bands across the core's longer side and threads each band out and back in
 # serpentines, from scan_in[k] through SI and QN to scan_out[k]. Writes
 # REPORTS_DIR/scan_chains.rpt with each chain's length. SDFH has only QN, so
-# every chain inverts at each flop.
+# every chain inverts at each flop. A scan output that had no port buffer
+# gets one, so that the last flop's functional net never meets the port.
 
 set block [ord::get_db_block]
 set report_lines {}
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
 
 # Find the clock port behind a clock pin, through gates and buffers
 proc clock_source {iterm} {
@@ -175,7 +178,18 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       if {$tie_net ne "NULL" && [$tie_net getName] eq [$out_bterm getName]} {
         $tie_net rename "scan_tie_$index"
       }
-      $out_bterm connect $previous
+
+      # Drive the port through a buffer of its own, since the last flop's
+      # QN also feeds its own logic; detailed placement legalizes it
+      set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+      set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+      $out_bterm connect $port_net
+      lassign [[lindex $ordered end 0] getLocation] last_x last_y
+      $buffer setLocation $last_x $last_y
+      $buffer setPlacementStatus PLACED
+      incr port_buffers
     }
 
     set head [[lindex $ordered 0 0] getName]
@@ -213,6 +227,10 @@ foreach inst [$block getInsts] {
   }
 }
 lappend report_lines "plain flops $plain"
+lappend report_lines "scan output buffers added $port_buffers"
+
+# Join the added buffers to the supplies
+global_connect
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [join $report_lines "\n"]
