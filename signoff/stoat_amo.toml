@@ -1,6 +1,9 @@
 # Stoat-AMO top level: sign-off configuration
 include = "signoff/stoat_amo.limits.toml"
 design = "design.json"
+# The top is read flat, about 213,000 placed cells with its partitions, so
+# every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/stoat_amo/synth/synth.v"
