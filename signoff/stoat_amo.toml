@@ -49,6 +49,25 @@ lef = "build/amo_fop/final/amo_fop.lef"
 gds = "build/amo_fop/final/final.gds"
 lib = { slow = "build/amo_fop/final/amo_fop_SS.lib", typical = "build/amo_fop/final/amo_fop_TT.lib", fast = "build/amo_fop/final/amo_fop_FF.lib" }
 
+# ---- allowed ----------------------------------------------------------------
+# Bits [159:130] of a mesh request flit are ignored in every flit kind
+# (Stoat-AMO interface, Mesh request flits), so the ingress never reads them.
+[[allow]]
+what = "unread_input"
+names = [
+  "mreq0_flit[130]", "mreq0_flit[131]", "mreq0_flit[132]", "mreq0_flit[133]", "mreq0_flit[134]", "mreq0_flit[135]",
+  "mreq0_flit[136]", "mreq0_flit[137]", "mreq0_flit[138]", "mreq0_flit[139]", "mreq0_flit[140]", "mreq0_flit[141]",
+  "mreq0_flit[142]", "mreq0_flit[143]", "mreq0_flit[144]", "mreq0_flit[145]", "mreq0_flit[146]", "mreq0_flit[147]",
+  "mreq0_flit[148]", "mreq0_flit[149]", "mreq0_flit[150]", "mreq0_flit[151]", "mreq0_flit[152]", "mreq0_flit[153]",
+  "mreq0_flit[154]", "mreq0_flit[155]", "mreq0_flit[156]", "mreq0_flit[157]", "mreq0_flit[158]", "mreq0_flit[159]",
+  "mreq1_flit[130]", "mreq1_flit[131]", "mreq1_flit[132]", "mreq1_flit[133]", "mreq1_flit[134]", "mreq1_flit[135]",
+  "mreq1_flit[136]", "mreq1_flit[137]", "mreq1_flit[138]", "mreq1_flit[139]", "mreq1_flit[140]", "mreq1_flit[141]",
+  "mreq1_flit[142]", "mreq1_flit[143]", "mreq1_flit[144]", "mreq1_flit[145]", "mreq1_flit[146]", "mreq1_flit[147]",
+  "mreq1_flit[148]", "mreq1_flit[149]", "mreq1_flit[150]", "mreq1_flit[151]", "mreq1_flit[152]", "mreq1_flit[153]",
+  "mreq1_flit[154]", "mreq1_flit[155]", "mreq1_flit[156]", "mreq1_flit[157]", "mreq1_flit[158]", "mreq1_flit[159]",
+]
+reason = "bits [159:130] of a mesh request flit are ignored: the head flit ends at the operand, bit 129"
+
 # ---- scan -----------------------------------------------------------------
 [[inserted]]
 hold = { scan_en = 0 }
