@@ -14,6 +14,33 @@ flow at ``654d31f`` rebuilt them (the same figures at every level as L1).
 A first run, at 04:43 UTC on a copy of the L1 layouts before the scan
 outputs' tie nets were renamed, gave the same timing and clock figures.
 
+Second pass (L2)
+----------------
+
+The same targets ran again on the layouts of run L2 (``layout_1.rst``), at
+revision ``51fb9e7`` on 2026-12-23 at 06:05 UTC; ``build/stoat_amo/flat/``
+now holds this run. The sections below give the first run's tables, on
+L1. The figures of L2, in ps:
+
+==========================================  ==========  ==========
+Figure                                      SS          FF
+==========================================  ==========  ==========
+Flat setup, func, 1071.8 ps                 +10.3       +274.9
+Flat hold, func                             +19.1       +6.5
+Flat setup, func, 1022.5 ps                 -37.5       +227.1
+Flat hold, shift                            +19.1       +6.5
+Latest clock arrival across the hierarchy   406.5       245.3
+Spread of the mean arrivals                 45.3        32.8
+Largest launch-to-capture skew              35.1        20.8
+==========================================  ==========  ==========
+
+The worst flat setup runs from ``u_bank0`` to ``scan_out[1]``, and the worst
+hold at FF lies inside ``u_fop`` (``u_lane1.x_data[52]`` to a scan-in of its
+return buffer). Inside each bank the worst hold at FF is +7.6 ps flat; the
+bank's own figure, +1.9 ps, starts at its ``cfg_watchdog`` inputs against its
+SDC's budget. The top's tree reaches the five partitions' clock pins within
+2.8 ps of each other at SS. The report passes every limit.
+
 How it runs
 -----------
 

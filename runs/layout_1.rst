@@ -1,5 +1,5 @@
-First full layout pass (P4, L1)
-===============================
+First full layout pass (P4, L1, L2)
+===================================
 
 Every level went through the whole flow once: clock tree, repair, global and
 detailed routing, fill, GDS and, for the partitions, LEF and timing views
@@ -113,6 +113,42 @@ What changed on the way
    +14.2 ps and hold +13.6 ps at FF.
 4. The routed timing report counted the partitions' clock pins as flops,
    which showed a 263.5 ps spread at the top. They are now reported apart.
+
+Second pass (L2)
+----------------
+
+The first whole sign-off runs (``signoff_1.rst``) found two faults of the
+scan stitch, and every level was laid out again from global placement with
+the flow of ``ebde06d``, from the same netlists:
+
+1. The tie net behind a stitched scan output kept the port's name and still
+   fed constant flit bits (``654d31f`` renames it ``scan_tie_N``).
+2. A scan output without a port buffer met the last flop's functional net.
+   The stitch now adds a buffer for each such port: 4 in each partition and
+   4 at the top (``scan_chains.rpt``).
+
+==================================  ============  ============  ============
+Figure                              amo_bank      amo_fop       stoat_amo
+==================================  ============  ============  ============
+Setup, SS, 1071.8 ps                +18.0 ps      +48.3 ps      +22.5 ps
+Setup, SS, 1022.5 ps                -29.8 ps      +0.5 ps       -25.3 ps
+Hold, SS / FF                       +14.6 / +1.9  +19.0 / +6.5  +36.5 / +12.2
+Router markers                      0             0             0
+Flops' clock insertion, SS, mean    229.5 ps      232.3 ps      360.4 ps
+Flops' spread, SS                   25.7 ps       25.3 ps       37.5 ps
+Latest flop arrival, SS             269.3 ps      270.4 ps      406.5 ps
+Logic cells                         26,860        44,926        60,203
+SLVT share                          4.6%          1.1%          11.2%
+Utilization of the core             53.6%         58.3%         see above
+978 MHz ECO scope: endpoints/cells  144 / 515     0 / 0         16 / 229
+==================================  ============  ============  ============
+
+The bank's chains are 1281, 1282, 1281 and 1282 flops long and the fetch-op
+partition's 3148, 3148, 3148 and 3149. The bank's own hold at FF fell from
++5.4 to +1.9 ps; that path starts at its ``cfg_watchdog`` inputs, timed
+against its SDC's input budget. Flat, with the top's real drivers, the
+bank's worst hold at FF is +7.6 ps, and the whole design's is +6.5 ps, inside
+the fetch-op partition (L2 flat timing, ``flat_timing.rst``).
 
 Not yet done
 ------------
