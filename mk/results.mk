@@ -23,6 +23,7 @@ reports:
 	$(MAKE) --no-print-directory flat-timing clock-report clock-report-check
 	$(MAKE) --no-print-directory ir-report
 	$(MAKE) --no-print-directory xcheck xcheck-broken
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),scan-flush-$(level) scan-flush-broken-$(level))
 	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),equiv-routed-$(level))
 
 signoff-runs:
