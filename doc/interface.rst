@@ -850,17 +850,20 @@ clocks at 100 MHz the ``clk`` figure binds.
    * - flops of the top and of ``u_tick`` reset
      - 2
      - 2
-   * - partition reset input register, partition flops reset
+   * - the top's register of each partition's reset
      - 3
      -
-   * - local reset register, clock-gate enables open
+   * - partition reset input register, partition flops reset
      - 4
      -
-   * - gated flops reset
+   * - local reset register, clock-gate enables open
      - 5
      -
-   * - register on the reset fanout that layout may add
+   * - gated flops reset
      - 6
+     -
+   * - register on the reset fanout that layout may add
+     - 7
      -
    * - tick synchronizer and its edge detector flushed after the ``ref_clk``
        side is reset

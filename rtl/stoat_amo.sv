@@ -68,6 +68,18 @@ module stoat_amo
     .ref_rst_n (ref_rst_n)
   );
 
+  // Register each partition's reset
+  // The synchroniser asserts clk_rst_n at once, so the raw reset reaches all
+  // that it drives without a clock. Each partition takes its reset from a
+  // register of the top, so that path ends at the top's own flops.
+  logic [NUM_BANKS-1:0] bank_rst_n;
+  logic                 fop_rst_n;
+
+  always_ff @(posedge clk) begin
+    bank_rst_n <= {NUM_BANKS{clk_rst_n}};
+    fop_rst_n <= clk_rst_n;
+  end
+
   // Watchdog tick
   logic tick;
 
@@ -139,7 +151,7 @@ module stoat_amo
 
   amo_bank u_bank0 (
     .clk          (clk),
-    .rst_n        (clk_rst_n),
+    .rst_n        (bank_rst_n[0]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:0]),
@@ -168,7 +180,7 @@ module stoat_amo
 
   amo_bank u_bank1 (
     .clk          (clk),
-    .rst_n        (clk_rst_n),
+    .rst_n        (bank_rst_n[1]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:4]),
@@ -197,7 +209,7 @@ module stoat_amo
 
   amo_bank u_bank2 (
     .clk          (clk),
-    .rst_n        (clk_rst_n),
+    .rst_n        (bank_rst_n[2]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:8]),
@@ -226,7 +238,7 @@ module stoat_amo
 
   amo_bank u_bank3 (
     .clk          (clk),
-    .rst_n        (clk_rst_n),
+    .rst_n        (bank_rst_n[3]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:12]),
@@ -292,7 +304,7 @@ module stoat_amo
 
   amo_fop u_fop (
     .clk          (clk),
-    .rst_n        (clk_rst_n),
+    .rst_n        (fop_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[19:16]),

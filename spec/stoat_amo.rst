@@ -671,8 +671,16 @@ Resets
 ``u_rst`` has one reset synchronizer per clock, with asynchronous assert and
 release over two flops, bypassed by ``test_mode``. These are the only flops
 with an asynchronous reset. Every other flop has a synchronous reset, since
-ASAP7's scan flops have none. Each partition registers its reset input, and
-each group of gated flops has a local reset register beside it.
+ASAP7's scan flops have none. The synchronizer's output falls at once when
+``rst_n`` falls, so the top registers it once more for each partition, and
+the raw reset ends at the top's own flops. Each partition registers its
+reset input again, and each group of gated flops has a local reset register
+beside it. A partition therefore leaves reset one ``clk`` cycle after the
+top's units. That is safe: the first request reaches a bank no sooner than
+three cycles after the ingress leaves reset (its first credit, the mesh's
+flit, and the ingress stages), and every unit that sends to a partition on
+credits waits for the partition's first credit. The reset run's access in
+the first cycle after reset passes with it.
 
 Clock gating
 ------------
