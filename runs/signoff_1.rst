@@ -14,7 +14,7 @@ Level        Sources and layout              Verdict    Excerpt
 amo_bank     ``1d82ed9``, layout L1          FAIL       ``signoff/amo_bank_1.txt``
 amo_fop      ``43a890c``, layout L1 with     FAIL       ``signoff/amo_fop_1.txt``
              the tie nets renamed
-stoat_amo    ``51fb9e7``, layout L2          see below  ``signoff/stoat_amo_1.txt``
+stoat_amo    ``6e007a5``, layout L3          see below  ``signoff/stoat_amo_1.txt``
 ===========  ==============================  =========  ===============================
 
 amo_bank
@@ -67,4 +67,24 @@ stoat_amo
 ---------
 
 The top's run reads the whole design flat, about 213,000 placed cells, with
-two cores and three times the tools' time.
+three times the tools' time. A first run on layout L2 (sources ``51fb9e7``,
+two cores) was stopped after half an hour, once it had shown two faults, so
+that the whole run judges the RTL after their fixes:
+
+=============  =======================================================================
+Check          Result of the stopped run
+=============  =======================================================================
+size           pass (2 of 2); the partitions' cells are not counted at the top
+design         pass (14 of 14)
+placement      pass (4 of 4)
+equiv          pass (6 of 6)
+structure      fail: the 60 bits [159:130] of both mesh request ports are unread. The
+               interface ignores them, and ``f90c396`` lists them under [[allow]]
+crossings      fail: the raw ``rst_n`` reached the partitions' ``rst_n`` pins through
+               the synchronizer's asynchronous assertion. ``6e007a5`` registers each
+               partition's reset at the top
+=============  =======================================================================
+
+A trial of the routed top with the partition reset registers passed the
+crossings (5 of 5) and structure (7 of 7) checks, and all 12 bench runs.
+The whole run on the RTL of ``6e007a5`` follows in ``signoff/stoat_amo_1.txt``.
