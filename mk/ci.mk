@@ -1,7 +1,8 @@
 # Continuous integration
 
-# Function checks of the sign-off; mutants join once the testbench passes
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Function checks of the sign-off; mutants below their bars stand in
+# signoff/pending, so a run with them open ends OPEN
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # The main partition runs through global placement
 CI_LEVEL       := amo_bank

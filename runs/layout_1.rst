@@ -1,5 +1,5 @@
-First full layout pass (P4, L1, L2)
-===================================
+First full layout pass (P4, L1, L2, L3)
+=======================================
 
 Every level went through the whole flow once: clock tree, repair, global and
 detailed routing, fill, GDS and, for the partitions, LEF and timing views
@@ -150,9 +150,38 @@ against its SDC's input budget. Flat, with the top's real drivers, the
 bank's worst hold at FF is +7.6 ps, and the whole design's is +6.5 ps, inside
 the fetch-op partition (L2 flat timing, ``flat_timing.rst``).
 
+Top on the frozen RTL (L3)
+--------------------------
+
+The top was synthesized again from the RTL of ``6e007a5``, which registers
+each partition's reset at the top, and laid out again on the partitions of
+L2 with the flow of ``f90c396``:
+
+=====================================  ================
+Figure                                 stoat_amo
+=====================================  ================
+Setup, SS, 1071.8 ps                   +70.3 ps
+Setup, SS, 1022.5 ps                   +22.5 ps
+Hold, SS / FF                          +35.8 / +14.6
+Router markers                         0
+Flops' clock insertion, SS, mean       350.9 ps
+Flops' spread, SS / FF                 34.3 / 19.3
+Latest flop arrival, SS                398.1 ps
+Partitions' clock pins, SS             110.1 to 112.6 (early), 127.6 to 130.4 (late)
+Logic cells                            60,650
+SLVT share                             9.4%
+978 MHz ECO scope                      no failing endpoint
+Chains                                 4103, 4103, 4104, and 9 on ``ref_clk``
+=====================================  ================
+
+With the five added registers the top was placed anew. Its worst path is
+still the ingress decode, now at +70.3 ps against +22.5 ps in L2; the cause
+of that difference was not traced.
+
 Not yet done
 ------------
 
-- No ECO stage has run. The 978 MHz revision is not closed at any level.
+- No ECO stage has run. The 978 MHz revision is not closed: the bank misses
+  1022.5 ps on its ``bout_*`` outputs (L2).
 - The partitions' hold margin stays at 10 ps. The flat timing
   (``flat_timing.rst``) shows how much of it the top's view keeps.
