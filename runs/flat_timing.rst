@@ -14,32 +14,34 @@ flow at ``654d31f`` rebuilt them (the same figures at every level as L1).
 A first run, at 04:43 UTC on a copy of the L1 layouts before the scan
 outputs' tie nets were renamed, gave the same timing and clock figures.
 
-Second pass (L2)
-----------------
+Latest run (L2 partitions, L3 top)
+----------------------------------
 
-The same targets ran again on the layouts of run L2 (``layout_1.rst``), at
-revision ``51fb9e7`` on 2026-12-23 at 06:05 UTC; ``build/stoat_amo/flat/``
-now holds this run. The sections below give the first run's tables, on
-L1. The figures of L2, in ps:
+The same targets ran again on the partitions of run L2 and the top of run
+L3 (``layout_1.rst``), at revision ``0f4197e`` on 2026-12-23 at 06:44 UTC,
+on the frozen RTL; ``build/stoat_amo/flat/`` holds this run. The sections
+below give the first run's tables, on L1. The figures, in ps:
 
 ==========================================  ==========  ==========
 Figure                                      SS          FF
 ==========================================  ==========  ==========
-Flat setup, func, 1071.8 ps                 +10.3       +274.9
+Flat setup, func, 1071.8 ps                 +39.2       +302.9
 Flat hold, func                             +19.1       +6.5
-Flat setup, func, 1022.5 ps                 -37.5       +227.1
+Flat setup, func, 1022.5 ps                 -8.6        +255.1
 Flat hold, shift                            +19.1       +6.5
-Latest clock arrival across the hierarchy   406.5       245.3
-Spread of the mean arrivals                 45.3        32.8
-Largest launch-to-capture skew              35.1        20.8
+Latest clock arrival across the hierarchy   398.1       244.7
+Spread of the mean arrivals                 38.6        32.5
+Largest launch-to-capture skew              25.9        18.1
 ==========================================  ==========  ==========
 
-The worst flat setup runs from ``u_bank0`` to ``scan_out[1]``, and the worst
-hold at FF lies inside ``u_fop`` (``u_lane1.x_data[52]`` to a scan-in of its
-return buffer). Inside each bank the worst hold at FF is +7.6 ps flat; the
-bank's own figure, +1.9 ps, starts at its ``cfg_watchdog`` inputs against its
-SDC's budget. The top's tree reaches the five partitions' clock pins within
-2.8 ps of each other at SS. The report passes every limit.
+The worst flat setup now lies inside ``u_bank1`` (``u_input.in_domain[1]`` to
+``u_lookup.compare_tag[26]``), the bank's own worst path to a register, and
+is the only miss at 1022.5 ps. The worst hold at FF lies inside ``u_fop``
+(``u_lane1.x_data[52]`` to a scan-in of its return buffer). Inside each bank
+the worst hold at FF is +7.6 ps flat; the bank's own figure, +1.9 ps, starts
+at its ``cfg_watchdog`` inputs against its SDC's budget. The top's tree
+reaches the five partitions' clock pins within 2.8 ps of each other at SS.
+The report passes every limit.
 
 How it runs
 -----------

@@ -36,23 +36,23 @@ straps 2.0 um wide at a 10.8 um pitch with a 1.2 um gap. A first analysis
 on the top of 03:58 (354.24 um wide, 0.8 um gap) gave 17.5 mV on VDD and
 29.8 mV on VSS.
 
-Second pass (L2)
-----------------
+Latest run (L2 partitions, L3 top)
+----------------------------------
 
-``make ir-report`` ran again on the layouts of run L2 (``layout_1.rst``) at
-06:10 UTC, with the same conditions; ``build/ir/`` now holds this run. The
-tables below the conditions give the first runs. End to end on L2, against
-17.50 mV:
+``make ir-report`` ran again on the partitions of run L2 and the top of run
+L3 (``layout_1.rst``) at 06:50 UTC, with the same conditions;
+``build/ir/`` holds this run. The tables below the conditions give the
+first runs. End to end, against 17.50 mV:
 
 =========  ====  ========  ===========  =============  =======
 Instance   Rail  Top (mV)  Inside (mV)  Total (mV)     Verdict
 =========  ====  ========  ===========  =============  =======
-u_bank1    VDD   3.70      6.32         10.02 (1.43%)  pass
-u_bank1    VSS   5.29      4.55         9.84 (1.41%)   pass
-u_fop      VDD   4.93      5.68         10.61 (1.52%)  pass
+u_bank1    VDD   3.72      6.32         10.05 (1.44%)  pass
+u_bank1    VSS   5.30      4.55         9.84 (1.41%)   pass
+u_fop      VDD   4.94      5.68         10.61 (1.52%)  pass
 u_fop      VSS   3.32      6.07         9.39 (1.34%)   pass
-top cells  VDD   9.35      0            9.35 (1.34%)   pass
-top cells  VSS   15.50     0            15.50 (2.21%)  pass
+top cells  VDD   7.12      0            7.12 (1.02%)   pass
+top cells  VSS   12.93     0            12.93 (1.85%)  pass
 =========  ====  ========  ===========  =============  =======
 
 Conditions

@@ -67,10 +67,10 @@ are all of its control outputs.
 Result
 ------
 
-The run used commit ``1d82ed9`` on 2026-12-23 (04:35 UTC), with no
-uncommitted RTL (sources checksum ``21ee8864d513`` in ``sources.txt``). The
-first runs, at 04:08 UTC on the same RTL before it was committed, gave the
-same results.
+The run used commit ``c1948e9`` on 2026-12-23 (06:48 UTC), with no
+uncommitted RTL (sources checksum ``fca802ea9307`` in ``sources.txt``), the
+frozen RTL of ``6e007a5``. Earlier runs at 04:08 and 04:35 UTC, on the RTL
+before the top registered the partitions' resets, gave the same results.
 
 ============================================  ============================
 Item                                          Seed 1
