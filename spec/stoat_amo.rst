@@ -775,7 +775,9 @@ says otherwise. A figure is printed as ``FIGURE name value``.
      - REL behind a full queue, release to grant, explicit locks in one set
      - O1, L2, R3
    * - ``+test=watchdog``
-     - TIMEOUT of a blocked head
+     - TIMEOUT of a blocked head in bank 1 and in bank 0, REL answers and
+       TIMEOUTs of one bank taking turns at a lane after its LLC credits
+       return
      -
    * - ``+test=barrier``
      - cached and alternating arrivals, participant counts, count zero
@@ -786,7 +788,9 @@ says otherwise. A figure is printed as ``FIGURE name value``.
      - L1, R2
    * - ``+test=reset``
      - random start then reset, reset in mid-traffic with the neighbours
-       reset too, a request in the first cycle after reset
+       reset too, a request in the first cycle after reset, ``test_mode``
+       raised inside a reset (the synchronizers bypassed, first credits 2
+       cycles sooner)
      - L3, R4
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random mix with random latencies and stalls
