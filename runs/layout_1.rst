@@ -178,6 +178,15 @@ With the five added registers the top was placed anew. Its worst path is
 still the ingress decode, now at +70.3 ps against +22.5 ps in L2; the cause
 of that difference was not traced.
 
+Equivalence of the routed netlists
+----------------------------------
+
+``make equiv-routed-LEVEL`` proved each level's routed netlist equal to its
+RTL at ``c1948e9`` (the frozen RTL), with ``scan_en`` held at 0 and the scan
+outputs left out, at 07:00 UTC: ``amo_bank`` and ``amo_fop`` of L2 and
+``stoat_amo`` of L3 (with the partitions as black boxes compared at their
+pins), each ``EQUIVALENT (exit 0)``.
+
 Not yet done
 ------------
 

@@ -95,25 +95,25 @@ of the shift.
      - ``u_bank0`` to ``u_bank3`` (0 to 15)
      - ``clk``
      - 1281, 1282, 1281, 1282 in each bank
-     - 3396 to 3397
+     - 3398 to 3399
      - PASS
    * - stoat_amo
      - ``u_fop`` (16 to 19)
      - ``clk``
      - 3148, 3148, 3148, 3149
-     - 1529 to 1530
+     - 1531 to 1532
      - PASS
    * - stoat_amo
      - top logic (20, 21, 22)
      - ``clk``
-     - 4101, 4102, 4102
+     - 4103, 4103, 4104
      - 576 to 577
      - PASS
    * - stoat_amo
      - top logic (23)
      - ``ref_clk``
      - 9
-     - 4669
+     - 4671
      - PASS
 
 Each bench ended with BENCH PASS and exit 0. The runs and the netlists they
@@ -138,12 +138,16 @@ read are these (time of the netlist file and the start of its MD5 sum):
      - ``build/amo_fop/orfs/results/asap7/amo_fop/base/6_final.v``
        (05:58:30, ``322e77e0``)
    * - stoat_amo
-     - 2026-12-23 06:11
-     - ``f90c396``
+     - 2026-12-23 06:44
+     - ``0f4197e``
      - ``build/stoat_amo/orfs/results/asap7/stoat_amo/base/6_final.v``
-       (06:02:25, ``64ca336f``), with the two partition netlists above
+       (06:37:50, ``756b567f``, run L3 on the frozen RTL), with the two
+       partition netlists above
 
-Every level had passed in the same way twice before, on the netlists in
+The top's chains on L3 are 4103, 4103 and 4104 flops long, and 9 on
+``ref_clk``; on the L2 top of 06:02 (``f90c396``, ``64ca336f``) they were
+4101, 4102 and 4102, and that run passed too. Every level had passed in the
+same way twice before, on the netlists in
 place from 04:19 to 04:39 (bank ``a9c5f022``, fetch-op ``e62596b1``, top
 ``0f3b6df9``) and from 05:45 to 05:50 (bank ``a9c5f022``, fetch-op
 ``63726175``, top ``a95d5d91``). The fetch-op chains have been 3148 and
