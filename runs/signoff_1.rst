@@ -88,3 +88,31 @@ crossings      fail: the raw ``rst_n`` reached the partitions' ``rst_n`` pins th
 A trial of the routed top with the partition reset registers passed the
 crossings (5 of 5) and structure (7 of 7) checks, and all 12 bench runs.
 The whole run on the RTL of ``6e007a5`` follows in ``signoff/stoat_amo_1.txt``.
+
+Mutants
+-------
+
+After the whole runs, better tests joined the bench: the three-way lock
+rule on four rows of banks 0 and 2, the scheduler weights replayed in bank
+0, watchdog timeouts of four domains in bank 0, the LLC command queue
+filled to its 15 open reads, and LLC credits spent with new ones held back.
+``signoff run signoff/LEVEL.toml --only mutants`` on that bench, one level
+at a time, same draw as the whole runs:
+
+===========  =====================  ======================
+Level        Over all (bar 26)      Control (bar 14)
+===========  =====================  ======================
+stoat_amo    26 of 30, pass         16 of 20, pass
+amo_bank     24 of 30, fail         17 of 20, pass
+amo_fop      25 of 30, fail         14 of 20, pass
+===========  =====================  ======================
+
+A last fix to one bank-0 case (the lock row's set) came after the bank's
+run; a rebuilt mutant bench then caught bank mutant 16, so 25 of 30 is
+expected, but the check was not run again. The survivors left change only
+orders or timings that the specification does not fix (the refill and
+answer arbiters, the swap-store write turns), look unobservable at the pins
+(a REL dispatch's way in a pass answer, an unread counter reset value), or
+sit in the fetch-op partition's in-flight entries 16 to 31, which a lane
+never reaches (specification, Sizes).
+

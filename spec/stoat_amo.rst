@@ -934,7 +934,8 @@ widens the refill select. The first synthesis counts the cells with 2, and
      - one fetch-op per cycle for an LLC round trip of up to 10 cycles
    * - ``LANE_ENTRIES``
      - 32
-     - one fetch-op per cycle for an LLC round trip of up to 28 cycles
+     - fixed by the architecture (64 entries, 32 per lane); the command
+       queue binds first (below)
    * - ``MAX_LINK_CREDITS``
      - 15
      - the neighbours' credit counts on ``mrspN`` and ``llcqN``
@@ -947,6 +948,12 @@ fetch-op per cycle for an LLC round trip of up to 10 cycles. A slower LLC
 slice lowers the fetch-op rate to 16 divided by (6 + round trip) per lane,
 and a deeper queue would then be needed. The integration notes repeat this
 figure for the LLC's designer.
+
+Every open read keeps a place in the 16-place command queue, so a lane
+holds at most 15 fetch-ops in flight, and its in-flight entries 16 to 31 are
+never used. The command queue, not the in-flight table, sets the longest
+LLC round trip at full rate. The sign-off's mutants in those entries survive
+for that reason.
 
 Floorplan
 =========

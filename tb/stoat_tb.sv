@@ -82,6 +82,8 @@ module stoat_tb;
   longint llcq_paired [2];
   longint llcq_reads [2];
   longint llcq_beats [2];
+  int     llc_open [2];
+  int     llc_open_max [2];
   longint bench_errors_before;
   int     tag_next [128];
   bit     pending_key [bit [14:0]];
@@ -282,6 +284,7 @@ module stoat_tb;
         first_return_credit_cycle[p] = -1;
         first_mesh_credit_cycle[p] = -1;
         first_llc_credit_cycle[p] = -1;
+        llc_open[p] = 0;
       end
 
       // Check that nothing leaves the block once reset has acted
@@ -345,6 +348,14 @@ module stoat_tb;
               llcq_beats[l]++;
             if (llcq_flit[l][LQ_RD_VALID] && llcq_flit[l][LQ_WB_VALID])
               llcq_paired[l]++;
+
+            // Count reads not yet closed by their last write-back beat
+            if (llcq_flit[l][LQ_WB_VALID] && llcq_flit[l][LQ_WB_LAST])
+              llc_open[l]--;
+            if (llcq_flit[l][LQ_RD_VALID])
+              llc_open[l]++;
+            if (llc_open[l] > llc_open_max[l])
+              llc_open_max[l] = llc_open[l];
             model.llc_command(l, llcq_flit[l], cycle);
           end
           if (llcr_valid[l])
@@ -610,6 +621,11 @@ module stoat_tb;
       llc_return_depth[p] = 1 + $urandom_range(7);
     end
   endtask
+
+  // Credits the LLC slice has given on llcqL and the block has not yet used
+  function automatic int llc_credits_left(input int lane);
+    return (lane == 0) ? u_llc0.credits_out : u_llc1.credits_out;
+  endfunction
 
   function automatic void case_passed(input string name, input string detail);
     if (stoat_model::error_count == bench_errors_before) begin
@@ -1144,7 +1160,7 @@ module stoat_tb;
     end
   endtask
 
-  // Scheduler weights: domains 6 and 7 in bank 2, both on lane 0. Each sender keeps its
+  // Scheduler weights: domains 6 and 7 in one bank (share_bank), both on lane 0. Each sender keeps its
   // (bank, domain) queue at the limit, so every grant finds both heads eligible, and the
   // RETRY answers to the surplus are expected. The mesh issues one mrsp0 credit every
   // SHARE_PERIOD cycles, which spaces the grants wider than a head refill. The LLC
@@ -1159,6 +1175,7 @@ module stoat_tb;
 
   Request share_sent [2][$];
   int     share_ok;
+  int     share_bank;
 
   task automatic share_sender(input int k, input int domain, input int salt);
     int i;
@@ -1174,7 +1191,7 @@ module stoat_tb;
         if (!share_sent[k][j].answered)
           open++;
       if (open < 64 && (cycle % 4) < 2) begin
-        line = pick_line(domain, 2, i % 16, 0, 24'h540000 + salt * 8192 + k * 4096 + i);
+        line = pick_line(domain, share_bank, i % 16, 0, 24'h540000 + salt * 8192 + k * 4096 + i);
         r = make(OP_ADD, domain, core_of(domain, i), word_address(line, i % 8), 64'd1);
         send(r, k);
         share_sent[k].push_back(r);
@@ -1201,7 +1218,7 @@ module stoat_tb;
   endtask
 
   // Check the grant order against the specification's rule with both domains eligible
-  task automatic weight_share(input int weight_a, output real share, output int broken, output int spacing_min,
+  task automatic weight_share(input int bank, input int weight_a, output real share, output int broken, output int spacing_min,
                               output real spacing_mean, output int retried_min);
     Request granted [$];
     int weight [2];
@@ -1215,6 +1232,7 @@ module stoat_tb;
     spacing_min = 0;
     spacing_mean = 0.0;
     retried_min = 0;
+    share_bank = bank;
     configure(6, 16, weight_a, 1000);
     configure(7, 16, 1, 1000);
     neighbours_fast();
@@ -1320,6 +1338,11 @@ module stoat_tb;
     int  spacing_weighted;
     int  retried_even;
     int  retried_weighted;
+    real share_bank0;
+    real mean_bank0;
+    int  broken_bank0;
+    int  spacing_bank0;
+    int  retried_bank0;
     neighbours_fast();
     victim_phase(0, alone);
     victim_phase(1, hammered);
@@ -1328,18 +1351,21 @@ module stoat_tb;
     $display("FIGURE victim_hammer_rpc %0.4f", hammered);
     if (hammered < 0.999 * alone)
       report_error(cycle, $sformatf("isolation: victim rate %0.4f alone and %0.4f while hammered", alone, hammered));
-    weight_share(1, share_even, broken_even, spacing_even, mean_even, retried_even);
-    weight_share(3, share_weighted, broken_weighted, spacing_weighted, mean_weighted, retried_weighted);
-    $display("[%0d] weights: domain 6 took %0.4f of the grants at weight 1 and %0.4f at weight 3 against domain 7 at weight 1",
-             cycle, share_even, share_weighted);
+    weight_share(2, 1, share_even, broken_even, spacing_even, mean_even, retried_even);
+    weight_share(2, 3, share_weighted, broken_weighted, spacing_weighted, mean_weighted, retried_weighted);
+
+    // Bank 0 too, at weight 2, whose scheduler the partition's own checks draw from
+    weight_share(0, 2, share_bank0, broken_bank0, spacing_bank0, mean_bank0, retried_bank0);
+    $display("[%0d] weights: domain 6 took %0.4f of the grants at weight 1 and %0.4f at weight 3 against domain 7 at weight 1 in bank 2, %0.4f at weight 2 in bank 0",
+             cycle, share_even, share_weighted, share_bank0);
     $display("[%0d] weights: grant answers at least %0d cycles apart (mean %0.2f) at weights 1 and 1, %0d (mean %0.2f) at 3 and 1; fewest RETRY of a domain %0d and %0d",
              cycle, spacing_even, mean_even, spacing_weighted, mean_weighted, retried_even, retried_weighted);
 
     // Both heads must be refilled at every grant, and both queues at their limit
-    if (spacing_even <= SHARE_REFILL || spacing_weighted <= SHARE_REFILL)
-      report_error(cycle, $sformatf("weights: grant answers %0d and %0d cycles apart, a head refill takes %0d",
-                                    spacing_even, spacing_weighted, SHARE_REFILL));
-    if (retried_even == 0 || retried_weighted == 0)
+    if (spacing_even <= SHARE_REFILL || spacing_weighted <= SHARE_REFILL || spacing_bank0 <= SHARE_REFILL)
+      report_error(cycle, $sformatf("weights: grant answers %0d, %0d and %0d cycles apart, a head refill takes %0d",
+                                    spacing_even, spacing_weighted, spacing_bank0, SHARE_REFILL));
+    if (retried_even == 0 || retried_weighted == 0 || retried_bank0 == 0)
       report_error(cycle, "weights: a domain drew no RETRY in the window, so its queue was not kept full");
 
     // The specification's rule: w grants in a row against 1, both always eligible
@@ -1347,8 +1373,10 @@ module stoat_tb;
       report_error(cycle, $sformatf("weights: %0d of the grants at weights 1 and 1 break the rule", broken_even));
     if (broken_weighted > 0)
       report_error(cycle, $sformatf("weights: %0d of the grants at weights 3 and 1 break the rule", broken_weighted));
-    case_passed("weights", $sformatf("two domains of bank 2 with full queues, grants at least %0d cycles apart on mrsp0: share %0.4f at weights 1 and 1, %0.4f at 3 and 1, every grant by the rule",
-                                     (spacing_even < spacing_weighted) ? spacing_even : spacing_weighted, share_even, share_weighted));
+    if (broken_bank0 > 0)
+      report_error(cycle, $sformatf("weights: %0d of the grants at weights 2 and 1 in bank 0 break the rule", broken_bank0));
+    case_passed("weights", $sformatf("two domains of bank 2, then bank 0, with full queues, grants at least %0d cycles apart on mrsp0: share %0.4f at weights 1 and 1, %0.4f at 3 and 1, %0.4f at 2 and 1 in bank 0, every grant by the rule",
+                                     (spacing_even < spacing_weighted) ? spacing_even : spacing_weighted, share_even, share_weighted, share_bank0));
     case_passed("5", $sformatf("victim %0.4f OK answers per cycle alone, %0.4f beside a domain hammering one lock, on lane 0 then lane 1",
                                alone, hammered));
   endtask
@@ -1635,6 +1663,52 @@ module stoat_tb;
     end
     wait_all(list, 4000);
     case_passed("L5", "CAS128 followed by two fetch-ops on each lane, 6 rounds");
+
+    // Shared swap store: a CAS128 stream on each lane at once, port p to lane p. The two
+    // lanes write their swap pairs in turns, so neither stream may take much longer.
+    begin
+      Request stream [2][$];
+      longint first [2];
+      longint last [2];
+      longint span [2];
+      for (int lane = 0; lane < 2; lane++) begin
+        llc_latency_min[lane] = 2;
+        llc_latency_max[lane] = 2;
+      end
+      at = cycle + 4;
+      for (int i = 0; i < 40; i++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          Request r;
+          logic [43:0] address;
+          int domain;
+          domain = (i / 4) % 4 + 4 * lane;
+          line = pick_line(domain, i % 4, (i / 16 + 3 * lane) % 16, lane, 24'h640000 + lane * 256 + i);
+          address = pair_address(line, i % 4);
+          r = make_cas(domain, core_of(domain, 3 + i / 16), address, (i % 4 == 3) ? '0 : model.peek_pair(address),
+                       {random_operand(), random_operand()});
+          send_at(r, lane, at);
+          stream[lane].push_back(r);
+        end
+      end
+      for (int lane = 0; lane < 2; lane++)
+        wait_all(stream[lane], 8000);
+      for (int lane = 0; lane < 2; lane++) begin
+        first[lane] = stream[lane][0].answer_cycle;
+        last[lane] = 0;
+        foreach (stream[lane][i]) begin
+          if (stream[lane][i].answer_cycle < first[lane])
+            first[lane] = stream[lane][i].answer_cycle;
+          if (stream[lane][i].answer_cycle > last[lane])
+            last[lane] = stream[lane][i].answer_cycle;
+        end
+        span[lane] = last[lane] - first[lane] + 1;
+      end
+      if (10 * span[0] > 11 * span[1] || 10 * span[1] > 11 * span[0])
+        report_error(cycle, $sformatf("swap store: 40 CAS128 answered over %0d cycles on lane 0 and %0d on lane 1, the lanes do not take turns",
+                                      span[0], span[1]));
+      case_passed("swap turns", $sformatf("40 CAS128 on each lane at once, answered over %0d and %0d cycles",
+                                          span[0], span[1]));
+    end
     neighbours_fast();
   endtask
 
@@ -1811,6 +1885,54 @@ module stoat_tb;
   // ------------------------------------------------------------------
   // Run: release
 
+  // Three explicit locks in one row of a bank: ways 0 to 2 hold them, the free line takes way 3.
+  // Before the third lock, an ACQ of each held line waits on its hit way and takes it over at
+  // the REL. The free line's CAS128 after its fetch-op needs way 3 back from lane free_lane.
+  task automatic three_way(input int domain, input int bank, input int set, input int free_lane, input int salt);
+    logic [37:0] lines [5];
+    Request fourth;
+    Request again;
+    Request holders [3];
+    Request r;
+    for (int i = 0; i < 5; i++)
+      lines[i] = pick_line(domain, bank, set, (i == 4) ? free_lane : i % 2, 24'h820000 + salt * 16 + i);
+
+    // A held line waits for its REL, in way 1 then way 0
+    for (int i = 0; i < 2; i++)
+      acquire(holders[i], domain, core_of(domain, i), lines[i], i % 2);
+    for (int i = 1; i >= 0; i--) begin
+      again = make(OP_ACQ, domain, core_of(domain, 6 + i), word_address(lines[i], 0), 64'h0);
+      expect_status(again, ST_OK);
+      send(again, 1 - i % 2);
+      wait_cycles(100);
+      if (again.answered)
+        report_error(cycle, $sformatf("case 3: bank %0d domain %0d set %0d: an ACQ of the line held in way %0d granted while held",
+                                      bank, domain, set, i));
+      release_lock(domain, holders[i].core, lines[i], i % 2);
+      wait_done(again, 4000);
+      holders[i] = again;
+    end
+    acquire(holders[2], domain, core_of(domain, 2), lines[2], 0);
+
+    // The free line, twice, so its way must come back from the lane
+    r = make(OP_ADD, domain, core_of(domain, 4), word_address(lines[4], 2), 64'd7);
+    run_one(r, 1, ST_OK);
+    r = make_cas(domain, core_of(domain, 5), pair_address(lines[4], 1), model.peek_pair(pair_address(lines[4], 1)), '1);
+    run_one(r, 0, ST_OK);
+
+    // A fourth explicit lock in the set waits for a REL
+    fourth = make(OP_ACQ, domain, core_of(domain, 3), word_address(lines[3], 0), 64'h0);
+    send(fourth, 1);
+    wait_cycles(150);
+    if (fourth.answered)
+      report_error(cycle, $sformatf("case 3: bank %0d domain %0d set %0d: a fourth explicit lock granted in one set", bank, domain, set));
+    release_lock(domain, holders[0].core, lines[0], 0);
+    wait_done(fourth, 4000);
+    release_lock(domain, holders[1].core, lines[1], 1);
+    release_lock(domain, holders[2].core, lines[2], 0);
+    release_lock(domain, fourth.core, lines[3], 1);
+  endtask
+
   task automatic test_release();
     Request holder;
     Request waiter;
@@ -1881,33 +2003,13 @@ module stoat_tb;
       report_error(cycle, $sformatf("release to grant takes %0d cycles, the specification allows 1", worst));
     case_passed("release-to-grant", $sformatf("9 REL answers, worst %0d cycles to the waiter's grant", worst));
 
-    // Three-way rule: a fetch-op to a free line completes beside three explicit locks
-    begin
-      logic [37:0] lines [5];
-      Request fourth;
-      Request holders [3];
-      for (int i = 0; i < 5; i++)
-        lines[i] = pick_line(6, 2, 5, i % 2, 24'h820000 + i);
-      for (int i = 0; i < 3; i++)
-        acquire(holders[i], 6, core_of(6, i), lines[i], i % 2);
-      r = make(OP_ADD, 6, core_of(6, 4), word_address(lines[4], 2), 64'd7);
-      run_one(r, 1, ST_OK);
-      r = make_cas(6, core_of(6, 5), pair_address(lines[4], 1), model.peek_pair(pair_address(lines[4], 1)), '1);
-      run_one(r, 0, ST_OK);
-
-      // A fourth explicit lock in the set waits for a REL
-      fourth = make(OP_ACQ, 6, core_of(6, 3), word_address(lines[3], 0), 64'h0);
-      send(fourth, 1);
-      wait_cycles(150);
-      if (fourth.answered)
-        report_error(cycle, "case 3: a fourth explicit lock granted in one set");
-      release_lock(6, holders[0].core, lines[0], 0);
-      wait_done(fourth, 4000);
-      release_lock(6, holders[1].core, lines[1], 1);
-      release_lock(6, holders[2].core, lines[2], 0);
-      release_lock(6, fourth.core, lines[3], 1);
-      case_passed("3", "three explicit locks in one set: a fetch-op and a CAS128 to a free line of the set complete, a fourth ACQ waits for a REL");
-    end
+    // Three-way rule: a fetch-op to a free line completes beside three explicit locks.
+    // Bank 0 takes three more rows, each with its own domain, set and free line lane.
+    three_way(6, 2, 5, 0, 0);
+    three_way(7, 0, 13, 1, 1);
+    three_way(0, 0, 2, 0, 2);
+    three_way(4, 0, 1, 1, 3);
+    case_passed("3", "three explicit locks in one set of four rows: a fetch-op and a CAS128 to a free line of the set complete, a fourth ACQ waits for a REL");
 
     // Two RELs of one bank and domain in one cycle: RETRY only while the buffer is taken
     begin
@@ -1947,6 +2049,9 @@ module stoat_tb;
     Request waiter_z;
     Request waiter_w;
     Request waiter_v;
+    Request holder_low [4];
+    Request waiter_low [4];
+    logic [37:0] line_low [4];
     Request behind;
     Request fetch;
     Request cas;
@@ -1974,6 +2079,13 @@ module stoat_tb;
     acquire(holder_w, 7, core_of(7, 0), line_w, 0);
     acquire(holder_v, 4, core_of(4, 0), line_v, 1);
 
+    // Held lines of domains 0 to 3 in bank 0, each domain's watchdog at 2 ticks
+    for (int d = 0; d < 4; d++) begin
+      line_low[d] = pick_line(d, 0, 4 + d, d % 2, 24'h900010 + d);
+      configure(d, 16, 1, 2);
+      acquire(holder_low[d], d, core_of(d, 0), line_low[d], d % 2);
+    end
+
     // Blocked heads in two domains, and a request behind one of them
     waiter_x = make(OP_ACQ, 5, core_of(5, 1), word_address(line_x, 0), 64'h0);
     expect_status(waiter_x, ST_TIMEOUT);
@@ -1993,6 +2105,13 @@ module stoat_tb;
     expect_status(waiter_v, ST_TIMEOUT);
     send(waiter_v, 0);
 
+    // Blocked heads of domains 0 to 3 in bank 0 beside it, so each of its watchdogs fires
+    for (int d = 0; d < 4; d++) begin
+      waiter_low[d] = make(OP_ACQ, d, core_of(d, 1), word_address(line_low[d], 0), 64'h0);
+      expect_status(waiter_low[d], ST_TIMEOUT);
+      send(waiter_low[d], 1 - d % 2);
+    end
+
     // A wait shorter than the watchdog ends in a grant
     wait_cycles(int'(1.5 * tick_cycles));
     release_lock(7, holder_w.core, line_w, 0);
@@ -2004,6 +2123,10 @@ module stoat_tb;
     check_timeout_window(waiter_x, 2, tick_cycles);
     check_timeout_window(waiter_z, 3, tick_cycles);
     check_timeout_window(waiter_v, 2, tick_cycles);
+    for (int d = 0; d < 4; d++) begin
+      wait_done(waiter_low[d], int'(5.0 * tick_cycles));
+      check_timeout_window(waiter_low[d], 2, tick_cycles);
+    end
     if (behind.answered && waiter_x.answered && behind.answer_cycle < waiter_x.answer_cycle)
       report_error(cycle, "watchdog: the request behind the blocked head left first");
 
@@ -2040,9 +2163,11 @@ module stoat_tb;
     release_lock(6, holder_z.core, line_z, 1);
     release_lock(7, waiter_w.core, line_w, 1);
     release_lock(4, holder_v.core, line_v, 0);
-    for (int d = 4; d < 8; d++)
+    for (int d = 0; d < 4; d++)
+      release_lock(d, holder_low[d].core, line_low[d], d % 2);
+    for (int d = 0; d < 8; d++)
       configure(d, 16, 1, 1000);
-    case_passed("watchdog", $sformatf("TIMEOUT after %0d, %0d and %0d cycles at 2, 3 and 2 ticks of %0.0f cycles in banks 1, 2 and 0, fetch-op to a held line after %0d",
+    case_passed("watchdog", $sformatf("TIMEOUT after %0d, %0d and %0d cycles at 2, 3 and 2 ticks of %0.0f cycles in banks 1, 2 and 0 (and domains 0 to 3 of bank 0), fetch-op to a held line after %0d",
                                       waiter_x.answer_cycle - waiter_x.arrival_cycle,
                                       waiter_z.answer_cycle - waiter_z.arrival_cycle,
                                       waiter_v.answer_cycle - waiter_v.arrival_cycle, tick_cycles,
@@ -2386,6 +2511,91 @@ module stoat_tb;
       neighbours_fast();
       case_passed("2", "18 CAS128 and 6 fetch-ops on lane 0 with an LLC of 4 commands and 1 return, mrsp0 held for 1500 cycles");
     end
+
+    // LLC command queues full: 48 fetch-ops to distinct lines of each lane behind an LLC of
+    // 60 cycles. Each open read keeps its beat's place, so a lane holds LLC_CMD_DEPTH - 1
+    // reads open at most, and the in-flight table never uses more entries than that.
+    begin
+      Request list [$];
+      int deepest [2];
+      for (int d = 0; d < 8; d++)
+        configure(d, 16, 1, 1000);
+      neighbours_fast();
+      for (int l = 0; l < 2; l++) begin
+        llc_latency_min[l] = 60;
+        llc_latency_max[l] = 60;
+        llc_open_max[l] = 0;
+      end
+      for (int i = 0; i < 96; i++) begin
+        Request r;
+        logic [37:0] line;
+        int domain;
+        domain = (i / 2) % 8;
+        line = pick_line(domain, (i / 16) % 4, (i / 4) % 16, i % 2, 24'hB20000 + i);
+        r = make(OP_ADD + (i % 9), domain, core_of(domain, i / 16), word_address(line, i % 8), random_operand());
+        expect_status(r, ST_OK);
+        send(r, (i / 2) % 2);
+        list.push_back(r);
+      end
+      wait_all(list, 8000);
+      for (int l = 0; l < 2; l++) begin
+        deepest[l] = llc_open_max[l];
+        if (deepest[l] != LLC_CMD_DEPTH - 1)
+          report_error(cycle, $sformatf("LLC queue: lane %0d held at most %0d LLC reads open, %0d places give %0d",
+                                        l, deepest[l], LLC_CMD_DEPTH, LLC_CMD_DEPTH - 1));
+      end
+      neighbours_fast();
+      case_passed("LLC queue full", $sformatf("96 fetch-ops over both lanes behind a 60-cycle LLC, at most %0d and %0d LLC reads open on lanes 0 and 1",
+                                              deepest[0], deepest[1]));
+    end
+
+    // LLC credits spent: each lane uses up its llcq credits with the LLC withholding new ones,
+    // then eight reads wait in its LLC queue (two places each) until the credits return
+    for (int l = 0; l < 2; l++) begin
+      Request list [$];
+      longint flits_before;
+      int index;
+      neighbours_fast();
+      wait_cycles(20);
+      llc_hold[l] = 1;
+      index = 0;
+      while (llc_credits_left(l) > 0 && index < 40) begin
+        Request r;
+        logic [37:0] line;
+        line = pick_line(index % 8, index % 4, (index + 5 * l) % 16, l, 24'hB30000 + l * 256 + index);
+        // A CAS128 takes three flits (read and two beats), a fetch-op two
+        if (llc_credits_left(l) % 2 == 1)
+          r = make_cas(index % 8, core_of(index % 8, 1), pair_address(line, 0), model.peek_pair(pair_address(line, 0)), '1);
+        else
+          r = make(OP_ADD, index % 8, core_of(index % 8, 1), word_address(line, 0), 64'd1);
+        run_one(r, index % 2, ST_OK);
+        wait_cycles(8);
+        index++;
+      end
+      if (llc_credits_left(l) != 0)
+        report_error(cycle, $sformatf("LLC credits spent: lane %0d still holds %0d llcq credits", l, llc_credits_left(l)));
+      flits_before = llcq_flits[l];
+      for (int i = 0; i < 10; i++) begin
+        Request r;
+        logic [37:0] line;
+        line = pick_line(i % 8, i % 4, (i / 4) % 16, l, 24'hB31000 + l * 256 + i);
+        r = make(OP_ADD + (i % 9), i % 8, core_of(i % 8, 2 + i / 8), word_address(line, i % 8), random_operand());
+        expect_status(r, ST_OK);
+        send(r, i % 2);
+        list.push_back(r);
+      end
+      wait_cycles(100);
+      if (llcq_flits[l] != flits_before)
+        report_error(cycle, $sformatf("LLC credits spent: llcq%0d sent %0d flits with no credit", l, llcq_flits[l] - flits_before));
+      foreach (list[i])
+        if (list[i].answered)
+          report_error(cycle, $sformatf("LLC credits spent: answered with no LLC credit: %s", list[i].describe()));
+      llc_hold[l] = 0;
+      wait_all(list, 4000);
+      case_passed($sformatf("LLC credits spent %0d", l), $sformatf("lane %0d: %0d requests spent the llcq credits, 10 fetch-ops then waited and completed once credits returned",
+                                                                   l, index));
+    end
+    neighbours_fast();
   endtask
 
   // ------------------------------------------------------------------
@@ -2658,6 +2868,8 @@ module stoat_tb;
       first_return_credit_cycle[p] = -1;
       first_mesh_credit_cycle[p] = -1;
       first_llc_credit_cycle[p] = -1;
+      llc_open[p] = 0;
+      llc_open_max[p] = 0;
     end
     for (int c = 0; c < 128; c++)
       tag_next[c] = 0;
