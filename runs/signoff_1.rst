@@ -6,7 +6,9 @@ and ``shift``), one run at a time on the machine. The excerpts in
 ``runs/signoff/`` were written by ``scripts/signoff_excerpt.py`` from each
 run's ``report.json``: the verdict, the checks that failed with their first
 failing items, the setup and hold items of every mode and corner, and the
-main figures. Times are in ns as the sign-off gives them.
+main figures. Times are in ns as the sign-off gives them. ``runs/signoff.csv``
+is written by ``signoff run --record``; it holds the figures of the
+fetch-op partition's run.
 
 ===========  ==============================  =========  ===============================
 Level        Sources and layout              Verdict    Excerpt
