@@ -239,6 +239,12 @@ the start of its MD5 sum).
      - same (``33d1a28``)
      - BENCH FAIL, exit 1
 
+On the L3 top (netlist of 06:37:50, ``756b567f``) the three copies were made
+again from 07:00 to 07:35 UTC: skip gave chain 21 a length of 4102 against
+4103, cut and cross left it with no length (cross carried ``scan_in[22]``'s
+stream after 4104 cycles), and in each only the changed chains failed, as
+they must.
+
 The top's copies changed the top's own chains. The partitions' netlists
 that the top read with them were those in place at the time (bank
 ``a9c5f022``, fetch-op ``e62596b1`` for skip and ``63726175`` for cut and
