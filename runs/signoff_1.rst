@@ -16,7 +16,8 @@ Level        Sources and layout              Verdict    Excerpt
 amo_bank     ``1d82ed9``, layout L1          FAIL       ``signoff/amo_bank_1.txt``
 amo_fop      ``43a890c``, layout L1 with     FAIL       ``signoff/amo_fop_1.txt``
              the tie nets renamed
-stoat_amo    ``6e007a5``, layout L3          see below  ``signoff/stoat_amo_1.txt``
+stoat_amo    ``0f4197e``, layout L3          no verdict ``signoff/stoat_amo_1.txt``
+                                                (running)
 ===========  ==============================  =========  ===============================
 
 amo_bank
@@ -89,7 +90,22 @@ crossings      fail: the raw ``rst_n`` reached the partitions' ``rst_n`` pins th
 
 A trial of the routed top with the partition reset registers passed the
 crossings (5 of 5) and structure (7 of 7) checks, and all 12 bench runs.
-The whole run on the RTL of ``6e007a5`` follows in ``signoff/stoat_amo_1.txt``.
+
+The whole run on the frozen RTL (sources ``0f4197e``, layout L3 on the L2
+partitions, three cores) started at 06:44 UTC and was still running when
+this record was written at 08:46 UTC (``signoff/stoat_amo_1.txt``, taken
+from its log). Every check it had reported passed: lock, placement, size,
+structure, design, grid, equiv, crossings, LVS, parasitics, electrical,
+slack (42 of 42 items: both modes at SS, TT and FF), corners, routing,
+bench, rtl, macros, power, coverage, IR drop and gate simulation (24 of
+24). Worst setup is +74.5 ps (func, SS, ``mreq0_flit[28]`` into the
+ingress decode) and worst hold +14.7 ps (func and shift, FF, inside the
+crossbar). Not reported by then: mutants (26 of 30 and 16 of 20 in their
+own run on the same bench, above), DRC, clocks, sdc, constrained,
+exceptions and record, so the top has no verdict yet. The power and IR
+checks took the partitions' power only from what their Liberty views state,
+so the sign-off's own IR figure for the top leaves the partitions' current
+out; ``ir_drop.rst`` gives the project's figure with it.
 
 Mutants
 -------
