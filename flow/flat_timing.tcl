@@ -1,6 +1,6 @@
 # Flat timing across the hierarchy
 #
-# Reads, for one corner (CORNER = SS or FF) in one mode (STOAT_MODE, at
+# Reads, for one corner (CORNER = SS, TT or FF) in one mode (STOAT_MODE, at
 # CLOCK_PERIOD_PS): that corner's cell Liberty and the SRAM Liberty, the
 # 6_final.v of TIMED_LEVEL and of each partition it instantiates (under
 # BUILD/LEVEL/ROUTE_WORK/results/asap7/LEVEL/base), the level's 6_final.spef
@@ -23,8 +23,8 @@ if {[info exists ::env(ROUTE_WORK)]} {
   set route_work $::env(ROUTE_WORK)
 }
 set lib_folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-if {$corner ni {SS FF}} {
-  error "flat_timing: CORNER is $corner, not SS or FF"
+if {$corner ni {SS TT FF}} {
+  error "flat_timing: CORNER is $corner, not SS, TT or FF"
 }
 
 proc results_of {level} {

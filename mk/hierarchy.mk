@@ -1,7 +1,7 @@
 # Flat timing across the hierarchy and the clock tree report
 
 FLAT_DIR := $(BUILD)/stoat_amo/flat
-FLAT_CORNERS := SS FF
+FLAT_CORNERS := SS TT FF
 # Runs as MODE_PERIOD; shift clocks at 10 ns whatever the period
 FLAT_RUNS := func_1071.8 shift_1071.8 func_1022.5
 # The flat top, then each partition alone for its own figures

@@ -29,7 +29,7 @@ reports:
 signoff-runs:
 	mkdir -p $(BUILD)/signoff
 	for level in amo_bank amo_fop stoat_amo; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$$level \
 	    > $(BUILD)/signoff/$$level.log 2>&1; \
 	  tail -n 1 $(BUILD)/signoff/$$level.log; \
 	done

@@ -19,20 +19,23 @@ Latest run (L2 partitions, L3 top)
 
 The same targets ran again on the partitions of run L2 and the top of run
 L3 (``layout_1.rst``), at revision ``0f4197e`` on 2026-12-23 at 06:44 UTC,
-on the frozen RTL; ``build/stoat_amo/flat/`` holds this run. The sections
-below give the first run's tables, on L1. The figures, in ps:
+on the frozen RTL; ``build/stoat_amo/flat/`` holds this run. The TT corner
+was added to the same layouts on 2026-12-23 at 09:40 UTC (``FLAT_CORNERS``
+in ``mk/hierarchy.mk``), so that the clock tree is reported at every corner
+that the sign-off times. The sections below give the first run's tables, on
+L1. The figures, in ps:
 
-==========================================  ==========  ==========
-Figure                                      SS          FF
-==========================================  ==========  ==========
-Flat setup, func, 1071.8 ps                 +39.2       +302.9
-Flat hold, func                             +19.1       +6.5
-Flat setup, func, 1022.5 ps                 -8.6        +255.1
-Flat hold, shift                            +19.1       +6.5
-Latest clock arrival across the hierarchy   398.1       244.7
-Spread of the mean arrivals                 38.6        32.5
-Largest launch-to-capture skew              25.9        18.1
-==========================================  ==========  ==========
+==========================================  ==========  ==========  ==========
+Figure                                      SS          TT          FF
+==========================================  ==========  ==========  ==========
+Flat setup, func, 1071.8 ps                 +39.2       +232.6      +302.9
+Flat hold, func                             +19.1       +14.1       +6.5
+Flat setup, func, 1022.5 ps                 -8.6        +184.8      +255.1
+Flat hold, shift                            +19.1       +14.1       +6.5
+Latest clock arrival across the hierarchy   398.1       299.9       244.7
+Spread of the mean arrivals                 38.6        33.8        32.5
+Largest launch-to-capture skew              25.9        20.0        18.1
+==========================================  ==========  ==========  ==========
 
 The worst flat setup now lies inside ``u_bank1`` (``u_input.in_domain[1]`` to
 ``u_lookup.compare_tag[26]``), the bank's own worst path to a register, and
