@@ -149,3 +149,8 @@ xcheck-broken:
 
 # Layout flow bindings
 include tools/flow.mk
+
+# Prove the 978 MHz revision's netlist equal to the RTL, by the same job
+equiv-r978-%:
+	$(MAKE) --no-print-directory equiv-placed-$* PLACED_DB=$(BUILD)/$*/orfs/results/asap7/$*/r978/6_final.odb \
+	  EQ_PLACED_DIR=eqcheck_r978
