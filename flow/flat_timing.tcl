@@ -5,8 +5,10 @@
 # 6_final.v of TIMED_LEVEL and of each partition it instantiates (under
 # BUILD/LEVEL/ROUTE_WORK/results/asap7/LEVEL/base), the level's 6_final.spef
 # and each partition instance's 6_final.spef by read_spef -path, and
-# constraints/TIMED_LEVEL.sdc. TIMED_LEVEL is stoat_amo for the flat top, or
-# a partition to time it alone the same way.
+# constraints/TIMED_LEVEL.sdc, then EXTRA_SDC if given. TIMED_LEVEL is
+# stoat_amo for the flat top, or a partition to time it alone the same way.
+# RESULTS_VARIANT names the flow variant of every layout read (base, or r978
+# for the 978 MHz revision).
 # Prints to the log the worst setup and hold with their endpoints, the worst
 # paths inside each level and across each partition's boundary, and writes
 # to CLOCK_DUMP the clock arrival (early, late) at every register clock pin,
@@ -27,8 +29,12 @@ if {$corner ni {SS TT FF}} {
   error "flat_timing: CORNER is $corner, not SS, TT or FF"
 }
 
+set variant base
+if {[info exists ::env(RESULTS_VARIANT)]} {
+  set variant $::env(RESULTS_VARIANT)
+}
 proc results_of {level} {
-  return $::env(BUILD)/$level/$::route_work/results/asap7/$level/base
+  return $::env(BUILD)/$level/$::route_work/results/asap7/$level/$::variant
 }
 
 # Note each layout file read, with its time stamp
@@ -90,6 +96,9 @@ report_parasitic_annotation
 # Read the constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(STOAT_ROOT)/constraints/$top_level.sdc
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  read_sdc $::env(STOAT_ROOT)/$::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # Derate the SRAMs inside the partitions by 10%
@@ -139,6 +148,16 @@ foreach {side check} {max setup min hold} {
 }
 report_tns -max -digits 1
 report_tns -min -digits 1
+
+# List the ten worst setup endpoints
+set rank 0
+foreach path [lrange [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] 0 9] {
+  incr rank
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts [format "worst: %d %.1f ps from %s (%s) to %s (%s)" $rank [get_property $path slack] \
+    $start [level_of $start] $end [level_of $end]]
+}
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 

@@ -38,5 +38,5 @@ ir-report: ir-stoat_amo
 	python3 scripts/ir_end_to_end.py --top $(IR_HOME)/stoat_amo \
 	  --partition $(IR_HOME)/amo_bank --partition $(IR_HOME)/amo_fop \
 	  --supply 0.7 --limit-pct $(IR_LIMIT_PCT) \
-	  --sources $(POWER_SOURCES_DIR)/power_sources.csv --config signoff/stoat_amo.toml \
+	  --sources $(POWER_SOURCES_DIR)/power_sources.csv --config signoff/stoat_amo.common.toml \
 	  --out $(IR_HOME)/end_to_end.txt

@@ -76,7 +76,7 @@ Conditions
   43.2 um), and each crossing with a top M8 strap of the same net is a
   square source of the strap's width: 168 points per rail on this top
   (``build/stoat_amo/floorplan/power_sources.csv``, and the ``[power]``
-  table of ``signoff/stoat_amo.toml``). The chip's own drop to those
+  table of ``signoff/stoat_amo.common.toml``). The chip's own drop to those
   points is outside this budget.
 - At the top each partition instance draws its own run's total at its
   supply pins: ``u_bank0`` to ``u_bank3`` 37.0 mW each, ``u_fop`` 59.7 mW.

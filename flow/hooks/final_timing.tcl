@@ -2,14 +2,19 @@
 #
 # Reads RESULTS/6_final.odb, RESULTS/6_final.spef, the SS and FF Liberty as
 # two corners (the SPEF read for each with read_spef -corner; at the top
-# also BUILD/PARTITION/final views of each corner) and the level's SDC at
-# CLOCK_PERIOD_PS in STOAT_MODE. Prints to the log the worst setup and
+# also each corner's views of the partitions in BUILD/PARTITION/VIEWS, where
+# PARTITION_VIEWS gives VIEWS, final by default) and the level's SDC at
+# CLOCK_PERIOD_PS in STOAT_MODE, followed by EXTRA_SDC if given. Prints to the log the worst setup and
 # hold slack at each corner with their paths, the clock insertion delay and
 # spread to the flops, to the SRAM clock pins and to the partitions' clock
 # pins, the slowest clock edge, the SLVT share, the cell count and
 # utilization, and the scan enable's buffer tree.
 
 set level $::env(LEVEL)
+set partition_views final
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_views $::env(PARTITION_VIEWS)
+}
 set lib_folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Read SS and FF as two corners
@@ -25,7 +30,7 @@ foreach {corner grade} {ss SS ff FF} {
   }
   if {$level eq "stoat_amo"} {
     foreach partition {amo_bank amo_fop} {
-      read_liberty -corner $corner $::env(BUILD)/$partition/final/${partition}_$grade.lib
+      read_liberty -corner $corner $::env(BUILD)/$partition/$partition_views/${partition}_$grade.lib
     }
   }
 }
@@ -36,6 +41,9 @@ read_spef -corner ss $::env(RESULTS)/6_final.spef
 read_spef -corner ff $::env(RESULTS)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(STOAT_ROOT)/constraints/$level.sdc
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  read_sdc $::env(STOAT_ROOT)/$::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 puts "timing: $level mode $::env(STOAT_MODE) at [get_property [get_clocks clk] period] ps"
 

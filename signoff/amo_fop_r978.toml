@@ -1,0 +1,29 @@
+# Fetch-op partition (amo_fop), 978 MHz revision: sign-off configuration
+include = ["signoff/amo_fop.limits.toml", "signoff/amo_fop.common.toml"]
+design = "designs/amo_fop.json"
+
+# The revision is a timing ECO of the routed base (eco/r978_round.tcl).
+[files]
+synth = "build/amo_fop/synth/synth.v"
+def = "build/amo_fop/final_r978/final.def"
+gds = "build/amo_fop/final_r978/final.gds"
+
+# The ECO swaps cells to their SLVT twins and nothing else, so the
+# netlist's logic, every placement, the clock tree, the pins and the
+# outline stay those of the base.
+[frozen]
+start = "build/amo_fop/final/final.def"
+keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "Stoat-AMO requirements, Late change: outlines, pins, SRAM placement, power grid and RTL stay frozen"
+
+# ---- modes ----------------------------------------------------------------
+# The fabric clock at 978 MHz, 1022.5 ps; scan shift stays at 100 MHz.
+[[mode]]
+name = "func"
+sdc = ["constraints/amo_fop.sdc", "constraints/amo_fop_r978.sdc"]
+vars = { STOAT_MODE = "func", CLOCK_PERIOD_PS = "1022.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amo_fop.sdc"]
+vars = { STOAT_MODE = "shift", CLOCK_PERIOD_PS = "1022.5" }
