@@ -150,6 +150,67 @@ record of each run gives its paths, causes and commands.
      - 0
      - 62,530
 
+   * - L2
+     - ``f9d9140``, flow ``ebde06d``
+     - amo_bank
+     - routed, GDS, views
+     - +18.0 / 0
+     - -29.8
+     - +14.6 / +1.9
+     - 0
+     - 0
+     - 26,860
+   * - L2
+     - ``aec1697``, flow ``ebde06d``
+     - amo_fop
+     - routed, GDS, views
+     - +48.3 / 0
+     - +0.5
+     - +19.0 / +6.5
+     - 0
+     - 0
+     - 44,926
+   * - L3
+     - ``6e007a5``, flow ``f90c396``
+     - stoat_amo
+     - routed, GDS
+     - +70.3 / 0
+     - +22.5
+     - +35.8 / +14.6
+     - 0
+     - 0
+     - 60,650
+   * - E1
+     - ECO round on L2, ``3a9fd5d``
+     - amo_bank
+     - r978 database, GDS, views
+     - not timed
+     - +5.3 / 0
+     - +14.6 / +1.9
+     - none
+     - no route
+     - 26,860
+   * - E1
+     - ECO round on L2, ``3a9fd5d``
+     - amo_fop
+     - r978 database, GDS, views
+     - not timed
+     - +10.1 / 0
+     - +19.0 / +6.5
+     - none
+     - no route
+     - 44,926
+   * - E1
+     - ECO round on L3, ``3a9fd5d``
+     - stoat_amo
+     - r978 database, GDS
+     - not timed
+     - +21.0 / 0
+     - +35.8 / +14.6
+     - none
+     - no route
+     - 60,650
+
 P3 (``c1b8b6a``, stoat_amo, placement and global route): -152.8 / -10,810
 at 1071.8 ps, -200.6 at 1022.5 ps, no overflow, see ``placement_2.rst``.
 
@@ -157,6 +218,8 @@ P4 left the bank's placement of P2 as it was, since its netlist did not
 change.
 
 Records: P1 in ``placement.rst``, R1 in ``amo_bank_route_trial.rst``, P2 in
-``placement_2.rst``, P4 and L1 in ``layout_1.rst``, cell counts of both
-syntheses in ``cell_counts.rst``. DRC is the router's own check; the
+``placement_2.rst``, P4, L1, L2 and L3 in ``layout_1.rst``, E1 (the 978 MHz
+revision's first ECO round, slacks at 1022.5 ps with the revision's
+constraints) in ``eco_r978.rst``, cell counts of both syntheses in
+``cell_counts.rst``. DRC is the router's own check; the
 sign-off's runs stand in ``signoff_1.rst``.
