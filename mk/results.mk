@@ -1,12 +1,15 @@
 # Every result from the committed files, in order
 
-# The layout of each level, then the project's own reports across the
-# hierarchy, then one whole sign-off run at a time, the partitions first
-# since the top takes their power from their own runs.
+# The layout of each level and the 978 MHz revision's ECO, then the
+# project's own reports across the hierarchy, then one whole sign-off run at
+# a time, the partitions first since the top takes their power from their
+# own runs, and the base before the revision.
 SIGNOFF_THREADS ?= 6
+SIGNOFF_CONFIGS := amo_bank amo_fop stoat_amo amo_bank_r978 amo_fop_r978 stoat_amo_r978
 
-.PHONY: results layouts reports signoff-runs
+.PHONY: signoff results layouts reports signoff-runs
 
+signoff: results
 results: layouts reports signoff-runs
 
 layouts:
@@ -17,6 +20,7 @@ layouts:
 	$(MAKE) --no-print-directory final-amo_fop views-amo_fop
 	$(MAKE) --no-print-directory place-stoat_amo
 	$(MAKE) --no-print-directory final-stoat_amo
+	$(MAKE) --no-print-directory eco
 
 reports:
 	$(MAKE) --no-print-directory sim
@@ -25,11 +29,13 @@ reports:
 	$(MAKE) --no-print-directory xcheck xcheck-broken
 	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),scan-flush-$(level) scan-flush-broken-$(level))
 	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),equiv-routed-$(level))
+	$(MAKE) --no-print-directory eco-flat-timing
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),equiv-r978-$(level))
 
 signoff-runs:
 	mkdir -p $(BUILD)/signoff
-	for level in amo_bank amo_fop stoat_amo; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$$level \
-	    > $(BUILD)/signoff/$$level.log 2>&1; \
-	  tail -n 1 $(BUILD)/signoff/$$level.log; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$$config \
+	    > $(BUILD)/signoff/$$config.log 2>&1; \
+	  tail -n 1 $(BUILD)/signoff/$$config.log; \
 	done
