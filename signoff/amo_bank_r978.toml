@@ -16,6 +16,13 @@ start = "build/amo_bank/final/final.def"
 keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "Stoat-AMO requirements, Late change: outlines, pins, SRAM placement, power grid and RTL stay frozen"
 
+# At most 5% of the instances resized, swapped, added or moved in the
+# revision (Stoat-AMO requirements, Late change).
+[[goal]]
+figure = "eco_changed_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max = 0.05
+
 # ---- modes ----------------------------------------------------------------
 # The fabric clock at 978 MHz, 1022.5 ps; scan shift stays at 100 MHz.
 [[mode]]
