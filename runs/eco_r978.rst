@@ -133,9 +133,12 @@ Checks run
 - ``make equiv-r978-LEVEL``: each level's r978 netlist is EQUIVALENT to the
   RTL (scan_en held at 0, scan outputs left out; the top with its
   partitions as boxes), at 09:50 UTC.
-- ``signoff run signoff/amo_bank_r978.toml --only frozen``: 7 of 7 items
-  pass (logic, placement, clock tree, ports, pins, pin order, outline of the
-  base's DEF).
+- ``signoff run signoff/amo_bank_r978.toml --only
+  frozen,slack,sdc,electrical,clocks`` at ``3a9fd5d`` (09:44 to 10:08 UTC,
+  4 cores): all five pass. frozen 7 of 7 (logic, placement, clock tree,
+  ports, pins, pin order, outline of the base's DEF), slack 36 of 36, sdc
+  20 of 20, electrical 13 of 13, clocks 10 of 10. The sign-off's figures:
+  setup +4.7 ps, hold +1.9 ps, at 1.0225 ns.
 
 Not yet run: the whole sign-off of each level's r978 configuration
 (``signoff/LEVEL_r978.toml``), which the revision needs before hand-off.
