@@ -139,6 +139,11 @@ Checks run
   ports, pins, pin order, outline of the base's DEF), slack 36 of 36, sdc
   20 of 20, electrical 13 of 13, clocks 10 of 10. The sign-off's figures:
   setup +4.7 ps, hold +1.9 ps, at 1.0225 ns.
+- ``signoff run signoff/amo_fop_r978.toml --only
+  frozen,placement,goals,slack,sdc,electrical,clocks`` at ``4d2e448`` (10:29
+  to 10:48 UTC, 4 cores): all seven pass, frozen 7 of 7, slack 36 of 36,
+  sdc 20 of 20, and the goal of at most 5% changed instances (0.17%). The
+  sign-off's figures: setup +19.7 ps, hold +6.5 ps.
 
 Not yet run: the whole sign-off of each level's r978 configuration
 (``signoff/LEVEL_r978.toml``), which the revision needs before hand-off.
