@@ -756,7 +756,10 @@ says otherwise. A figure is printed as ``FIGURE name value``.
      - sustained mixed load, latency probes
      - R1
    * - ``+test=isolation``
-     - victim domain alone, then beside a domain that hammers one lock
+     - victim domain alone, then beside a domain that hammers one lock;
+       scheduler weights; single requests of two domains answered within
+       100 cycles while six domains keep bank 0 granting every cycle
+       (refill turns)
      - R5
    * - ``+test=opcodes``
      - every opcode and error answer, CAS128 match and mismatch,

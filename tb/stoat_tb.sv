@@ -1325,6 +1325,121 @@ module stoat_tb;
     configure(6, 16, 1, 1000);
   endtask
 
+  // Refill turns: domains 0 to 5 fill their bank 0 queues while the LLC withholds its credits,
+  // and keep them nearly full after it lets go, so the bank grants one request per cycle and
+  // a head refill is due in every cycle. Domains 6 and 7 then send single requests to the
+  // same bank, which wait in their queues for a refill into an empty head. A refill takes 4
+  // cycles, and the scheduler then serves the domain in its round-robin turn (Stoat-AMO
+  // specification, Bank, Head buffers and Scheduler). So each is answered within
+  // REFILL_TURN_LIMIT cycles, while the other domains are still busy. The limit covers the
+  // request and answer paths, the refill, one turn behind six domains and the LLC round trip.
+  localparam int REFILL_FILL_CYCLES  = 300;
+  localparam int REFILL_FLOOD_OPEN   = 14;
+  localparam int REFILL_LATE_COUNT   = 6;
+  localparam int REFILL_LATE_GAP     = 80;
+  localparam int REFILL_TAIL_CYCLES  = 200;
+  localparam int REFILL_TURN_LIMIT   = 100;
+
+  bit     refill_flood_on;
+  Request refill_flood [$];
+
+  // Keep one domain's bank 0 queue nearly full, below its limit of 16
+  task automatic refill_flood_sender(input int domain);
+    Request open [$];
+    int i;
+    i = 0;
+    while (refill_flood_on) begin
+      for (int j = open.size() - 1; j >= 0; j--)
+        if (open[j].answered)
+          open.delete(j);
+      if (open.size() < REFILL_FLOOD_OPEN && send_queue[domain % 2].size() < 2) begin
+        Request r;
+        logic [37:0] line;
+        line = pick_line(domain, 0, i % 16, (i / 16) % 2, 24'h560000 + domain * 4096 + i);
+        r = make(OP_ADD + (i % 9), domain, core_of(domain, i), word_address(line, i % 8), random_operand());
+        expect_status(r, ST_OK);
+        send(r, domain % 2);
+        open.push_back(r);
+        refill_flood.push_back(r);
+        i++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic refill_turns();
+    Request late [$];
+    int worst;
+    int flood_in_span;
+    longint span_start;
+    longint span_end;
+    neighbours_fast();
+    settle(0);
+    refill_flood.delete();
+    refill_flood_on = 1;
+    fork
+      refill_flood_sender(0);
+      refill_flood_sender(1);
+      refill_flood_sender(2);
+      refill_flood_sender(3);
+      refill_flood_sender(4);
+      refill_flood_sender(5);
+      begin
+        // Fill the queues behind withheld LLC credits, then let the bank run
+        llc_hold[0] = 1;
+        llc_hold[1] = 1;
+        wait_cycles(REFILL_FILL_CYCLES);
+        llc_hold[0] = 0;
+        llc_hold[1] = 0;
+        wait_cycles(50);
+
+        // Single requests of domains 6 and 7 in turn, each into an empty head
+        for (int k = 0; k < REFILL_LATE_COUNT; k++) begin
+          Request r;
+          int domain;
+          domain = 6 + k % 2;
+          r = make(OP_ADD + k, domain, core_of(domain, k), word_address(pick_line(domain, 0, 4 + k, k % 2, 24'h561000 + k), k),
+                   random_operand());
+          expect_status(r, ST_OK);
+          send(r, k % 2);
+          late.push_back(r);
+          wait_cycles(REFILL_LATE_GAP);
+        end
+        wait_cycles(REFILL_TAIL_CYCLES);
+        refill_flood_on = 0;
+      end
+    join
+    wait_all(late, 4000);
+    wait_all(refill_flood, 4000);
+
+    // Each late request within its turn, while the flood kept the bank at one grant per cycle
+    worst = 0;
+    span_start = late[0].arrival_cycle;
+    span_end = late[0].answer_cycle;
+    foreach (late[k]) begin
+      int waited;
+      if (!late[k].answered)
+        continue;
+      waited = int'(late[k].answer_cycle - late[k].arrival_cycle);
+      if (waited > worst)
+        worst = waited;
+      if (late[k].answer_cycle > span_end)
+        span_end = late[k].answer_cycle;
+      if (waited > REFILL_TURN_LIMIT)
+        report_error(cycle, $sformatf("refill turns: domain %0d request answered %0d cycles after its arrival in a busy bank 0, the round robin allows %0d: %s",
+                                      late[k].domain, waited, REFILL_TURN_LIMIT, late[k].describe()));
+    end
+    flood_in_span = 0;
+    foreach (refill_flood[i])
+      if (refill_flood[i].answered && refill_flood[i].answer_cycle >= span_start && refill_flood[i].answer_cycle <= span_end)
+        flood_in_span++;
+    if (real'(flood_in_span) < 0.8 * real'(span_end - span_start))
+      report_error(cycle, $sformatf("refill turns: domains 0 to 5 took only %0d grants in %0d cycles, the bank was not kept busy",
+                                    flood_in_span, span_end - span_start));
+    case_passed("refill turns", $sformatf("domains 6 and 7 answered within %0d cycles (worst %0d) beside domains 0 to 5 at %0.3f grants per cycle in bank 0",
+                                          REFILL_TURN_LIMIT, worst, real'(flood_in_span) / real'(span_end - span_start)));
+  endtask
+
   task automatic test_isolation();
     real alone;
     real hammered;
@@ -1379,6 +1494,7 @@ module stoat_tb;
                                      (spacing_even < spacing_weighted) ? spacing_even : spacing_weighted, share_even, share_weighted, share_bank0));
     case_passed("5", $sformatf("victim %0.4f OK answers per cycle alone, %0.4f beside a domain hammering one lock, on lane 0 then lane 1",
                                alone, hammered));
+    refill_turns();
   endtask
 
   // ------------------------------------------------------------------
