@@ -19,3 +19,25 @@ amo_fop,setup_slack_ns,0.062833
 amo_fop,synth_cells,32266
 amo_fop,timed_endpoints,50928
 amo_fop,wire_length_um,277171
+stoat_amo,bench_barrier_alternating_rpc,0.5006
+stoat_amo,bench_barrier_cached_rpc,1
+stoat_amo,bench_llc_to_rsp_cycles,5
+stoat_amo,bench_release_to_grant_cycles,1
+stoat_amo,bench_req_per_cycle,2
+stoat_amo,bench_req_to_llc_cycles,9
+stoat_amo,bench_victim_alone_rpc,1
+stoat_amo,bench_victim_hammer_rpc,1.0005
+stoat_amo,cell_area_um2,9113
+stoat_amo,core_area_um2,81799.2
+stoat_amo,die_area_um2,84350.3
+stoat_amo,excepted_endpoints,58
+stoat_amo,exceptions,8
+stoat_amo,hold_slack_ns,0.014746
+stoat_amo,max_delays_ns,11.0718
+stoat_amo,period_ns,1.0718
+stoat_amo,power_mw,15.8299
+stoat_amo,setup_slack_ns,0.074532
+stoat_amo,synth_cells,32774
+stoat_amo,timed_endpoints,53153
+stoat_amo,victim_ratio,1.0005
+stoat_amo,wire_length_um,464597

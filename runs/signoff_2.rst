@@ -1,0 +1,33 @@
+Second whole sign-off runs
+==========================
+
+Each level was judged again by one whole ``signoff run`` in both modes,
+with ``--record``, one run at a time on the machine, from a worktree checked
+out at the commit named (its ``build/`` the main build). The partitions
+stand on layout L2, the top on L3 (``layout_1.rst``), all on the frozen RTL.
+The excerpts in ``runs/signoff/`` come from ``scripts/signoff_excerpt.py``;
+``runs/signoff.csv`` holds the figures that each run recorded.
+
+===========  ==============================  =========  ===============================
+Level        Sources and layout              Verdict    Excerpt
+===========  ==============================  =========  ===============================
+stoat_amo    ``fb745e8``, layout L3          FAIL       ``signoff/stoat_amo_2.txt``
+===========  ==============================  =========  ===============================
+
+stoat_amo
+---------
+
+The run started at 09:12 UTC with 3 cores and ended at 12:30 UTC (11,902 s
+to its last check). 28 of 29 judged checks passed, among them slack in both
+modes at SS, TT and FF (setup +74.5 ps, hold +14.7 ps), clocks (latency
+355.0 ps, skew 30.1 ps), sdc, constrained, exceptions, DRC (178 of the die's
+888 windows, none over the stock rules), LVS, routing, the bench, gate
+simulation (24 of 24), coverage (100% of lines and branches) and mutants
+(26 of 30, 16 of 20). Power is 15.8 mW at TT.
+
+One check failed:
+
+- levels: neither partition had a passing whole run of its own on this GDS.
+  Their runs on L1 had failed (``signoff_1.rst``), and the L2 runs had not
+  been made yet. The check needs each partition's run to pass first, so the
+  top's whole run is to be repeated after them.
