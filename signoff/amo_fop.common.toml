@@ -125,3 +125,23 @@ modes = ["shift"]
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 against = "mean"
+
+# ---- partition bench ------------------------------------------------------
+# The top's bench never drives this partition at its own pins. This bench holds
+# its response port to the CAS128 pair rule with one free credit, and sends
+# CAS128 and fetch-ops back to back on both lanes (specification, Response
+# merge and Crossbars). The design's files and macro models come first.
+[[extra_bench]]
+top = "amo_fop_tb"
+files = ["model/stoat_model.sv", "tb/amo_fop_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+seed=1",
+  "+seed=2",
+  "+seed=3",
+  "+seed=4",
+  "+seed=5",
+  "+seed=6",
+  "+seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+  "+seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+]

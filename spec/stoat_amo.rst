@@ -590,10 +590,13 @@ so it is in the merge in the next cycle, and the two flits leave in
 consecutive cycles. The merge therefore never looks at the lane's input in the
 cycle it arrives. The testbench's model fails any run in which a CAS128
 answer's second flit does not leave the mesh port in the cycle after its
-first. The bench sees only the top's ports, so it does not hold ``u_fop``'s
-own port to the rule. In a trial with the rule taken out of ``u_fop``, the
-credits, ordering, opcodes and random runs all still passed, so no bench
-run shows the rule broken.
+first. The top's bench sees only the top's ports, so it does not hold
+``u_fop``'s own port to the rule: in a trial with the rule taken out of
+``u_fop``, all its runs still passed. The partition bench
+(``tb/amo_fop_tb.sv``) drives ``amo_fop`` at its own pins, keeps exactly
+one response credit free for spells, and fails any CAS128 answer whose
+first flit leaves with fewer than two credits or whose second flit does not
+follow in the next cycle; it fails with the rule taken out.
 
 Cycle plan
 ==========
@@ -864,6 +867,16 @@ The isolation run's LLC model and credits behave as in the workload run.
 
 Release run. The measurement is made with no other traffic on that lane and
 with the mesh holding response credits.
+
+Partition bench. ``tb/amo_fop_tb.sv`` tests ``amo_fop`` alone, at the pins
+that the top never drives freely: both lanes' inputs at the credit rate with
+CAS128 heads back to back, the LLC side with latency from 1 to 20 cycles and
+withheld credits, and the response side with spells of one free credit. It
+checks every answer flit, LLC read, write-back beat and release against the
+reference model's arithmetic and word store, and the CAS128 pair rule at
+the partition's response port. It runs with eight seeds, two of them from
+random register states. The sign-off of ``amo_fop`` counts it for coverage
+and mutants as an extra bench, which a release does not count.
 
 Sizes
 =====
