@@ -1,4 +1,24 @@
 name,figure,value
+amo_bank,bench_barrier_alternating_rpc,0.5006
+amo_bank,bench_barrier_cached_rpc,1
+amo_bank,bench_llc_to_rsp_cycles,5
+amo_bank,bench_release_to_grant_cycles,1
+amo_bank,bench_req_per_cycle,2
+amo_bank,bench_req_to_llc_cycles,9
+amo_bank,bench_victim_alone_rpc,1
+amo_bank,bench_victim_hammer_rpc,1.0005
+amo_bank,cell_area_um2,3985.59
+amo_bank,core_area_um2,9626.3
+amo_bank,die_area_um2,9893.87
+amo_bank,excepted_endpoints,0
+amo_bank,exceptions,4
+amo_bank,hold_slack_ns,0.001911
+amo_bank,period_ns,1.0718
+amo_bank,power_mw,32.3234
+amo_bank,setup_slack_ns,0.045452
+amo_bank,synth_cells,22490
+amo_bank,timed_endpoints,21754
+amo_bank,wire_length_um,190873
 amo_fop,bench_barrier_alternating_rpc,0.5006
 amo_fop,bench_barrier_cached_rpc,1
 amo_fop,bench_llc_to_rsp_cycles,5

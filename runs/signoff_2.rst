@@ -11,8 +11,21 @@ The excerpts in ``runs/signoff/`` come from ``scripts/signoff_excerpt.py``;
 ===========  ==============================  =========  ===============================
 Level        Sources and layout              Verdict    Excerpt
 ===========  ==============================  =========  ===============================
+amo_bank     ``7174132``, layout L2          PASS       ``signoff/amo_bank_2.txt``
 stoat_amo    ``fb745e8``, layout L3          FAIL       ``signoff/stoat_amo_2.txt``
 ===========  ==============================  =========  ===============================
+
+amo_bank
+--------
+
+SIGNOFF PASS. The run started at 12:30 UTC with 8 cores and ended at 13:06
+UTC. All 27 judged checks passed: slack in both modes at SS, TT and FF
+(setup +45.5 ps on ``bout_flit[79]``, hold +1.9 ps at FF from the
+``cfg_watchdog`` inputs), clocks (latency 231.7 ps, skew 25.6 ps), DRC,
+LVS, equivalence and the RTL match, crossings, gate simulation (24 of 24),
+coverage (100% of lines and branches) and mutants (26 of 30 over all, 17 of
+20 in control, on the bench with the refill-turns case). Power is 32.3 mW
+at TT for the instance that the top's workload drives hardest.
 
 stoat_amo
 ---------
