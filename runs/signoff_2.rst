@@ -12,6 +12,7 @@ The excerpts in ``runs/signoff/`` come from ``scripts/signoff_excerpt.py``;
 Level        Sources and layout              Verdict    Excerpt
 ===========  ==============================  =========  ===============================
 amo_bank     ``7174132``, layout L2          PASS       ``signoff/amo_bank_2.txt``
+amo_fop      ``f1e6dbc``, layout L2          PASS       ``signoff/amo_fop_2.txt``
 stoat_amo    ``fb745e8``, layout L3          FAIL       ``signoff/stoat_amo_2.txt``
 ===========  ==============================  =========  ===============================
 
@@ -26,6 +27,18 @@ LVS, equivalence and the RTL match, crossings, gate simulation (24 of 24),
 coverage (100% of lines and branches) and mutants (26 of 30 over all, 17 of
 20 in control, on the bench with the refill-turns case). Power is 32.3 mW
 at TT for the instance that the top's workload drives hardest.
+
+amo_fop
+-------
+
+SIGNOFF PASS. The run started at 13:07 UTC with 8 cores and ended at 13:32
+UTC. All 27 judged checks passed: slack in both modes at SS, TT and FF
+(setup +53.9 ps into a ``lin1`` input register, hold +6.5 ps at FF on a scan
+path), clocks (latency 230.4 ps, skew 25.1 ps), DRC, LVS, equivalence,
+gate simulation (24 of 24), coverage (100%) and mutants (26 of 30, 15 of
+20, counting the partition bench ``tb/amo_fop_tb.sv``; the top's bench alone
+catches 25 and 14, which a release would count). The electrical fault of
+L1 (an unbuffered scan output) is gone.
 
 stoat_amo
 ---------
