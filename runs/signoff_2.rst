@@ -55,5 +55,6 @@ One check failed:
 
 - levels: neither partition had a passing whole run of its own on this GDS.
   Their runs on L1 had failed (``signoff_1.rst``), and the L2 runs had not
-  been made yet. The check needs each partition's run to pass first, so the
-  top's whole run is to be repeated after them.
+  been made yet. After both passed, ``signoff run signoff/stoat_amo.toml
+  --only levels`` at ``ffa1541`` passed 2 of 2. The top's whole run is to be
+  made again for a verdict; it was not, within this record.
