@@ -23,6 +23,10 @@ figure = "eco_changed_share"
 value = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max = 0.05
 
+# The power workload runs the bench at the revision's period.
+[power]
+workload = "test=workload +period_ns=1.0225"
+
 # ---- modes ----------------------------------------------------------------
 # The fabric clock at 978 MHz, 1022.5 ps; scan shift stays at 100 MHz.
 [[mode]]
