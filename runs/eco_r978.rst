@@ -145,5 +145,18 @@ Checks run
   sdc 20 of 20, and the goal of at most 5% changed instances (0.17%). The
   sign-off's figures: setup +19.7 ps, hold +6.5 ps.
 
-Not yet run: the whole sign-off of each level's r978 configuration
-(``signoff/LEVEL_r978.toml``), which the revision needs before hand-off.
+Whole sign-off runs of the revision
+-----------------------------------
+
+``amo_bank_r978`` (sources ``ffa1541``, 13:33 to 14:03 UTC, 8 cores,
+excerpt ``signoff/amo_bank_r978_1.txt``): 27 checks passed, among them
+frozen, the 5% goal, slack in both modes at three corners (setup +4.7 ps,
+hold +1.9 ps), clocks, sdc, DRC, LVS, gate simulation (24 of 24), coverage
+and mutants (26 of 30, 17 of 20). Two failed: power, because the workload
+ran the bench at the base's 1.072 ns while mode ``func`` signs off
+1.0225 ns, and IR drop, which needs that power. ``37cf0de`` gives each r978
+configuration ``power.workload = "test=workload +period_ns=1.0225"``.
+
+The fetch-op partition's and the top's whole r978 runs had not been made
+when this record was written; the top's needs both partitions' runs to
+pass first.

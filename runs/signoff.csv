@@ -19,6 +19,26 @@ amo_bank,setup_slack_ns,0.045452
 amo_bank,synth_cells,22490
 amo_bank,timed_endpoints,21754
 amo_bank,wire_length_um,190873
+amo_bank_r978,bench_barrier_alternating_rpc,0.5006
+amo_bank_r978,bench_barrier_cached_rpc,1
+amo_bank_r978,bench_llc_to_rsp_cycles,5
+amo_bank_r978,bench_release_to_grant_cycles,1
+amo_bank_r978,bench_req_per_cycle,2
+amo_bank_r978,bench_req_to_llc_cycles,9
+amo_bank_r978,bench_victim_alone_rpc,1
+amo_bank_r978,bench_victim_hammer_rpc,1.0005
+amo_bank_r978,cell_area_um2,3985.59
+amo_bank_r978,core_area_um2,9626.3
+amo_bank_r978,die_area_um2,9893.87
+amo_bank_r978,eco_changed_share,0.00476545
+amo_bank_r978,excepted_endpoints,0
+amo_bank_r978,exceptions,4
+amo_bank_r978,hold_slack_ns,0.001911
+amo_bank_r978,period_ns,1.0225
+amo_bank_r978,setup_slack_ns,0.004668
+amo_bank_r978,synth_cells,22490
+amo_bank_r978,timed_endpoints,21754
+amo_bank_r978,wire_length_um,190873
 amo_fop,bench_barrier_alternating_rpc,0.5006
 amo_fop,bench_barrier_cached_rpc,1
 amo_fop,bench_llc_to_rsp_cycles,5
