@@ -155,7 +155,10 @@ hold +1.9 ps), clocks, sdc, DRC, LVS, gate simulation (24 of 24), coverage
 and mutants (26 of 30, 17 of 20). Two failed: power, because the workload
 ran the bench at the base's 1.072 ns while mode ``func`` signs off
 1.0225 ns, and IR drop, which needs that power. ``37cf0de`` gives each r978
-configuration ``power.workload = "test=workload +period_ns=1.0225"``.
+configuration ``power.workload = "test=workload +period_ns=1.0225"``; a
+run of ``--only power,ir`` on the bank's r978 configuration at
+``e92579c`` then passed both (power 33.6 mW, 2 of 2 IR items). The whole
+run was not repeated.
 
 The fetch-op partition's and the top's whole r978 runs had not been made
 when this record was written; the top's needs both partitions' runs to
