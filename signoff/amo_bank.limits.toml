@@ -27,3 +27,11 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# ---- outline (set at RTL freeze) -------------------------------------------
+# Utilization 52% (Targets) of the routed bank's cells, taps and SRAMs
+# (5,156 um2 in layout L2) gives a core of 9,915 um2; with the 0.54 um ring
+# round the core, the die is about 10,180 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 10200

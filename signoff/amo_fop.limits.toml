@@ -3,7 +3,7 @@
 # The partition's port budgets follow the top's budget split and are the project's own.
 kind = "block"
 kit = "asap7"
-cells = 40000                 # ceiling: twice the partition's estimate of 2,0000 cells
+cells = 40000                 # ceiling: twice the partition's estimate of 20,000 cells
 
 [limits]
 ir_drop_pct = 2.5             # static drop per rail
@@ -28,3 +28,11 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# ---- outline (set at RTL freeze) -------------------------------------------
+# Utilization 54% (Targets) of the routed partition's cells, taps and SRAMs
+# (8,975 um2 in layout L2) gives a core of 16,621 um2; with the 0.54 um ring
+# round the core, the die is about 16,940 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 17000

@@ -115,3 +115,18 @@ max = 6
 [[goal]]
 figure = "bench_release_to_grant_cycles"
 max = 1
+
+# ---- outline (set at RTL freeze) -------------------------------------------
+# Four banks and the fetch-op partition at their utilization outlines
+# (4 x 10,200 + 17,000 um2) and the top's own strips, channels and ring
+# (29,070 um2 in layout L3, plain channels at most 12 um) give about
+# 86,870 um2. The top is a rectangle of about 1.5:1 (Targets, Outline).
+[[goal]]
+figure = "die_area_um2"
+max = 87000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.4
+max = 1.6
