@@ -6,7 +6,8 @@
 Reads RUN/report.json, which the sign-off writes into its --out folder.
 Writes to standard output, or to --out: the verdict, every check that did
 not pass with its first failing items, the setup and hold items of each mode and
-corner, and the main figures. Exits 2 when the report is missing or lacks a
+corner, the mutant and coverage notes, the goal items, and the main
+figures. Exits 2 when the report is missing or lacks a
 section that the excerpt needs.
 """
 
@@ -19,7 +20,7 @@ FIGURES = [
     "setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns",
     "synth_cells", "placed_cells", "registers", "utilisation_pct", "power_mw", "ir_drop_pct",
     "lines_percent", "branches_percent", "mutants_percent", "control_mutants_percent",
-    "drc_violations", "router_violations", "bench_req_per_cycle", "bench_victim_hammer_rpc",
+    "drc_violations", "router_violations", "die_area_um2", "core_area_um2", "cell_area_um2", "bench_req_per_cycle", "bench_victim_hammer_rpc",
     "bench_req_to_llc_cycles", "bench_llc_to_rsp_cycles", "bench_release_to_grant_cycles",
 ]
 SHOWN_ITEMS = 4
@@ -71,6 +72,17 @@ def main():
     for item in checks["slack"].get("items", []):
         if item.get("name", "").startswith(SLACK_KINDS):
             lines.append(f"    {item['status']} {item['name']}: {item.get('text', '')}")
+
+    # Mutant and coverage notes: survivors, and what a release would count
+    for name in ("mutants", "coverage"):
+        for note in checks.get(name, {}).get("notes", []):
+            lines.append(f"{name} note: {note[:300]}")
+
+    # Goals of the locked limits, such as the outline, passed or not
+    if "goals" in checks:
+        lines.append("goal items:")
+        for item in checks["goals"].get("items", []):
+            lines.append(f"    {item.get('status')} {item.get('name')}: {item.get('text', '')[:200]}")
 
     # Main figures
     lines.append("figures:")
