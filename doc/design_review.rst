@@ -87,7 +87,10 @@ passed and the commit of the run.
        a barrier sweep before the first barrier operation (Reset, Clock
        gating, Barrier unit).
      - ``+test=reset``, gate-level runs from random starts
-     - passed: ``reset`` case L3 (f9d9140); gate-level runs open
+     - passed: ``reset`` case L3 (f9d9140). Gate-level runs passed: the
+       sign-off's ``gatesim`` check runs the bench on the synthesized and
+       routed netlists from three random starts and from all ones, 24 of 24
+       at each level (whole runs at ``654fbe3``, ``runs/signoff_3.rst``)
    * - L4
      - Two same-cycle requests at 15 of 16 entries, or requests after a
        lowered limit, overrun the queue.
@@ -130,7 +133,11 @@ passed and the commit of the run.
      - Compare registered in cycle 5, loop and select in cycle 6, LLC read
        on the pins in cycle 9, the limit (Cycle plan).
      - run: placed timing of ``amo_bank``
-     - placed bank at f9d9140: valid bits to grant +60.0 ps at 1071.8 ps, +12.2 ps at 1022.5 ps, before repair (runs/placement.rst)
+     - passed at 933 MHz: the routed bank meets 1071.8 ps by +45.5 ps at SS
+       (whole run at ``654fbe3``, ``runs/signoff_3.rst``). At 1022.5 ps the
+       base missed by 10.1 ps, and ECO round E1 (SLVT twins, no moves) meets
+       it by +5.3 ps (``runs/eco_r978.rst``); the revision's whole run is
+       open
    * - B4
      - A partition and the top that each pass 2.5% static IR drop can drop up
        to 5% end to end.
@@ -204,3 +211,29 @@ passed and the commit of the run.
        answers ERROR (Barriers).
      - ``+test=barrier``, ``+test=opcodes``
      - passed: ``barrier`` case 6 (f9d9140)
+   * - W1
+     - The LLC's round trip is not given by the requirements. Above 10
+       cycles a fetch-op lane's command queue (16 places, one per open read)
+       fills, and one fetch-op per cycle per lane (two in all) no longer
+       holds: a lane then keeps 16 / (6 + round trip) per cycle, 0.94 at
+       11 cycles. The in-flight
+       entries 16 to 31 of each lane are never used.
+     - medium
+     - None in this release. The integration notes give the LLC's designer
+       the 10-cycle round trip (Sizing).
+     - ``+test=workload`` (2.0000 per cycle at the bench's LLC round trip)
+     - open: a known weakness, listed in the README
+   * - W2
+     - The bank's hold at FF is +1.9 ps, on its ``cfg_watchdog`` inputs
+       against its own input budget (minimum input delay 0 ps from the mean
+       clock arrival).
+     - low
+     - None needed: the budget assumes data that changes at the clock edge,
+       which no source at the top does (the configuration registers in
+       ``u_ing`` and 175 um of wire come first).
+     - flat timing at FF (``runs/flat_timing.rst``), sign-off ``slack``
+     - passed: +1.9 ps in the bank's own run (``654fbe3``); flat at FF,
+       mode ``func``, these inputs hold by +69.6 ps (``u_bank3``) to
+       +131.3 ps (``u_bank0``) from ``u_ing.u_config`` (layouts L2 and L3,
+       ``runs/flat_timing.rst``). The budget is right and safe by about
+       68 ps.
