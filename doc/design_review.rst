@@ -231,9 +231,9 @@ passed and the commit of the run.
      - None needed: the budget assumes data that changes at the clock edge,
        which no source at the top does (the configuration registers in
        ``u_ing`` and 175 um of wire come first).
-     - flat timing at FF (``runs/flat_timing.rst``), sign-off ``slack``
+     - ``make flat-hold-inputs``, sign-off ``slack``
      - passed: +1.9 ps in the bank's own run (``654fbe3``); flat at FF,
        mode ``func``, these inputs hold by +69.6 ps (``u_bank3``) to
        +131.3 ps (``u_bank0``) from ``u_ing.u_config`` (layouts L2 and L3,
-       ``runs/flat_timing.rst``). The budget is right and safe by about
+       ``make flat-hold-inputs`` at ``e1b9183``). The budget is right and safe by about
        68 ps.

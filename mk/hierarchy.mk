@@ -68,3 +68,13 @@ clock-report-check:
 	  if [ $$status -ne $$want ]; then echo "clock-report-check: $$name exited $$status, not $$want"; exit 1; fi; \
 	  echo "clock-report-check: $$name exited $$status as it should"; \
 	done
+
+# Flat hold at FF into the banks' cfg_watchdog registers (design review, W2)
+.PHONY: flat-hold-inputs
+flat-hold-inputs:
+	@mkdir -p $(FLAT_DIR)
+	CORNER=FF STOAT_MODE=func CLOCK_PERIOD_PS=1071.8 BUILD=$(BUILD) ROUTE_WORK=$(ROUTE_WORK) \
+	  STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CLOCK_DUMP=$(FLAT_DIR)/clock_hold_inputs_FF.txt \
+	  $(PNR_SCRIPT) flow/flat_hold_inputs.tcl > $(FLAT_DIR)/hold_inputs_FF.log 2>&1 \
+	  || { tail -n 5 $(FLAT_DIR)/hold_inputs_FF.log; exit 1; }
+	@grep -E '^(Endpoint|Startpoint)|slack' $(FLAT_DIR)/hold_inputs_FF.log
