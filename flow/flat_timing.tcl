@@ -14,6 +14,8 @@
 # to CLOCK_DUMP the clock arrival (early, late) at every register clock pin,
 # both clock pins of every SRAM and each partition's clk pin, with its level,
 # and the launch and capture clock pins of each timed register path.
+# flow/flat_paths.tcl sources it with ::flat_read_only set, to stop once the
+# design and its constraints are read.
 
 set corner $::env(CORNER)
 set top_level stoat_amo
@@ -120,6 +122,12 @@ proc level_of {name} {
     }
   }
   return $::top_level
+}
+
+# Stop once the design is read when flow/flat_paths.tcl sources this file
+# for its path reports, which then time the same session.
+if {[info exists ::flat_read_only] && $::flat_read_only} {
+  return
 }
 
 # Describe the worst path of a search, or nothing
