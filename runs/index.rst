@@ -223,3 +223,68 @@ revision's first ECO round, slacks at 1022.5 ps with the revision's
 constraints) in ``eco_r978.rst``, cell counts of both syntheses in
 ``cell_counts.rst``. DRC is the router's own check; the
 sign-off's runs stand in ``signoff_1.rst``.
+
+Sign-off and analysis runs
+--------------------------
+
+One line for each whole sign-off run, and each analysis run that decided
+something. Verdicts are the last line of ``signoff run``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 14 16 50
+
+   * - Run
+     - Commit
+     - Level, layout
+     - Verdict
+     - What it decided, record
+   * - S1
+     - ``1d82ed9``, ``43a890c``, ``0f4197e``
+     - each, L1 and L3
+     - FAIL
+     - first whole runs: the faults fixed for L2 (``signoff_1.rst``)
+   * - S2
+     - ``7174132``
+     - amo_bank, L2
+     - PASS, 27 checks
+     - the bank signed off before the outline goals (``signoff_2.rst``)
+   * - S2
+     - ``f1e6dbc``
+     - amo_fop, L2
+     - PASS, 27 checks
+     - as for the bank; mutant bar met only with the partition bench
+   * - S2
+     - ``fb745e8``
+     - stoat_amo, L3
+     - FAIL, 28 of 29
+     - only ``levels`` failed, before the partitions had passed; passes alone
+       at ``ffa1541``
+   * - S2-r978
+     - ``ffa1541``
+     - amo_bank_r978, E1
+     - FAIL, 27 pass
+     - power and IR ran the workload at the base period; fixed in
+       ``37cf0de``, both pass alone (``eco_r978.rst``)
+   * - S3
+     - ``654fbe3``
+     - amo_bank, L2
+     - PASS, 28 checks
+     - signed off on the lock with the outline goals (``signoff_3.rst``)
+   * - S3
+     - ``654fbe3``
+     - amo_fop, L2
+     - PASS, 28 checks
+     - as for the bank
+   * - S3
+     - ``654fbe3``
+     - stoat_amo, L3
+     - running
+     - the top's verdict (``signoff_3.rst``)
+   * - H1
+     - ``6c54c41``
+     - flat, L2 and L3
+     - report
+     - ``make flat-hold-inputs``: the bank's ``cfg_watchdog`` inputs hold by
+       +69.6 ps or more at FF flat, against +1.9 ps from the bank's own
+       budget (``doc/design_review.rst``, W2)

@@ -1,0 +1,25 @@
+# Runs and commits of the handoff's files, read by scripts/handoff_collect.py and scripts/handoff_manifest.py
+#
+# One row for each revision, level and kind of file. Written by hand from the run records named in "record".
+# kind layout: GDS, final netlist, SPEF, the partitions' LEF and Liberty, the level's own timing reports, and
+#   the ECO round's change list and log (r978). commit is the commit of the flow that made them.
+# kind eco_script: the ECO round's script and make rules, copied at "commit" (level "all").
+# kind signoff: report.json, the log, the SDC as the sign-off read it and its worst paths, from one whole
+#   sign-off run. commit is the commit of the sources that the run judged. report_sha256 ties the run's
+#   report.json to the record: it was taken with sha256sum after its verdict, passed checks, end time and
+#   figures were found to equal the record and runs/signoff.csv. "none" means no report.json can be tied to
+#   the record, and the handoff fails on that row.
+revision,level,kind,run,commit,record,report_sha256
+base,amo_bank,layout,"L2, netlist from the RTL of f9d9140",ebde06d,runs/index.rst,
+base,amo_fop,layout,"L2, netlist from the RTL of aec1697",ebde06d,runs/index.rst,
+base,stoat_amo,layout,"L3, netlist from the RTL of 6e007a5",f90c396,runs/index.rst,
+base,amo_bank,signoff,"whole run, 2026-12-23 15:52 to 16:24 UTC, SIGNOFF PASS",654fbe3,runs/signoff_3.rst,50646ebcc668346b7087aeb463d2c69defd9fca21e5066e3e8208c40dad3fe57
+base,amo_fop,signoff,"whole run, 2026-12-23 16:25 to 17:00 UTC, SIGNOFF PASS",654fbe3,runs/signoff_3.rst,0661656be0fca3234a9b82752f08c983f4906dc59381c2f50d2fe84c8e3129eb
+base,stoat_amo,signoff,"whole run, 2026-12-23 09:12 to 12:30 UTC, SIGNOFF FAIL (levels)",fb745e8,runs/signoff_2.rst,33c78ff24b9af78d430af6883846b78c24b6283cc38ba52bb4ff36ca3931073c
+r978,amo_bank,layout,"E1, ECO round on L2; SPEF copied from L2, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
+r978,amo_fop,layout,"E1, ECO round on L2; SPEF copied from L2, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
+r978,stoat_amo,layout,"E1, ECO round on L3; SPEF copied from L3, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
+r978,all,eco_script,"E1, ECO round 2026-12-23 09:47 UTC",3a9fd5d,runs/eco_r978.rst,
+r978,amo_bank,signoff,"whole run, 2026-12-23 13:33 to 14:03 UTC, SIGNOFF FAIL (power, ir)",ffa1541,runs/eco_r978.rst,6a5c2960b7fe5d426b130159b73f4bb04f27615da576f60e836a024dd2ce1541
+r978,amo_fop,signoff,"whole run, not in the run records",not recorded,none,none
+r978,stoat_amo,signoff,"whole run, not made",not recorded,runs/eco_r978.rst,none

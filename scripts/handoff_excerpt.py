@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+# Handoff: timing summary of one revision, per level, mode and corner
+
+"""Write a short timing summary of one revision's handoff folder.
+
+Reads, in OUT, each level's own final timing reports (timing/LEVEL/func_PERIOD.txt
+and timing/LEVEL/shift.txt, written by flow/hooks/final_timing.tcl with the
+SS and FF corners loaded together) and each level's sign-off report
+(signoff/NAME.report.json), where present, and OUT/manifest.csv, whose
+failed provenance checks it repeats beside each sign-off figure. Writes to --summary: the worst
+setup and hold slack of each level, mode and corner from both sources, the
+setup and hold TNS, and the clock insertion at the level's flops, in ps.
+A report that is missing, or lacks a line that the summary needs, is named
+in the summary and makes the script exit 1.
+"""
+
+import argparse
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+LEVELS = ["stoat_amo", "amo_bank", "amo_fop"]
+PERIODS = {"base": "1071.8", "r978": "1022.5"}
+SUFFIXES = {"base": "", "r978": "_r978"}
+FREQUENCIES = {"base": "933 MHz", "r978": "978 MHz"}
+SLACK = re.compile(r"^slack: (setup|hold) (ss|ff) (-?[0-9.]+) ps$")
+TNS = re.compile(r"^tns (max|min) (-?[0-9.]+)$")
+TIMING = re.compile(r"^timing: (\S+) mode (\S+) at ([0-9.]+) ps$")
+CLOCK = re.compile(r"^clock: (ss|ff) flops (\d+) insertion mean ([0-9.]+) min [0-9.]+ max [0-9.]+ "
+                   r"late max ([0-9.]+) spread ([0-9.]+) ps$")
+ITEM_VALUE = re.compile(r"^(-?[0-9.eE+-]+) ns\b")
+
+
+def own_figures(path, level, mode):
+    """Return the figures of one own timing report, or raise ValueError naming what is missing."""
+    figures = {"slack": {}, "tns": {}, "clock": {}}
+    header = None
+    for line in path.read_text(errors="replace").splitlines():
+        if (match := TIMING.match(line)) is not None:
+            header = match.groups()
+        elif (match := SLACK.match(line)) is not None:
+            figures["slack"][(match.group(1), match.group(2))] = float(match.group(3))
+        elif (match := TNS.match(line)) is not None:
+            figures["tns"][match.group(1)] = float(match.group(2))
+        elif (match := CLOCK.match(line)) is not None:
+            figures["clock"][match.group(1)] = match.groups()[1:]
+    if header is None or header[0] != level or header[1] != mode:
+        raise ValueError(f"{path}: no 'timing: {level} mode {mode}' line")
+    figures["period"] = header[2]
+    for key in [("setup", "ss"), ("hold", "ss"), ("setup", "ff"), ("hold", "ff")]:
+        if key not in figures["slack"]:
+            raise ValueError(f"{path}: no 'slack: {key[0]} {key[1]}' line")
+    for key in ["max", "min"]:
+        if key not in figures["tns"]:
+            raise ValueError(f"{path}: no 'tns {key}' line")
+    for corner in ["ss", "ff"]:
+        if corner not in figures["clock"]:
+            raise ValueError(f"{path}: no 'clock: {corner} flops' line")
+    return figures
+
+
+def signoff_slacks(report, path):
+    """Return {(mode, corner): (setup ps, hold ps)} from a report's slack items, or raise ValueError."""
+    items = report.get("checks", {}).get("slack", {}).get("items")
+    if not items:
+        raise ValueError(f"{path}: no slack items")
+    worst = {}
+    for item in items:
+        kind, _, place = item["name"].partition("/")
+        side = {"setup": 0, "output_setup": 0, "hold": 1, "output_hold": 1}.get(kind)
+        if side is None:
+            continue
+        match = ITEM_VALUE.match(item.get("text", ""))
+        if match is None:
+            raise ValueError(f"{path}: cannot read item {item['name']}: {item.get('text')!r}")
+        mode, _, corner = place.partition("/")
+        value = float(match.group(1)) * 1000.0
+        pair = worst.setdefault((mode, corner), [None, None])
+        pair[side] = value if pair[side] is None else min(pair[side], value)
+    for key, pair in worst.items():
+        if None in pair:
+            raise ValueError(f"{path}: no {'setup' if pair[0] is None else 'hold'} item for {key[0]}/{key[1]}")
+    return worst
+
+
+def manifest_failures(path):
+    """Return {file: status} of the manifest's rows that failed, or {} without a manifest."""
+    if not path.is_file():
+        return {}
+    with open(path, newline="") as handle:
+        rows = csv.DictReader(line for line in handle if not line.startswith("#"))
+        return {row["file"]: row["status"] for row in rows if row["status"].startswith("FAIL")}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("revision", choices=sorted(PERIODS))
+    parser.add_argument("--out", type=Path, required=True, help="the revision's handoff folder")
+    parser.add_argument("--summary", type=Path, required=True)
+    args = parser.parse_args()
+
+    period = PERIODS[args.revision]
+    lines = [
+        f"# Timing summary of revision {args.revision} ({FREQUENCIES[args.revision]}, clk {period} ps in mode func, "
+        f"10000 ps in shift)",
+        "# Generated by scripts/handoff_excerpt.py (make handoff) from the handoff folder's timing/LEVEL/*.txt and",
+        "# signoff/*.report.json; do not edit. Each source's run and commit are in the manifest of this revision.",
+        "# All figures in ps. own: the level's final timing report, SS and FF loaded together; TNS is over both.",
+        "# signoff: the sign-off run, one corner a session; setup is the worse of setup and output setup, hold of",
+        "# hold and output hold.",
+        "",
+        f"{'level':<10} {'mode':<6} {'corner':<6} {'setup':>8} {'hold':>7} {'tns_setup':>9} {'tns_hold':>8}  source",
+    ]
+    clocks = [f"{'level':<10} {'mode':<6} {'corner':<6} {'flops':>6} {'mean':>7} {'latest':>7} {'spread':>6}  source"]
+    failed = []
+    provenance = manifest_failures(args.out / "manifest.csv")
+    for level in LEVELS:
+        for mode, name in [("func", f"func_{period}.txt"), ("shift", "shift.txt")]:
+            source = f"timing/{level}/{name}"
+            try:
+                figures = own_figures(args.out / source, level, mode)
+            except FileNotFoundError:
+                failed.append(f"{source}: missing")
+                lines.append(f"{level:<10} {mode:<6} {'-':<6} {'missing':>8} {'':>7} {'':>9} {'':>8}  own {source}")
+                continue
+            except (OSError, ValueError) as error:
+                failed.append(str(error))
+                lines.append(f"{level:<10} {mode:<6} {'-':<6} {'missing':>8} {'':>7} {'':>9} {'':>8}  own {source}")
+                continue
+            for corner in ["ss", "ff"]:
+                setup = figures["slack"][("setup", corner)]
+                hold = figures["slack"][("hold", corner)]
+                lines.append(f"{level:<10} {mode:<6} {corner.upper():<6} {setup:>+8.1f} {hold:>+7.1f} "
+                             f"{figures['tns']['max']:>9.1f} {figures['tns']['min']:>8.1f}  own {source}")
+                flops, mean, latest, spread = figures["clock"][corner]
+                clocks.append(f"{level:<10} {mode:<6} {corner.upper():<6} {flops:>6} {float(mean):>7.1f} "
+                              f"{float(latest):>7.1f} {float(spread):>6.1f}  own {source}")
+        source = f"signoff/{level}{SUFFIXES[args.revision]}.report.json"
+        try:
+            report = json.loads((args.out / source).read_text())
+            slacks = signoff_slacks(report, source)
+        except FileNotFoundError:
+            failed.append(f"{source}: missing")
+            lines.append(f"{level:<10} {'-':<6} {'-':<6} {'missing':>8} {'':>7} {'':>9} {'':>8}  signoff {source}")
+            continue
+        except (OSError, ValueError) as error:
+            failed.append(str(error))
+            lines.append(f"{level:<10} {'-':<6} {'-':<6} {'missing':>8} {'':>7} {'':>9} {'':>8}  signoff {source}")
+            continue
+        for mode in ["func", "shift"]:
+            for corner in ["SS", "TT", "FF"]:
+                if (mode, corner) not in slacks:
+                    failed.append(f"{source}: no slack items for {mode}/{corner}")
+                    continue
+                setup, hold = slacks[(mode, corner)]
+                note = "; not the recorded run, see the manifest" if source in provenance else ""
+                lines.append(f"{level:<10} {mode:<6} {corner:<6} {setup:>+8.1f} {hold:>+7.1f} {'':>9} {'':>8}  "
+                             f"signoff {source} ({report.get('verdict')}{note})")
+    lines += ["", "# Clock insertion at the level's own flops (flow/hooks/final_timing.tcl): flop count, mean and",
+              "# latest arrival from the level's clk pin, and the spread of the mean arrivals.", ""] + clocks
+    if failed:
+        lines += ["", "# Missing or unreadable:"] + [f"#   {reason}" for reason in failed]
+    args.summary.write_text("\n".join(lines) + "\n")
+    for reason in failed:
+        print(f"handoff_excerpt: {args.revision}: {reason}")
+    print(f"handoff_excerpt: {args.revision}: summary in {args.summary}"
+          + (f", {len(failed)} sources missing or unreadable" if failed else ""))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
