@@ -42,10 +42,20 @@ read_sdc $::env(STOAT_ROOT)/constraints/$level.sdc
 set_propagated_clock [all_clocks]
 
 # Set wire resistances
-# The platform gives M8 and M9 none; the extraction rules' figures stand in.
+# The platform gives M8 and M9 none; the extraction rules' figures stand in
+# for the parasitics. The grid takes the kit's sheet and cut resistances,
+# as the sign-off's drop analysis does (ohm a square, ohm a cut), with M8
+# and M9 at 0.401 ohm a square.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4E-03
 set_layer_rc -layer M9 -resistance 8.9E-03
+set kit_ohms {
+  M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8
+  M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
+}
+foreach {layer ohms} $kit_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # Set cell activity
 # No workload activity is read: every input toggles at IR_ACTIVITY per

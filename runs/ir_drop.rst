@@ -185,3 +185,48 @@ Open
 - The workload's activity replaces the assumed 0.1 once the sign-off's
   power check runs.
 - The sign-off's own ir check has not run on the top.
+
+The top's sign-off drop check (``654fbe3``)
+-------------------------------------------
+
+The top's whole sign-off run at ``654fbe3`` (``signoff_3.rst``) failed its
+``ir`` check: 3.74% on VDD and 4.25% on VSS, against 2.5%. It now draws
+each partition's power from that partition's own passing run (4 x 32.3 mW
+and 36.6 mW; 182 mW in all), which the run at ``fb745e8`` did not have
+(0.39%). What its files show (``build/signoff/stoat_amo/ir/``):
+
+- Each partition instance is one node of the analysis, at its centre
+  (``u_bank1`` at 152.712, 141.837 um; ``u_fop`` at 319.464, 115.917 um),
+  and the worst drop of each rail is at a bank's node: 26.2 mV on VDD,
+  29.8 mV on VSS.
+- The top's own cells drop at most 4.4 mV on VDD and 8.2 mV on VSS. In
+  the channels beside ``u_bank1`` the drop is highest opposite the bank's
+  centre (3.4 and 8.2 mV) and falls under 1 mV 50 um either side: the
+  pattern of one point load, not of a bank fed over its width. The top
+  joins each bank by 162 M6-to-M7 cuts per rail across its 199 um
+  (``final.def``).
+
+The check's treatment of a hardened block is the sign-off tool's; it is
+listed as a ``tool:`` item in ``signoff/pending``, and the project's own
+analysis stands in. To compare like with like, ``flow/ir_drop.tcl`` now
+gives the grid the kit's sheet and cut resistances, as the sign-off's
+analysis does (M8 and M9 at 0.401 ohm a square, where the flow's estimate
+had set them lower). ``make ir-report`` at ``654fbe3`` with that change, on
+layouts L2 and L3, at TT and 0.1 input activity (partitions 36.9 and 60.3
+mW, the top 265 mW in all), end to end against 17.50 mV:
+
+=========  ====  ========  ===========  =============  =======
+Instance   Rail  Top (mV)  Inside (mV)  Total (mV)     Verdict
+=========  ====  ========  ===========  =============  =======
+u_bank1    VDD   3.89      6.32         10.21 (1.46%)  pass
+u_bank1    VSS   5.66      4.55         10.20 (1.46%)  pass
+u_fop      VDD   5.55      5.68         11.23 (1.60%)  pass
+u_fop      VSS   3.63      6.07         9.69 (1.38%)   pass
+top cells  VDD   7.54      0            7.54 (1.08%)   pass
+top cells  VSS   13.99     0            13.99 (2.00%)  pass
+=========  ====  ========  ===========  =============  =======
+
+The project's analysis also puts each partition's power at one node of its
+instance, but there the node shows 3.89 mV. The cause of the difference
+between the two analyses at that node was not found; the sign-off tool's
+own scripts were not examined.
