@@ -881,7 +881,7 @@ and mutants as an extra bench, which a release does not count.
 Sizes
 =====
 
-.. list-table:: Cells and SRAMs (estimates until the first synthesis)
+.. list-table:: Cells and SRAMs (the requirements' estimates)
    :header-rows: 1
    :widths: 30 14 16 40
 
@@ -910,6 +910,63 @@ Sizes
 to 4. Each entry adds 1,024 flops to a bank (eight domains of 128 bits) and
 widens the refill select. The first synthesis counts the cells with 2, and
 ``HEAD_DEPTH`` is then set to the value that comes nearest the estimates.
+
+The planned size, against the estimates above (Stoat-AMO requirements, item 2: Size), counts
+standard cells without SRAMs, partition instances, taps, fill and decap.
+Synthesis is that of the frozen RTL (``6e007a5``); placed cells are those of
+layouts L2 (partitions) and L3 (top), by kind and adding stage in
+``runs/cell_breakdown.rst``:
+
+.. list-table:: Planned size (runs L2 and L3)
+   :header-rows: 1
+   :widths: 26 14 15 15 15
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed
+     - Placed / estimate
+   * - ``amo_bank`` (each of 4)
+     - 21,000
+     - 22,490
+     - 26,860
+     - 1.28
+   * - ``amo_fop``
+     - 20,000
+     - 32,266
+     - 44,926
+     - 2.25
+   * - top logic
+     - 12,000
+     - 32,774
+     - 60,650
+     - 5.05
+   * - total
+     - about 116,000
+     - 155,000
+     - 213,016
+     - 1.84
+
+Why the design is larger than estimated, by weight:
+
+- Flops. The buffer depths of ``stoat_pkg`` (below) fix the registers:
+  12,324 flops at the top (crossbar FIFOs, ingress and response buffers)
+  and 12,593 in the fetch-op partition, against 5,126 in a bank. Synthesis
+  exceeds the estimates mostly there. Scan flops take 25% more area than
+  the plain flops that they replace.
+- Hold buffers: 27,328 over the four banks, the fetch-op partition and the
+  top, three quarters of them on scan shift paths, where neighbours on a
+  chain sit on different clock leaves. The top repairs hold to a 20 ps
+  margin (``runs/hold_margin.rst``).
+- Design repair: 19,724 cells. 9,579 of them come from the top's
+  timing-driven global placement, driving the 12,319 scan-enable pins and
+  the crossbar FIFOs' wide select gates; 2,146 are repeaters and slew
+  buffers on the top's long wires at global route.
+- Port buffers on nearly every port of each level: 1,077 at the top, 1,104
+  in the fetch-op partition, 325 in a bank.
+
+``HEAD_DEPTH`` stays at 2: the bank is within 7% of its estimate at
+synthesis, and nothing was cut or added to meet the estimates.
 
 .. list-table:: Buffers (``stoat_pkg``)
    :header-rows: 1
