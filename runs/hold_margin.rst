@@ -15,22 +15,31 @@ What the hold buffers fix
 -------------------------
 
 Each hold buffer of L3's ``6_final.odb`` was traced forward, through other
-hold buffers, to the pins that it feeds:
+hold buffers, to the pins that it feeds, and back, through hold and plain
+buffers, to the source of its chain. ``make hold-fed`` runs
+``flow/hold_fed.tcl`` on the top's and the partitions' ``6_final.odb`` and
+``scripts/hold_fed.py`` on the dumps, and writes ``runs/hold_fed.txt``
+(generated), from which the figures of this section come:
 
 =================================================  =======  =====
 Endpoint fed                                       Buffers  Share
 =================================================  =======  =====
-scan shift path, a flop's QN or ``scan_in`` to SI  10,093   83%
-top flop D from a mesh request input port          894      7%
-top flop D from a partition output                 668      6%
+scan shift path, SI pin of a top flop              10,093   83%
+top flop D from an input port                      887      7%
+top flop D from a partition output                 590      5%
 logic gates only (the endpoint behind not traced)  261      2%
-LLC request output port, from a partition output   211      2%
-top flop D from a top flop, partition ``scan_in``  16       0.1%
+output port, from a partition output               211      2%
+top flop D from a logic gate (source not traced)   100      0.8%
+partition input from an input port                 1        0.0%
 =================================================  =======  =====
+
+An earlier count of the same database, by scripts that were not kept, gave
+894, 668 and 16 for the three D and partition rows; the rows above replace
+it.
 
 Every endpoint traced has its hold check in both modes, ``func`` and
 ``shift``: the SI check is timed in ``func`` too, and hold does not depend
-on the shift clock's period. The partitions look alike: 5,831 of the
+on the shift clock's period. The partitions look alike: 5,832 of the
 fetch-op partition's 7,605 hold buffers (77%) and 1,251 of each bank's
 1,895 (66%) sit on scan shift paths, and 98 and 137 on SRAM inputs. The
 chains are stitched by location, so neighbours on a chain are close, but
@@ -40,8 +49,8 @@ share a clock leaf net.
 Measured loss
 -------------
 
-Every hold endpoint of the top was timed in sessions of the router's own
-timer (``PNR_SCRIPT``), with the level's SDC in the mode named, the
+Every hold endpoint of the top was timed by ``flow/hold_endpoints.tcl`` in
+sessions of the router's own timer (``PNR_SCRIPT``), with the level's SDC in the mode named, the
 partitions' views of run L2 and propagated clocks:
 
 * ``4_cts.odb`` with the flow's estimates (``flow/hooks/parasitics.tcl``,
@@ -51,14 +60,18 @@ partitions' views of run L2 and propagated clocks:
 * ``6_final.odb`` with the same placement estimates, with the flow's
   ``6_final.spef`` and with sign-off's ``parasitics/FF.spef``, FF alone.
 
-Each endpoint's slack change was split, in ``func``, into the change of
+``make hold-loss`` makes these 14 dumps (7 views, each in ``func`` and
+``shift``) and compares them with ``scripts/hold_loss.py``, which writes
+``runs/hold_loss.txt`` (generated); each row below is one of its steps,
+named in brackets. Each endpoint's slack change was split, in ``func``, into the change of
 launch and capture clock arrival, of clock-to-output and data path, and of
 hold time and reconvergence credit. The slack changes themselves were
 compared in both modes (26,571 and 26,561 endpoints) and agreed to 0.1 ps,
 so one table serves both. Each row counts the endpoints under 30 ps at its
 first step: 11,612 after the post-CTS repair (10,961 SI pins of top flops,
-638 D pins, 8 outputs, 5 partition inputs), 10,088 to 10,574 at the later
-steps.
+638 D pins, 8 outputs, 5 partition inputs), 10,088 to 11,731 at the later
+steps. The parts of each change are taken on the endpoints whose worst path
+keeps its startpoint (all but 1 to 4 per step).
 
 =============================================================  =========  =========  ======================================
 Step (from, to)                                                Worst      1st pct.   Cause
@@ -68,21 +81,30 @@ repair's session (2 corners) to FF alone, same estimates       -5.1       -5.1  
                                                                                      corners loaded
 4_cts to 6_final netlist, same estimates, FF alone             -8.8       -0.3       global-route repair took loads off
                                                                                      launching flops (clock-to-QN up to
-                                                                                     7.1 ps faster); every clock buffer,
+                                                                                     11.6 ps faster); every clock buffer,
                                                                                      gate and sink connection stayed
 placement estimates to the flow's extraction, 6_final          -11.9      -4.5       clock arrival 20.1 ps earlier
-                                                                                     (median), but by 13.5 to 25.9 ps
-                                                                                     from branch to branch: skew error up
-                                                                                     to 10.2 ps
+                                                                                     (median), by 0.9 to 26.5 ps from
+                                                                                     clock net to clock net (median per
+                                                                                     net): skew error up to 10.2 ps
 repair's view to the flow's extraction, total                  -13.0      -4.7
-global-route repair's view to the flow's extraction            -12.3      -5.1       clock 24.9 ps earlier (median), skew
-                                                                                     error up to 12.4 ps
+global-route repair's view to the flow's extraction            -12.3      -5.1       clock 24.8 to 25.3 ps earlier
+                                                                                     (median, launch and capture), skew
+                                                                                     error up to 12.5 ps
 flow's extraction to sign-off's, 6_final                       -3.6       -2.1       clock 3.3 ps later (median); 9 to
                                                                                      11 ps later on one branch (below)
 =============================================================  =========  =========  ======================================
 
-Data paths, hold buffers included, changed by at most 1.6 ps (1st
-percentile) from estimate to extraction, so neither long top wires in the
+The rows are the steps ``corners``, ``netlist``, ``extraction``, ``total``,
+``global_route`` and ``signoff`` of ``runs/hold_loss.txt``, in that order.
+The same steps in ``shift`` gave the same worst and 1st-percentile figures,
+and no endpoint's change differs between the modes by 0.05 ps or more.
+From the global-route repair's view with FF alone (``global_route_ff``) the
+loss is the same, -12.3 ps.
+
+Data paths, hold buffers included, changed by at most 0.8 ps (1st
+percentile; the worst single endpoint by 13.5 ps) from estimate to
+extraction, so neither long top wires in the
 data paths nor the hold buffers themselves lose the slack. The loss is the
 clock: the estimates put the clock wires about 20 to 25 ps too slow, and
 unevenly, so the skew between a launching and a capturing branch is off
@@ -91,12 +113,19 @@ by up to 12 ps. The flow's own extraction and sign-off's agreed within
 were reproduced within 0.2 ps (+14.65 against +14.75 at
 ``u_xbar.g_fifo_lane[0].g_fifo_bank[0].u_fifo.g_entry[3].word[68]$_DFF_P_/SI``).
 
-One branch breaks that agreement. The clock gate
+One branch breaks that agreement. Earlier scripts, not kept, gave 7.1 ps for the clock-to-QN change, 13.5 to
+25.9 ps for the spread from branch to branch (grouped otherwise), 24.9 and
+12.4 ps at global route and 1.6 ps for the data paths; the figures above
+are those of ``runs/hold_loss.txt``.
+
+The clock gate
 ``u_rsp.g_lane[0].u_lane.u_west_gate`` stands in the channel between ``u_bank1`` and ``u_bank0``, and the clock
 nets before and after it (142 and 208 um long in L3) run along the channel
 and over ``u_bank0``. Sign-off reads the capture clock of the 128
 ``u_rsp.g_lane[0].u_lane.west_flit`` flops 8.9 to 11.3 ps later than the
-flow's extraction does. In L3 these endpoints have 58 ps of hold slack or
+flow's extraction does (read from the ``fin_spef`` and ``fin_signoff``
+dumps of ``make hold-loss``; ``runs/hold_loss.txt`` gives the largest median
+per clock net, 9.1 ps). In L3 these endpoints have 58 ps of hold slack or
 more, so it does not show. Why the two extractions differ there was not found; that sign-off counts the
 partitions' own metal below the wires is a guess, not checked.
 
@@ -104,17 +133,24 @@ Fix tried
 ---------
 
 The estimates were made to follow the extraction rules that the final
-report extracts with (``rcx_patterns.rules``), in a copy of
-``flow/hooks/parasitics.tcl`` in the build folder. The command that does it
-is the router's own, so a committed change would stand in ``tools/``. The
-top then ran from L3's ``3_place.odb`` through clock tree, global and
-detailed route and final report in ``build/trial/NAME``, with a trial
-``config.mk`` that includes ``flow/stoat_amo/config.mk`` and sets only the
-parasitics file, ``HOLD_SLACK_MARGIN`` and ``NUM_CORES`` = 4, against
-copies of the partitions' L2 views. The run named ``base`` changes nothing
-and reproduced L3's ``4_1_cts.odb`` and ``5_1_grt.odb`` bit for bit. Each
-run took 129 to 156 s, in 1.6 GB at most. Detailed routing ended with
-0 violations in every run.
+report extracts with (``rcx_patterns.rules``), in
+``tools/parasitics_rules.tcl``, which sources ``flow/hooks/parasitics.tcl``
+and adds the router's own command for it. The top then ran from L3's
+``3_place.odb`` through clock tree, global and detailed route and final
+report, with ``flow/hold_trial/config.mk``, which includes
+``flow/stoat_amo/config.mk`` and sets only the parasitics file and
+``HOLD_SLACK_MARGIN``, against the partitions' L2 views:
+``make hold-trial TRIAL=NAME MARGIN=PS RULES=0|1 THREADS=4
+SIZE_SOURCE=BUILD`` (4 threads) writes ``build/hold_trial/NAME``, with the
+routed timing of ``flow/hooks/final_timing.tcl`` and a summary row from
+``scripts/hold_trial_summary.py``. The run named ``base`` changes nothing:
+rerun with the committed target (162 s), it reproduced L3's
+``4_1_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb`` and ``6_final.odb`` bit
+for bit. ``rules20`` rerun with the committed target (171 s, 1.6 GB peak)
+reproduced its row below and its earlier ``6_final.odb`` bit for bit. The
+other runs were made before the target was committed, by the same settings
+and steps, and were not rerun. Each run took 129 to 171 s, in 1.6 GB at
+most. Detailed routing ended with 0 violations in every run.
 
 With the rules, the global-route estimate's clock came within 6 ps of the
 flow's extraction (median, against 25 ps), and the worst loss from the
@@ -139,6 +175,8 @@ norules12  no     12      7,990         56,995        8,836.8   +7.4     +31.4  
 norules10  no     10      7,714         56,579        8,774.0   +5.3     +4.8             -43.0            not run
 =========  =====  ======  ============  ============  ========  =======  ===============  ===============  ================
 
+The sign-off column comes from the earlier runs' ``6_final.def``; it was not
+rerun, but the rerun ``rules20`` database is the same bit for bit.
 Sign-off's setup at SS was +67.9 ps (rules20) and +67.3 ps (rules12),
 against +74.5 ps for L3. The runs without the rules lost setup: in
 ``norules10`` the worst path has 57 ps of clock skew against it (launch
@@ -184,8 +222,7 @@ Not done: no trial ran through GDS or a whole sign-off. Sign-off's slack
 check ran on ``rules20`` and ``rules12`` alone, and its clock checks not at
 all. The slowest clock edge in the flow's report (SS and FF) reached 60.7 to
 62.7 ps in the calibrated runs (L3: 60.3 ps). Sign-off's limit of 60 ps
-applies at TT, which was not checked. The measuring scripts stayed in the build folder and are
-not committed.
+applies at TT, which was not checked.
 
 Cell growth of the fetch-op partition
 -------------------------------------
