@@ -279,8 +279,10 @@ something. Verdicts are the last line of ``signoff run``.
    * - S3
      - ``654fbe3``
      - stoat_amo, L3
-     - running
-     - the top's verdict (``signoff_3.rst``)
+     - FAIL, 28 of 29
+     - only ``ir``: each partition's current at one node; pending as a
+       tool item, the project's analysis stands in (``signoff_3.rst``,
+       ``ir_drop.rst``)
    * - H1
      - ``6c54c41``
      - flat, L2 and L3

@@ -15,7 +15,7 @@ base,amo_fop,layout,"L2, netlist from the RTL of aec1697",ebde06d,runs/index.rst
 base,stoat_amo,layout,"L3, netlist from the RTL of 6e007a5",f90c396,runs/index.rst,
 base,amo_bank,signoff,"whole run, 2026-12-23 15:52 to 16:24 UTC, SIGNOFF PASS",654fbe3,runs/signoff_3.rst,50646ebcc668346b7087aeb463d2c69defd9fca21e5066e3e8208c40dad3fe57
 base,amo_fop,signoff,"whole run, 2026-12-23 16:25 to 17:00 UTC, SIGNOFF PASS",654fbe3,runs/signoff_3.rst,0661656be0fca3234a9b82752f08c983f4906dc59381c2f50d2fe84c8e3129eb
-base,stoat_amo,signoff,"whole run, 2026-12-23 09:12 to 12:30 UTC, SIGNOFF FAIL (levels)",fb745e8,runs/signoff_2.rst,33c78ff24b9af78d430af6883846b78c24b6283cc38ba52bb4ff36ca3931073c
+base,stoat_amo,signoff,"whole run, 2026-12-23 17:01 to 20:04 UTC, SIGNOFF FAIL (ir, pending as a tool item)",654fbe3,runs/signoff_3.rst,0f1fb6d053d173ec546fbea5faffde61eb9e25efdbb316ad82b5b5bcc04c3695
 r978,amo_bank,layout,"E1, ECO round on L2; SPEF copied from L2, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
 r978,amo_fop,layout,"E1, ECO round on L2; SPEF copied from L2, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
 r978,stoat_amo,layout,"E1, ECO round on L3; SPEF copied from L3, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
