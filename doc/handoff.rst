@@ -12,25 +12,16 @@ State of the handoff
 --------------------
 
 The design is not signed off. ``make handoff`` assembles what exists and
-fails while anything is missing or cannot be tied to a recorded run. Its
-last run, on a tree at ``654fbe3`` with the handoff files not yet
-committed, failed for both revisions (``runs/handoff/manifest_base.csv``,
-``manifest_r978.csv``):
+fails while anything is missing or cannot be tied to a recorded run.
 
-- Base (933 MHz): 23 of 83 files pass: every layout file, view and own
-  timing report, and the top's GDS holds both partitions' own GDS. All 60
-  sign-off files fail. A new whole run of the top was rewriting its run
-  folder, so its report.json was missing. The bank's and the fetch-op
-  partition's folders held newer whole runs than the ones recorded in
-  ``runs/signoff_2.rst``; those runs are not in any record, and
-  ``build/signoff/LEVEL.log`` still held the older runs' logs.
-- r978 (978 MHz): 51 of 91 files pass. All layout files, views, ECO
-  scripts and the bank's sign-off files pass. The top's whole r978
-  sign-off run has not been made, so its report, log, SDC and worst-path
-  reports are missing. The fetch-op partition's whole r978 run exists
-  (SIGNOFF PASS, 29 checks) but is not in any record, so its 20 files fail
-  the provenance check. The bank's whole r978 run is SIGNOFF FAIL (power
-  and IR, ``runs/eco_r978.rst``).
+- Base (933 MHz): ``make handoff-base`` passed, 83 of 83 files
+  (``runs/handoff/manifest_base.csv``, at ``8f72ae4``). The sign-off
+  reports are those of the whole runs at ``654fbe3``
+  (``runs/signoff_3.rst``): both partitions PASS; the top FAIL on its drop
+  check alone, which stands in ``signoff/pending`` as a tool item.
+- r978 (978 MHz): the whole sign-off runs on the current lock are not all
+  made, so ``make handoff-r978`` fails on the sign-off files of the levels
+  without a recorded run (``runs/handoff/manifest_r978.csv``).
 
 What ``make handoff`` delivers
 ------------------------------
@@ -280,25 +271,24 @@ Open items and known weaknesses
 
 By priority:
 
-1. No revision has a full set of signed-off levels tied to the records.
-   The top's base run (``fb745e8``) failed only the levels check, since
-   the partitions had not passed their own runs then. New whole runs of all
-   three base levels were under way or done when the handoff last ran, and
-   none is recorded yet.
-2. r978: the top's whole sign-off run has not been made. The bank's whole
-   run failed power and IR on the workload's period. ``--only power,ir``
-   passed after the fix (33.6 mW), and the whole run was not repeated. The
-   fetch-op partition's whole run is not recorded (``runs/eco_r978.rst``).
-3. SRAM paths rest on typical-only views with a 10% derate. The worst r978
-   paths, 5.3 ps at SS flat, run through the bank's queue SRAM.
-4. Hold margins are small at FF: the bank +1.9 ps, from its ``cfg_watchdog``
-   inputs against its own budget; flat, the whole design holds +6.5 ps at
-   FF (``runs/eco_r978.rst``).
+1. The top's sign-off drop check puts each partition's whole current at
+   one node at its instance's centre and fails there (4.25%); the
+   project's analysis gives 2.00% end to end (``runs/ir_drop.rst``). It is
+   pending as a tool item, so the top cannot reach SIGNOFF PASS until the
+   tool changes.
+2. r978: the whole sign-off runs on the current lock are still to be made
+   and recorded (``runs/eco_r978.rst``).
+3. SRAM paths rest on typical-only views. The 10% derate covers their
+   delays, not their setup and hold times; the worst r978 paths, 5.3 to
+   10.0 ps at SS flat, start or end at the bank's queue SRAM.
+4. Hold at FF: the bank +1.9 ps from its ``cfg_watchdog`` inputs against
+   its own budget (+69.6 ps flat, ``make flat-hold-inputs``); the whole
+   design +6.5 ps flat.
 5. The fetch-op partition meets the mutant bar only with its partition
    bench, which a release does not count. The bank's mutant margin is nil
    (README.rst, Open).
-6. IR drop was analyzed at an assumed activity of 0.1, not the workload's
-   activity. The r978 netlists have no scan flush of their own.
+6. IR drop was analyzed at an assumed activity of 0.1, not the workload's.
+   The r978 netlists have no scan flush of their own.
 7. The handoff ties the netlists, SPEF and own timing reports to their
    layout runs by the sources table alone. No sign-off input hash covers
    them. The GDS, LEF and Liberty are covered where a recorded sign-off run
