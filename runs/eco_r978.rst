@@ -470,7 +470,15 @@ run of ``--only power,ir`` on the bank's r978 configuration at
 ``e92579c`` then passed both (power 33.6 mW, 2 of 2 IR items). The whole
 run was not repeated.
 
-``amo_fop_r978``: ``build/signoff/amo_fop_r978/report.json`` holds a whole
+``amo_bank_r978`` again, on the lock with the outline goals (sources
+``224ddb9``, 20:15 to 20:50 UTC, 8 cores, ``--record``, excerpt
+``signoff/amo_bank_r978_2.txt``): SIGNOFF PASS, 29 checks. Frozen, both
+goals (die area 9,893.9 um2; changed share 0.48%, at most 5%), slack in
+both modes at SS, TT and FF (setup +4.7 ps, hold +1.9 ps), power 33.6 mW at
+the revision's period, IR drop 0.47%, DRC, LVS, gate simulation, coverage
+(100%) and mutants (26 of 30, 17 of 20).
+
+``amo_fop_r978``, before the outline goals: ``build/signoff/amo_fop_r978/report.json`` held a whole
 run that ended at 15:01 UTC with SIGNOFF PASS (29 checks passed; power
 38.1 mW, IR 4.13 mV, setup +19.7 ps, hold +6.5 ps), whose source files are
 byte-equal to those of ``654fbe3``. Its excerpt is not committed yet, and

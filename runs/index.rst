@@ -283,6 +283,11 @@ something. Verdicts are the last line of ``signoff run``.
      - only ``ir``: each partition's current at one node; pending as a
        tool item, the project's analysis stands in (``signoff_3.rst``,
        ``ir_drop.rst``)
+   * - S3-r978
+     - ``224ddb9``
+     - amo_bank_r978, E1
+     - PASS, 29 checks
+     - the bank's revision signed off on the current lock (``eco_r978.rst``)
    * - H1
      - ``6c54c41``
      - flat, L2 and L3
