@@ -19,9 +19,10 @@ fails while anything is missing or cannot be tied to a recorded run.
   reports are those of the whole runs at ``654fbe3``
   (``runs/signoff_3.rst``): both partitions PASS; the top FAIL on its drop
   check alone, which stands in ``signoff/pending`` as a tool item.
-- r978 (978 MHz): the whole sign-off runs on the current lock are not all
-  made, so ``make handoff-r978`` fails on the sign-off files of the levels
-  without a recorded run (``runs/handoff/manifest_r978.csv``).
+- r978 (978 MHz): both partitions' whole runs pass on the current lock
+  (``224ddb9``); the top's has not been made, so ``make handoff-r978``
+  fails on its 20 sign-off files and passes the other 71 of 91
+  (``runs/handoff/manifest_r978.csv``).
 
 What ``make handoff`` delivers
 ------------------------------
@@ -276,8 +277,8 @@ By priority:
    project's analysis gives 2.00% end to end (``runs/ir_drop.rst``). It is
    pending as a tool item, so the top cannot reach SIGNOFF PASS until the
    tool changes.
-2. r978: the whole sign-off runs on the current lock are still to be made
-   and recorded (``runs/eco_r978.rst``).
+2. r978: the top's whole sign-off run is still to be made
+   (``runs/eco_r978.rst``).
 3. SRAM paths rest on typical-only views. The 10% derate covers their
    delays, not their setup and hold times; the worst r978 paths, 5.3 to
    10.0 ps at SS flat, start or end at the bank's queue SRAM.

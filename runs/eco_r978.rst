@@ -478,6 +478,14 @@ both modes at SS, TT and FF (setup +4.7 ps, hold +1.9 ps), power 33.6 mW at
 the revision's period, IR drop 0.47%, DRC, LVS, gate simulation, coverage
 (100%) and mutants (26 of 30, 17 of 20).
 
+``amo_fop_r978`` on the current lock (sources ``224ddb9``, 20:51 to 21:21
+UTC, 8 cores, ``--record``, excerpt ``signoff/amo_fop_r978_1.txt``):
+SIGNOFF PASS, 29 checks. Frozen, both goals (die area 15,704 um2; changed
+share 0.17%), slack in both modes at SS, TT and FF (setup +19.7 ps, hold
++6.5 ps), power 38.1 mW, IR drop 0.59%, DRC, LVS, gate simulation,
+coverage (100%) and mutants (26 of 30, 15 of 20 with the partition bench;
+25 of 30, 14 of 20 from the top's bench alone).
+
 ``amo_fop_r978``, before the outline goals: ``build/signoff/amo_fop_r978/report.json`` held a whole
 run that ended at 15:01 UTC with SIGNOFF PASS (29 checks passed; power
 38.1 mW, IR 4.13 mV, setup +19.7 ps, hold +6.5 ps), whose source files are

@@ -288,6 +288,11 @@ something. Verdicts are the last line of ``signoff run``.
      - amo_bank_r978, E1
      - PASS, 29 checks
      - the bank's revision signed off on the current lock (``eco_r978.rst``)
+   * - S3-r978
+     - ``224ddb9``
+     - amo_fop_r978, E1
+     - PASS, 29 checks
+     - the fetch-op partition's revision signed off on the current lock
    * - H1
      - ``6c54c41``
      - flat, L2 and L3

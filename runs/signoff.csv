@@ -60,6 +60,27 @@ amo_fop,setup_slack_ns,0.053933
 amo_fop,synth_cells,32266
 amo_fop,timed_endpoints,50928
 amo_fop,wire_length_um,280739
+amo_fop_r978,bench_barrier_alternating_rpc,0.5006
+amo_fop_r978,bench_barrier_cached_rpc,1
+amo_fop_r978,bench_llc_to_rsp_cycles,5
+amo_fop_r978,bench_release_to_grant_cycles,1
+amo_fop_r978,bench_req_per_cycle,2
+amo_fop_r978,bench_req_to_llc_cycles,9
+amo_fop_r978,bench_victim_alone_rpc,1
+amo_fop_r978,bench_victim_hammer_rpc,1.0005
+amo_fop_r978,cell_area_um2,7804.89
+amo_fop_r978,core_area_um2,15390.6
+amo_fop_r978,die_area_um2,15704.4
+amo_fop_r978,eco_changed_share,0.00173619
+amo_fop_r978,excepted_endpoints,0
+amo_fop_r978,exceptions,4
+amo_fop_r978,hold_slack_ns,0.006503
+amo_fop_r978,period_ns,1.0225
+amo_fop_r978,power_mw,38.1252
+amo_fop_r978,setup_slack_ns,0.019665
+amo_fop_r978,synth_cells,32266
+amo_fop_r978,timed_endpoints,50928
+amo_fop_r978,wire_length_um,280739
 stoat_amo,bench_barrier_alternating_rpc,0.5006
 stoat_amo,bench_barrier_cached_rpc,1
 stoat_amo,bench_llc_to_rsp_cycles,5

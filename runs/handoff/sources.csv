@@ -21,5 +21,5 @@ r978,amo_fop,layout,"E1, ECO round on L2; SPEF copied from L2, since the round c
 r978,stoat_amo,layout,"E1, ECO round on L3; SPEF copied from L3, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
 r978,all,eco_script,"E1, ECO round 2026-12-23 09:47 UTC",3a9fd5d,runs/eco_r978.rst,
 r978,amo_bank,signoff,"whole run, 2026-12-23 20:15 to 20:50 UTC, SIGNOFF PASS",224ddb9,runs/eco_r978.rst,33263f2f39fb51222dcc0a0d921dc540e2dac51ac917104e50d72ad7c720c6db
-r978,amo_fop,signoff,"whole run, not in the run records",not recorded,none,none
+r978,amo_fop,signoff,"whole run, 2026-12-23 20:51 to 21:21 UTC, SIGNOFF PASS",224ddb9,runs/eco_r978.rst,6c70e0cc77fa542d88b7413a1824e8afb7e318b50bd536771d2f7523cea00bff
 r978,stoat_amo,signoff,"whole run, not made",not recorded,runs/eco_r978.rst,none
