@@ -8,7 +8,7 @@ module stoat_llc_model (
   input  int           lane,
   input  longint       cycle,
 
-  // Run settings
+  // Run settings; hold_tags keeps the returns of the marked tags back
   input  int           command_depth,
   input  int           command_delay_max,
   input  int           latency_min,
@@ -16,6 +16,7 @@ module stoat_llc_model (
   input  int           withhold_percent,
   input  logic         withhold_all,
   input  int           return_depth,
+  input  logic [63:0]  hold_tags,
 
   // Requests from the block
   input  logic         llcq_valid,
@@ -147,15 +148,28 @@ module stoat_llc_model (
         end
       end
 
-      // Return the oldest read against a credit
+      // Return the oldest read whose tag is not held, against a credit. The LLC may
+      // answer reads in any order (Stoat-AMO interface, LLC flits), so a held tag
+      // lets the younger reads pass it; with no tag held the order is the command order.
       llcr_valid <= 1'b0;
-      if (returns.size() > 0 && returns[0].ready <= now && return_credits > 0) begin
-        return_t entry;
-        entry = returns.pop_front();
-        return_credits--;
-        llcr_valid <= 1'b1;
-        llcr_tag <= entry.tag;
-        llcr_flit <= entry.data;
+      if (return_credits > 0) begin
+        int pick;
+        pick = -1;
+        foreach (returns[i]) begin
+          if (pick < 0 && returns[i].ready <= now && !hold_tags[returns[i].tag])
+            pick = i;
+          if (returns[i].ready > now)
+            break;
+        end
+        if (pick >= 0) begin
+          return_t entry;
+          entry = returns[pick];
+          returns.delete(pick);
+          return_credits--;
+          llcr_valid <= 1'b1;
+          llcr_tag <= entry.tag;
+          llcr_flit <= entry.data;
+        end
       end
 
       // Offer a command credit for each free place, once the block has issued its first return credit

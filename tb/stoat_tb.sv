@@ -52,6 +52,7 @@ module stoat_tb;
   // Neighbour settings, switchable per run
   int   sender_gap_percent   [2];
   logic sender_hold          [2];
+  logic sender_cas_eager     [2];
   int   response_depth       [2];
   int   response_drain_min   [2];
   int   response_drain_max   [2];
@@ -64,6 +65,7 @@ module stoat_tb;
   int   llc_withhold         [2];
   logic llc_hold             [2];
   int   llc_return_depth     [2];
+  logic [63:0] llc_hold_tags [2];
   int   llc_held             [2];
 
   // Bench state
@@ -83,6 +85,8 @@ module stoat_tb;
   longint llcq_reads [2];
   longint llcq_beats [2];
   int     llc_open [2];
+  bit     llc_tag_log [2];
+  int     llc_tags_seen [2][$];
   int     llc_open_max [2];
   longint bench_errors_before;
   int     tag_next [128];
@@ -155,6 +159,7 @@ module stoat_tb;
     .withhold_percent (llc_withhold[0]),
     .withhold_all     (llc_hold[0]),
     .return_depth     (llc_return_depth[0]),
+    .hold_tags        (llc_hold_tags[0]),
     .llcq_valid       (llcq_valid[0]),
     .llcq_flit        (llcq_flit[0]),
     .llcq_credit      (llcq_credit[0]),
@@ -177,6 +182,7 @@ module stoat_tb;
     .withhold_percent (llc_withhold[1]),
     .withhold_all     (llc_hold[1]),
     .return_depth     (llc_return_depth[1]),
+    .hold_tags        (llc_hold_tags[1]),
     .llcq_valid       (llcq_valid[1]),
     .llcq_flit        (llcq_flit[1]),
     .llcq_credit      (llcq_credit[1]),
@@ -222,8 +228,11 @@ module stoat_tb;
         end
         mreq_valid[p] <= 1'b0;
 
-        // Send a CAS128's data flits as the port's next two flits
-        if (data_left[p] > 0 && $urandom_range(99) >= sender_gap_percent[p]) begin
+        // Send a CAS128's data flits as the port's next two flits. An eager sender
+        // sends the head with one credit and each data flit when it has a credit,
+        // with cycles without valid between them (Stoat-AMO interface, Mesh request flits).
+        if (data_left[p] > 0 && (send_credits[p] > 0 || !sender_cas_eager[p]) &&
+            $urandom_range(99) >= sender_gap_percent[p]) begin
           logic [159:0] flit;
           flit = {$urandom(), 128'd0};
           flit[127:0] = (data_left[p] == 2) ? data_request[p].compare_value : data_request[p].swap_value;
@@ -239,7 +248,7 @@ module stoat_tb;
           Request r;
           int needed;
           r = send_queue[p][0];
-          needed = (r.opcode == OP_CAS128) ? 3 : 1;
+          needed = (r.opcode == OP_CAS128 && !sender_cas_eager[p]) ? 3 : 1;
           if (send_credits[p] >= needed) begin
             void'(send_queue[p].pop_front());
             send_credits[p]--;
@@ -352,8 +361,11 @@ module stoat_tb;
             // Count reads not yet closed by their last write-back beat
             if (llcq_flit[l][LQ_WB_VALID] && llcq_flit[l][LQ_WB_LAST])
               llc_open[l]--;
-            if (llcq_flit[l][LQ_RD_VALID])
+            if (llcq_flit[l][LQ_RD_VALID]) begin
               llc_open[l]++;
+              if (llc_tag_log[l])
+                llc_tags_seen[l].push_back(int'(llcq_flit[l][LQ_RD_TAG_LO +: LLC_TAG_W]));
+            end
             if (llc_open[l] > llc_open_max[l])
               llc_open_max[l] = llc_open[l];
             model.llc_command(l, llcq_flit[l], cycle);
@@ -587,6 +599,7 @@ module stoat_tb;
     for (int p = 0; p < 2; p++) begin
       sender_gap_percent[p] = 0;
       sender_hold[p] = 0;
+      sender_cas_eager[p] = 0;
       response_depth[p] = 15;
       response_drain_min[p] = 0;
       response_drain_max[p] = 0;
@@ -599,6 +612,7 @@ module stoat_tb;
       llc_withhold[p] = 0;
       llc_hold[p] = 0;
       llc_return_depth[p] = 15;
+      llc_hold_tags[p] = '0;
     end
   endtask
 
@@ -607,6 +621,7 @@ module stoat_tb;
     for (int p = 0; p < 2; p++) begin
       sender_gap_percent[p] = stall_percent;
       sender_hold[p] = 0;
+      sender_cas_eager[p] = 0;
       response_depth[p] = 1 + $urandom_range(14);
       response_drain_min[p] = 0;
       response_drain_max[p] = $urandom_range(8);
@@ -619,6 +634,7 @@ module stoat_tb;
       llc_withhold[p] = stall_percent;
       llc_hold[p] = 0;
       llc_return_depth[p] = 1 + $urandom_range(7);
+      llc_hold_tags[p] = '0;
     end
   endtask
 
@@ -1825,7 +1841,78 @@ module stoat_tb;
       case_passed("swap turns", $sformatf("40 CAS128 on each lane at once, answered over %0d and %0d cycles",
                                           span[0], span[1]));
     end
+    swap_store_full();
     neighbours_fast();
+  endtask
+
+  // Swap store at its limit: both ports send each CAS128 head with one credit and its data
+  // flits as credits come, port p to lane p, so each port carries a CAS128 about every four
+  // cycles. The two lanes then write two swap words per CAS128 into the shared store, which
+  // takes one write per cycle (specification, Operand SRAMs), so a lane's next swap flit often
+  // comes while its last pair still waits for the store and must wait for it. The model checks
+  // every answer, write-back beat and word; the rate shows that the store was written in
+  // nearly every cycle, 2 words for each CAS128 answered.
+  localparam int  SWAP_FULL_COUNT = 60;
+  localparam real SWAP_FULL_RATE  = 0.44;
+
+  task automatic swap_store_full();
+    Request stream [2][$];
+    longint first [2];
+    longint last [2];
+    longint span [2];
+    longint start;
+    longint finish;
+    longint at;
+    real rate;
+    neighbours_fast();
+    for (int lane = 0; lane < 2; lane++) begin
+      llc_latency_min[lane] = 2;
+      llc_latency_max[lane] = 2;
+      sender_cas_eager[lane] = 1;
+    end
+    settle(0);
+    settle(1);
+    at = cycle + 4;
+    for (int i = 0; i < SWAP_FULL_COUNT; i++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        Request r;
+        logic [37:0] line;
+        logic [43:0] address;
+        int domain;
+        domain = (i / 4) % 4 + 4 * lane;
+        line = pick_line(domain, (i + 2 * lane) % 4, (i / 16 + 5 * lane) % 16, lane, 24'h650000 + lane * 256 + i);
+        address = pair_address(line, i % 4);
+        r = make_cas(domain, core_of(domain, 2 + i / 16), address, (i % 5 == 4) ? '0 : model.peek_pair(address),
+                     {random_operand(), random_operand()});
+        expect_status(r, (i % 5 == 4 && model.peek_pair(address) != '0) ? ST_FAIL : ST_OK);
+        send_at(r, lane, at);
+        stream[lane].push_back(r);
+      end
+    end
+    for (int lane = 0; lane < 2; lane++)
+      wait_all(stream[lane], 8000);
+    for (int lane = 0; lane < 2; lane++) begin
+      first[lane] = stream[lane][0].answer_cycle;
+      last[lane] = 0;
+      foreach (stream[lane][i]) begin
+        if (stream[lane][i].answer_cycle < first[lane])
+          first[lane] = stream[lane][i].answer_cycle;
+        if (stream[lane][i].answer_cycle > last[lane])
+          last[lane] = stream[lane][i].answer_cycle;
+      end
+      span[lane] = last[lane] - first[lane] + 1;
+    end
+    start = (first[0] < first[1]) ? first[0] : first[1];
+    finish = (last[0] > last[1]) ? last[0] : last[1];
+    rate = real'(2 * SWAP_FULL_COUNT) / real'(finish - start + 1);
+    $display("[%0d] swap store full: %0d CAS128 per lane answered over %0d and %0d cycles, %0.4f CAS128 per cycle together",
+             cycle, SWAP_FULL_COUNT, span[0], span[1], rate);
+    if (rate < SWAP_FULL_RATE)
+      report_error(cycle, $sformatf("swap store full: %0.4f CAS128 per cycle together, under %0.2f, so the swap store was not kept busy",
+                                    rate, SWAP_FULL_RATE));
+    neighbours_fast();
+    case_passed("swap store full", $sformatf("%0d CAS128 on each lane, heads sent with one credit, answered over %0d and %0d cycles, %0.4f per cycle together",
+                                             SWAP_FULL_COUNT, span[0], span[1], rate));
   endtask
 
   // ------------------------------------------------------------------
@@ -2120,12 +2207,15 @@ module stoat_tb;
     case_passed("release-to-grant", $sformatf("9 REL answers, worst %0d cycles to the waiter's grant", worst));
 
     // Three-way rule: a fetch-op to a free line completes beside three explicit locks.
-    // Bank 0 takes three more rows, each with its own domain, set and free line lane.
+    // Bank 0 takes three more rows, each with its own domain, set and free line lane, and
+    // banks 1 and 3 one each, so every bank's scheduler holds the rule.
     three_way(6, 2, 5, 0, 0);
     three_way(7, 0, 13, 1, 1);
     three_way(0, 0, 2, 0, 2);
     three_way(4, 0, 1, 1, 3);
-    case_passed("3", "three explicit locks in one set of four rows: a fetch-op and a CAS128 to a free line of the set complete, a fourth ACQ waits for a REL");
+    three_way(5, 1, 9, 0, 4);
+    three_way(3, 3, 6, 1, 5);
+    case_passed("3", "three explicit locks in one set of six rows over all four banks: a fetch-op and a CAS128 to a free line of the set complete, a fourth ACQ waits for a REL");
 
     // Two RELs of one bank and domain in one cycle: RETRY only while the buffer is taken
     begin
@@ -2289,6 +2379,59 @@ module stoat_tb;
                                       waiter_v.answer_cycle - waiter_v.arrival_cycle, tick_cycles,
                                       fetch.answer_cycle - fetch.arrival_cycle));
     side_turns(tick_cycles);
+    watchdog_per_domain(tick_cycles);
+  endtask
+
+  // Each bank keeps each domain's own watchdog time (specification, Configuration: a new
+  // watchdog time reaches every bank). Domain 0 is written 2 ticks and then domain 1 6 ticks,
+  // the later write. A blocked head of domain 0 in every bank must time out by its own 2
+  // ticks, and one of domain 1 in every bank within 6 ticks and no sooner than 5, since a
+  // TIMEOUT comes between W - 1 and W ticks after the head became blocked (Stoat-AMO interface, TIMEOUT).
+  task automatic watchdog_per_domain(input real tick_cycles);
+    Request holders [2][4];
+    Request waiters [2][4];
+    logic [37:0] lines [2][4];
+    int watchdog [2];
+    int shortest;
+    watchdog = '{2, 6};
+    configure(0, 16, 1, watchdog[0]);
+    configure(1, 16, 1, watchdog[1]);
+    for (int d = 0; d < 2; d++) begin
+      for (int b = 0; b < 4; b++) begin
+        lines[d][b] = pick_line(d, b, 10 + d, b % 2, 24'h920000 + d * 16 + b);
+        acquire(holders[d][b], d, core_of(d, b), lines[d][b], b % 2);
+      end
+    end
+    for (int d = 0; d < 2; d++) begin
+      for (int b = 0; b < 4; b++) begin
+        waiters[d][b] = make(OP_ACQ, d, core_of(d, 4 + b), word_address(lines[d][b], 0), 64'h0);
+        expect_status(waiters[d][b], ST_TIMEOUT);
+        send(waiters[d][b], (b + d) % 2);
+      end
+    end
+    shortest = 1000000;
+    for (int d = 0; d < 2; d++) begin
+      for (int b = 0; b < 4; b++) begin
+        wait_done(waiters[d][b], int'(real'(watchdog[1] + 2) * tick_cycles));
+        check_timeout_window(waiters[d][b], watchdog[d], tick_cycles);
+        if (d == 1 && waiters[d][b].answered) begin
+          int waited;
+          waited = int'(waiters[d][b].answer_cycle - waiters[d][b].arrival_cycle);
+          if (waited < shortest)
+            shortest = waited;
+          if (real'(waited) < real'(watchdog[1] - 1) * tick_cycles)
+            report_error(cycle, $sformatf("watchdog per domain: bank %0d domain 1 TIMEOUT after %0d cycles, before %0d ticks of %0.0f cycles: %s",
+                                          b, waited, watchdog[1] - 1, tick_cycles, waiters[d][b].describe()));
+        end
+      end
+    end
+    for (int d = 0; d < 2; d++) begin
+      for (int b = 0; b < 4; b++)
+        release_lock(d, holders[d][b].core, lines[d][b], b % 2);
+      configure(d, 16, 1, 1000);
+    end
+    case_passed("watchdog per domain", $sformatf("domains 0 and 1 at 2 and 6 ticks, written in that order: blocked heads in all four banks time out by their own time, domain 1 no sooner than %0d cycles",
+                                                 shortest));
   endtask
 
   // REL answers and TIMEOUTs waiting together in one bank take turns in its dispatch slot.
@@ -2665,6 +2808,10 @@ module stoat_tb;
                                               deepest[0], deepest[1]));
     end
 
+    // LLC returns out of order, which the LLC may send (Stoat-AMO interface, LLC flits)
+    for (int l = 0; l < 2; l++)
+      llc_out_of_order(l);
+
     // LLC credits spent: each lane uses up its llcq credits with the LLC withholding new ones,
     // then eight reads wait in its LLC queue (two places each) until the credits return
     for (int l = 0; l < 2; l++) begin
@@ -2712,6 +2859,101 @@ module stoat_tb;
                                                                    l, index));
     end
     neighbours_fast();
+  endtask
+
+  // LLC returns out of order on one lane. The LLC keeps the returns of 15 fetch-op reads,
+  // answers the odd tags, and keeps the even ones while three CAS128 come in. A CAS128
+  // takes an even in-flight entry (specification, In-flight table) and the odd entries
+  // below are free, so the CAS128 take entries above the held ones, beyond the 15 that
+  // in-order returns reach. The model checks every answer and beat; the case checks that
+  // each CAS128 read carries an even tag of its lane, and that one went above entry 15.
+  task automatic llc_out_of_order(input int lane);
+    Request list [$];
+    logic [63:0] lane_tags;
+    logic [63:0] even_tags;
+    int waited;
+    int highest;
+    bit all_even;
+    neighbours_fast();
+    wait_cycles(20);
+    lane_tags = 64'hFFFF_FFFF << (32 * lane);
+    even_tags = 64'h5555_5555 << (32 * lane);
+    llc_hold_tags[lane] = lane_tags;
+    for (int i = 0; i < LLC_CMD_DEPTH - 1; i++) begin
+      Request r;
+      logic [37:0] line;
+      line = pick_line(i % 8, i % 4, (i + 3) % 16, lane, 24'hB40000 + lane * 256 + i);
+      r = make(OP_ADD + (i % 9), i % 8, core_of(i % 8, 4 + i / 8), word_address(line, i % 8), random_operand());
+      expect_status(r, ST_OK);
+      send(r, i % 2);
+      list.push_back(r);
+    end
+    waited = 0;
+    while (llc_open[lane] < LLC_CMD_DEPTH - 1 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (llc_open[lane] != LLC_CMD_DEPTH - 1)
+      report_error(cycle, $sformatf("LLC out of order: lane %0d has %0d reads open, %0d sent", lane, llc_open[lane], LLC_CMD_DEPTH - 1));
+
+    // Answer the odd tags, keep the even ones
+    llc_hold_tags[lane] = even_tags;
+    waited = 0;
+    while (llc_open[lane] > LLC_CMD_DEPTH / 2 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // Three CAS128 while the even reads stay open
+    llc_tags_seen[lane].delete();
+    llc_tag_log[lane] = 1;
+    for (int k = 0; k < 3; k++) begin
+      Request r;
+      logic [37:0] line;
+      logic [43:0] address;
+      line = pick_line(k + 2, (k + 1) % 4, 11, lane, 24'hB41000 + lane * 256 + k);
+      address = pair_address(line, k);
+      r = make_cas(k + 2, core_of(k + 2, 9), address, model.peek_pair(address), {random_operand(), random_operand()});
+      expect_status(r, ST_OK);
+      send(r, k % 2);
+      list.push_back(r);
+    end
+    waited = 0;
+    while (llc_tags_seen[lane].size() < 3 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    llc_tag_log[lane] = 0;
+    highest = -1;
+    all_even = 1;
+    foreach (llc_tags_seen[lane][i]) begin
+      if (llc_tags_seen[lane][i] % 2 != 0 || llc_tags_seen[lane][i] / 32 != lane)
+        all_even = 0;
+      if (llc_tags_seen[lane][i] - 32 * lane > highest)
+        highest = llc_tags_seen[lane][i] - 32 * lane;
+    end
+    if (llc_tags_seen[lane].size() != 3 || !all_even)
+      report_error(cycle, $sformatf("LLC out of order: lane %0d CAS128 reads with %0d tags, not three even tags of the lane", lane,
+                                    llc_tags_seen[lane].size()));
+    if (highest < 16)
+      report_error(cycle, $sformatf("LLC out of order: lane %0d CAS128 took entries up to %0d only, the case is meant to pass 15", lane, highest));
+
+    // One more fetch-op takes a free odd entry while the CAS128 wait, so an allocation
+    // comes between each high entry's allocation and its return
+    begin
+      Request r;
+      r = make(OP_XOR, 1, core_of(1, 10), word_address(pick_line(1, 3, 12, lane, 24'hB42000 + lane), 6), random_operand());
+      run_one(r, 0, ST_OK);
+      list.push_back(r);
+    end
+
+    // Let every return go
+    llc_hold_tags[lane] = '0;
+    wait_all(list, 4000);
+    drain(4000);
+    case_passed($sformatf("LLC out of order %0d", lane),
+                $sformatf("lane %0d: 15 fetch-op reads open, odd tags answered first, three CAS128 on in-flight entries up to %0d, every answer checked",
+                          lane, highest));
   endtask
 
   // ------------------------------------------------------------------
@@ -2986,6 +3228,8 @@ module stoat_tb;
       first_llc_credit_cycle[p] = -1;
       llc_open[p] = 0;
       llc_open_max[p] = 0;
+      llc_tag_log[p] = 0;
+      llc_tags_seen[p].delete();
     end
     for (int c = 0; c < 128; c++)
       tag_next[c] = 0;
