@@ -220,7 +220,8 @@ passed and the commit of the run.
        fills, and one fetch-op per cycle per lane (two in all) no longer
        holds: a lane then keeps 16 / (6 + round trip) per cycle, 0.94 at
        11 cycles. The in-flight
-       entries 16 to 31 of each lane are never used.
+       entries 21 to 31 of each lane are never used (a CAS128 with
+       out-of-order LLC returns reaches entry 20).
      - medium
      - None in this release. The integration notes give the LLC's designer
        the 10-cycle round trip (Sizing).

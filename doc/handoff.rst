@@ -176,7 +176,7 @@ read on the ``llcqN`` pins to its data on the ``llcrN`` pins, is at most
 10 cycles. Above that a lane completes about 16 / (6 + round trip)
 fetch-ops per cycle: 0.94 at 11 cycles, 0.8 at 14. The 16-place command
 queue sets this limit, not the 32-entry in-flight table: a lane holds at
-most 15 fetch-ops in flight, and its in-flight entries 16 to 31 are never
+most 15 fetch-ops in flight, and its in-flight entries above 20 are never
 used (specification, Sizes). A slower LLC slice needs a deeper command
 queue, which is an RTL change.
 

@@ -1023,10 +1023,12 @@ and a deeper queue would then be needed. The integration notes repeat this
 figure for the LLC's designer.
 
 Every open read keeps a place in the 16-place command queue, so a lane
-holds at most 15 fetch-ops in flight, and its in-flight entries 16 to 31 are
-never used. The command queue, not the in-flight table, sets the longest
-LLC round trip at full rate. The sign-off's mutants in those entries survive
-for that reason.
+holds at most 15 fetch-ops in flight. Entries are allocated lowest free
+first and a CAS128 takes three even entries, so when the LLC answers out of
+order a lane can reach entry 20 (bench case ``LLC out of order``, run
+``credits``); entries 21 to 31 are never used. The command queue, not the
+in-flight table, sets the longest LLC round trip at full rate. The
+sign-off's mutants in the unused entries survive for that reason.
 
 Floorplan
 =========
