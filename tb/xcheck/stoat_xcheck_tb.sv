@@ -152,6 +152,7 @@ module stoat_xcheck_tb;
       .withhold_percent  (0),
       .withhold_all      (!traffic),
       .return_depth      (4),
+      .hold_tags         ('0),      // returns in command order
       .llcq_valid        (llcq_valid[l]),
       .llcq_flit         (llcq_flit[l]),
       .llcq_credit       (slice_llcq_credit[l]),
