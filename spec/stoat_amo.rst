@@ -771,26 +771,30 @@ says otherwise. A figure is printed as ``FIGURE name value``.
    * - ``+test=ordering``
      - one line on both ports in one cycle and back to back, CAS128 and
        fetch-ops on one line with LLC credit stalls, back-to-back CAS128
-       returns on both lanes
+       returns on both lanes, the lanes taking turns at the swap store, the
+       swap store at its limit (below)
      - O2, O3, O4, L5, R1
    * - ``+test=limits``
      - limits 1, 2, 15 and 16 with CAS128 on both ports, a limit lowered in
        traffic, RETRY
      - O5, L4
    * - ``+test=release``
-     - REL behind a full queue, release to grant, explicit locks in one set
+     - REL behind a full queue, release to grant, three explicit locks in
+       one set in each of the four banks
      - O1, L2, R3
    * - ``+test=watchdog``
      - TIMEOUT of a blocked head in bank 1 and in bank 0, REL answers and
        TIMEOUTs of one bank taking turns at a lane after its LLC credits
-       return
+       return, each domain timed by its own watchdog time in all four banks
+       (domains 0 and 1 at 2 and 6 ticks, written in that order)
      -
    * - ``+test=barrier``
      - cached and alternating arrivals, participant counts, count zero
      - B5, R6
    * - ``+test=credits``
      - credits withheld on every interface, RETRY load with response credits
-       withheld
+       withheld, the LLC command queue full, LLC returns out of order on each
+       lane (below)
      - L1, R2
    * - ``+test=reset``
      - random start then reset, reset in mid-traffic with the neighbours
@@ -867,6 +871,21 @@ The isolation run's LLC model and credits behave as in the workload run.
 
 Release run. The measurement is made with no other traffic on that lane and
 with the mesh holding response credits.
+
+Swap store at its limit (``ordering``). Each port sends 60 CAS128 to its own
+lane, each head with one credit and its data flits as credits come, with an
+LLC answering in 2 cycles. Each CAS128 writes two words into the shared swap
+store, which takes one write per cycle, so the store bounds the two lanes
+together at 0.5 CAS128 per cycle. The case fails under 0.44 CAS128 per cycle
+together (88% of that bound), and the model checks every answer, write-back
+beat and word.
+
+LLC returns out of order (``credits``). On each lane in turn, the LLC model
+holds the returns of 15 fetch-op reads, then answers the odd tags and keeps
+the even ones, and three CAS128 follow while the even reads stay open. The
+CAS128 must take three even tags of the lane, the highest above entry 15,
+since entries are allocated lowest free first. The model checks every answer
+and beat once all returns go.
 
 Partition bench. ``tb/amo_fop_tb.sv`` tests ``amo_fop`` alone, at the pins
 that the top never drives freely: both lanes' inputs at the credit rate with
