@@ -35,10 +35,15 @@ set partitions {}
 if {$level eq "stoat_amo"} {
   set partitions {amo_bank amo_fop}
 }
+# Without them the paths into and out of the partitions are not timed, and
+# the netlist differs; the log says which was the case
 foreach block $partitions {
   set view build/$block/final/${block}_SS.lib
   if {[file exists $view]} {
     read_liberty $view
+    puts "synth: partition view $view read"
+  } else {
+    puts "synth: partition view $view missing, $block taken untimed"
   }
 }
 

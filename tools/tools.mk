@@ -30,7 +30,7 @@ synth-%:
 	mkdir -p $(or $(SYNTH_DIR),$(BUILD)/$*/synth)
 	THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl $* $(or $(SYNTH_DIR),$(BUILD)/$*/synth) $(STOAT_PACKAGE) \
 	  > $(or $(SYNTH_DIR),$(BUILD)/$*/synth)/log.txt 2>&1 || (tail -20 $(or $(SYNTH_DIR),$(BUILD)/$*/synth)/log.txt; exit 1)
-	@grep -E 'FLOW-040|PROOF-001' $(or $(SYNTH_DIR),$(BUILD)/$*/synth)/log.txt
+	@grep -E 'FLOW-040|PROOF-001|^synth: partition view' $(or $(SYNTH_DIR),$(BUILD)/$*/synth)/log.txt
 	python3 scripts/cell_counts.py $(or $(SYNTH_DIR),$(BUILD)/$*/synth)/cells.txt
 
 # Prove the synthesized netlist equal to the RTL
