@@ -3,7 +3,10 @@
 # The layout of each level and the 978 MHz revision's ECO, then the
 # project's own reports across the hierarchy, then one whole sign-off run at
 # a time, the partitions first since the top takes their power from their
-# own runs, and the base before the revision.
+# own runs, and the base before the revision. The top is synthesized again
+# once the partitions' views exist, since its synthesis times the paths into
+# and out of them by those views (tools/synth.tcl); the first synthesis only
+# sizes the floorplans.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_CONFIGS := amo_bank amo_fop stoat_amo amo_bank_r978 amo_fop_r978 stoat_amo_r978
 
@@ -18,6 +21,7 @@ layouts:
 	$(MAKE) --no-print-directory final-amo_bank views-amo_bank
 	$(MAKE) --no-print-directory place-amo_fop
 	$(MAKE) --no-print-directory final-amo_fop views-amo_fop
+	$(MAKE) --no-print-directory synth-stoat_amo
 	$(MAKE) --no-print-directory place-stoat_amo
 	$(MAKE) --no-print-directory final-stoat_amo
 	$(MAKE) --no-print-directory eco
