@@ -264,8 +264,8 @@ Chain lengths on the base netlists, in flops: 1281, 1282, 1281 and 1282 in
 each bank; 3148, 3148, 3148 and 3149 in ``u_fop``; 4103, 4103 and 4104 for
 the top's ``clk`` logic; 9 on ``ref_clk``. Every chain passed the flush
 simulation, and broken copies fail it (``runs/scan_flush.rst``). The r978
-netlists have not been flushed. The round swaps no register, so their
-chains should be the same.
+netlists pass the same flush with the same lengths, all 24 chains
+(``make scan-flush-r978-LEVEL`` at ``5a9bc3c``).
 
 Open items and known weaknesses
 -------------------------------
@@ -289,7 +289,6 @@ By priority:
    bench, which a release does not count. The bank's mutant margin is nil
    (README.rst, Open).
 6. IR drop was analyzed at an assumed activity of 0.1, not the workload's.
-   The r978 netlists have no scan flush of their own.
 7. The handoff ties the netlists, SPEF and own timing reports to their
    layout runs by the sources table alone. No sign-off input hash covers
    them. The GDS, LEF and Liberty are covered where a recorded sign-off run

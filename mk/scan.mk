@@ -11,8 +11,11 @@ SCAN_BENCH       := tb/scan/scan_flush_tb.sv
 SCAN_LIBERTY      = $(filter-out $(ASAP7_NLDM)/fake%,$(SS_LIBERTY))
 
 # Netlists of a level: its own, then those of the partitions it instantiates
+# (the 978 MHz revision's from the flow variant r978)
 SCAN_PARTITIONS_stoat_amo := amo_bank amo_fop
 scan_netlists = $(foreach level,$(SCAN_PARTITIONS_$(1)),$(call orfs_results,$(level))/6_final.v)
+scan_r978_netlist = $(BUILD)/$(1)/orfs/results/asap7/$(1)/r978/6_final.v
+scan_r978_netlists = $(foreach level,$(SCAN_PARTITIONS_$(1)),$(call scan_r978_netlist,$(level)))
 
 # Chains changed in the broken copies, the level's own: one, and a second to cross it with
 SCAN_BREAK_CHAIN_amo_bank  := 1
@@ -36,7 +39,8 @@ $(SCAN_CELLS): $(SCAN_LIBERTY)
 # Levels whose netlists a level's bench reads
 scan_levels = $(1) $(SCAN_PARTITIONS_$(1))
 
-# Build the bench in folder $(1) for level $(2) on its own netlist $(3)
+# Build the bench in folder $(1) for level $(2) on its own netlist $(3), and
+# the partitions' netlists $(4) (the base's where empty)
 # A chain report newer than its level's netlist comes from a later run of
 # the flow than the netlist, so the build stops there. The C++ is compiled
 # without optimization, which cuts the partitions' compile from 80 to 30 s,
@@ -49,14 +53,14 @@ define scan_build
 	mkdir -p $(1)
 	python3 scripts/scan_chain_table.py --level $(2) --build $(BUILD) --out $(1)
 	{ echo "date $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; echo "commit $$(git rev-parse --short HEAD)"; \
-	  for file in $(3) $(call scan_netlists,$(2)); do \
+	  for file in $(3) $(or $(4),$(call scan_netlists,$(2))); do \
 	    echo "netlist $$file $$(date -u -r $$file +%Y-%m-%dT%H:%M:%SZ) $$(md5sum < $$file | cut -c1-12)"; done; } \
 	  > $(1)/sources.txt
 	cat $(1)/sources.txt
 	verilator --binary --timing -j $(SCAN_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module scan_flush_tb --Mdir $(1)/obj -o Vscan_flush_tb -I$(1) \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	  $(SCAN_CELLS) $(SCAN_MODELS) $(3) $(call scan_netlists,$(2)) $(SCAN_BENCH) \
+	  $(SCAN_CELLS) $(SCAN_MODELS) $(3) $(or $(4),$(call scan_netlists,$(2))) $(SCAN_BENCH) \
 	  > $(1)/build.log 2>&1 || (tail -30 $(1)/build.log; exit 1)
 endef
 
@@ -72,6 +76,13 @@ scan-flush-%: $(SCAN_CELLS)
 	$(call scan_build,$(SCAN_DIR)/$*,$*,$(call orfs_results,$*)/6_final.v)
 	$(call scan_run,$(SCAN_DIR)/$*)
 	@[ "$$(cat $(SCAN_DIR)/$*/exit_code)" = 0 ] && [ "$$(grep '^BENCH' $(SCAN_DIR)/$*/flush.log | tail -1)" = "BENCH PASS" ]
+
+# Flush every chain of a level's 978 MHz netlist: the ECO round swaps cells
+# to SLVT and keeps every register and link, so the base's chain table holds
+scan-flush-r978-%: $(SCAN_CELLS)
+	$(call scan_build,$(SCAN_DIR)/$*-r978,$*,$(call scan_r978_netlist,$*),$(call scan_r978_netlists,$*))
+	$(call scan_run,$(SCAN_DIR)/$*-r978)
+	@[ "$$(cat $(SCAN_DIR)/$*-r978/exit_code)" = 0 ] && [ "$$(grep '^BENCH' $(SCAN_DIR)/$*-r978/flush.log | tail -1)" = "BENCH PASS" ]
 
 # Flush a copy with a link moved (skip), cut or crossed, which must fail
 # It passes only when the bench fails, on the changed chains and no other.

@@ -255,6 +255,26 @@ after BENCH FAIL, since ``$fatal`` is its only way to exit nonzero. The
 make targets take the verdict from the last line that begins with
 ``BENCH``.
 
+978 MHz revision
+----------------
+
+``make scan-flush-r978-LEVEL`` flushed the revision's routed netlists
+(flow variant ``r978``, round E1) with the same bench and the base's chain
+tables, since the round swaps cells to SLVT and keeps every register and
+link. Run at ``5a9bc3c`` on 2026-12-23 from 23:27 to 23:38 UTC, seed 1:
+
+=========  ==================================  ================
+Level      Netlists (md5, first 12)            Result
+=========  ==================================  ================
+amo_bank   ``f463a81ef99b``                    0 of 4 chains failed, BENCH PASS
+amo_fop    ``4ef8d466e76b``                    0 of 4 chains failed, BENCH PASS
+stoat_amo  ``f35b86db3497`` with both above    0 of 24 chains failed, BENCH PASS
+=========  ==================================  ================
+
+Every chain had its recorded length and inversion. No broken copy was
+flushed on the revision; the base's broken copies show that the bench
+fails on a changed chain.
+
 What is not checked
 -------------------
 
