@@ -43,3 +43,9 @@ signoff-runs:
 	    > $(BUILD)/signoff/$$config.log 2>&1; \
 	  tail -n 1 $(BUILD)/signoff/$$config.log; \
 	done
+
+# Compare the inputs that each whole run judged (its report.json) with the
+# files in place, so that runs made from other checkouts are tied to this one
+.PHONY: signoff-inputs
+signoff-inputs:
+	python3 scripts/signoff_inputs.py $(SIGNOFF_CONFIGS) --out runs/signoff/inputs.txt

@@ -293,6 +293,25 @@ something. Verdicts are the last line of ``signoff run``.
      - amo_fop_r978, E1
      - PASS, 29 checks
      - the fetch-op partition's revision signed off on the current lock
+   * - S4
+     - ``378de33``
+     - amo_bank, L2
+     - PASS, 28 checks
+     - rebuilt from an empty build folder, same database and figures; the
+       bench with the cases of ``fb534b1`` (``signoff_4.rst``)
+   * - S4
+     - ``378de33``
+     - amo_fop, L2
+     - PASS, 28 checks
+     - as for the bank; from the top's bench 25 of 30 mutants, under the
+       release bar
+   * - S4
+     - ``5a9bc3c``
+     - stoat_amo, L3
+     - OPEN, 28 checks
+     - the top rebuilt to L3 once its synthesis follows the partitions'
+       views; only ``ir`` open, on the pending tool item, with sign-off
+       1.6d as with 1.6
    * - H1
      - ``6c54c41``
      - flat, L2 and L3

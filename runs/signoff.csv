@@ -92,12 +92,13 @@ stoat_amo,bench_victim_hammer_rpc,1.0005
 stoat_amo,cell_area_um2,9113
 stoat_amo,core_area_um2,81799.2
 stoat_amo,die_area_um2,84350.3
+stoat_amo,die_aspect,1.55
 stoat_amo,excepted_endpoints,58
 stoat_amo,exceptions,8
 stoat_amo,hold_slack_ns,0.014746
 stoat_amo,max_delays_ns,11.0718
 stoat_amo,period_ns,1.0718
-stoat_amo,power_mw,15.8299
+stoat_amo,power_mw,181.77
 stoat_amo,setup_slack_ns,0.074532
 stoat_amo,synth_cells,32774
 stoat_amo,timed_endpoints,53153

@@ -13,9 +13,9 @@ revision,level,kind,run,commit,record,report_sha256
 base,amo_bank,layout,"L2, netlist from the RTL of f9d9140",ebde06d,runs/index.rst,
 base,amo_fop,layout,"L2, netlist from the RTL of aec1697",ebde06d,runs/index.rst,
 base,stoat_amo,layout,"L3, netlist from the RTL of 6e007a5",f90c396,runs/index.rst,
-base,amo_bank,signoff,"whole run, 2026-12-23 15:52 to 16:24 UTC, SIGNOFF PASS",654fbe3,runs/signoff_3.rst,50646ebcc668346b7087aeb463d2c69defd9fca21e5066e3e8208c40dad3fe57
-base,amo_fop,signoff,"whole run, 2026-12-23 16:25 to 17:00 UTC, SIGNOFF PASS",654fbe3,runs/signoff_3.rst,0661656be0fca3234a9b82752f08c983f4906dc59381c2f50d2fe84c8e3129eb
-base,stoat_amo,signoff,"whole run, 2026-12-23 17:01 to 20:04 UTC, SIGNOFF FAIL (ir, pending as a tool item)",654fbe3,runs/signoff_3.rst,0f1fb6d053d173ec546fbea5faffde61eb9e25efdbb316ad82b5b5bcc04c3695
+base,amo_bank,signoff,"whole run, 2026-12-23 22:08 to 22:26 UTC, SIGNOFF PASS",378de33,runs/signoff_4.rst,15fa4eac02afc1ea36750446430b37f96f8f67a97dedbf10dd75bf3143926296
+base,amo_fop,signoff,"whole run, 2026-12-23 22:26 to 22:45 UTC, SIGNOFF PASS",378de33,runs/signoff_4.rst,fafd78c1e21eea55d949758fca466a2ff5ba0cf3e645016f3e5ee4793443af03
+base,stoat_amo,signoff,"whole run, 2026-12-23 22:58 to 23:52 UTC, SIGNOFF OPEN (ir, pending as a tool item)",5a9bc3c,runs/signoff_4.rst,75c8cfcce24e99e08ad663db65bd1680b600bdb08e4cbafa02ea6461fe987a53
 r978,amo_bank,layout,"E1, ECO round on L2; SPEF copied from L2, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
 r978,amo_fop,layout,"E1, ECO round on L2; SPEF copied from L2, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
 r978,stoat_amo,layout,"E1, ECO round on L3; SPEF copied from L3, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
