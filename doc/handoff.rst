@@ -14,15 +14,17 @@ State of the handoff
 The design is not signed off. ``make handoff`` assembles what exists and
 fails while anything is missing or cannot be tied to a recorded run.
 
-- Base (933 MHz): ``make handoff-base`` passed, 83 of 83 files
-  (``runs/handoff/manifest_base.csv``, at ``8f72ae4``). The sign-off
-  reports are those of the whole runs at ``654fbe3``
-  (``runs/signoff_3.rst``): both partitions PASS; the top FAIL on its drop
-  check alone, which stands in ``signoff/pending`` as a tool item.
-- r978 (978 MHz): both partitions' whole runs pass on the current lock
-  (``224ddb9``); the top's has not been made, so ``make handoff-r978``
-  fails on its 20 sign-off files and passes the other 71 of 91
-  (``runs/handoff/manifest_r978.csv``).
+- Base (933 MHz): ``make handoff-base`` passes, 83 of 83 files
+  (``runs/handoff/manifest_base.csv``). The sign-off reports are those of
+  the whole runs of ``runs/signoff_4.rst``: both partitions PASS
+  (``378de33``); the top OPEN at ``5a9bc3c``, on its drop check alone,
+  which stands in ``signoff/pending`` as a tool item.
+- r978 (978 MHz): ``make handoff-r978`` passes, 91 of 91 files
+  (``runs/handoff/manifest_r978.csv``). The sign-off reports are those of
+  the whole runs at ``5a9bc3c`` (``runs/eco_r978.rst``): both partitions
+  PASS; the top FAIL on three tool items, pending since: its drop check,
+  and ``frozen`` with its goal, which stop because the top's r978 layout
+  is byte-equal to the base's (its round changed no instance).
 
 What ``make handoff`` delivers
 ------------------------------
@@ -276,9 +278,11 @@ By priority:
    one node at its instance's centre and fails there (4.25%); the
    project's analysis gives 2.00% end to end (``runs/ir_drop.rst``). It is
    pending as a tool item, so the top cannot reach SIGNOFF PASS until the
-   tool changes.
-2. r978: the top's whole sign-off run is still to be made
-   (``runs/eco_r978.rst``).
+   tool changes; its whole run at ``5a9bc3c`` ended SIGNOFF OPEN.
+2. r978: the top's whole run fails only on tool items, now pending: its
+   drop check (4.42%, 2.09% by the project's analysis) and ``frozen`` with
+   its goal, which cannot compare a layout with an identical start
+   (``make eco-unchanged-stoat_amo`` stands in; ``runs/eco_r978.rst``).
 3. SRAM paths rest on typical-only views. The 10% derate covers their
    delays, not their setup and hold times; the worst r978 paths, 5.3 to
    10.0 ps at SS flat, start or end at the bank's queue SRAM.

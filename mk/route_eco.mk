@@ -183,7 +183,7 @@ define eco_ir_level
 	@cat $(ECO_IR_HOME)/$(1)/summary.txt
 endef
 ir-r978: THREADS = $(IR_THREADS)
-ir-r978:
+ir-r978: power-sources
 	$(call eco_ir_level,amo_bank)
 	$(call eco_ir_level,amo_fop)
 	$(call eco_ir_level,stoat_amo)
@@ -192,3 +192,16 @@ ir-r978:
 	  --supply 0.7 --limit-pct $(IR_LIMIT_PCT) \
 	  --sources $(POWER_SOURCES_DIR)/power_sources.csv --config signoff/stoat_amo.common.toml \
 	  --out $(ECO_IR_HOME)/end_to_end.txt
+
+# Stand-in for the sign-off's frozen check where a revision's layout equals
+# its start: the top's round changes no instance, so its r978 DEF must be
+# byte-equal to the base's and its change list empty. Fails otherwise.
+ECO_UNCHANGED_BASE ?= $(BUILD)/stoat_amo/final/final.def
+ECO_UNCHANGED_REV ?= $(call eco_final,stoat_amo)/final.def
+ECO_UNCHANGED_LIST ?= $(call eco_final,stoat_amo)/eco_changes.txt
+.PHONY: eco-unchanged-stoat_amo
+eco-unchanged-stoat_amo:
+	cmp $(ECO_UNCHANGED_BASE) $(ECO_UNCHANGED_REV)
+	@changes=$$(grep -c '^swapped' $(ECO_UNCHANGED_LIST)); \
+	if [ "$$changes" -ne 0 ]; then echo "eco-unchanged: $$changes changed instances listed"; exit 1; fi
+	@echo "eco-unchanged: stoat_amo r978 DEF equals the base's ($$(sha256sum < $(ECO_UNCHANGED_REV) | cut -c1-12)), no instance changed"

@@ -278,6 +278,26 @@ The sign-off's own static drop inside each partition at the workload is
 3.29 mV (0.47%) for the bank and 4.13 mV (0.59%) for the fetch-op
 partition, against 6.63 mV and 6.36 mV here.
 
+The analysis above ran before ``flow/ir_drop.tcl`` took the kit's sheet
+resistances (``6732615``, ``ir_drop.rst``). ``make ir-r978`` was run again
+at ``5a9bc3c`` plus its new ``power-sources`` prerequisite (the feed
+points), on 2026-12-24 at 01:07 UTC on the rebuilt layouts, with the
+same settings; ``build/r978-figures/ir/end_to_end.txt``, verdict PASS:
+
+=========  ====  ========  ===========  =============  =======
+Instance   Rail  Top (mV)  Inside (mV)  Total (mV)     Verdict
+=========  ====  ========  ===========  =============  =======
+u_bank1    VDD   4.05      6.62         10.68 (1.53%)  pass
+u_bank1    VSS   5.89      4.76         10.65 (1.52%)  pass
+u_fop      VDD   5.80      5.95         11.75 (1.68%)  pass
+u_fop      VSS   3.79      6.36         10.15 (1.45%)  pass
+top cells  VDD   7.90      0            7.90 (1.13%)   pass
+top cells  VSS   14.66     0            14.66 (2.09%)  pass
+=========  ====  ========  ===========  =============  =======
+
+The revision's end-to-end drop is therefore 2.09% at worst, against 2.00%
+for the base on the same resistances.
+
 Ten worst paths at 978 MHz
 --------------------------
 
@@ -492,8 +512,45 @@ run that ended at 15:01 UTC with SIGNOFF PASS (29 checks passed; power
 byte-equal to those of ``654fbe3``. Its excerpt is not committed yet, and
 the run table does not hold it.
 
-The top's whole r978 run has not been made; it needs both partitions' runs
-to pass first. The top's r978 power at the workload is therefore not known.
+Fourth runs, rebuilt from an empty build folder (``signoff_4.rst``): the
+round E1 gave the same changes on the rebuilt base (128, 78 and 0 cells
+swapped to SLVT; every base database with the SHA-1 of its record), and
+each level was judged again at ``5a9bc3c`` with 8 cores and ``--record``:
+
+- ``amo_bank_r978`` (23:56 to 00:13 UTC on 2026-12-23/24, excerpt
+  ``signoff/amo_bank_r978_3.txt``): SIGNOFF PASS, 29 checks, every figure
+  as the second run: setup +4.7 ps, hold +1.9 ps, power 33.6 mW, IR drop
+  0.47%, changed share 0.48%, mutants 26 of 30 and 17 of 20.
+- ``amo_fop_r978`` (00:14 to 00:29 UTC, excerpt
+  ``signoff/amo_fop_r978_2.txt``): SIGNOFF PASS, 29 checks: setup +19.7
+  ps, hold +6.5 ps, power 38.1 mW, IR drop 0.59%, changed share 0.17%;
+  mutants with the bench of ``fb534b1`` 26 of 30 and 16 of 20 with the
+  partition bench, 25 of 30 and 16 of 20 from the top's bench alone.
+- ``stoat_amo_r978`` (00:33 to 01:22 UTC, excerpt
+  ``signoff/stoat_amo_r978_1.txt``), the top's first whole r978 run:
+  SIGNOFF FAIL, 27 checks passed, among them ``levels`` on the two runs
+  above, slack in both modes at SS, TT and FF (setup +25.2 ps from
+  ``mreq0_flit[28]`` at 1022.5 ps, hold +14.7 ps at FF), clocks, power
+  189.1 mW at the revision's period, DRC, LVS, gate simulation, coverage
+  100% and mutants 26 of 30 and 18 of 20, and the goals of die area and
+  aspect. Three failed, by class:
+
+  - Power and IR: ``ir`` reads 3.88% (27.2 mV, VDD) and 4.42% (31.0 mV,
+    VSS) at the partitions' centre nodes, the tool item of the base.
+  - Structure: ``frozen`` stops with "frozen.start is the final layout
+    itself". The top's round changed no instance, so its r978 DEF is
+    byte-equal to the base's (sha256 ``c996b9eec0cc``), and the check
+    compares nothing. Goals: ``eco_changed_share`` has no figure, since
+    it takes them from ``frozen``.
+
+  Cause: in each case the sign-off tool, not the layout: the revision's
+  top is the base's top unchanged, which is what the frozen rule asks.
+  Fix: none in the design. The three items stand in ``signoff/pending``
+  as tool items, added after this run; ``make eco-unchanged-stoat_amo``
+  stands in for ``frozen`` and the goal (the DEFs equal byte for byte, an
+  empty change list; it fails on a copy with one cell moved and on a list
+  with one change), and ``make ir-r978`` for ``ir`` (2.09%). A run with
+  the rows in place would end OPEN at best; it has not been made.
 
 Open and doubtful
 -----------------

@@ -312,6 +312,23 @@ something. Verdicts are the last line of ``signoff run``.
      - the top rebuilt to L3 once its synthesis follows the partitions'
        views; only ``ir`` open, on the pending tool item, with sign-off
        1.6d as with 1.6
+   * - S4-r978
+     - ``5a9bc3c``
+     - amo_bank_r978, E1
+     - PASS, 29 checks
+     - the bank's revision again on the rebuilt layouts (``eco_r978.rst``)
+   * - S4-r978
+     - ``5a9bc3c``
+     - amo_fop_r978, E1
+     - PASS, 29 checks
+     - as for the bank
+   * - S4-r978
+     - ``5a9bc3c``
+     - stoat_amo_r978, E1
+     - FAIL, 27 pass
+     - the top's first r978 run: timing passes (+25.2 ps); ``ir`` as at the
+       base, and ``frozen`` with its goal stop because the top's r978
+       layout equals the base's; all three pending as tool items
    * - H1
      - ``6c54c41``
      - flat, L2 and L3

@@ -104,3 +104,26 @@ stoat_amo,synth_cells,32774
 stoat_amo,timed_endpoints,53153
 stoat_amo,victim_ratio,1.0005
 stoat_amo,wire_length_um,464597
+stoat_amo_r978,bench_barrier_alternating_rpc,0.5006
+stoat_amo_r978,bench_barrier_cached_rpc,1
+stoat_amo_r978,bench_llc_to_rsp_cycles,5
+stoat_amo_r978,bench_release_to_grant_cycles,1
+stoat_amo_r978,bench_req_per_cycle,2
+stoat_amo_r978,bench_req_to_llc_cycles,9
+stoat_amo_r978,bench_victim_alone_rpc,1
+stoat_amo_r978,bench_victim_hammer_rpc,1.0005
+stoat_amo_r978,cell_area_um2,9113
+stoat_amo_r978,core_area_um2,81799.2
+stoat_amo_r978,die_area_um2,84350.3
+stoat_amo_r978,die_aspect,1.55
+stoat_amo_r978,excepted_endpoints,58
+stoat_amo_r978,exceptions,8
+stoat_amo_r978,hold_slack_ns,0.014746
+stoat_amo_r978,max_delays_ns,11.0225
+stoat_amo_r978,period_ns,1.0225
+stoat_amo_r978,power_mw,189.084
+stoat_amo_r978,setup_slack_ns,0.025232
+stoat_amo_r978,synth_cells,32774
+stoat_amo_r978,timed_endpoints,53153
+stoat_amo_r978,victim_ratio,1.0005
+stoat_amo_r978,wire_length_um,464597

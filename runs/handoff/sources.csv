@@ -20,6 +20,6 @@ r978,amo_bank,layout,"E1, ECO round on L2; SPEF copied from L2, since the round 
 r978,amo_fop,layout,"E1, ECO round on L2; SPEF copied from L2, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
 r978,stoat_amo,layout,"E1, ECO round on L3; SPEF copied from L3, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
 r978,all,eco_script,"E1, ECO round 2026-12-23 09:47 UTC",3a9fd5d,runs/eco_r978.rst,
-r978,amo_bank,signoff,"whole run, 2026-12-23 20:15 to 20:50 UTC, SIGNOFF PASS",224ddb9,runs/eco_r978.rst,33263f2f39fb51222dcc0a0d921dc540e2dac51ac917104e50d72ad7c720c6db
-r978,amo_fop,signoff,"whole run, 2026-12-23 20:51 to 21:21 UTC, SIGNOFF PASS",224ddb9,runs/eco_r978.rst,6c70e0cc77fa542d88b7413a1824e8afb7e318b50bd536771d2f7523cea00bff
-r978,stoat_amo,signoff,"whole run, not made",not recorded,runs/eco_r978.rst,none
+r978,amo_bank,signoff,"whole run, 2026-12-23 23:56 to 2026-12-24 00:13 UTC, SIGNOFF PASS",5a9bc3c,runs/eco_r978.rst,0e71bf2295635e10050b79d5fbbe1c16c858e3b22e2bb8fb798c498066f9afbc
+r978,amo_fop,signoff,"whole run, 2026-12-24 00:14 to 00:29 UTC, SIGNOFF PASS",5a9bc3c,runs/eco_r978.rst,6c4394569cb4a3ba0d5af0b3fc4c0737f35f8bd5f563a481a2261ecfdbf4a3ad
+r978,stoat_amo,signoff,"whole run, 2026-12-24 00:33 to 01:22 UTC, SIGNOFF FAIL (ir, frozen and its goal: tool items, pending since)",5a9bc3c,runs/eco_r978.rst,7bda667d852ee57c42ec0200e1834fd1b812925edeb3ff2a2009fbc6892fcfd6
