@@ -43,10 +43,16 @@ amo_fop          ``378de33``, L2       PASS, 28      ``signoff/amo_fop_4.txt``
 stoat_amo        ``5a9bc3c``, L3       OPEN (ir)     ``signoff/stoat_amo_4.txt``
 ===============  ====================  ============  =============================
 
-The partitions' runs were made from a checkout of ``378de33``. Every input
-that their ``report.json`` lists with its sha256 (netlists, DEF, GDS, RTL,
-bench, model, constraints, design file) is the same at ``5a9bc3c``: the
-commits between change the top's synthesis order, a log line and records.
+The partitions' runs were made from a checkout of ``378de33``, the others
+from ``5a9bc3c``. ``make signoff-inputs`` (``scripts/signoff_inputs.py``)
+compares every input that a run's ``report.json`` lists with its sha256
+(netlists, DEF, GDS, RTL, bench, model, constraints, design file) with the
+files in place: at ``6e18c21`` all six runs of both revisions (base here,
+r978 in ``eco_r978.rst``) judged the same files, 342 inputs in all, none
+changed or missing (``signoff/inputs.txt``). The script fails on a run
+whose report lists a changed or missing file (seen on a copy with one
+hash altered and one file added). The commits between change the top's
+synthesis order, a log line, make rules and records.
 
 amo_bank
 --------
