@@ -1,0 +1,28 @@
+Release runs toward 1.0
+=======================
+
+``signoff run signoff/NAME.toml --release`` judges the release bars, and
+nothing may be open. Each run below was made after the plain whole runs
+of ``signoff_4.rst`` and ``eco_r978.rst``, one at a time, with 8 cores,
+from a checkout of ``5a9bc3c`` whose judged inputs equal those of the
+plain runs (``make signoff-inputs``), into ``build/signoff-release/NAME``.
+
+Release 1.0 is not declared: the top of both revisions stands on tool
+items (``signoff/pending``), and the fetch-op partition misses the
+release's mutant bar from the top's bench.
+
+===============  ===========  ===================  =====================================
+Configuration    UTC          Verdict              What the release counted
+===============  ===========  ===================  =====================================
+amo_bank         01:21-01:37  PASS, 29 checks      ``record``: 22 figures equal to
+                                                   ``runs/signoff.csv``; mutants 26 of 30
+                                                   and 17 of 20 from the top's bench
+===============  ===========  ===================  =====================================
+
+Items that a release counts and a plain run does not, as seen here:
+
+- ``record``: a plain run with ``--record`` writes its figures to
+  ``runs/signoff.csv`` and compares nothing; a release compares each
+  figure with that file, and passes only on equal figures.
+- ``mutants`` and ``coverage`` count the design's own bench alone, not an
+  ``[[extra_bench]]``. The plain runs print that count in a note.
