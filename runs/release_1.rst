@@ -17,6 +17,12 @@ Configuration    UTC          Verdict              What the release counted
 amo_bank         01:21-01:37  PASS, 29 checks      ``record``: 22 figures equal to
                                                    ``runs/signoff.csv``; mutants 26 of 30
                                                    and 17 of 20 from the top's bench
+amo_fop          01:37-01:51  FAIL, 28 of 29       ``mutants``: 25 of 30 (83.3%, bar 85%)
+                                                   from the top's bench alone; the
+                                                   partition bench's catch of the CAS128
+                                                   pair sent with one credit does not
+                                                   count. Control 16 of 20 passes;
+                                                   ``record`` passes
 ===============  ===========  ===================  =====================================
 
 Items that a release counts and a plain run does not, as seen here:
