@@ -23,6 +23,12 @@ amo_fop          01:37-01:51  FAIL, 28 of 29       ``mutants``: 25 of 30 (83.3%,
                                                    pair sent with one credit does not
                                                    count. Control 16 of 20 passes;
                                                    ``record`` passes
+stoat_amo        01:51-02:40  FAIL, 28 of 30       ``ir``: the pending tool item counts
+                                                   as a failure at a release (4.25%);
+                                                   ``levels``: the fetch-op partition's
+                                                   release run above says FAIL. Mutants
+                                                   26 of 30 and 18 of 20, coverage 100%,
+                                                   ``record`` 25 figures equal
 ===============  ===========  ===================  =====================================
 
 Items that a release counts and a plain run does not, as seen here:
@@ -32,3 +38,6 @@ Items that a release counts and a plain run does not, as seen here:
   figure with that file, and passes only on equal figures.
 - ``mutants`` and ``coverage`` count the design's own bench alone, not an
   ``[[extra_bench]]``. The plain runs print that count in a note.
+- ``levels`` at a top reads the partitions' release runs (the reports in
+  the same output folder), not their plain runs.
+- A pending row does not stand at a release: its item fails.

@@ -95,3 +95,18 @@ The drop check was tried again with sign-off 1.6d. It reads as before:
 check puts each partition's whole current. The row in ``signoff/pending``
 stands (a ``tool:`` item), so the verdict is OPEN, not PASS; the project's
 ``make ir-report`` stands in, 2.00% worst end to end (``ir_drop.rst``).
+
+Reports on the rebuilt layouts
+------------------------------
+
+``make reports`` ran at ``881401b`` on 2026-12-24 from 01:56 to 02:41 UTC,
+beside the release runs, on the rebuilt layouts: the bench, flat timing
+and clock report, ``ir-report``, the four-state reset check and its three
+faulty copies, the scan flush of each level and its nine broken copies,
+equivalence of the routed and the r978 netlists (six EQUIVALENT, exit 0),
+and the revision's flat timing. Every figure that was compared equals its
+record: flat setup +39.2 / +232.6 / +302.9 ps and hold +19.1 / +14.1 /
++6.5 ps at SS / TT / FF (``flat_timing.rst``), r978 flat setup +5.3 ps
+(``eco_r978.rst``), drop 2.00% end to end (``ir_drop.rst``), 13 answer
+flits in the reset check (``xcheck.rst``). Each faulty or broken copy
+failed as it must.
