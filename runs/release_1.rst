@@ -29,6 +29,14 @@ stoat_amo        01:51-02:40  FAIL, 28 of 30       ``ir``: the pending tool item
                                                    release run above says FAIL. Mutants
                                                    26 of 30 and 18 of 20, coverage 100%,
                                                    ``record`` 25 figures equal
+amo_bank_r978    02:40-02:55  PASS, 30 checks      ``record`` equal; frozen, both goals
+                                                   (changed share 0.48%), mutants 26 of
+                                                   30 and 17 of 20
+amo_fop_r978     02:55-03:10  FAIL, 29 of 30       ``mutants``: 25 of 30, as for the base;
+                                                   ``record`` equal
+stoat_amo_r978   not run                           stopped before it, so that the session
+                                                   ends between runs; it would fail on its
+                                                   tool items and on ``levels``
 ===============  ===========  ===================  =====================================
 
 Items that a release counts and a plain run does not, as seen here:
