@@ -329,6 +329,23 @@ something. Verdicts are the last line of ``signoff run``.
      - the top's first r978 run: timing passes (+25.2 ps); ``ir`` as at the
        base, and ``frozen`` with its goal stop because the top's r978
        layout equals the base's; all three pending as tool items
+   * - R1
+     - ``5a9bc3c``
+     - amo_bank, amo_bank_r978
+     - PASS, 29 / 30 checks
+     - release runs: the bank passes both revisions' release bars
+       (``release_1.rst``)
+   * - R1
+     - ``5a9bc3c``
+     - amo_fop, amo_fop_r978
+     - FAIL, mutants
+     - release runs: 25 of 30 mutants from the top's bench, under 85%
+   * - R1
+     - ``5a9bc3c``
+     - stoat_amo
+     - FAIL, ir and levels
+     - release run: the pending tool item fails at a release, and
+       ``levels`` reads the fetch-op partition's failed release run
    * - H1
      - ``6c54c41``
      - flat, L2 and L3
