@@ -549,8 +549,19 @@ each level was judged again at ``5a9bc3c`` with 8 cores and ``--record``:
   as tool items, added after this run; ``make eco-unchanged-stoat_amo``
   stands in for ``frozen`` and the goal (the DEFs equal byte for byte, an
   empty change list; it fails on a copy with one cell moved and on a list
-  with one change), and ``make ir-r978`` for ``ir`` (2.09%). A run with
-  the rows in place would end OPEN at best; it has not been made.
+  with one change), and ``make ir-r978`` for ``ir`` (2.09%).
+
+``stoat_amo_r978`` again, with those rows in ``signoff/pending`` (sources
+``0a0032d``, 2026-12-24 03:29 to 04:19 UTC, 8 cores, ``--record``,
+sign-off 1.6d, excerpt ``signoff/stoat_amo_r978_2.txt``): SIGNOFF OPEN.
+The same 27 checks passed, with every figure of the first run (setup +25.2
+ps, hold +14.7 ps, power 189.1 mW, mutants 26 of 30 and 18 of 20; the
+recorded figures in ``signoff.csv`` came out unchanged). The three tool
+items gave the same lines as before and are open as pending: ``ir`` 3.88%
+(27.2 mV at ``u_bank1``'s centre, VDD) and 4.42% (31.0 mV at ``u_bank3``'s,
+VSS), ``frozen`` "frozen.start is the final layout itself", and the goal
+``eco_changed_share`` with no figure. The run judged the same layout files
+as the first (sha256 of every input equal, ``make signoff-inputs``).
 
 Open and doubtful
 -----------------

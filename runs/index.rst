@@ -329,6 +329,13 @@ something. Verdicts are the last line of ``signoff run``.
      - the top's first r978 run: timing passes (+25.2 ps); ``ir`` as at the
        base, and ``frozen`` with its goal stop because the top's r978
        layout equals the base's; all three pending as tool items
+   * - S5-r978
+     - ``0a0032d``
+     - stoat_amo_r978, E1
+     - OPEN, 27 pass
+     - the same run with the three tool items in ``signoff/pending``: the
+       same 27 checks pass with the same figures, and ``ir``, ``frozen``
+       and its goal are open as pending (``eco_r978.rst``)
    * - R1
      - ``5a9bc3c``
      - amo_bank, amo_bank_r978

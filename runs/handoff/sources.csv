@@ -22,4 +22,4 @@ r978,stoat_amo,layout,"E1, ECO round on L3; SPEF copied from L3, since the round
 r978,all,eco_script,"E1, ECO round 2026-12-23 09:47 UTC",3a9fd5d,runs/eco_r978.rst,
 r978,amo_bank,signoff,"whole run, 2026-12-23 23:56 to 2026-12-24 00:13 UTC, SIGNOFF PASS",5a9bc3c,runs/eco_r978.rst,0e71bf2295635e10050b79d5fbbe1c16c858e3b22e2bb8fb798c498066f9afbc
 r978,amo_fop,signoff,"whole run, 2026-12-24 00:14 to 00:29 UTC, SIGNOFF PASS",5a9bc3c,runs/eco_r978.rst,6c4394569cb4a3ba0d5af0b3fc4c0737f35f8bd5f563a481a2261ecfdbf4a3ad
-r978,stoat_amo,signoff,"whole run, 2026-12-24 00:33 to 01:22 UTC, SIGNOFF FAIL (ir, frozen and its goal: tool items, pending since)",5a9bc3c,runs/eco_r978.rst,7bda667d852ee57c42ec0200e1834fd1b812925edeb3ff2a2009fbc6892fcfd6
+r978,stoat_amo,signoff,"whole run, 2026-12-24 03:29 to 04:19 UTC, SIGNOFF OPEN (ir, frozen and its goal, pending as tool items)",0a0032d,runs/eco_r978.rst,31eba8590bb6769c044f8a67c4d86d014cedc0c3d2e2f44429e089b84e027f4e
