@@ -353,6 +353,13 @@ something. Verdicts are the last line of ``signoff run``.
      - FAIL, ir and levels
      - release run: the pending tool item fails at a release, and
        ``levels`` reads the fetch-op partition's failed release run
+   * - R2
+     - ``0a0032d``
+     - stoat_amo_r978
+     - FAIL, 28 of 31
+     - release run: its three pending tool items fail at a release;
+       ``levels`` passes on the partitions' plain r978 runs
+       (``release_1.rst``)
    * - H1
      - ``6c54c41``
      - flat, L2 and L3

@@ -7,6 +7,10 @@ of ``signoff_4.rst`` and ``eco_r978.rst``, one at a time, with 8 cores,
 from a checkout of ``5a9bc3c`` whose judged inputs equal those of the
 plain runs (``make signoff-inputs``), into ``build/signoff-release/NAME``.
 
+The top's r978 release run was made later, on 2026-12-24 from a checkout
+of ``0a0032d``, after the plain run of the same commit (``eco_r978.rst``,
+run S5-r978), into ``build/signoff-release/stoat_amo_r978``.
+
 Release 1.0 is not declared: the top of both revisions stands on tool
 items (``signoff/pending``), and the fetch-op partition misses the
 release's mutant bar from the top's bench.
@@ -34,9 +38,13 @@ amo_bank_r978    02:40-02:55  PASS, 30 checks      ``record`` equal; frozen, bot
                                                    30 and 17 of 20
 amo_fop_r978     02:55-03:10  FAIL, 29 of 30       ``mutants``: 25 of 30, as for the base;
                                                    ``record`` equal
-stoat_amo_r978   not run                           stopped before it, so that the session
-                                                   ends between runs; it would fail on its
-                                                   tool items and on ``levels``
+stoat_amo_r978   04:19-05:16  FAIL, 28 of 31       ``frozen``, ``ir`` and the goal
+                                                   ``eco_changed_share``: the three
+                                                   pending tool items fail at a release,
+                                                   with the lines of the plain run.
+                                                   ``levels`` passes (see below); mutants
+                                                   26 of 30 and 18 of 20, coverage 100%,
+                                                   ``record`` 25 figures equal
 ===============  ===========  ===================  =====================================
 
 Items that a release counts and a plain run does not, as seen here:
@@ -46,6 +54,13 @@ Items that a release counts and a plain run does not, as seen here:
   figure with that file, and passes only on equal figures.
 - ``mutants`` and ``coverage`` count the design's own bench alone, not an
   ``[[extra_bench]]``. The plain runs print that count in a note.
-- ``levels`` at a top reads the partitions' release runs (the reports in
-  the same output folder), not their plain runs.
+- ``levels`` at the base top read the partitions' release runs (the
+  reports in the same output folder,
+  ``build/signoff-release/amo_fop/report.json``), not their plain runs. At
+  the r978 top it read the plain r978 runs named under ``[[macro]]``
+  (``build/signoff/amo_fop_r978/report.json`` says PASS), although
+  ``build/signoff-release/amo_fop_r978/report.json`` held the failed
+  release run. The r978 top's ``levels`` pass therefore does not show
+  that the partitions meet the release bars; the fetch-op partition does
+  not.
 - A pending row does not stand at a release: its item fails.
