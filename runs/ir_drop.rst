@@ -230,3 +230,36 @@ The project's analysis also puts each partition's power at one node of its
 instance, but there the node shows 3.89 mV. The cause of the difference
 between the two analyses at that node was not found; the sign-off tool's
 own scripts were not examined.
+
+Where the sign-off tool draws a partition's current (``0a0032d``)
+------------------------------------------------------------------
+
+The drop files of the top's r978 run at ``0a0032d`` (S5-r978,
+``build/signoff/stoat_amo_r978/ir/``, sign-off 1.6d) show where the check
+draws each partition's current. The files were read; the tool's own
+scripts were not.
+
+- ``VDD.current.csv`` has a node at x = 152.712 um, the bank's centre
+  line, on each of ``u_bank1``'s nine M6 VDD straps (y = 120.237 to
+  163.437 um, 5.4 um apart). The segments that leave those nine nodes
+  carry 47.99 mA together, which is the bank's 33.59 mW at 0.70 V, so
+  each strap takes a ninth of the bank's current at its midpoint (for
+  example 1.97 and 3.24 mA leave the node on the strap at y = 141.837
+  um, toward x = 145.36 and 156.16 um).
+- From each midpoint the current runs along the 0.288 um strap to the
+  nearest cuts to the top's M7 straps, 10.8 um apart (x = 145.36 and
+  156.16 um for VDD), and spreads from there.
+- ``VDD.voltage.csv`` gives the instance one terminal, at the midpoint of
+  the strap nearest the centre (152.712, 141.837 um; the bank's centre is
+  at 152.712, 143.640 um). Its 27.2 mV is the figure that the check
+  reports.
+
+In the layout the bank's cells sit across its whole width, and their
+current reaches each strap all along it through the bank's own grid,
+whose drop the bank's own run judges (0.47% at r978). The check puts the
+whole current of each strap at its middle, between two cuts, instead.
+The project's analysis joins all of an instance's supply pins to one
+node, where it draws the partition's current, so that current enters the
+top over all nine straps of each rail and their cuts; it reads 3.89 mV at
+the bank from the top (``make ir-report``, above). This is why the tool
+item stays.
