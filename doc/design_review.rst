@@ -151,8 +151,9 @@ passed and the commit of the run.
        partition (``u_fop`` VDD: 5.55 mV at the top, 5.68 mV inside) and
        2.00% for the top's own cells, at TT with 0.1 input activity and the
        kit's sheet resistances (``6732615``, ``runs/ir_drop.rst``). The
-       top's sign-off drop check fails at each partition's single centre
-       node (4.25%); pending as a tool item
+       top's sign-off drop check fails at the midpoints of each
+       partition's M6 supply straps, where it draws the partition's
+       current (4.25%); pending as a tool item
    * - B5
      - Arrivals at two barriers in consecutive cycles need a write and a read
        of the single-port barrier SRAM in one cycle.

@@ -274,8 +274,8 @@ Open items and known weaknesses
 
 By priority:
 
-1. The top's sign-off drop check puts each partition's whole current at
-   one node at its instance's centre and fails there (4.25%); the
+1. The top's sign-off drop check puts each partition's current at the
+   midpoint of each of its M6 supply straps and fails there (4.25%); the
    project's analysis gives 2.00% end to end (``runs/ir_drop.rst``). It is
    pending as a tool item, so the top cannot reach SIGNOFF PASS until the
    tool changes; its whole run at ``5a9bc3c`` ended SIGNOFF OPEN.
