@@ -353,6 +353,13 @@ something. Verdicts are the last line of ``signoff run``.
      - FAIL, ir and levels
      - release run: the pending tool item fails at a release, and
        ``levels`` reads the fetch-op partition's failed release run
+   * - F1
+     - ``e2c32bc``
+     - all six, fresh clone
+     - 4 PASS, 2 OPEN
+     - ``make signoff`` from an empty build folder: every DEF with the
+       recorded sha256, every run with the recorded checks and figures
+       (``signoff_5.rst``)
    * - R2
      - ``0a0032d``
      - stoat_amo_r978
