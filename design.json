@@ -86,7 +86,7 @@
       "+test=random +seed=2"
     ]
   },
-  "spec": "spec/stoat_amo.rst",
+  "spec": "doc/stoat_amo.rst",
   "model": "model/stoat_model.sv",
   "macros": [
     "fakeram7_256x34",

@@ -82,7 +82,7 @@
     ],
     "instance": "dut.u_bank0"
   },
-  "spec": "spec/stoat_amo.rst",
+  "spec": "doc/stoat_amo.rst",
   "model": "model/stoat_model.sv",
   "macros": [
     "fakeram7_256x34",

@@ -30,63 +30,33 @@
     "sync": true
   },
   "bench": {
-    "top": "stoat_tb",
+    "top": "amo_fop_tb",
     "files": [
-      "rtl/amo_bank.sv",
-      "rtl/amo_bank_arbiter.sv",
-      "rtl/amo_bank_config.sv",
-      "rtl/amo_bank_dispatch.sv",
-      "rtl/amo_bank_head.sv",
-      "rtl/amo_bank_input.sv",
-      "rtl/amo_bank_lock.sv",
-      "rtl/amo_bank_lookup.sv",
-      "rtl/amo_bank_queue.sv",
-      "rtl/amo_bank_release.sv",
-      "rtl/amo_bank_sched.sv",
-      "rtl/amo_bank_watchdog.sv",
-      "rtl/stoat_amo.sv",
-      "rtl/stoat_ing.sv",
-      "rtl/stoat_ing_answer.sv",
-      "rtl/stoat_ing_config.sv",
-      "rtl/stoat_ing_port.sv",
-      "rtl/stoat_ing_stage.sv",
-      "rtl/stoat_rf128x64.sv",
-      "rtl/stoat_rsp.sv",
-      "rtl/stoat_rsp_lane.sv",
-      "rtl/stoat_rst.sv",
-      "rtl/stoat_rst_sync.sv",
-      "rtl/stoat_sync.sv",
-      "rtl/stoat_tick.sv",
-      "rtl/stoat_xbar.sv",
-      "rtl/stoat_xbar_fifo.sv",
       "model/stoat_model.sv",
-      "tb/stoat_llc_model.sv",
-      "tb/stoat_tb.sv"
+      "tb/amo_fop_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=isolation",
-      "+test=opcodes",
-      "+test=ordering",
-      "+test=limits",
-      "+test=release",
-      "+test=watchdog",
-      "+test=barrier",
-      "+test=credits",
-      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset +seed=11",
+      "+test=reset +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=random +seed=1",
-      "+test=random +seed=2"
-    ],
-    "instance": "dut.u_fop"
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5",
+      "+test=random +seed=6",
+      "+test=random +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=random +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+    ]
   },
-  "spec": "spec/stoat_amo.rst",
+  "spec": "doc/stoat_amo.rst",
   "model": "model/stoat_model.sv",
   "macros": [
     "fakeram7_256x34",
-    "fakeregfile_128x64",
     "fakeregfile_64x64"
   ],
   "platform": "asap7",

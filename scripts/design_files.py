@@ -3,9 +3,11 @@
 
 """Write design.json and designs/LEVEL.json from the RTL and bench folders.
 
-Reads rtl/*.sv (modules and the instances they hold), tb/runs.txt and the
-bench files. Writes design.json for the top and designs/amo_bank.json and
-designs/amo_fop.json for the hardened partitions, with explicit sorted lists.
+Reads rtl/*.sv (modules and the instances they hold), tb/runs.txt,
+tb/amo_fop_runs.txt and the bench files. Writes design.json for the top and
+designs/amo_bank.json and designs/amo_fop.json for the hardened partitions,
+with explicit sorted lists. The bank partition is tested where it stands, by
+the top's bench; the fetch-op partition has a bench of its own.
 """
 
 import json
@@ -16,6 +18,10 @@ PACKAGE = "rtl/stoat_pkg.sv"
 PARTITIONS = {"amo_bank": "dut.u_bank0", "amo_fop": "dut.u_fop"}
 MACROS = ["fakeram7_256x34", "fakeregfile_128x64", "fakeregfile_64x64"]
 BENCH_FILES = ["model/stoat_model.sv", "tb/stoat_llc_model.sv", "tb/stoat_tb.sv"]
+# The fetch-op partition's own bench, and the SRAMs that partition holds
+FOP_BENCH_FILES = ["model/stoat_model.sv", "tb/amo_fop_tb.sv"]
+FOP_RUNS = "tb/amo_fop_runs.txt"
+FOP_MACROS = ["fakeram7_256x34", "fakeregfile_64x64"]
 BENCH_SECONDS = 40
 # A module name, an optional parameter list over several lines, an instance name
 INSTANCE = re.compile(r"^\s*(\w+)\s+(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(u_\w+)\s*\(", re.MULTILINE)
@@ -49,9 +55,9 @@ def subtree(top, tree):
     return seen
 
 
-def plusargs():
+def plusargs(runs="tb/runs.txt"):
     """Bench runs, one line each."""
-    lines = Path("tb/runs.txt").read_text().splitlines()
+    lines = Path(runs).read_text().splitlines()
     return [line.strip() for line in lines if line.strip()]
 
 
@@ -65,9 +71,9 @@ def design(top, files, bench):
         + ([{"port": "ref_clk", "period_ns": 10.0, "target_ns": 10.0}] if top == "stoat_amo" else []),
         "reset": {"port": "rst_n", "active": "low", "sync": top != "stoat_amo"},
         "bench": bench,
-        "spec": "spec/stoat_amo.rst",
+        "spec": "doc/stoat_amo.rst",
         "model": "model/stoat_model.sv",
-        "macros": MACROS + (sorted(PARTITIONS) if top == "stoat_amo" else []),
+        "macros": {"stoat_amo": MACROS + sorted(PARTITIONS), "amo_fop": FOP_MACROS}.get(top, MACROS),
         "platform": "asap7",
         "flow": {"config": f"flow/{top}/config.mk", "sdc": [f"constraints/{top}.sdc"]},
         "goal": {"figure": "area", "claimed": None},
@@ -91,10 +97,14 @@ def main():
         own = subtree(top, tree)
         mine = [PACKAGE] + [name for name in files[1:] if Path(name).stem in own]
         rest = [name for name in files[1:] if Path(name).stem not in own]
-        partition_bench = dict(bench, files=rest + BENCH_FILES, instance=instance)
+        if top == "amo_fop":
+            partition_bench = {"top": "amo_fop_tb", "files": FOP_BENCH_FILES, "inc": [], "data": [],
+                               "seconds": BENCH_SECONDS, "timescale": "1ns/1ps", "plusargs": plusargs(FOP_RUNS)}
+        else:
+            partition_bench = dict(bench, files=rest + BENCH_FILES, instance=instance)
         path = Path("designs") / f"{top}.json"
         path.write_text(json.dumps(design(top, mine, partition_bench), indent=2) + "\n")
-        print(f"wrote {path}: {len(mine)} files, bench {len(rest)} more")
+        print(f"wrote {path}: {len(mine)} files, bench {partition_bench['top']}")
 
 
 if __name__ == "__main__":

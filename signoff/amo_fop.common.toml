@@ -10,12 +10,6 @@ model = ["model/macros/fakeregfile_64x64.sv"]
 name = "fakeram7_256x34"
 model = ["model/macros/fakeram7_256x34.sv"]
 
-# The bank partition's SRAMs: the top's bench, which tests this partition
-# where it stands, instantiates them.
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["model/macros/fakeregfile_128x64.sv"]
-
 # ---- allowed ----------------------------------------------------------------
 # The partition declares the whole scan interface of the Stoat-AMO
 # architecture, section 5 (Clocks, reset, test). Its registers take their
@@ -125,23 +119,3 @@ modes = ["shift"]
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 against = "mean"
-
-# ---- partition bench ------------------------------------------------------
-# The top's bench never drives this partition at its own pins. This bench holds
-# its response port to the CAS128 pair rule with one free credit, and sends
-# CAS128 and fetch-ops back to back on both lanes (specification, Response
-# merge and Crossbars). The design's files and macro models come first.
-[[extra_bench]]
-top = "amo_fop_tb"
-files = ["model/stoat_model.sv", "tb/amo_fop_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+seed=1",
-  "+seed=2",
-  "+seed=3",
-  "+seed=4",
-  "+seed=5",
-  "+seed=6",
-  "+seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-  "+seed=8 +verilator+rand+reset+2 +verilator+seed+8"
-]

@@ -19,12 +19,17 @@ module amo_fop_tb;
   localparam int POOL_LINES = 12;
   localparam int HOT_LINES  = 2;
 
+  // Lines of each lane in the workload run: more than a lane holds in flight
+  // (15 fetch-ops), so that the bench never holds the lane back for a line.
+  localparam int POOL_MAX = 64;
+
   // LLC settings: longest return latency and command delay, in cycles
   localparam int LATENCY_MAX       = 20;
   localparam int COMMAND_DELAY_MAX = 3;
 
   // Run length
   localparam int     SESSION_ITEMS = 800;
+  localparam int     RESET_SESSION_ITEMS = 150;
   localparam int     DRAIN_LIMIT   = 12000;
   localparam longint CYCLE_LIMIT   = 60000;
 
@@ -34,6 +39,38 @@ module amo_fop_tb;
   // A credit driven in bench cycle k can first be counted by a flit seen in cycle k + 3
   // Input flop, output flop and one decision cycle: no design can use it sooner.
   localparam int CREDIT_SEEN_CYCLES = 3;
+
+  // Workload run: the traffic that the top's workload run gives this partition
+  // at its pins (top bench, +test=workload; measured by make fop-traffic).
+  // Probes: 72 single requests, one every 23 cycles, 64 fetch-ops over both
+  // lanes, then 8 CAS128 on lane 0. Then 3300 cycles of one flit per cycle on
+  // each lane in the top's mix, then 2300 cycles of fetch-ops alone.
+  localparam int PROBE_COUNT       = 72;
+  localparam int PROBE_CAS_FROM    = 64;
+  localparam int PROBE_CYCLES      = 23;
+  localparam int MIXED_CYCLES      = 3300;
+  localparam int FETCH_ONLY_CYCLES = 2300;
+  // Mix of the mixed phase per lane, in flits per thousand: LOCK_OK, REL_OK,
+  // BARRIVE and BPOLL; the rest are fetch-ops of ADD to SWAP.
+  localparam int MIX_LOCK_OK = 69;
+  localparam int MIX_REL_OK  = 69;
+  localparam int MIX_BARRIVE = 89;
+  localparam int MIX_BPOLL   = 27;
+  // Barrier of the workload: one per domain, even domains on lane 0
+  localparam int WORKLOAD_BARRIER = 16;
+  // Lowest flit rate per lane in the fetch-only phase: the lane keeps pace
+  // with one fetch-op per cycle (specification, LLC command queue)
+  localparam real FETCH_RATE_MIN = 0.99;
+
+  // Cycles that the LLC gives no command credit after a reset in the LLC stall case
+  localparam int LLC_STALL_CYCLES = 80;
+
+  typedef enum int {
+    WL_OFF,
+    WL_PROBES,
+    WL_MIXED,
+    WL_FETCH_ONLY
+  } workload_phase_e;
 
   typedef enum int {
     ITEM_FETCH,
@@ -227,6 +264,20 @@ module amo_fop_tb;
   int          active_cycles;
   bit          traffic_on;
   int          items_sent [2];
+  int          session_items;
+  string       test_name;
+
+  // Workload run: phase, probe requests due, flits sent in the phase
+  workload_phase_e workload_phase;
+  bit          probe_due [2];
+  item_e       probe_item [2];
+  longint      phase_flits [2];
+
+  // Reset run: LLC credits held back and fetch-ops alone
+  bit          llc_hold [2];
+  bit          fetch_only;
+  int          command_delay_max;
+  int          pool_size;
 
   // Reference image of each lane's memory, and the LLC's own contents
   WordMemory   reference [2];
@@ -237,10 +288,10 @@ module amo_fop_tb;
   int          barrier_generation [NUM_DOMAINS][BARRIERS_PER_DOMAIN];
 
   // Lines of each lane with their lock rows
-  logic [LINE_W-1:0] pool_line [2][POOL_LINES];
-  logic [SET_W-1:0]  pool_set  [2][POOL_LINES];
-  logic [WAY_W-1:0]  pool_way  [2][POOL_LINES];
-  Operation          line_holder [2][POOL_LINES];
+  logic [LINE_W-1:0] pool_line [2][POOL_MAX];
+  logic [SET_W-1:0]  pool_set  [2][POOL_MAX];
+  logic [WAY_W-1:0]  pool_way  [2][POOL_MAX];
+  Operation          line_holder [2][POOL_MAX];
 
   // Requests awaiting answers, by {core, tag}; requests awaiting their LLC read
   Operation    outstanding [2][logic [14:0]];
@@ -360,7 +411,7 @@ module amo_fop_tb;
   task automatic build_pools();
     int rows [logic [5:0]];
     for (int lane = 0; lane < 2; lane++) begin
-      for (int i = 0; i < POOL_LINES; i++) begin
+      for (int i = 0; i < pool_size; i++) begin
         logic [LINE_W-1:0] line;
         logic [5:0]        row;
         do begin
@@ -400,6 +451,22 @@ module amo_fop_tb;
         llc_latency_max[lane] = LATENCY_MAX;
       end
     endcase
+
+    // The workload run sends every cycle and the LLC gives every credit
+    if (workload_phase != WL_OFF) begin
+      gap_percent[lane] = 0;
+      hot[lane] = 0;
+      llc_withhold[lane] = 0;
+    end
+
+    // An LLC stall gives no command credit; fetch-ops come every cycle on many lines
+    if (llc_hold[lane])
+      llc_withhold[lane] = 100;
+    if (fetch_only) begin
+      gap_percent[lane] = 0;
+      cas_percent[lane] = 0;
+      hot[lane] = 0;
+    end
   endtask
 
   // Draw new merge settings for one lane
@@ -408,6 +475,12 @@ module amo_fop_tb;
     merge_phase_end[lane] = cycle + pick(8, 40);
     rsp_target_free[lane] = choose(1, 1, 2, 3, RSP_BUF_DEPTH);
     rsp_drain_max[lane] = choose(0, 0, 2, 6, 12);
+
+    // The top's merge frees each place at once (a credit two cycles after the flit)
+    if (workload_phase != WL_OFF) begin
+      rsp_target_free[lane] = RSP_BUF_DEPTH;
+      rsp_drain_max[lane] = 0;
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -487,7 +560,7 @@ module amo_fop_tb;
   function automatic int free_line(input int lane);
     int candidates [$];
     int limit;
-    limit = hot[lane] ? HOT_LINES : POOL_LINES;
+    limit = hot[lane] ? HOT_LINES : pool_size;
     for (int i = 0; i < limit; i++)
       if (line_holder[lane][i] == null)
         candidates.push_back(i);
@@ -521,6 +594,15 @@ module amo_fop_tb;
     valid = 1'b0;
     flit = '0;
     roll = $urandom_range(99);
+    if (workload_phase != WL_OFF) begin
+      send_workload(lane, valid, flit);
+      return;
+    end
+
+    // In an LLC stall only fetch-ops come: new_phase sets no CAS128 share,
+    // and the roll falls in the fetch-op branch below
+    if (fetch_only)
+      roll = $urandom_range(69);
 
     // CAS128: its data flits follow as credits come, with no other flit between
     if (roll < cas_percent[lane]) begin
@@ -592,6 +674,118 @@ module amo_fop_tb;
 
     if (op.item != ITEM_STRAY)
       track(op);
+    valid = 1'b1;
+    flit = lane_flit(op, op.kind, op.entry());
+    items_sent[lane]++;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Workload run: the top's workload at this partition's pins
+
+  // Operands as the top's bench draws them: small, negative, signed and wide
+  function automatic logic [63:0] random_operand();
+    case ($urandom_range(5))
+      0: return {$urandom(), $urandom()};
+      1: return 64'($urandom_range(20));
+      2: return -64'($urandom_range(20));
+      3: return {1'b1, 31'($urandom()), $urandom()};
+      4: return {1'b0, 31'($urandom()), $urandom()};
+      default: return {32'd0, $urandom()};
+    endcase
+  endfunction
+
+  // Cycles from taking a read to its return being ready
+  // The workload's LLC answers as the top's fast LLC model does: read to
+  // return at the pins in 1 to 4 cycles, mean 3.69 (make fop-traffic).
+  function automatic int return_latency(input int lane);
+    int roll;
+    if (workload_phase == WL_OFF)
+      return pick(llc_latency_min[lane], llc_latency_max[lane]);
+    roll = $urandom_range(99);
+    if (roll < 3)
+      return 0;
+    if (roll < 7)
+      return 1;
+    if (roll < 28)
+      return 2;
+    return 3;
+  endfunction
+
+  // Pick the next request of the workload for one lane
+  task automatic send_workload(input int lane, output logic valid, output logic [LANE_IN_W-1:0] flit);
+    int       roll;
+    int       index;
+    item_e    item;
+    Operation op;
+    valid = 1'b0;
+    flit = '0;
+
+    // Probes: one request when the run asks for it; else fetch-ops and the top's mix
+    roll = $urandom_range(999);
+    if (workload_phase == WL_PROBES) begin
+      if (!probe_due[lane])
+        return;
+      item = probe_item[lane];
+    end else if (workload_phase == WL_MIXED && roll < MIX_LOCK_OK + MIX_REL_OK) begin
+      item = ITEM_PASS;
+    end else if (workload_phase == WL_MIXED && roll < MIX_LOCK_OK + MIX_REL_OK + MIX_BARRIVE + MIX_BPOLL) begin
+      item = ITEM_BARRIER;
+    end else begin
+      item = ITEM_FETCH;
+    end
+
+    case (item)
+      ITEM_CAS: begin
+        index = free_line(lane);
+        if (index < 0)
+          return;
+        op = new_operation(lane, ITEM_CAS);
+        op.opcode = OP_CAS128;
+        op.kind = DK_OP;
+        take_line(op, index);
+        op.word[0] = 1'b0;
+        // The top's probes compare with the line's value, so each CAS128 succeeds
+        expect_cas(op, 1'b1);
+        cas_sending[lane] = op;
+        data_left[lane] = 2;
+      end
+      ITEM_FETCH: begin
+        index = free_line(lane);
+        if (index < 0)
+          return;
+        op = new_operation(lane, ITEM_FETCH);
+        op.opcode = OPCODE_W'(OP_ADD + $urandom_range(8));
+        op.kind = DK_OP;
+        take_line(op, index);
+        op.operand = random_operand();
+        expect_fetch(op);
+      end
+      ITEM_PASS: begin
+        op = new_operation(lane, ITEM_PASS);
+        if (roll < MIX_LOCK_OK) begin
+          op.kind = DK_LOCK_OK;
+          op.opcode = OP_ACQ;
+        end else begin
+          op.kind = DK_REL_OK;
+          op.opcode = OP_REL;
+        end
+        op.status = ST_OK;
+        op.value = '0;
+      end
+      default: begin
+        op = new_operation(lane, ITEM_BARRIER);
+        op.kind = DK_BARRIER;
+        op.opcode = (roll < MIX_LOCK_OK + MIX_REL_OK + MIX_BARRIVE) ? OP_BARRIVE : OP_BPOLL;
+        op.domain = DOMAIN_W'(2 * $urandom_range(NUM_DOMAINS / 2 - 1) + lane);
+        op.operand = {$urandom(), $urandom()} & 64'hFFFF_FFFF_FFFF_00E0;
+        op.operand[BR_ID_LO +: BARRIER_W] = BARRIER_W'(WORKLOAD_BARRIER);
+        op.operand[BR_COUNT_LO +: COUNT_W] = COUNT_W'(pick(1, 6));
+        expect_barrier(op);
+      end
+    endcase
+
+    track(op);
+    probe_due[lane] = 1'b0;
     valid = 1'b1;
     flit = lane_flit(op, op.kind, op.entry());
     items_sent[lane]++;
@@ -752,7 +946,7 @@ module amo_fop_tb;
       end
       entry.tag = tag;
       entry.data = {memory[lane].read({address, 1'b1}), memory[lane].read({address, 1'b0})};
-      entry.ready = cycle + pick(llc_latency_min[lane], llc_latency_max[lane]);
+      entry.ready = cycle + return_latency(lane);
       returns[lane].push_back(entry);
       reads_compared++;
 
@@ -780,7 +974,7 @@ module amo_fop_tb;
       else
         llc_credits_out[lane]--;
       command.flit = llcq_flit[lane];
-      command.ready = cycle + $urandom_range(COMMAND_DELAY_MAX);
+      command.ready = cycle + $urandom_range(command_delay_max);
       if (command.ready < last_command_ready[lane])
         command.ready = last_command_ready[lane];
       last_command_ready[lane] = command.ready;
@@ -833,7 +1027,7 @@ module amo_fop_tb;
   task automatic check_release(input int lane);
     Operation op;
     op = null;
-    for (int i = 0; i < POOL_LINES; i++) begin
+    for (int i = 0; i < pool_size; i++) begin
       Operation holder;
       holder = line_holder[lane][i];
       if (holder != null && holder.bank == lrel_bank[lane] && holder.domain == lrel_domain[lane] &&
@@ -892,7 +1086,7 @@ module amo_fop_tb;
     // Requests in flight are lost: adopt the LLC's memory
     outstanding[lane].delete();
     read_wait[lane].delete();
-    for (int i = 0; i < POOL_LINES; i++)
+    for (int i = 0; i < pool_size; i++)
       line_holder[lane][i] = null;
     reference[lane].words = memory[lane].words;
   endtask
@@ -1005,8 +1199,9 @@ module amo_fop_tb;
             lin_flit[lane] <= lane_flit(op, DK_DATA, (data_left[lane] == 2) ? op.compare_value : op.swap_value);
             lin_credits[lane]--;
             data_left[lane]--;
+            phase_flits[lane]++;
           end
-        end else if (traffic_on && active_cycles > START_DELAY && items_sent[lane] < SESSION_ITEMS &&
+        end else if (traffic_on && active_cycles > START_DELAY && items_sent[lane] < session_items &&
                      lin_credits[lane] > 0 && $urandom_range(99) >= gap_percent[lane]) begin
           logic                 valid;
           logic [LANE_IN_W-1:0] flit;
@@ -1015,6 +1210,7 @@ module amo_fop_tb;
             lin_valid[lane] <= 1'b1;
             lin_flit[lane] <= flit;
             lin_credits[lane]--;
+            phase_flits[lane]++;
           end
         end
       end
@@ -1026,28 +1222,33 @@ module amo_fop_tb;
 
   // Send one session of traffic, then wait for every request to finish
   task automatic run_session(input string name);
-    longint start;
-    start = cycle;
-    items_sent[0] = 0;
-    items_sent[1] = 0;
-    traffic_on = 1;
-    wait (items_sent[0] >= SESSION_ITEMS && items_sent[1] >= SESSION_ITEMS);
-    traffic_on = 0;
-    while (open_count() > 0 && cycle - start < DRAIN_LIMIT)
-      @(posedge clk);
-    repeat (30) @(posedge clk);
-    if (open_count() > 0)
-      report_open();
-    $display("[%0d] session %s: %0d cycles", cycle, name, cycle - start);
+    start_traffic(session_items);
+    finish_session(name);
   endtask
 
-  // Reset the partition and its neighbours
-  task automatic pulse_reset();
+  // Reset the partition and its neighbours for a number of cycles
+  task automatic pulse_reset(input int cycles = RESET_CYCLES);
     @(posedge clk);
     rst_n <= 1'b0;
-    repeat (RESET_CYCLES) @(posedge clk);
+    repeat (cycles) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
+  endtask
+
+  // Start sending one session's requests on both lanes
+  task automatic start_traffic(input int items);
+    items_sent[0] = 0;
+    items_sent[1] = 0;
+    session_items = items;
+    traffic_on = 1;
+  endtask
+
+  // Draw new neighbour settings at once, for a case that changes them
+  task automatic redraw_phases();
+    for (int lane = 0; lane < 2; lane++) begin
+      new_phase(lane);
+      new_merge_phase(lane);
+    end
   endtask
 
   // Compare every word that the LLC holds with the reference image
@@ -1069,12 +1270,189 @@ module amo_fop_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Random traffic, a reset with requests in flight, random traffic again
+  task automatic test_random();
+    run_session("first");
+    start_traffic(SESSION_ITEMS / 4);
+    wait (items_sent[0] >= SESSION_ITEMS / 4 && items_sent[1] >= SESSION_ITEMS / 4);
+    traffic_on = 0;
+    $display("[%0d] reset with %0d requests open", cycle, open_count());
+    pulse_reset();
+    session_items = SESSION_ITEMS;
+    run_session("after reset");
+  endtask
+
+  // Flits per cycle of each lane since the phase began
+  task automatic phase_rates(input longint start, output real rate [2]);
+    for (int lane = 0; lane < 2; lane++)
+      rate[lane] = real'(phase_flits[lane]) / real'(cycle - start);
+  endtask
+
+  // The top's workload at this partition's pins: probes, a mixed phase and a fetch-only phase
+  task automatic test_workload();
+    longint start;
+    real    rate [2];
+
+    // Probes: one request at a time, every PROBE_CYCLES cycles, the lanes as the top's probes
+    start = cycle;
+    traffic_on = 1;
+    session_items = 1 << 30;
+    for (int i = 0; i < PROBE_COUNT; i++) begin
+      int lane;
+      lane = (i / 8) % 2;
+      while (open_count() > 0 || cycle < start + longint'(i) * PROBE_CYCLES)
+        @(posedge clk);
+      probe_item[lane] = (i < PROBE_CAS_FROM) ? ITEM_FETCH : ITEM_CAS;
+      probe_due[lane] = 1;
+      wait (!probe_due[lane]);
+    end
+    while (open_count() > 0)
+      @(posedge clk);
+    $display("[%0d] workload probes: %0d single requests in %0d cycles", cycle, PROBE_COUNT, cycle - start);
+
+    // Mixed phase: one flit per cycle on each lane in the top's mix
+    workload_phase = WL_MIXED;
+    start = cycle;
+    phase_flits[0] = 0;
+    phase_flits[1] = 0;
+    repeat (MIXED_CYCLES) @(posedge clk);
+    phase_rates(start, rate);
+    $display("[%0d] workload mixed phase: %0.4f and %0.4f flits per cycle on lanes 0 and 1 over %0d cycles",
+             cycle, rate[0], rate[1], cycle - start);
+
+    // Fetch-only phase: the lane keeps pace with one fetch-op per cycle
+    workload_phase = WL_FETCH_ONLY;
+    start = cycle;
+    phase_flits[0] = 0;
+    phase_flits[1] = 0;
+    repeat (FETCH_ONLY_CYCLES) @(posedge clk);
+    phase_rates(start, rate);
+    $display("[%0d] workload fetch-only phase: %0.4f and %0.4f flits per cycle on lanes 0 and 1 over %0d cycles",
+             cycle, rate[0], rate[1], cycle - start);
+    for (int lane = 0; lane < 2; lane++)
+      if (rate[lane] < FETCH_RATE_MIN)
+        fail($sformatf("lane %0d took %0.4f fetch-ops per cycle, the lane keeps pace with one a cycle", lane,
+                       rate[lane]));
+
+    // Drain
+    traffic_on = 0;
+    start = cycle;
+    while (open_count() > 0 && cycle - start < DRAIN_LIMIT)
+      @(posedge clk);
+    repeat (30) @(posedge clk);
+    if (open_count() > 0)
+      report_open();
+    workload_phase = WL_OFF;
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Reset cases of the partition's own reset; traffic after each is checked in full
+  task automatic test_reset();
+    // 1. The run starts from a random state where its plusargs give one; then traffic
+    session_items = RESET_SESSION_ITEMS;
+    run_session("after the first reset");
+
+    // 2. LLC stall after reset: no command credit for LLC_STALL_CYCLES while
+    //    fetch-ops come every cycle, so each lane fills its command queue with reads
+    pulse_reset();
+    llc_hold[0] = 1;
+    llc_hold[1] = 1;
+    fetch_only = 1;
+    redraw_phases();
+    start_traffic(RESET_SESSION_ITEMS);
+    repeat (LLC_STALL_CYCLES) @(posedge clk);
+    // Each lane queues reads until its command queue is full: a read and its
+    // beat's place each, LLC_CMD_DEPTH / 2 fetch-ops (specification, LLC command queue)
+    if (open_count() < LLC_CMD_DEPTH)
+      fail($sformatf("%0d requests open after the LLC stall, the command queues hold %0d reads", open_count(),
+                     LLC_CMD_DEPTH));
+    $display("[%0d] LLC stall: %0d and %0d requests sent, %0d open", cycle, items_sent[0], items_sent[1],
+             open_count());
+    llc_hold[0] = 0;
+    llc_hold[1] = 0;
+    fetch_only = 0;
+    redraw_phases();
+    finish_session("LLC stall after reset");
+
+    // 3. Reset in mid-traffic, then a session
+    start_traffic(RESET_SESSION_ITEMS);
+    wait (items_sent[0] >= RESET_SESSION_ITEMS / 2 && items_sent[1] >= RESET_SESSION_ITEMS / 2);
+    reset_now("in mid-traffic", RESET_CYCLES);
+    run_reset_session("after a reset in mid-traffic");
+
+    // 4. Reset between a CAS128 head and its data flits
+    start_traffic(RESET_SESSION_ITEMS);
+    wait (data_left[0] == 2 || data_left[1] == 2);
+    reset_now("between a CAS128 head and its data", RESET_CYCLES);
+    run_reset_session("after a reset inside a CAS128");
+
+    // 5. Reset while a CAS128 answer pair is at the response port
+    start_traffic(RESET_SESSION_ITEMS);
+    wait (second_due[0] || second_due[1]);
+    reset_now("between the flits of a CAS128 answer", RESET_CYCLES);
+    run_reset_session("after a reset inside a CAS128 answer");
+
+    // 6. The shortest resets in mid-traffic: the top's synchronizer releases over
+    //    two flops, so the partition's reset lasts two cycles at least
+    //    (specification, Resets)
+    for (int length = 2; length <= 3; length++) begin
+      start_traffic(RESET_SESSION_ITEMS);
+      wait (items_sent[0] >= RESET_SESSION_ITEMS / 2 && items_sent[1] >= RESET_SESSION_ITEMS / 2);
+      reset_now($sformatf("of %0d cycles", length), length);
+      run_reset_session($sformatf("after a reset of %0d cycles", length));
+    end
+
+    // 7. A second reset during the barrier SRAM's sweep, then traffic at once
+    pulse_reset();
+    repeat (100) @(posedge clk);
+    pulse_reset();
+    run_reset_session("after a reset inside the barrier sweep");
+  endtask
+
+  // Stop the traffic and reset at once
+  task automatic reset_now(input string what, input int cycles);
+    traffic_on = 0;
+    $display("[%0d] reset %s with %0d requests open", cycle, what, open_count());
+    pulse_reset(cycles);
+  endtask
+
+  // Wait for the session's requests, then for every request to finish
+  task automatic finish_session(input string name);
+    longint start;
+    start = cycle;
+    wait (items_sent[0] >= session_items && items_sent[1] >= session_items);
+    traffic_on = 0;
+    while (open_count() > 0 && cycle - start < DRAIN_LIMIT)
+      @(posedge clk);
+    repeat (30) @(posedge clk);
+    if (open_count() > 0)
+      report_open();
+    $display("[%0d] session %s: %0d cycles", cycle, name, cycle - start);
+  endtask
+
+  // A short session with new neighbour settings
+  task automatic run_reset_session(input string name);
+    redraw_phases();
+    start_traffic(RESET_SESSION_ITEMS);
+    finish_session(name);
+  endtask
+
   initial begin
     // Settings and bench state
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    test_name = "random";
+    void'($value$plusargs("test=%s", test_name));
     clear_errors();
+    workload_phase = (test_name == "workload") ? WL_PROBES : WL_OFF;
+    pool_size = (test_name == "workload") ? POOL_MAX : POOL_LINES;
+    command_delay_max = (test_name == "workload") ? 0 : COMMAND_DELAY_MAX;
+    session_items = SESSION_ITEMS;
+    fetch_only = 0;
     cycle = 0;
     reset_cycles_seen = 0;
     last_progress = 0;
@@ -1094,8 +1472,13 @@ module amo_fop_tb;
     for (int lane = 0; lane < 2; lane++) begin
       reference[lane] = new();
       memory[lane] = new();
-      llc_depth[lane] = pick(1, MAX_LINK_CREDITS);
+      // The top's LLC model has 15 places a port
+      llc_depth[lane] = (test_name == "workload") ? MAX_LINK_CREDITS : pick(1, MAX_LINK_CREDITS);
       items_sent[lane] = 0;
+      probe_due[lane] = 0;
+      probe_item[lane] = ITEM_FETCH;
+      phase_flits[lane] = 0;
+      llc_hold[lane] = 0;
       phase_end[lane] = 0;
       merge_phase_end[lane] = 0;
       new_phase(lane);
@@ -1114,8 +1497,8 @@ module amo_fop_tb;
       llcr_tag[lane] = '0;
       llcr_flit[lane] = '0;
     end
-    $display("[0] amo_fop bench, seed %0d, clk period %0.4f ns, LLC places %0d and %0d", seed, period_ns,
-             llc_depth[0], llc_depth[1]);
+    $display("[0] amo_fop bench, test %s, seed %0d, clk period %0.4f ns, LLC places %0d and %0d", test_name, seed,
+             period_ns, llc_depth[0], llc_depth[1]);
 
     // Reset from any start state
     rst_n = 1'b0;
@@ -1123,16 +1506,12 @@ module amo_fop_tb;
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
 
-    // Traffic, then a reset with requests in flight, then traffic again
-    run_session("first");
-    items_sent[0] = 0;
-    items_sent[1] = 0;
-    traffic_on = 1;
-    wait (items_sent[0] >= SESSION_ITEMS / 4 && items_sent[1] >= SESSION_ITEMS / 4);
-    traffic_on = 0;
-    $display("[%0d] reset with %0d requests open", cycle, open_count());
-    pulse_reset();
-    run_session("after reset");
+    case (test_name)
+      "workload": test_workload();
+      "reset":    test_reset();
+      "random":   test_random();
+      default:    fail($sformatf("no test named %s", test_name));
+    endcase
 
     // Summary
     memory_check();
