@@ -15,7 +15,7 @@ This document is the specification and the plan. It follows the Stoat-AMO
 requirements and the Stoat-AMO architecture and fills in formats, encodings
 and corner cases. Where the two differ, the requirements hold.
 
-.. include:: ../doc/interface.rst
+.. include:: interface.rst
 
 Levels and units
 ================
@@ -1128,4 +1128,4 @@ tree.
 
 .. include:: model_check.rst
 
-.. include:: ../doc/design_review.rst
+.. include:: design_review.rst
