@@ -3,7 +3,7 @@ Stoat-AMO integration notes
 
 These notes are for the team that places Stoat-AMO in the quadrant and
 for the designers of the mesh stops and LLC slices beside it. They repeat
-what the specification (``spec/stoat_amo.rst``), the port-level interface
+what the specification (``doc/stoat_amo.rst``), the port-level interface
 (``doc/interface.rst``), the constraints (``constraints/``) and the run
 records (``runs/``) say about the block's edges, and name the run behind
 each figure. Where they differ, those sources hold.

@@ -100,3 +100,20 @@ $(call final_dir,$(1))/$(1).lef: $(call final_dir,$(1))/final.gds flow/hooks/fin
 	  $$(PNR_SCRIPT) flow/hooks/final_views.tcl > $(call final_dir,$(1))/views_$$$$corner.log 2>&1 || exit 1; done
 endef
 $(foreach level,$(PARTITION_LEVELS),$(eval $(call view_rules,$(level))))
+
+# Floorplan picture of the routed base top for the README: the partitions'
+# outlines and names, the top's own cells, the channels and the pins, with
+# the layers above M5, the supply nets and the wires hidden. It reads the
+# final DEF and the partitions' LEFs in place and builds nothing.
+FLOORPLAN_PICTURE ?= runs/stoat_amo_floorplan.png
+FLOORPLAN_PICTURE_DIR = $(BUILD)/picture
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: floorplan-picture
+floorplan-picture:
+	@mkdir -p $(FLOORPLAN_PICTURE_DIR)
+	BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) FINAL_DEF=$(call final_dir,stoat_amo)/final.def \
+	  PICTURE=$(FLOORPLAN_PICTURE_DIR)/floorplan_full.png LABELS=$(FLOORPLAN_PICTURE_DIR)/floorplan_labels.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/floorplan_picture.tcl \
+	  > $(FLOORPLAN_PICTURE_DIR)/floorplan_picture.log 2>&1 || (tail -5 $(FLOORPLAN_PICTURE_DIR)/floorplan_picture.log; exit 1)
+	$(PICTURE_PYTHON) scripts/picture_halve.py $(FLOORPLAN_PICTURE_DIR)/floorplan_full.png $(FLOORPLAN_PICTURE) \
+	  --labels $(FLOORPLAN_PICTURE_DIR)/floorplan_labels.png
