@@ -374,3 +374,26 @@ something. Verdicts are the last line of ``signoff run``.
      - ``make flat-hold-inputs``: the bank's ``cfg_watchdog`` inputs hold by
        +69.6 ps or more at FF flat, against +1.9 ps from the bank's own
        budget (``doc/design_review.rst``, W2)
+   * - B1
+     - ``1dbbaaa``, own bench
+     - amo_fop
+     - mutants 25 of 30
+     - ``--only design,bench,coverage,mutants`` with the partition bench as
+       the design's own bench and its eight earlier runs: survivor 25 (the
+       LLC queue's read count at 8 reads) shows that no run stalled the LLC
+       from an empty queue (``fop_bench.rst``)
+   * - B2
+     - ``c46adc7``
+     - amo_fop
+     - mutants 26 of 30, 15 of 20
+     - the same with the eleven runs of the own bench (workload, reset
+       cases with the LLC stall, random); lines and branches 100%
+       (``fop_bench.rst``)
+   * - S6
+     - ``e0fad17``
+     - amo_fop, amo_fop_r978
+     - PASS, 28 / 29 checks
+     - whole runs with the partition's own bench, ``--record``: power
+       36.5976 / 38.0734 mW from its workload run, 0.13% / 0.14% under the
+       top's (``fop_bench.rst``, ``signoff/amo_fop_5.txt``,
+       ``signoff/amo_fop_r978_3.txt``)

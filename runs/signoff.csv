@@ -40,14 +40,7 @@ amo_bank_r978,setup_slack_ns,0.004668
 amo_bank_r978,synth_cells,22490
 amo_bank_r978,timed_endpoints,21754
 amo_bank_r978,wire_length_um,190873
-amo_fop,bench_barrier_alternating_rpc,0.5006
-amo_fop,bench_barrier_cached_rpc,1
-amo_fop,bench_llc_to_rsp_cycles,5
-amo_fop,bench_release_to_grant_cycles,1
-amo_fop,bench_req_per_cycle,2
-amo_fop,bench_req_to_llc_cycles,9
-amo_fop,bench_victim_alone_rpc,1
-amo_fop,bench_victim_hammer_rpc,1.0005
+amo_fop,bench_cycles,7301
 amo_fop,cell_area_um2,7804.89
 amo_fop,core_area_um2,15390.6
 amo_fop,die_area_um2,15704.4
@@ -55,19 +48,12 @@ amo_fop,excepted_endpoints,0
 amo_fop,exceptions,4
 amo_fop,hold_slack_ns,0.006503
 amo_fop,period_ns,1.0718
-amo_fop,power_mw,36.6463
+amo_fop,power_mw,36.5976
 amo_fop,setup_slack_ns,0.053933
 amo_fop,synth_cells,32266
 amo_fop,timed_endpoints,50928
 amo_fop,wire_length_um,280739
-amo_fop_r978,bench_barrier_alternating_rpc,0.5006
-amo_fop_r978,bench_barrier_cached_rpc,1
-amo_fop_r978,bench_llc_to_rsp_cycles,5
-amo_fop_r978,bench_release_to_grant_cycles,1
-amo_fop_r978,bench_req_per_cycle,2
-amo_fop_r978,bench_req_to_llc_cycles,9
-amo_fop_r978,bench_victim_alone_rpc,1
-amo_fop_r978,bench_victim_hammer_rpc,1.0005
+amo_fop_r978,bench_cycles,7301
 amo_fop_r978,cell_area_um2,7804.89
 amo_fop_r978,core_area_um2,15390.6
 amo_fop_r978,die_area_um2,15704.4
@@ -76,7 +62,7 @@ amo_fop_r978,excepted_endpoints,0
 amo_fop_r978,exceptions,4
 amo_fop_r978,hold_slack_ns,0.006503
 amo_fop_r978,period_ns,1.0225
-amo_fop_r978,power_mw,38.1252
+amo_fop_r978,power_mw,38.0734
 amo_fop_r978,setup_slack_ns,0.019665
 amo_fop_r978,synth_cells,32266
 amo_fop_r978,timed_endpoints,50928
