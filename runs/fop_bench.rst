@@ -133,7 +133,8 @@ S6     e0fad17    whole runs ``amo_fop`` and ``amo_fop_r978``,    both SIGNOFF P
                   ``-j 7 --record``                               checks (``runs/signoff/
                                                                   amo_fop_5.txt``,
                                                                   ``amo_fop_r978_3.txt``)
-R3     e0fad17    release runs of both, ``--release``             RELEASE_RESULT
+R3     e0fad17    release runs of both, ``--release``             both SIGNOFF PASS, 29 and 30
+                                                                  checks (``release_1.rst``)
 =====  =========  ==============================================  ==============================
 
 Power from the partition's workload is 0.13% and 0.14% under the top's

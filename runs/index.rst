@@ -397,3 +397,9 @@ something. Verdicts are the last line of ``signoff run``.
        36.5976 / 38.0734 mW from its workload run, 0.13% / 0.14% under the
        top's (``fop_bench.rst``, ``signoff/amo_fop_5.txt``,
        ``signoff/amo_fop_r978_3.txt``)
+   * - R3
+     - ``e0fad17``
+     - amo_fop, amo_fop_r978
+     - PASS, 29 / 30 checks
+     - release runs with the partition's own bench: the mutant bar is met,
+       26 of 30 (``release_1.rst``)

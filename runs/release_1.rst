@@ -64,3 +64,27 @@ Items that a release counts and a plain run does not, as seen here:
   that the partitions meet the release bars; the fetch-op partition does
   not.
 - A pending row does not stand at a release: its item fails.
+
+Fetch-op partition with its own bench (run R3)
+----------------------------------------------
+
+On 2026-12-24, after the whole runs S6 (``runs/fop_bench.rst``), the
+fetch-op partition's release runs were made again from a checkout of
+``e0fad17``, where ``tb/amo_fop_tb.sv`` is the partition's own bench, two
+side by side with 7 cores each, into ``build/signoff-release/NAME``.
+
+===============  ===========  ===================  =====================================
+Configuration    UTC          Verdict              What the release counted
+===============  ===========  ===================  =====================================
+amo_fop          15:01-15:17  PASS, 29 checks      mutants 26 of 30 and 15 of 20, lines
+                                                   and branches 100%, from the
+                                                   partition's own bench; ``record``:
+                                                   the figures of S6; power 36.598 mW
+amo_fop_r978     15:01-15:18  PASS, 30 checks      the same bars; frozen and both goals
+                                                   (changed share 0.17%); power
+                                                   38.073 mW
+===============  ===========  ===================  =====================================
+
+The tops' release runs still read the fetch-op partition's earlier failed
+release run at ``5a9bc3c`` in their ``levels`` check; they run again with
+the release's fresh-clone runs.
