@@ -598,6 +598,19 @@ one response credit free for spells, and fails any CAS128 answer whose
 first flit leaves with fewer than two credits or whose second flit does not
 follow in the next cycle; it fails with the rule taken out.
 
+The partition bench is the fetch-op partition's own bench in its sign-off
+(``designs/amo_fop.json``, runs in ``tb/amo_fop_runs.txt``). Its
+``+test=workload`` run gives the partition the traffic that the top's
+workload run gives it at its pins: 72 single probe requests, 3300 cycles of
+one flit per cycle on each lane in the top's mix, 2300 cycles of fetch-ops
+alone, and LLC round trips of 1 to 4 cycles (``make fop-traffic`` tabulates
+both side by side). Its ``+test=reset`` run takes eight reset cases: from a
+random start, an LLC stall of 80 cycles right after reset that fills each
+lane's command queue with 8 reads, and resets in mid-traffic, inside a
+CAS128, inside a CAS128 answer, of 2 and 3 cycles, and inside the barrier
+sweep. The partition's power is taken from its workload run
+(``runs/fop_bench.rst``).
+
 Cycle plan
 ==========
 
