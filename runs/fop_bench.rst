@@ -143,3 +143,33 @@ above shows the same flits within 0.2% each and the same mix; the run is 72
 cycles shorter, and its busy share is 0.8210 against 0.8135. The tops'
 ``levels`` and power read the partition's runs, so the tops' whole runs
 must run again on these; they have not yet.
+
+Trial after the runs: both lanes full of CAS128
+-----------------------------------------------
+
+After R3, a copy of the bench outside the repository got a trial case: both
+lanes send only CAS128, back to back, 600 each, with the LLC answering in 1
+to 2 cycles and the merge freeing every place at once. It ran on the RTL and
+on a copy with survivor 30 put in by hand (the swap store's write turn
+fixed to lane 1), three seeds each:
+
+=====  ===================  ======================
+Seed   RTL, session cycles  Survivor 30, cycles
+=====  ===================  ======================
+1      2452                 2750 (+12%)
+2      3509                 3499
+3      2466                 3041 (+23%)
+=====  ===================  ======================
+
+So the two lanes can fill the swap store at the partition's pins, and a
+fixed priority then slows the stream. A run of this case that checks both
+lanes' CAS128 rates against each other is the test to add for survivors
+29 and 30; it is not in the bench yet.
+
+The same trial found a fault in the bench's final memory check, seed 1 on
+the RTL: it failed "LLC 0 word ... written, model never wrote it" for a
+line whose every CAS128 failed. A failed CAS128 writes the old pair back
+(specification, LLC returns), so the LLC holds a written word equal to the
+model's, which the check takes as a write the model never made. The check
+must compare the value; until it does, a seed whose lines see only failed
+CAS128 fails falsely. No run of ``tb/amo_fop_runs.txt`` hits it.
