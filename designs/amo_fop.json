@@ -50,7 +50,8 @@
       "+test=random +seed=5",
       "+test=random +seed=6",
       "+test=random +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=random +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=random +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=swap +seed=21"
     ]
   },
   "spec": "doc/stoat_amo.rst",

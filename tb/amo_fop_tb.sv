@@ -65,6 +65,13 @@ module amo_fop_tb;
   // Cycles that the LLC gives no command credit after a reset in the LLC stall case
   localparam int LLC_STALL_CYCLES = 80;
 
+  // Swap run: CAS128 of each lane, and the share that the slower lane must
+  // have sent when the faster has sent all. The lanes take turns on the
+  // shared swap SRAM when both want it (specification, Operand SRAMs), so
+  // with both lanes full of CAS128 neither may fall behind.
+  localparam int  SWAP_ITEMS     = 600;
+  localparam real SWAP_SHARE_MIN = 0.9;
+
   typedef enum int {
     WL_OFF,
     WL_PROBES,
@@ -459,6 +466,16 @@ module amo_fop_tb;
       llc_withhold[lane] = 0;
     end
 
+    // The swap run fills both lanes with CAS128, with a fast LLC
+    if (test_name == "swap") begin
+      gap_percent[lane] = 0;
+      cas_percent[lane] = 100;
+      hot[lane] = 0;
+      llc_withhold[lane] = 0;
+      llc_latency_min[lane] = 1;
+      llc_latency_max[lane] = 2;
+    end
+
     // An LLC stall gives no command credit; fetch-ops come every cycle on many lines
     if (llc_hold[lane])
       llc_withhold[lane] = 100;
@@ -477,7 +494,7 @@ module amo_fop_tb;
     rsp_drain_max[lane] = choose(0, 0, 2, 6, 12);
 
     // The top's merge frees each place at once (a credit two cycles after the flit)
-    if (workload_phase != WL_OFF) begin
+    if (workload_phase != WL_OFF || test_name == "swap") begin
       rsp_target_free[lane] = RSP_BUF_DEPTH;
       rsp_drain_max[lane] = 0;
     end
@@ -1264,9 +1281,12 @@ module amo_fop_tb;
           fail($sformatf("LLC %0d word %h is %h, model %h", lane, address, memory[lane].read(address),
                          expected[address]));
       end
+      // A failed CAS128 writes its old pair back, so a word that the model
+      // never wrote may be written with the value it already held
       foreach (stored[address])
-        if (!expected.exists(address))
-          fail($sformatf("LLC %0d word %h written, model never wrote it", lane, address));
+        if (!expected.exists(address) && memory[lane].read(address) != reference[lane].read(address))
+          fail($sformatf("LLC %0d word %h written with %h, model never changed it from %h", lane, address,
+                         memory[lane].read(address), reference[lane].read(address)));
     end
   endtask
 
@@ -1283,6 +1303,20 @@ module amo_fop_tb;
     pulse_reset();
     session_items = SESSION_ITEMS;
     run_session("after reset");
+  endtask
+
+  // Both lanes full of CAS128: when one lane has sent all, the other has
+  // sent nearly all, since the swap SRAM serves the lanes in turn
+  task automatic test_swap();
+    int slower;
+    start_traffic(SWAP_ITEMS);
+    wait (items_sent[0] >= SWAP_ITEMS || items_sent[1] >= SWAP_ITEMS);
+    slower = (items_sent[0] < items_sent[1]) ? items_sent[0] : items_sent[1];
+    $display("[%0d] swap: %0d and %0d CAS128 sent on lanes 0 and 1", cycle, items_sent[0], items_sent[1]);
+    if (real'(slower) < SWAP_SHARE_MIN * real'(SWAP_ITEMS))
+      fail($sformatf("swap: one lane sent %0d CAS128 while the other sent %0d; the lanes share the swap SRAM in turn",
+                     slower, SWAP_ITEMS));
+    finish_session("swap");
   endtask
 
   // Flits per cycle of each lane since the phase began
@@ -1473,7 +1507,8 @@ module amo_fop_tb;
       reference[lane] = new();
       memory[lane] = new();
       // The top's LLC model has 15 places a port
-      llc_depth[lane] = (test_name == "workload") ? MAX_LINK_CREDITS : pick(1, MAX_LINK_CREDITS);
+      llc_depth[lane] = (test_name == "workload" || test_name == "swap") ? MAX_LINK_CREDITS :
+                        pick(1, MAX_LINK_CREDITS);
       items_sent[lane] = 0;
       probe_due[lane] = 0;
       probe_item[lane] = ITEM_FETCH;
@@ -1510,6 +1545,7 @@ module amo_fop_tb;
       "workload": test_workload();
       "reset":    test_reset();
       "random":   test_random();
+      "swap":     test_swap();
       default:    fail($sformatf("no test named %s", test_name));
     endcase
 
