@@ -173,3 +173,19 @@ line whose every CAS128 failed. A failed CAS128 writes the old pair back
 model's, which the check takes as a write the model never made. The check
 must compare the value; until it does, a seed whose lines see only failed
 CAS128 fails falsely. No run of ``tb/amo_fop_runs.txt`` hits it.
+
+The swap run (run B3)
+---------------------
+
+The trial became run 12 of the bench, ``+test=swap`` (seed 21): both lanes
+send 600 CAS128 each with a fast LLC and a free merge, and the run fails
+when, as one lane has sent all 600, the other has sent under 90% of them.
+On the RTL the lanes stood at 599 and 600; with survivor 30 put in by hand,
+at 301 and 600, and the run failed. The same commit makes the final memory
+check compare a written word's value with the model's, so a failed
+CAS128's write-back of an unchanged word passes. From the bench alone
+(``--only design,bench,coverage,mutants`` at ``3c5e859``): mutants 27 of 30 and 15 of 20, lines and branches 100%.
+Survivor 29 (the turn is not kept while only lane 0 writes) stands: with
+both lanes full the counts stay at 599 and 600, and no other trial was
+run. The whole runs S6 and release runs R3 were made on the bench before
+this run; the release's fresh-clone runs take it.

@@ -403,3 +403,10 @@ something. Verdicts are the last line of ``signoff run``.
      - PASS, 29 / 30 checks
      - release runs with the partition's own bench: the mutant bar is met,
        26 of 30 (``release_1.rst``)
+   * - B3
+     - ``3c5e859``
+     - amo_fop
+     - mutants 27 of 30, 15 of 20
+     - ``--only design,bench,coverage,mutants`` with run 12, ``+test=swap``:
+       survivor 30 (a fixed swap-store turn) caught; lines and branches
+       100% (``fop_bench.rst``)
