@@ -84,7 +84,7 @@ stoat_amo,exceptions,8
 stoat_amo,hold_slack_ns,0.014746
 stoat_amo,max_delays_ns,11.0718
 stoat_amo,period_ns,1.0718
-stoat_amo,power_mw,181.77
+stoat_amo,power_mw,181.721
 stoat_amo,setup_slack_ns,0.074532
 stoat_amo,synth_cells,32774
 stoat_amo,timed_endpoints,53153
@@ -107,7 +107,7 @@ stoat_amo_r978,exceptions,8
 stoat_amo_r978,hold_slack_ns,0.014746
 stoat_amo_r978,max_delays_ns,11.0225
 stoat_amo_r978,period_ns,1.0225
-stoat_amo_r978,power_mw,189.084
+stoat_amo_r978,power_mw,189.032
 stoat_amo_r978,setup_slack_ns,0.025232
 stoat_amo_r978,synth_cells,32774
 stoat_amo_r978,timed_endpoints,53153

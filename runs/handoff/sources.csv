@@ -13,13 +13,13 @@ revision,level,kind,run,commit,record,report_sha256
 base,amo_bank,layout,"L2, netlist from the RTL of f9d9140",ebde06d,runs/index.rst,
 base,amo_fop,layout,"L2, netlist from the RTL of aec1697",ebde06d,runs/index.rst,
 base,stoat_amo,layout,"L3, netlist from the RTL of 6e007a5",f90c396,runs/index.rst,
-base,amo_bank,signoff,"whole run, 2026-12-23 22:08 to 22:26 UTC, SIGNOFF PASS",378de33,runs/signoff_4.rst,15fa4eac02afc1ea36750446430b37f96f8f67a97dedbf10dd75bf3143926296
-base,amo_fop,signoff,"whole run, 2026-12-23 22:26 to 22:45 UTC, SIGNOFF PASS",378de33,runs/signoff_4.rst,fafd78c1e21eea55d949758fca466a2ff5ba0cf3e645016f3e5ee4793443af03
-base,stoat_amo,signoff,"whole run, 2026-12-23 22:58 to 23:52 UTC, SIGNOFF OPEN (ir, pending as a tool item)",5a9bc3c,runs/signoff_4.rst,75c8cfcce24e99e08ad663db65bd1680b600bdb08e4cbafa02ea6461fe987a53
+base,amo_bank,signoff,"whole run, 2026-12-24 16:46 to 17:02 UTC, SIGNOFF PASS (F2)",59b8834,runs/signoff_6.rst,c3c82b3333f9c77f173704929a4ea42deb12e583a47c52589d4fe57aac490dec
+base,amo_fop,signoff,"whole run, 2026-12-24 17:03 to 17:17 UTC, SIGNOFF PASS (F2)",59b8834,runs/signoff_6.rst,84a281e9b22db1fe20db800d8842a1d13950989634639835607897437232f584
+base,stoat_amo,signoff,"whole run, 2026-12-24 17:17 to 18:08 UTC, SIGNOFF OPEN (ir, pending as a tool item) (F2)",59b8834,runs/signoff_6.rst,846c4b906e7b2850fdf34ce172c9a48198f8114e508c6e05f9ba25aadf2c340d
 r978,amo_bank,layout,"E1, ECO round on L2; SPEF copied from L2, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
 r978,amo_fop,layout,"E1, ECO round on L2; SPEF copied from L2, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
 r978,stoat_amo,layout,"E1, ECO round on L3; SPEF copied from L3, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
 r978,all,eco_script,"E1, ECO round 2026-12-23 09:47 UTC",3a9fd5d,runs/eco_r978.rst,
-r978,amo_bank,signoff,"whole run, 2026-12-23 23:56 to 2026-12-24 00:13 UTC, SIGNOFF PASS",5a9bc3c,runs/eco_r978.rst,0e71bf2295635e10050b79d5fbbe1c16c858e3b22e2bb8fb798c498066f9afbc
-r978,amo_fop,signoff,"whole run, 2026-12-24 00:14 to 00:29 UTC, SIGNOFF PASS",5a9bc3c,runs/eco_r978.rst,6c4394569cb4a3ba0d5af0b3fc4c0737f35f8bd5f563a481a2261ecfdbf4a3ad
-r978,stoat_amo,signoff,"whole run, 2026-12-24 03:29 to 04:19 UTC, SIGNOFF OPEN (ir, frozen and its goal, pending as tool items)",0a0032d,runs/eco_r978.rst,31eba8590bb6769c044f8a67c4d86d014cedc0c3d2e2f44429e089b84e027f4e
+r978,amo_bank,signoff,"whole run, 2026-12-24 18:09 to 18:24 UTC, SIGNOFF PASS (F2)",59b8834,runs/signoff_6.rst,f564f646ed30c6bc399ebeadaf0637c9782c2ea9208470f677157de87ff55f05
+r978,amo_fop,signoff,"whole run, 2026-12-24 18:25 to 18:38 UTC, SIGNOFF PASS (F2)",59b8834,runs/signoff_6.rst,386fb3bc2069fe5d7ae0558273477b0c57397d9c6d9ddf8cfa81a1c35f173135
+r978,stoat_amo,signoff,"whole run, 2026-12-24 18:38 to 19:32 UTC, SIGNOFF OPEN (ir, frozen and its goal, pending as tool items) (F2)",59b8834,runs/signoff_6.rst,b425dfca9f2163004141e48115754a670601abd7cd784b1c2efafa4d679f3f6f
