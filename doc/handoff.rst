@@ -11,20 +11,23 @@ each figure. Where they differ, those sources hold.
 State of the handoff
 --------------------
 
-The design is not signed off. ``make handoff`` assembles what exists and
-fails while anything is missing or cannot be tied to a recorded run.
+This is the handoff of release 1.0 (``doc/release_1.0.rst``). The top is
+not signed off: it stands on the tool items of ``signoff/pending``.
+``make handoff`` assembles what exists and fails while anything is missing
+or cannot be tied to a recorded run. It ran at ``1bf8669`` on the results
+of run F2, the fresh-clone ``make signoff`` of design commit ``59b8834``
+(``runs/signoff_6.rst``).
 
 - Base (933 MHz): ``make handoff-base`` passes, 83 of 83 files
   (``runs/handoff/manifest_base.csv``). The sign-off reports are those of
-  the whole runs of ``runs/signoff_4.rst``: both partitions PASS
-  (``378de33``); the top OPEN at ``5a9bc3c``, on its drop check alone,
-  which stands in ``signoff/pending`` as a tool item.
+  the whole runs F2: both partitions PASS; the top OPEN on its drop check
+  alone, which stands in ``signoff/pending`` as a tool item.
 - r978 (978 MHz): ``make handoff-r978`` passes, 91 of 91 files
   (``runs/handoff/manifest_r978.csv``). The sign-off reports are those of
-  the whole runs at ``5a9bc3c`` (``runs/eco_r978.rst``): both partitions
-  PASS; the top FAIL on three tool items, pending since: its drop check,
-  and ``frozen`` with its goal, which stop because the top's r978 layout
-  is byte-equal to the base's (its round changed no instance).
+  the whole runs F2: both partitions PASS; the top OPEN on three tool
+  items: its drop check, and ``frozen`` with its goal, which stop because
+  the top's r978 layout is byte-equal to the base's (its round changed no
+  instance).
 
 What ``make handoff`` delivers
 ------------------------------
@@ -278,7 +281,8 @@ By priority:
    midpoint of each of its M6 supply straps and fails there (4.25%); the
    project's analysis gives 2.00% end to end (``runs/ir_drop.rst``). It is
    pending as a tool item, so the top cannot reach SIGNOFF PASS until the
-   tool changes; its whole run at ``5a9bc3c`` ended SIGNOFF OPEN.
+   tool changes; its whole run of release 1.0 (F2 at ``59b8834``) ended
+   SIGNOFF OPEN.
 2. r978: the top's whole run fails only on tool items, now pending: its
    drop check (4.42%, 2.09% by the project's analysis) and ``frozen`` with
    its goal, which cannot compare a layout with an identical start
@@ -289,9 +293,10 @@ By priority:
 4. Hold at FF: the bank +1.9 ps from its ``cfg_watchdog`` inputs against
    its own budget (+69.6 ps flat, ``make flat-hold-inputs``); the whole
    design +6.5 ps flat.
-5. The fetch-op partition meets the mutant bar only with its partition
-   bench, which a release does not count. The bank's mutant margin is nil
-   (README.rst, Open).
+5. The bank's mutant margin is nil: 26 of 30 from the top's bench, the
+   bar being 26. The fetch-op partition's own bench gives 27 of 30; its
+   survivor 29 (the swap store's turn while only lane 0 writes) has no
+   test (``runs/fop_bench.rst``).
 6. IR drop was analyzed at an assumed activity of 0.1, not the workload's.
 7. The handoff ties the netlists, SPEF and own timing reports to their
    layout runs by the sources table alone. No sign-off input hash covers
