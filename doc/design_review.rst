@@ -90,8 +90,8 @@ passed and the commit of the run.
      - passed: ``reset`` case L3 (f9d9140). Gate-level runs passed: the
        sign-off's ``gatesim`` check runs the bench on the synthesized and
        routed netlists from three random starts and from all ones, 24 of 24
-       at each level (whole runs at ``378de33`` and ``5a9bc3c``,
-       ``runs/signoff_4.rst``)
+       at each level (whole runs F2 of release 1.0 at ``59b8834``,
+       ``runs/signoff_6.rst``)
    * - L4
      - Two same-cycle requests at 15 of 16 entries, or requests after a
        lowered limit, overrun the queue.
@@ -135,11 +135,11 @@ passed and the commit of the run.
        on the pins in cycle 9, the limit (Cycle plan).
      - run: placed timing of ``amo_bank``
      - passed at 933 MHz: the routed bank meets 1071.8 ps by +45.5 ps at SS
-       (whole run at ``378de33``, ``runs/signoff_4.rst``). At 1022.5 ps the
-       base missed by 10.1 ps, and ECO round E1 (SLVT twins, no moves) meets
-       it by +5.3 ps in its own timing; the revision's whole run passes,
-       setup +4.7 ps (``amo_bank_r978`` at ``5a9bc3c``,
-       ``runs/eco_r978.rst``)
+       (whole run F2 at ``59b8834``, ``runs/signoff_6.rst``). At 1022.5 ps
+       the base missed by 10.1 ps, and ECO round E1 (SLVT twins, no moves)
+       meets it by +5.3 ps in its own timing (``runs/eco_r978.rst``); the
+       revision's whole and release runs pass, setup +4.7 ps
+       (``amo_bank_r978``, runs F2 and R4)
    * - B4
      - A partition and the top that each pass 2.5% static IR drop can drop up
        to 5% end to end.
@@ -153,7 +153,7 @@ passed and the commit of the run.
        kit's sheet resistances (``6732615``, ``runs/ir_drop.rst``). The
        top's sign-off drop check fails at the midpoints of each
        partition's M6 supply straps, where it draws the partition's
-       current (4.25%); pending as a tool item
+       current (4.25%, run F2 at ``59b8834``); pending as a tool item
    * - B5
      - Arrivals at two barriers in consecutive cycles need a write and a read
        of the single-port barrier SRAM in one cycle.
@@ -239,7 +239,7 @@ passed and the commit of the run.
        which no source at the top does (the configuration registers in
        ``u_ing`` and 175 um of wire come first).
      - ``make flat-hold-inputs``, sign-off ``slack``
-     - passed: +1.9 ps in the bank's own run (``378de33``); flat at FF,
+     - passed: +1.9 ps in the bank's own run (F2 at ``59b8834``); flat at FF,
        mode ``func``, these inputs hold by +69.6 ps (``u_bank3``) to
        +131.3 ps (``u_bank0``) from ``u_ing.u_config`` (layouts L2 and L3,
        ``make flat-hold-inputs`` at ``e1b9183``). The budget is right and safe by about

@@ -410,3 +410,19 @@ something. Verdicts are the last line of ``signoff run``.
      - ``--only design,bench,coverage,mutants`` with run 12, ``+test=swap``:
        survivor 30 (a fixed swap-store turn) caught; lines and branches
        100% (``fop_bench.rst``)
+   * - F2
+     - ``59b8834``
+     - all six, fresh clone
+     - 4 PASS, 2 OPEN
+     - release 1.0: ``make signoff`` from an empty build folder in 3 h 40
+       min, every DEF with the recorded sha256; the fetch-op partition's
+       own bench with its twelve runs (mutants 27 of 30); the tops take
+       its power (181.721 / 189.032 mW) and stay OPEN on their tool items
+       alone (``signoff_6.rst``)
+   * - R4
+     - ``59b8834``
+     - all six, release runs
+     - 4 PASS, 2 FAIL
+     - release 1.0: both partitions pass in both revisions; each top fails
+       on its pending tool items alone, ``levels`` and ``record`` passing
+       (``release_2.rst``)

@@ -74,6 +74,7 @@ that lacks a mode and corner's slack items; both were seen once.
      - OPEN
      - n/a 4; open 3: frozen, ir, goals; pass 27
      - 189.0320
+
 Worst slack per mode and corner
 -------------------------------
 
