@@ -28,7 +28,7 @@ endif
 
 # Build the clock tree and repair timing behind it
 $(call route_results,$(1))/4_cts.odb: $(call route_results,$(1))/3_place.odb flow/$(1)/config.mk \
-  flow/hooks/cts_sram_buffers.tcl flow/hooks/post_cts.tcl constraints/$(1).sdc
+  flow/hooks/cts_sram_buffers.tcl flow/hooks/post_cts.tcl flow/hooks/scan_order.tcl constraints/$(1).sdc
 	$$(call orfs_later,$(1)) do-cts
 
 # Route globally, with repair on the global routes
@@ -36,7 +36,8 @@ $(call route_results,$(1))/5_1_grt.odb: $(call route_results,$(1))/4_cts.odb flo
 	$$(call orfs_later,$(1)) do-5_1_grt
 
 # Route in detail and fill the rows
-$(call route_results,$(1))/5_route.odb: $(call route_results,$(1))/5_1_grt.odb flow/hooks/route_obstructions_off.tcl
+$(call route_results,$(1))/5_route.odb: $(call route_results,$(1))/5_1_grt.odb flow/hooks/post_detail_route.tcl \
+  flow/hooks/hold_eco.tcl flow/hooks/route_obstructions_off.tcl
 	$$(call orfs_later,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Extract, report and stream the GDS

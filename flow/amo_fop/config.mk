@@ -51,7 +51,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # Repair and runs
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired three times: after the tree (CTS_HOLD_SLACK_MARGIN, below),
+# at global route (HOLD_SLACK_MARGIN) and on the extracted routes
+# (ROUTE_HOLD_SLACK_MARGIN), whose view alone matches sign-off's within a few
+# ps. The estimates before it put clock arrivals up to 12 ps off, in either
+# direction, so the earlier repairs take little margin beyond the SDC's
+# uncertainty, and the last one takes what is measured from its view to
+# sign-off's. Just under 0 at global route, the repair mends misses only and
+# pads no end that meets hold.
+export HOLD_SLACK_MARGIN ?= -0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export NUM_CORES = 8
@@ -69,10 +77,19 @@ export CTS_ARGS = -max_skew 40 -max_slew 60 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_
 # Repair after the tree
 # The SDC is read again with the tree built. SDC_FILE is unset by then.
 export POST_CTS_TCL = $(STOAT_ROOT)/flow/hooks/post_cts.tcl
+# The chains are threaded again along the tree before repair; a step whose
+# capture clock arrives SCAN_LOCKUP_PS or more after its launch clock takes
+# a lockup latch
+export SCAN_ORDER_TCL = $(STOAT_ROOT)/flow/hooks/scan_order.tcl
+export SCAN_LOCKUP_PS ?= 15
+export CTS_HOLD_SLACK_MARGIN ?= 5
 export STOAT_SDC_FILE = $(STOAT_ROOT)/constraints/$(DESIGN_NAME).sdc
 
 # Routing, with no antenna repair, since ASAP7 has no antenna rules
 export PRE_GLOBAL_ROUTE_TCL = $(STOAT_ROOT)/flow/hooks/route_layers.tcl
-export POST_DETAIL_ROUTE_TCL = $(STOAT_ROOT)/flow/hooks/route_obstructions_off.tcl
+# Hold is repaired once more on the extracted routes, before the SRAM pins'
+# obstructions come off
+export POST_DETAIL_ROUTE_TCL = $(STOAT_ROOT)/flow/hooks/post_detail_route.tcl
+export ROUTE_HOLD_SLACK_MARGIN ?= 5
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
