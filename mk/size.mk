@@ -70,11 +70,13 @@ HOLD_LOSS_WORK = $(BUILD)/hold_loss
 HOLD_LOSS_OUT ?= runs/hold_loss.txt
 HOLD_RESULTS ?= $(call size_results,stoat_amo)
 HOLD_SIGNOFF_SPEF ?= $(SIZE_SOURCE)/signoff/stoat_amo/parasitics/FF.spef
-HOLD_DUMPS := cts_2c cts_1c grt_2c grt_1c fin_est fin_spef fin_signoff
+HOLD_DUMPS := cts_2c cts_1c grt_2c grt_1c rte_2c eco_2c fin_est fin_spef fin_signoff
 hold_db_cts_2c = 4_cts.odb
 hold_db_cts_1c = 4_cts.odb
 hold_db_grt_2c = 5_1_grt.odb
 hold_db_grt_1c = 5_1_grt.odb
+hold_db_rte_2c = 5_2_route_pre_hold.odb
+hold_db_eco_2c = 5_2_route.odb
 hold_db_fin_est = 6_final.odb
 hold_db_fin_spef = 6_final.odb
 hold_db_fin_signoff = 6_final.odb
@@ -83,12 +85,15 @@ hold_rc_cts_2c = placement
 hold_rc_cts_1c = placement
 hold_rc_grt_2c = global_routing
 hold_rc_grt_1c = global_routing
+hold_rc_rte_2c = $(HOLD_RESULTS)/5_2_route_pre_hold.spef
+hold_rc_eco_2c = $(HOLD_RESULTS)/5_2_route_hold.spef
 hold_rc_fin_est = placement
 hold_rc_fin_spef = $(HOLD_RESULTS)/6_final.spef
 hold_rc_fin_signoff = $(HOLD_SIGNOFF_SPEF)
 # Steps of the table: LABEL=FROM,TO
 HOLD_STEPS := corners=cts_2c,cts_1c netlist=cts_1c,fin_est extraction=fin_est,fin_spef total=cts_2c,fin_spef \
-  global_route=grt_2c,fin_spef global_route_ff=grt_1c,fin_spef signoff=fin_spef,fin_signoff
+  global_route=grt_2c,fin_spef global_route_ff=grt_1c,fin_spef routed=rte_2c,fin_spef \
+  routed_repair=eco_2c,fin_spef signoff=fin_spef,fin_signoff routed_signoff=eco_2c,fin_signoff
 
 # Dump one view in one mode: $(1) the view, $(2) the mode
 define hold_dump_rule

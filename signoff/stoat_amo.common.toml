@@ -19,6 +19,14 @@ name = "fakeram7_256x34"
 model = ["model/macros/fakeram7_256x34.sv"]
 
 # ---- allowed ----------------------------------------------------------------
+# A scan step between clock branches whose capture clock arrives 15 ps or
+# more after its launch clock takes a lockup latch (flow/hooks/scan_order.tcl),
+# open while the launch clock is low; it lies on the shift path alone.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latch between clock branches, inserted by the layout flow after the clock tree"
+
 # Bits [159:130] of a mesh request flit are ignored in every flit kind
 # (Stoat-AMO interface, Mesh request flits), so the ingress never reads them.
 [[allow]]

@@ -6,6 +6,11 @@
 # extraction rules; TRIAL_MARGIN sets HOLD_SLACK_MARGIN (ps). The inputs
 # (netlist, floorplan, the partitions' views) are read from STOAT_BUILD,
 # which the target sets to the build that holds the layouts.
+# The trials of runs/hold_margin.rst ran on release 1.0's flow (4bee96d),
+# where HOLD_SLACK_MARGIN set the repair after the tree and at global route.
+# Since release 1.1 it sets the repair at global route alone; the repairs
+# after the tree and on the extracted routes take CTS_HOLD_SLACK_MARGIN and
+# ROUTE_HOLD_SLACK_MARGIN.
 
 STOAT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 include $(STOAT_ROOT)/flow/stoat_amo/config.mk

@@ -3,8 +3,9 @@
 # Reads the routed database in the detailed router's own session (sourced by
 # post_detail_route.tcl, with the global routes in memory), RCX_RULES,
 # CORNERS, OR_SEED, STOAT_SDC_FILE and ROUTE_HOLD_SLACK_MARGIN (ps). Writes
-# RESULTS_DIR/5_2_route_pre_hold.odb (the routed database before the repair),
-# RESULTS_DIR/5_2_route_hold.spef (its extraction) and
+# RESULTS_DIR/5_2_route_pre_hold.odb (the routed database before the repair)
+# with its extraction, RESULTS_DIR/5_2_route_pre_hold.spef, the extraction
+# after the repair, RESULTS_DIR/5_2_route_hold.spef, and
 # REPORTS_DIR/hold_eco.rpt (slack before and after, the cells added).
 #
 # The earlier repairs see estimated wires, whose clock arrivals can be off
@@ -39,7 +40,7 @@ proc hold_eco_slack {when} {
   return $lines
 }
 
-hold_eco_extract $::env(RESULTS_DIR)/5_2_route_hold.spef
+hold_eco_extract $::env(RESULTS_DIR)/5_2_route_pre_hold.spef
 set ::clock_tree_built 1
 read_sdc $::env(STOAT_SDC_FILE)
 set_propagated_clock [all_clocks]

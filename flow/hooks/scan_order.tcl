@@ -6,12 +6,15 @@
 # by location and threads them again in the tree's depth-first order: the
 # flops of one leaf net in a row, then the next leaf under the same parent,
 # so that neighbours on a chain share a clock leaf or the nearest branch.
-# Each clock's flops are cut into its chains as before, so every chain keeps
-# its ports and its length. Where a step between two leaves meets a capture
-# clock that arrives SCAN_LOCKUP_PS or more after the launch clock at the
-# fast corner, a lockup latch (DLLx1, open while the launch clock is low)
-# clocked from the launching flop's leaf takes the step. Buffers left with no
-# load once the old SI nets are cut are removed.
+# Each clock's flops are shared among its chains by sectors about their
+# ports, as many as before, so every chain keeps its ports and its length
+# and reaches out from them; within a chain the flops keep the tree's order,
+# and the chain is turned so that it starts and ends beside its ports.
+# Where a step between two leaves meets a capture clock that arrives
+# SCAN_LOCKUP_PS or more after the launch clock at the fast corner, a lockup
+# latch (DLLx1, open while the launch clock is low) clocked from the
+# launching flop's leaf takes the step. Buffers left with no load once the
+# old SI nets are cut are removed.
 # Writes REPORTS_DIR/scan_chains.rpt again (same format, same lengths) and
 # REPORTS_DIR/scan_order.rpt (steps by kind, skew of each lockup step).
 
@@ -187,6 +190,76 @@ proc scan_order_tail_pin {block index} {
   error "scan_order: no flop found behind scan_out\[$index\]"
 }
 
+# Centre of a port's first pin, in database units
+proc scan_order_port_point {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Share a clock's flops among its chains by sectors around their ports
+# Each flop takes its angle about the middle of the clock's scan ports,
+# measured from the line towards the core's centre, so that a port on any
+# edge sees its flops between -90 and +90 degrees. The flops, sorted by
+# angle, are cut into equal sectors, one a chain, so that every chain
+# reaches out from its ports; within a sector they keep the tree's order.
+proc scan_order_sectors {block flops first count} {
+  set sum_x 0.0
+  set sum_y 0.0
+  for {set index $first} {$index < $first + $count} {incr index} {
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+      lassign [scan_order_port_point $block $port] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set port_x [expr {$sum_x / (2 * $count)}]
+  set port_y [expr {$sum_y / (2 * $count)}]
+  set core [$block getCoreArea]
+  set inward [expr {atan2(([$core yMin] + [$core yMax]) / 2.0 - $port_y, ([$core xMin] + [$core xMax]) / 2.0 - $port_x)}]
+  set keyed {}
+  set rank 0
+  foreach inst $flops {
+    lassign [scan_order_point $inst] x y
+    set angle [expr {atan2($y - $port_y, $x - $port_x) - $inward}]
+    set angle [expr {atan2(sin($angle), cos($angle))}]
+    lappend keyed [list $inst $angle $rank]
+    incr rank
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set total [llength $keyed]
+  set ordered {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set low [expr {$chain * $total / $count}]
+    set high [expr {($chain + 1) * $total / $count - 1}]
+    foreach entry [lsort -integer -index 2 [lrange $keyed $low $high]] {
+      lappend ordered [lindex $entry 0]
+    }
+  }
+  return $ordered
+}
+
+# Rotate a chain so that it starts and ends beside its ports
+# The chain is cut between the two neighbours nearest its scan_in and
+# scan_out ports (the scan_out side first) and its two old ends are joined,
+# so that every other step stays as the tree ordered it.
+proc scan_order_rotate {block chain index} {
+  lassign [scan_order_port_point $block "scan_in\[$index\]"] in_x in_y
+  lassign [scan_order_port_point $block "scan_out\[$index\]"] out_x out_y
+  set count [llength $chain]
+  set best [expr {$count - 1}]
+  set best_distance -1
+  for {set cut 0} {$cut < $count} {incr cut} {
+    lassign [scan_order_point [lindex $chain $cut]] last_x last_y
+    lassign [scan_order_point [lindex $chain [expr {($cut + 1) % $count}]]] first_x first_y
+    set distance [expr {abs($last_x - $out_x) + abs($last_y - $out_y) + abs($first_x - $in_x) + abs($first_y - $in_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $cut
+      set best_distance $distance
+    }
+  }
+  return [concat [lrange $chain [expr {$best + 1}] end] [lrange $chain 0 $best]]
+}
+
 # Fast-corner clock arrival at a flop's clock pin, in ps
 proc scan_order_arrival {inst} {
   set pin [get_pins [$inst getName]/CLK]
@@ -257,6 +330,8 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     error "scan_order: no scan flops below clock $clock"
   }
 
+  set sectors [scan_order_sectors $block $flops $first $count]
+
   # Cut every SI free, then sweep the buffers that fed only SI pins
   set freed {}
   foreach inst $flops {
@@ -287,7 +362,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     set index [expr {$first + $chain}]
     set low [expr {$chain * $total / $count}]
     set high [expr {($chain + 1) * $total / $count - 1}]
-    set ordered [lrange $flops $low $high]
+    set ordered [scan_order_rotate $block [lrange $sectors $low $high] $index]
     set previous [lindex $heads $chain]
     set previous_inst ""
     foreach inst $ordered {
@@ -327,6 +402,13 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       set previous_inst $inst
     }
     [lindex $tails $chain] connect $previous
+
+    # The chain's own scan output buffer follows its new last flop
+    set tail_inst [[lindex $tails $chain] getInst]
+    if {[string match scan_out_buffer_* [$tail_inst getName]]} {
+      lassign [$previous_inst getLocation] x y
+      $tail_inst setLocation $x $y
+    }
     set head [[lindex $ordered 0] getName]
     set tail [[lindex $ordered end] getName]
     lappend order_lines "chain $index clock $clock length [llength $ordered] first $head last $tail"
