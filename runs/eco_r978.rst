@@ -587,3 +587,69 @@ Open and doubtful
   measured; the DEF comparison above stands in for it.
 - 270 drivers have no parasitics in every flat run; they were not listed
   again.
+
+Round E2 (release 1.1)
+----------------------
+
+Round E2 is the same script, ``eco/r978_round.tcl``, run by ``make eco`` on
+the routed base of release 1.1 (layout L4, flow ``d3716d6``, whose chains
+follow the clock tree and whose hold is repaired on the extracted routes;
+``runs/hold_1_1.rst``). RTL, outlines, pins, SRAM placement and power grid
+are those of 1.0. The figures come from each level's ``eco_round.log`` and
+``eco_changes.txt`` in the main build; the fresh clone of ``d3716d6`` (run
+F3) wrote the same r978 DEFs byte for byte. Slacks in ps at 1022.5 ps, mode
+``func``, SS and FF loaded together, as for E1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - amo_bank E1 / E2
+     - amo_fop E1 / E2
+     - stoat_amo E1 / E2
+   * - Base layout
+     - L2 / L4
+     - L2 / L4
+     - L3 / L4
+   * - Instances counted (no fill, decap or tap cells)
+     - 26,864 / 25,340
+     - 44,930 / 37,886
+     - 60,655 / 49,438
+   * - Vt-swapped to SLVT (from LVT, from RVT)
+     - 128 (64, 64) / 32 (19, 13)
+     - 78 (14, 64) / 119 (28, 91)
+     - 0 / 0
+   * - Resized, added, removed, moved
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - Share of the level's instances changed (limit 5%)
+     - 0.48% / 0.13%
+     - 0.17% / 0.31%
+     - 0.00% / 0.00%
+   * - SS setup WNS / TNS, before
+     - -10.1 / -33.4; -22.7 / -27.2
+     - -1.0 / -2.2; -2.3 / -6.9
+     - +21.0 / 0; +39.7 / 0
+   * - SS setup WNS / TNS, after
+     - +5.3 / 0; +5.7 / 0
+     - +10.1 / 0; +9.9 / 0
+     - +21.0 / 0; +39.7 / 0
+   * - Hold WNS at SS / FF, after
+     - +14.6 / +1.9; +18.2 / +6.6
+     - +19.0 / +6.5; +29.3 / +5.6
+     - +35.8 / +14.6; +27.5 / +7.9
+   * - SLVT share after
+     - 5.1% / 6.4%
+     - 1.3% / 2.5%
+     - 9.4% / 12.3%
+
+The SLVT shares of E2 come from ``make eco-clock-report`` on the main
+build; E1's from its own record above. The top's round again changed
+nothing, so its r978 DEF equals its base DEF and the sign-off's ``frozen``
+check stops as before (a pending tool item; ``make
+eco-unchanged-stoat_amo`` passes). Flat across the hierarchy at 1022.5 ps
+(``make eco-flat-timing`` on the main build): setup +5.7 ps at SS (inside
+``u_bank3``), hold +5.6 ps at FF (inside ``u_fop``), TNS 0 at every corner
+in both modes. Static drop end to end (``make ir-r978``): 2.30% worst, the
+top's cells on VSS; every partition 1.69% or less.

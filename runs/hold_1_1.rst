@@ -83,4 +83,168 @@ level in each revision. Nothing that 1.0 met is given up.
 Trials
 ------
 
-Trials are listed as they are run, with their commit and figures.
+Every trial ran the flow from each level's placement (``3_place.odb`` of
+the same netlists, which equal 1.0's) through detailed routing. Hold cells
+are the instances named ``hold*`` of each stage's database (the flow's
+repair names them so), counted after the tree, after global route and in
+the routed database; for T1 to T3 by a short script that was not kept, for
+L4 by ``make cell-breakdown``. Flow slacks come from ``flow/hooks/final_timing.tcl``
+(SS and FF loaded together, the flow's extraction read at each corner);
+sign-off slacks from ``signoff run signoff/LEVEL.toml --only slack -j 4``
+on the trial's final DEF. Times in ps.
+
+T1: tree order and the routed repair, as planned
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Working tree before ``0c226b6``: changes 1 to 3 of the plan, with the
+margins 5 ps after the tree, 0 at global route and 5 on the routes, the
+partitions only (build folder ``trial_b``).
+
+- The tree order took the partitions' shift steps between leaves from
+  nearly all to 176 of 5,122 (bank) and 599 of 12,589 (fetch-op). The
+  latest capture on a step between leaves was 6.4 and 9.0 ps, so no
+  lockup latch was needed at 15 ps.
+- Hold cells: bank 421 (296 after the tree, 66 at global route, 59 on the
+  routes), fetch-op 1,488 (744, 528, 216). 1.0 had 1,895 and 7,605.
+- Cause of the rest: at global route the bank's repair reported no hold
+  miss and still added 66 cells, and the fetch-op partition's found 2 and
+  added 528. The place-and-route tool's repair pads ends that meet the
+  margin narrowly, unless ``-hold_missed_only`` is given or the margin is
+  under 0 (its ``help repair_timing``).
+
+T2: no padding (``0c226b6``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``-hold_missed_only`` after the tree and on the routes, and a margin of
+-0.1 ps at global route, where the stock flow gives the repair no other
+option; all three levels.
+
+- Hold cells: bank 237, fetch-op 819, top 678.
+- Flow: setup at 1071.8 bank +17.9, fetch-op +27.9, top +26.1; hold at FF
+  +6.4, +6.5, +5.1.
+- Sign-off slack: bank setup +29.3, hold +5.0; fetch-op +31.4, +5.6.
+- Miss: the top's worst setup moved to ``scan_out[2]`` (-21.7 at 1022.5):
+  the bank's chains, cut from the tree order in pieces, ended up to 57 um
+  from their scan ports, and the top's scan outputs leave through the
+  banks.
+
+T3: each chain turned to end beside its ports (working tree)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each chain cut between the two neighbours nearest its ports, its old ends
+joined.
+
+- Hold cells: bank 302, fetch-op 582, top 515.
+- Top: setup +40.8 at 1071.8, -7.0 at 1022.5 (``scan_out[3]``); sign-off
+  slack +64.7 setup, +4.0 hold. The 978 MHz round could not mend
+  ``scan_out[3]`` (-8.5 after it): every cell on the path was SLVT already.
+- Cause: a chain cut from the tree order covers one region; where that
+  region lies away from the ports (the bank's chains 2 and 3 at x = 142 um,
+  ports at x = 199 um), turning it does not bring its ends nearer.
+
+T4: sectors about the ports (``d3716d6``, layout L4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock's flops cut into as many equal sectors, by angle about the
+middle of its scan ports, as it has chains; each sector in the tree's
+order, then turned as in T3.
+
+- Steps between leaves: bank 324 of 5,122, fetch-op 763 of 12,589, top
+  637 of 12,315. Latest capture on such a step: 6.6, 9.0 and 16.4 ps. The
+  top's one step over 15 ps, from a crossbar FIFO flop to
+  ``u_rsp.g_lane[1].u_lane.west_flit[124]`` behind the response lane's
+  west clock gate, took a lockup latch (``scan_lockup_1``).
+- Hold cells: bank 280, fetch-op 583, top 629 (and the latch).
+- Flow: setup at 1071.8 bank +15.5, fetch-op +47.0, top +89.0; at 1022.5
+  before the round -32.3, -0.8, +41.2; hold at FF +6.6, +5.6, +7.9.
+- Sign-off slack: top setup +95.4, hold +6.4; r978 top +46.1, +6.4; bank
+  +31.7, +6.7; fetch-op +53.4, +4.6.
+- 978 MHz round on L4: bank 32 cells swapped to SLVT (setup +5.7 after
+  it), fetch-op 119 (+9.9), top none (+39.7).
+- The scan flush passes on all three levels' routed netlists (24 chains at
+  the top, through the lockup latch), each broken copy fails on its
+  changed chains alone, and the routed netlists are proved equal to the
+  RTL (``make scan-flush-LEVEL scan-flush-broken-LEVEL equiv-routed-LEVEL``).
+
+The fresh clone's layouts (run F3) equal L4 byte for byte in every final
+DEF, base and r978.
+
+Lockup latch trial
+~~~~~~~~~~~~~~~~~~
+
+The bank of L4's netlists with ``SCAN_LOCKUP_PS=3`` (its own build
+folder): 20 lockup latches, one on each step between leaves whose capture
+was 3 ps late or more. The routed hold at FF was +5.3 ps in the flow; the scan flush passed
+on all 4 chains, and the skip, cut and cross copies each failed on their
+changed chains alone. This is the only run in which a partition carries
+latches; the design's own threshold stays 15 ps.
+
+Not adopted: the test pins bounded into ``ref_clk`` in the flow's mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the flow's own SDC mode (``flow``: func clocks, test pins free) the
+top's worst path is ``scan_en`` into the SE pins of the ``ref_clk``
+registers, timed against ``clk`` at the clocks' worst alignment: -978 ps,
+9,634 ps of the placement's TNS. This mode exists for layout alone; sign-off
+holds the pins by case analysis. A trial bounded ``scan_en`` and
+``test_mode`` into ``ref_clk`` to one fabric period in that mode alone and
+placed the top again: the placement's timing-driven repair still added
+13.9% of area at its first pass, before any timing (14.2% without the
+bound), and its database held 12,068 rebuffer cells against 11,189
+(counted by a script that was not kept). The constraint was left as it was. The
+top's 12,261 design-repair cells (9,683 from global placement) come from
+that first pass, which buffers for slew, load and fanout on the top's long
+nets and the scan enable's 12,319 loads (placement log, GPL-0107 and
+GPL-9047).
+
+Causes of the hold cells left
+-----------------------------
+
+From ``runs/hold_fed.txt`` (L4):
+
+- Scan shift paths: 11 (bank), 14 (fetch-op), 15 (top), against 1,251,
+  5,832 and 10,093 in 1.0.
+- Input ports: the bank's 158 and the top's 538 on flop D pins fed from
+  input ports, and 544 of the fetch-op partition's 545 on D pins behind
+  AO32 cells, each of which takes a port buffer's output (the registers'
+  enable mux; traced by a script that was not kept). The locked budgets let input data change from the clock
+  edge on (minimum input delay 0 ps against the mean clock arrival), so a
+  register whose clock comes later than the mean needs the difference in
+  delay. The budgets stay; each such end now takes one hold cell where
+  1.0 strung BUFx2 cells.
+- SRAM inputs: the bank's 81 and the fetch-op partition's 12. The SRAM
+  views ask about 50 ps of hold at every corner.
+- The top's 55 on D pins fed from partition outputs: the partitions'
+  clock-to-output against the top's later leaves.
+
+Hold loss by step (L4)
+----------------------
+
+From ``runs/hold_loss.txt``: each step compares the top's hold endpoints
+under 30 ps in its first view with the same endpoints in its second, at FF,
+worst and 1st percentile, in ps.
+
+=========================================================  ======  ========
+Step (``runs/hold_loss.txt``)                              Worst   1st pct.
+=========================================================  ======  ========
+after the tree to the flow's extraction (``total``)        -15.6   -3.9
+global route to the flow's extraction (``global_route``)   -16.7   -4.1
+routed repair's view to the flow's extraction
+(``routed_repair``)                                        -8.5    -8.5
+flow's extraction to sign-off's parasitics (``signoff``)   -7.2    -2.6
+routed repair's view to sign-off's parasitics
+(``routed_signoff``)                                       -12.9   -10.7
+=========================================================  ======  ========
+
+The routed repair's session loads SS and FF together, and there a port's
+launch counts 8.5 ps later than with FF alone (the ``corners`` step, -8.0
+ps after the tree); every other part of that step is under 0.5 ps. The
+``routed_signoff`` loss falls on input-port ends, which the repair's view
+puts 13 ps or more above the margin. Sign-off's own hold check on L4 reads
++6.4 ps at the top, +6.7 ps at the bank and +4.6 ps at the fetch-op
+partition, against +7.8, +6.6 and +5.6 ps in the routed repair's view
+after it: a step of -1.4, +0.1 and -1.0 ps. The routed repair's 5 ps margin
+covers the worst of them with 3.6 ps to spare and is kept.
+The estimates after the tree and at global route still put the clock 15
+to 27 ps slow and the skew up to 30 ps off; with no scan path under them,
+this now costs few cells, and the routed repair mends what they leave.
