@@ -49,6 +49,7 @@ define layout_inputs
 	$(call redo_if_newer,$(call orfs_results,$(1))/2_1_floorplan.odb,flow/$(1)/config.mk $(BUILD)/$(1)/floorplan/floorplan.tcl $(BUILD)/$(1)/floorplan/floorplan.mk flow/hooks/pins.tcl flow/hooks/scan_swap.tcl flow/hooks/parasitics.tcl)
 	$(call redo_if_newer,$(call orfs_results,$(1))/2_2_floorplan_macro.odb,flow/hooks/macros.tcl flow/hooks/channels.tcl)
 	$(call redo_if_newer,$(call orfs_results,$(1))/2_4_floorplan_pdn.odb,flow/hooks/pdn_partition.tcl flow/hooks/pdn_top.tcl)
+	$(call redo_if_newer,$(call orfs_results,$(1))/3_2_place_iop.odb,flow/hooks/pins_fixed.tcl $(wildcard flow/$(1)/pins_*.tcl))
 	$(call redo_if_newer,$(call orfs_results,$(1))/3_3_place_gp.odb,flow/hooks/scan_stitch.tcl)
 endef
 

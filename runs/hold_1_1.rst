@@ -83,8 +83,12 @@ level in each revision. Nothing that 1.0 met is given up.
 Trials
 ------
 
-Every trial ran the flow from each level's placement (``3_place.odb`` of
-the same netlists, which equal 1.0's) through detailed routing. Hold cells
+Every trial ran the flow from each level's placement through detailed
+routing. The partitions' netlists equal 1.0's. The top is synthesized on
+the partitions' timing views, so each trial's top was synthesized again on
+the views of the partitions routed before it; L4's top netlist has 32,558
+cells against 1.0's 32,774, and the sign-off's ``equiv`` and ``rtl`` checks
+prove it against the RTL (run F3). Hold cells
 are the instances named ``hold*`` of each stage's database (the flow's
 repair names them so), counted after the tree, after global route and in
 the routed database; for T1 to T3 by a short script that was not kept, for

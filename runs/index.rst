@@ -210,6 +210,72 @@ record of each run gives its paths, causes and commands.
      - none
      - no route
      - 60,650
+   * - L4
+     - netlists of L2 and L3, flow ``d3716d6``
+     - amo_bank
+     - routed, GDS, views
+     - +15.5 / 0
+     - -32.3
+     - +18.2 / +6.6
+     - 7
+     - 0
+     - 25,336
+   * - L4
+     - same
+     - amo_fop
+     - routed, GDS, views
+     - +47.0 / 0
+     - -0.8
+     - +29.3 / +5.6
+     - 0
+     - 0
+     - 37,882
+   * - L4
+     - same
+     - stoat_amo
+     - routed, GDS
+     - +89.0 / 0
+     - +41.2
+     - +27.5 / +7.9
+     - 3
+     - 0
+     - 49,433
+   * - E2
+     - ECO round on L4, ``d3716d6``
+     - amo_bank
+     - r978 database, GDS, views
+     - not timed
+     - +5.7 / 0
+     - +18.2 / +6.6
+     - none
+     - no route
+     - 25,336
+   * - E2
+     - ECO round on L4, ``d3716d6``
+     - amo_fop
+     - r978 database, GDS, views
+     - not timed
+     - +9.9 / 0
+     - +29.3 / +5.6
+     - none
+     - no route
+     - 37,882
+   * - E2
+     - ECO round on L4, ``d3716d6``
+     - stoat_amo
+     - r978 database, GDS
+     - not timed
+     - +39.7 / 0
+     - +27.5 / +7.9
+     - none
+     - no route
+     - 49,433
+
+L4 is release 1.1's layout: chains threaded along the clock tree and hold
+repaired on the extracted routes. Its overflow is the global router's
+final count of tracks over capacity (GRT-0096), which detailed routing
+cleared at every level (``hold_1_1.rst``, which also gives the
+trials T1 to T4 that led to it); E2 is round E2 on it (``eco_r978.rst``).
 
 P3 (``c1b8b6a``, stoat_amo, placement and global route): -152.8 / -10,810
 at 1071.8 ps, -200.6 at 1022.5 ps, no overflow, see ``placement_2.rst``.

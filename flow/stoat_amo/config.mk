@@ -36,6 +36,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(STOAT_ROOT)/flow/hooks/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# The pins stay where release 1.0 put them: the flow would order them
+# within their regions by the top's netlist, which its synthesis on the
+# partitions' views changes
+export PRE_IO_PLACEMENT_TCL = $(STOAT_ROOT)/flow/hooks/pins_fixed.tcl
+export PIN_POSITIONS = $(STOAT_ROOT)/flow/stoat_amo/pins_release_1_0.tcl
 export POST_MACRO_PLACE_TCL = $(STOAT_ROOT)/flow/hooks/channels.tcl
 export PDN_TCL = $(STOAT_ROOT)/flow/hooks/pdn_top.tcl
 
