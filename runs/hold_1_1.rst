@@ -170,8 +170,33 @@ order, then turned as in T3.
   changed chains alone, and the routed netlists are proved equal to the
   RTL (``make scan-flush-LEVEL scan-flush-broken-LEVEL equiv-routed-LEVEL``).
 
-The fresh clone's layouts (run F3) equal L4 byte for byte in every final
-DEF, base and r978.
+A fresh clone of ``d3716d6`` (run F3, stopped after the partitions' whole
+runs) wrote the same final DEFs as L4 byte for byte, base and r978. Its
+bank and fetch-op whole runs passed. It was stopped for T5.
+
+T5: the top's pins held (``44a8a55``, layout L5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+L4's top placed 376 of its 1,169 pins elsewhere than 1.0 within their
+regions: the flow's pin placement orders the pins of a region by the
+placement of the cells they meet, and the top is synthesized on the
+partitions' timing views, so its netlist changed with them (32,558 cells
+against 32,774). The pins are part of what the top hands off. The top now
+places every port at release 1.0's position before the flow's pin
+placement (``flow/hooks/pins_fixed.tcl``), from
+``flow/stoat_amo/pins_release_1_0.tcl``, which ``make pins-release-1.0``
+writes from release 1.0's own flow at ``59b8834``. The partitions' pins,
+whose netlists did not change, were already 1.0's.
+
+- L5's final DEF has every top pin at 1.0's position and shape (only the
+  status reads FIXED where 1.0 had some PLACED).
+- Steps between leaves 638 of 12,315; latest capture 15.2 ps, one lockup
+  latch (from a crossbar FIFO flop to ``u_xbar.bcr_credit[2]``).
+- Hold cells: 815 (460 after the tree, 355 at global route, none on the
+  routes), and the latch.
+- Flow: setup +75.3 at 1071.8, +27.5 at 1022.5 before the round (+26.0
+  in the round's own session, which changed none of its 48,892 instances);
+  hold at FF +7.3.
 
 Lockup latch trial
 ~~~~~~~~~~~~~~~~~~
@@ -204,51 +229,80 @@ GPL-9047).
 Causes of the hold cells left
 -----------------------------
 
-From ``runs/hold_fed.txt`` (L4):
+From ``runs/hold_fed.txt`` (partitions L4, top L5):
 
-- Scan shift paths: 11 (bank), 14 (fetch-op), 15 (top), against 1,251,
+- Scan shift paths: 11 (bank), 14 (fetch-op), 17 (top), against 1,251,
   5,832 and 10,093 in 1.0.
-- Input ports: the bank's 158 and the top's 538 on flop D pins fed from
+- Input ports: the bank's 158 and the top's 416 on flop D pins fed from
   input ports, and 544 of the fetch-op partition's 545 on D pins behind
   AO32 cells, each of which takes a port buffer's output (the registers'
-  enable mux; traced by a script that was not kept). The locked budgets let input data change from the clock
-  edge on (minimum input delay 0 ps against the mean clock arrival), so a
-  register whose clock comes later than the mean needs the difference in
-  delay. The budgets stay; each such end now takes one hold cell where
-  1.0 strung BUFx2 cells.
+  enable mux; traced by a script that was not kept). The locked budgets
+  let input data change from the clock edge on (minimum input delay 0 ps
+  against the mean clock arrival), so a register whose clock comes later
+  than the mean needs the difference in delay. The budgets stay; each such
+  end now takes one hold cell where 1.0 strung BUFx2 cells.
+- Partition outputs at the top: 197 on flop D pins and 90 on output ports,
+  fed from the partitions' pins; the partitions' clock-to-output is short
+  against the top's later leaves and the output ports' 0 ps minimum
+  budget.
 - SRAM inputs: the bank's 81 and the fetch-op partition's 12. The SRAM
   views ask about 50 ps of hold at every corner.
-- The top's 55 on D pins fed from partition outputs: the partitions'
-  clock-to-output against the top's later leaves.
+- The hold repair also resized input port buffers to hold cells where that
+  served: 9 in the bank, 3 in the fetch-op partition, 7 at the top (their
+  names stay ``input*``, so they count as port buffers, not as added hold
+  cells; counted by a script that was not kept).
 
-Hold loss by step (L4)
+Hold loss by step (L5)
 ----------------------
 
-From ``runs/hold_loss.txt``: each step compares the top's hold endpoints
+From ``runs/hold_loss.txt`` (``make hold-loss`` on the top of L5, with the
+sign-off's FF parasitics from ``signoff run signoff/stoat_amo.toml --only
+slack`` on the same layout): each step compares the top's hold endpoints
 under 30 ps in its first view with the same endpoints in its second, at FF,
 worst and 1st percentile, in ps.
 
 =========================================================  ======  ========
 Step (``runs/hold_loss.txt``)                              Worst   1st pct.
 =========================================================  ======  ========
-after the tree to the flow's extraction (``total``)        -15.6   -3.9
-global route to the flow's extraction (``global_route``)   -16.7   -4.1
+after the tree to the flow's extraction (``total``)        -13.3   -4.0
+global route to the flow's extraction (``global_route``)   -12.9   -4.8
 routed repair's view to the flow's extraction
-(``routed_repair``)                                        -8.5    -8.5
-flow's extraction to sign-off's parasitics (``signoff``)   -7.2    -2.6
+(``routed_repair``)                                        -7.9    -7.8
+flow's extraction to sign-off's parasitics (``signoff``)   -5.8    -1.7
 routed repair's view to sign-off's parasitics
-(``routed_signoff``)                                       -12.9   -10.7
+(``routed_signoff``)                                       -10.6   -9.2
 =========================================================  ======  ========
 
 The routed repair's session loads SS and FF together, and there a port's
-launch counts 8.5 ps later than with FF alone (the ``corners`` step, -8.0
-ps after the tree); every other part of that step is under 0.5 ps. The
-``routed_signoff`` loss falls on input-port ends, which the repair's view
-puts 13 ps or more above the margin. Sign-off's own hold check on L4 reads
-+6.4 ps at the top, +6.7 ps at the bank and +4.6 ps at the fetch-op
-partition, against +7.8, +6.6 and +5.6 ps in the routed repair's view
-after it: a step of -1.4, +0.1 and -1.0 ps. The routed repair's 5 ps margin
-covers the worst of them with 3.6 ps to spare and is kept.
-The estimates after the tree and at global route still put the clock 15
-to 27 ps slow and the skew up to 30 ps off; with no scan path under them,
-this now costs few cells, and the routed repair mends what they leave.
+launch counts later than with FF alone (the ``corners`` step gives the
+same, -6.0 ps, after the tree); every other part of the ``routed_repair``
+step is under 0.5 ps. The ``routed_signoff`` loss falls on input-port ends,
+which the repair's view keeps well above the margin. Sign-off's own hold
+check reads +5.5 ps at the top (L5), +6.7 ps at the bank and +4.6 ps at
+the fetch-op partition (L4), against +7.3, +6.6 and +5.6 ps in the routed
+repair's view after it: a step of -1.8, +0.1 and -1.0 ps. The routed
+repair's 5 ps margin covers the worst of them with 3.2 ps to spare and is
+kept. The estimates after the tree and at global route still put the
+clock 17 and 36 ps slow (median) and the skew up to 8 and 12 ps off; with
+almost no scan path under them this now costs few cells, and the routed
+repair mends what they leave.
+
+Choice
+------
+
+Release 1.1 takes T5 (``44a8a55``): the partitions of L4 and the top of
+L5. By priority:
+
+1. It meets every hold-cell target by a wide margin (bank 280 against
+   630, fetch-op 583 against 2,500, top 815 against 4,000). Every trial met
+   them at each level it routed, so no level needed the three attempts
+   that the targets allow for a miss.
+2. It keeps what 1.0 met, in the sign-off's own slack check: setup at SS
+   and hold at FF positive in both revisions at every level (top +86.4 /
+   +5.5 ps base, +37.1 / +5.5 ps r978; bank +31.7 / +6.7 ps; fetch-op
+   +53.4 / +4.6 ps), and the top's pins, outlines, SRAM placement and power
+   grid are 1.0's.
+3. T4 had more setup at the top (+95.4 ps) but moved 376 top pins; T2 and
+   T3 lost setup on the scan outputs.
+
+The whole and release runs of this choice are runs F4 and R5.
