@@ -592,12 +592,13 @@ Round E2 (release 1.1)
 ----------------------
 
 Round E2 is the same script, ``eco/r978_round.tcl``, run by ``make eco`` on
-the routed base of release 1.1 (layout L4, flow ``d3716d6``, whose chains
+the routed base of release 1.1 (layouts L4 and, at the top, L5, flow
+``44a8a55``, whose chains
 follow the clock tree and whose hold is repaired on the extracted routes;
 ``runs/hold_1_1.rst``). RTL, outlines, pins, SRAM placement and power grid
 are those of 1.0. The figures come from each level's ``eco_round.log`` and
-``eco_changes.txt`` in the main build; the fresh clone of ``d3716d6`` (run
-F3) wrote the same r978 DEFs byte for byte. Slacks in ps at 1022.5 ps, mode
+``eco_changes.txt`` in the main build, the partitions' at ``d3716d6`` and
+the top's at ``44a8a55``. Slacks in ps at 1022.5 ps, mode
 ``func``, SS and FF loaded together, as for E1.
 
 .. list-table::
@@ -610,11 +611,11 @@ F3) wrote the same r978 DEFs byte for byte. Slacks in ps at 1022.5 ps, mode
    * - Base layout
      - L2 / L4
      - L2 / L4
-     - L3 / L4
+     - L3 / L5
    * - Instances counted (no fill, decap or tap cells)
      - 26,864 / 25,340
      - 44,930 / 37,886
-     - 60,655 / 49,438
+     - 60,655 / 48,892
    * - Vt-swapped to SLVT (from LVT, from RVT)
      - 128 (64, 64) / 32 (19, 13)
      - 78 (14, 64) / 119 (28, 91)
@@ -630,26 +631,29 @@ F3) wrote the same r978 DEFs byte for byte. Slacks in ps at 1022.5 ps, mode
    * - SS setup WNS / TNS, before
      - -10.1 / -33.4; -22.7 / -27.2
      - -1.0 / -2.2; -2.3 / -6.9
-     - +21.0 / 0; +39.7 / 0
+     - +21.0 / 0; +26.0 / 0
    * - SS setup WNS / TNS, after
      - +5.3 / 0; +5.7 / 0
      - +10.1 / 0; +9.9 / 0
-     - +21.0 / 0; +39.7 / 0
+     - +21.0 / 0; +26.0 / 0
    * - Hold WNS at SS / FF, after
      - +14.6 / +1.9; +18.2 / +6.6
      - +19.0 / +6.5; +29.3 / +5.6
-     - +35.8 / +14.6; +27.5 / +7.9
+     - +35.8 / +14.6; +21.3 / +7.3
    * - SLVT share after
      - 5.1% / 6.4%
      - 1.3% / 2.5%
-     - 9.4% / 12.3%
+     - 9.4% / 13.3%
 
 The SLVT shares of E2 come from ``make eco-clock-report`` on the main
-build; E1's from its own record above. The top's round again changed
+build (L4 and L5); E1's from its own record above. The top's round again changed
 nothing, so its r978 DEF equals its base DEF and the sign-off's ``frozen``
 check stops as before (a pending tool item; ``make
 eco-unchanged-stoat_amo`` passes). Flat across the hierarchy at 1022.5 ps
-(``make eco-flat-timing`` on the main build): setup +5.7 ps at SS (inside
-``u_bank3``), hold +5.6 ps at FF (inside ``u_fop``), TNS 0 at every corner
-in both modes. Static drop end to end (``make ir-r978``): 2.30% worst, the
-top's cells on VSS; every partition 1.69% or less.
+(``make eco-flat-timing`` and ``eco-flat-modes`` on the main build, L4 and
+L5): setup +5.7 ps at SS (inside ``u_bank0``), hold +5.6 ps at FF (inside
+``u_fop``), TNS 0 at every corner in both modes; clock insertion 402.8 ps
+at the latest and 37.6 ps of spread across the hierarchy at SS. Static drop
+end to end (``make ir-r978``): 1.93% worst, the top's cells on VSS; every
+partition 1.69% or less. With L4's top (before its pins were held) the
+drop was 2.30%.

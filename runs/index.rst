@@ -260,22 +260,34 @@ record of each run gives its paths, causes and commands.
      - none
      - no route
      - 37,882
+   * - L5
+     - netlist of L4, flow ``44a8a55``
+     - stoat_amo
+     - routed, GDS
+     - +75.3 / 0
+     - +27.5
+     - +21.3 / +7.3
+     - 2
+     - 0
+     - 48,887
    * - E2
-     - ECO round on L4, ``d3716d6``
+     - ECO round on L5, ``44a8a55``
      - stoat_amo
      - r978 database, GDS
      - not timed
-     - +39.7 / 0
-     - +27.5 / +7.9
+     - +26.0 / 0
+     - +21.3 / +7.3
      - none
      - no route
-     - 49,433
+     - 48,887
 
 L4 is release 1.1's layout: chains threaded along the clock tree and hold
 repaired on the extracted routes. Its overflow is the global router's
 final count of tracks over capacity (GRT-0096), which detailed routing
 cleared at every level (``hold_1_1.rst``, which also gives the
-trials T1 to T4 that led to it); E2 is round E2 on it (``eco_r978.rst``).
+trials T1 to T4 that led to it). L5 is the top of L4 again with its pins
+held at release 1.0's positions (trial T5); release 1.1 takes L4's
+partitions and L5's top, and E2 is round E2 on them (``eco_r978.rst``).
 
 P3 (``c1b8b6a``, stoat_amo, placement and global route): -152.8 / -10,810
 at 1071.8 ps, -200.6 at 1022.5 ps, no overflow, see ``placement_2.rst``.
