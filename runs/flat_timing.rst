@@ -533,3 +533,21 @@ Open and doubtful
 - ``clock-report-check`` sees the report fail on a bad input. A copy of the
   SS dump with one flop's late arrival at 700 ps fails insertion and both
   skews (exit 1). A garbled line and a missing dump each stop it (exit 2).
+
+Release 1.1
+-----------
+
+``make flat-timing clock-report`` in run F4 (the fresh clone of
+``44a8a55``, layouts L4 and L5), at 1071.8 ps:
+
+- Setup at SS +26.6 ps, inside ``u_bank0`` from its pending-queue SRAM's
+  read data (1.0: +39.2 ps); hold at FF +5.6 ps, inside ``u_fop`` into
+  its operand SRAM's write data (1.0: +6.5 ps). Shift: hold +5.6 ps at FF;
+  the lockup latch's path into ``u_xbar.bcr_credit[2]`` has 4,500.7 ps of
+  setup at SS, half the shift clock, as a latch open while the clock is
+  low gives.
+- Clock across the hierarchy at SS: latest arrival 402.8 ps, spread of the
+  mean arrivals 37.6 ps, largest skew on a path 25.3 ps (limits 595 and
+  100 ps).
+- SLVT: top 13.3%, bank 6.3%, fetch-op 2.2%, chip 7.3%. Utilization after
+  routing: bank 52.3%, fetch-op 55.0%.

@@ -263,3 +263,23 @@ node, where it draws the partition's current, so that current enters the
 top over all nine straps of each rail and their cuts; it reads 3.89 mV at
 the bank from the top (``make ir-report``, above). This is why the tool
 item stays.
+
+Release 1.1
+-----------
+
+``make ir-report`` in run F4 (the fresh clone of ``44a8a55``, layouts L4
+and L5, same method, activity and sheet resistances): every figure passes.
+End to end, in % of 0.7 V at TT:
+
+=============  =====  =====
+Instance       VDD    VSS
+=============  =====  =====
+each bank      1.24   1.33
+``u_fop``      1.61   1.32
+top cells      1.04   1.84
+=============  =====  =====
+
+The worst, 1.84% (12.89 mV) on the top's VSS, stands against 2.00% in
+release 1.0. ``make ir-r978`` on the same layouts in the main build gives
+1.93% at worst (``eco_r978.rst``). The top's sign-off drop check is still a
+tool item; its figures in run F4 are in ``signoff_7.rst``.

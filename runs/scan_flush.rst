@@ -290,3 +290,28 @@ What is not checked
   give none in the partitions and 5 plain flops at the top. These are the
   four flops of the two reset synchronizers, which have an asynchronous
   clear, and the first stage of the tick synchronizer.
+
+Release 1.1 (layouts L4 and L5)
+-------------------------------
+
+Since release 1.1 the chains are threaded again after the clock tree, in
+the tree's order (``flow/hooks/scan_order.tcl``); every chain keeps its
+ports and its length, and ``scan_chains.rpt`` is written again by that
+step, which the bench reads. The top's chain 20 passes through one lockup
+latch (``scan_lockup_1``, ``DLLx1``), whose model the bench takes from
+Liberty like every other cell.
+
+- Main build, on the netlists of L4 (partitions) and L5 (top), commit
+  ``44a8a55``: every chain of every level passes the flush (4, 4 and 24
+  chains); the skip, cut and cross copies each fail on their changed
+  chains alone (bank 1; 1; 1 and 2, fetch-op 2; 2; 2 and 3, top 21; 21;
+  21 and 22); the r978 netlists pass (``make scan-flush-r978-LEVEL``).
+- Run F4 (the fresh clone of ``44a8a55``, ``make reports``): the same
+  results on the same netlists (``signoff_7.rst``).
+- Trial: the bank with a lockup threshold of 3 ps, in a build folder of its
+  own, put 20 lockup latches into its four chains; the flush passed and
+  the three broken copies failed as they must (``hold_1_1.rst``, Lockup
+  latch trial).
+
+The broken copies break a chain at a flop's SI; none of them breaks it at
+the latch.
