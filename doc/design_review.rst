@@ -239,8 +239,9 @@ passed and the commit of the run.
        which no source at the top does (the configuration registers in
        ``u_ing`` and 175 um of wire come first).
      - ``make flat-hold-inputs``, sign-off ``slack``
-     - passed: +1.9 ps in the bank's own run (F2 at ``59b8834``); flat at FF,
+     - passed: +6.7 ps in the bank's own run of release 1.1 (F4 at
+       ``44a8a55``; +1.9 ps in 1.0's F2 at ``59b8834``); flat at FF,
        mode ``func``, these inputs hold by +69.6 ps (``u_bank3``) to
        +131.3 ps (``u_bank0``) from ``u_ing.u_config`` (layouts L2 and L3,
-       ``make flat-hold-inputs`` at ``e1b9183``). The budget is right and safe by about
-       68 ps.
+       ``make flat-hold-inputs`` at ``e1b9183``), +69.4 ps or more on L4 and
+       L5 (``44a8a55``). The budget is right and safe by about 68 ps.

@@ -504,3 +504,18 @@ something. Verdicts are the last line of ``signoff run``.
      - release 1.0: both partitions pass in both revisions; each top fails
        on its pending tool items alone, ``levels`` and ``record`` passing
        (``release_2.rst``)
+   * - F4
+     - ``44a8a55``
+     - all six, fresh clone
+     - 4 PASS, 1 OPEN, 1 running
+     - release 1.1 candidate: every DEF equal to L4 and L5; every report
+       passed; partitions PASS in both revisions (power 32.271 / 33.530
+       and 36.088 / 37.541 mW), base top OPEN on ``ir`` alone (180.474 mW);
+       the r978 top still running at the record (``signoff_7.rst``)
+   * - R5
+     - ``44a8a55``
+     - base partitions, release runs
+     - 2 PASS, others not finished
+     - release 1.1 candidate: both base partitions pass every release bar;
+       the base top's run was running and the r978 runs not started at the
+       record (``release_3.rst``)

@@ -7,18 +7,18 @@ amo_bank,bench_req_per_cycle,2
 amo_bank,bench_req_to_llc_cycles,9
 amo_bank,bench_victim_alone_rpc,1
 amo_bank,bench_victim_hammer_rpc,1.0005
-amo_bank,cell_area_um2,3985.59
+amo_bank,cell_area_um2,3867.32
 amo_bank,core_area_um2,9626.3
 amo_bank,die_area_um2,9893.87
 amo_bank,excepted_endpoints,0
 amo_bank,exceptions,4
-amo_bank,hold_slack_ns,0.001911
+amo_bank,hold_slack_ns,0.006722
 amo_bank,period_ns,1.0718
-amo_bank,power_mw,32.3234
-amo_bank,setup_slack_ns,0.045452
+amo_bank,power_mw,32.2707
+amo_bank,setup_slack_ns,0.031654
 amo_bank,synth_cells,22490
 amo_bank,timed_endpoints,21754
-amo_bank,wire_length_um,190873
+amo_bank,wire_length_um,198668
 amo_bank_r978,bench_barrier_alternating_rpc,0.5006
 amo_bank_r978,bench_barrier_cached_rpc,1
 amo_bank_r978,bench_llc_to_rsp_cycles,5
@@ -27,46 +27,46 @@ amo_bank_r978,bench_req_per_cycle,2
 amo_bank_r978,bench_req_to_llc_cycles,9
 amo_bank_r978,bench_victim_alone_rpc,1
 amo_bank_r978,bench_victim_hammer_rpc,1.0005
-amo_bank_r978,cell_area_um2,3985.59
+amo_bank_r978,cell_area_um2,3867.32
 amo_bank_r978,core_area_um2,9626.3
 amo_bank_r978,die_area_um2,9893.87
-amo_bank_r978,eco_changed_share,0.00476545
+amo_bank_r978,eco_changed_share,0.00126302
 amo_bank_r978,excepted_endpoints,0
 amo_bank_r978,exceptions,4
-amo_bank_r978,hold_slack_ns,0.001911
+amo_bank_r978,hold_slack_ns,0.006722
 amo_bank_r978,period_ns,1.0225
-amo_bank_r978,power_mw,33.5897
-amo_bank_r978,setup_slack_ns,0.004668
+amo_bank_r978,power_mw,33.5303
+amo_bank_r978,setup_slack_ns,0.008219
 amo_bank_r978,synth_cells,22490
 amo_bank_r978,timed_endpoints,21754
-amo_bank_r978,wire_length_um,190873
+amo_bank_r978,wire_length_um,198668
 amo_fop,bench_cycles,7301
-amo_fop,cell_area_um2,7804.89
+amo_fop,cell_area_um2,7301.12
 amo_fop,core_area_um2,15390.6
 amo_fop,die_area_um2,15704.4
 amo_fop,excepted_endpoints,0
 amo_fop,exceptions,4
-amo_fop,hold_slack_ns,0.006503
+amo_fop,hold_slack_ns,0.004579
 amo_fop,period_ns,1.0718
-amo_fop,power_mw,36.5976
-amo_fop,setup_slack_ns,0.053933
+amo_fop,power_mw,36.0877
+amo_fop,setup_slack_ns,0.053375
 amo_fop,synth_cells,32266
 amo_fop,timed_endpoints,50928
-amo_fop,wire_length_um,280739
+amo_fop,wire_length_um,290471
 amo_fop_r978,bench_cycles,7301
-amo_fop_r978,cell_area_um2,7804.89
+amo_fop_r978,cell_area_um2,7301.12
 amo_fop_r978,core_area_um2,15390.6
 amo_fop_r978,die_area_um2,15704.4
-amo_fop_r978,eco_changed_share,0.00173619
+amo_fop_r978,eco_changed_share,0.00314133
 amo_fop_r978,excepted_endpoints,0
 amo_fop_r978,exceptions,4
-amo_fop_r978,hold_slack_ns,0.006503
+amo_fop_r978,hold_slack_ns,0.004579
 amo_fop_r978,period_ns,1.0225
-amo_fop_r978,power_mw,38.0734
-amo_fop_r978,setup_slack_ns,0.019665
+amo_fop_r978,power_mw,37.5408
+amo_fop_r978,setup_slack_ns,0.014404
 amo_fop_r978,synth_cells,32266
 amo_fop_r978,timed_endpoints,50928
-amo_fop_r978,wire_length_um,280739
+amo_fop_r978,wire_length_um,290471
 stoat_amo,bench_barrier_alternating_rpc,0.5006
 stoat_amo,bench_barrier_cached_rpc,1
 stoat_amo,bench_llc_to_rsp_cycles,5
@@ -75,21 +75,21 @@ stoat_amo,bench_req_per_cycle,2
 stoat_amo,bench_req_to_llc_cycles,9
 stoat_amo,bench_victim_alone_rpc,1
 stoat_amo,bench_victim_hammer_rpc,1.0005
-stoat_amo,cell_area_um2,9113
+stoat_amo,cell_area_um2,8201.96
 stoat_amo,core_area_um2,81799.2
 stoat_amo,die_area_um2,84350.3
 stoat_amo,die_aspect,1.55
 stoat_amo,excepted_endpoints,58
 stoat_amo,exceptions,8
-stoat_amo,hold_slack_ns,0.014746
+stoat_amo,hold_slack_ns,0.005503
 stoat_amo,max_delays_ns,11.0718
 stoat_amo,period_ns,1.0718
-stoat_amo,power_mw,181.721
-stoat_amo,setup_slack_ns,0.074532
-stoat_amo,synth_cells,32774
-stoat_amo,timed_endpoints,53153
+stoat_amo,power_mw,180.474
+stoat_amo,setup_slack_ns,0.086387
+stoat_amo,synth_cells,32558
+stoat_amo,timed_endpoints,53155
 stoat_amo,victim_ratio,1.0005
-stoat_amo,wire_length_um,464597
+stoat_amo,wire_length_um,457134
 stoat_amo_r978,bench_barrier_alternating_rpc,0.5006
 stoat_amo_r978,bench_barrier_cached_rpc,1
 stoat_amo_r978,bench_llc_to_rsp_cycles,5
