@@ -20,10 +20,11 @@ Release 1.0 stays buildable from ``59b8834`` (``doc/release_1.0.rst``).
 
 The release is not yet complete. Run F4's whole runs of both partitions
 pass in both revisions and the base top ends SIGNOFF OPEN on its tool item
-``ir`` alone, as in 1.0; the base partitions' release runs pass. When
-this was written the r978 top's whole run and the base top's release run
-were running, the r978 release runs had not started and ``make handoff``
-had not been run on F4. Until they are done, release 1.0 stays the
+``ir`` alone, as in 1.0; the base partitions' release runs pass and the
+base top's fails on ``ir`` alone. When this was written the r978 top's
+whole run and the r978 partitions' release runs were running, the r978
+top's release run had not started and ``make handoff`` had not been run
+on F4. Until they are done, release 1.0 stays the
 declared release and 1.1 is its candidate. The top is not signed off in
 either revision while the tool items of ``signoff/pending`` stand.
 

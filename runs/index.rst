@@ -514,8 +514,9 @@ something. Verdicts are the last line of ``signoff run``.
        the r978 top still running at the record (``signoff_7.rst``)
    * - R5
      - ``44a8a55``
-     - base partitions, release runs
-     - 2 PASS, others not finished
+     - base, release runs
+     - 2 PASS, 1 FAIL, r978 not finished
      - release 1.1 candidate: both base partitions pass every release bar;
-       the base top's run was running and the r978 runs not started at the
-       record (``release_3.rst``)
+       the base top fails on its pending tool item alone, ``levels`` and
+       ``record`` passing; the r978 runs not finished at the record
+       (``release_3.rst``)

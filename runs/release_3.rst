@@ -37,6 +37,11 @@ Written by ``scripts/signoff_summary.py`` from each run's ``report.json``.
      - PASS
      - n/a 5; pass 29
      - 36.0877
+   * - ``stoat_amo``
+     - 08:34-09:40
+     - FAIL
+     - fail 1: ir; n/a 4; pass 29
+     - 180.4743
 
 .. list-table::
    :header-rows: 1
@@ -82,12 +87,30 @@ Written by ``scripts/signoff_summary.py`` from each run's ``report.json``.
      - +29.2
      - +16.0
      - +4.6
+   * - ``stoat_amo``
+     - func
+     - +86.4
+     - +236.3
+     - +305.4
+     - +20.8
+     - +14.1
+     - +5.5
+   * - ``stoat_amo``
+     - shift
+     - +4509.4
+     - +4571.6
+     - +4607.7
+     - +20.8
+     - +14.1
+     - +5.5
 
 Excerpts: ``signoff/amo_bank_release_1_1.txt``,
-``signoff/amo_fop_release_1_1.txt``.
+``signoff/amo_fop_release_1_1.txt``, ``signoff/stoat_amo_release_1_1.txt``.
 
-When this record was written (09:06 UTC) the base top's release run had
-started at 08:34 UTC and was still running, and the three r978 release
-runs had not started; they are not in this record. Each base partition
-passes every release bar (29 checks, 5 not applicable), ``record``
-included, so every figure that it compares equals F4's.
+Each base partition passes every release bar (29 checks, 5 not
+applicable), ``record`` included, so every figure that it compares equals
+F4's. The base top fails on its pending tool item ``ir`` alone, as in 1.0's
+R4; ``levels`` and ``record`` pass. When this record was written (09:47
+UTC) the r978 partitions' release runs had started at 09:40 UTC and the
+r978 top's whole run (F4) was still running; the three r978 release runs
+are not in this record.
