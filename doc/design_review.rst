@@ -221,8 +221,8 @@ passed and the commit of the run.
      - The LLC's round trip is not given by the requirements. Above 10
        cycles a fetch-op lane's command queue (16 places, one per open read)
        fills, and one fetch-op per cycle per lane (two in all) no longer
-       holds: a lane then keeps 16 / (6 + round trip) per cycle, 0.94 at
-       11 cycles. The in-flight
+       holds: a lane then keeps 15 / (5 + round trip) per cycle, 0.94 at
+       11 and 0.79 at 14. The in-flight
        entries 21 to 31 of each lane are never used (a CAS128 with
        out-of-order LLC returns reaches entry 20).
      - medium

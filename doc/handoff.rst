@@ -178,8 +178,8 @@ LLC round trip
 
 Each lane keeps one fetch-op per cycle while the LLC round trip, from a
 read on the ``llcqN`` pins to its data on the ``llcrN`` pins, is at most
-10 cycles. Above that a lane completes about 16 / (6 + round trip)
-fetch-ops per cycle: 0.94 at 11 cycles, 0.8 at 14. The 16-place command
+10 cycles. Above that a lane completes 15 / (5 + round trip) fetch-ops
+per cycle, 0.94 at 11 and 0.79 at 14. The 16-place command
 queue sets this limit, not the 32-entry in-flight table: a lane holds at
 most 15 fetch-ops in flight, and its in-flight entries above 20 are never
 used (specification, Sizes). A slower LLC slice needs a deeper command

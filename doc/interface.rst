@@ -713,8 +713,9 @@ take. The watchdog counts ticks while the head is blocked and clears when the
 head is not blocked. When the count reaches the domain's watchdog time, the
 head leaves the queue and answers TIMEOUT with no other effect. Because ticks
 are not aligned to the wait, a TIMEOUT comes between W - 1 and W ticks after
-the head became blocked, for a watchdog time W, plus up to 20 ``clk`` cycles of
-pipeline while its response port has credits. A lowered watchdog time applies
+the head became blocked, for a watchdog time W, plus up to 20 ``clk`` cycles
+from the ``ref_clk`` edge that ends the tick, while its response port has
+credits. A lowered watchdog time applies
 from the next tick.
 
 Order and isolation
@@ -727,7 +728,8 @@ request takes no lock, so its order against the line's other requests is
 free. Between the two ports the order is free while both requests are
 outstanding, because each port's input buffer can hold its head back behind
 other traffic. A request accepted after another request's answer has reached
-the response pins takes effect after it. REL is the exception given above.
+the response pins (a CAS128 is accepted with its second data flit) takes
+effect after it. REL is the exception given above.
 Requests that answer RETRY or ERROR take no effect. Between different lines,
 order is free.
 
@@ -806,7 +808,9 @@ Rates
 -----
 
 - Each request port takes one flit per cycle, so the block accepts two
-  one-flit requests per cycle. A CAS128 takes three flit cycles of its port.
+  one-flit requests per cycle to different banks. Each bank takes one request
+  per cycle from its bus, and further requests to it wait in the input
+  buffers. A CAS128 takes three flit cycles of its port.
 - An uncontended fetch-op's read is on the ``llcqN`` pins 9 cycles after its
   head is on the ``mreqN`` pins, the specification's limit. Its answer is on the
   ``mrspN`` pins 5 cycles after the read data is on the ``llcrN`` pins.
@@ -821,7 +825,8 @@ Rates
   reserves for every read it has sent and not yet completed. It completes one
   fetch-op per cycle while the LLC's round trip (cycles from a read on the
   ``llcqN`` pins to its data on the ``llcrN`` pins) is at most 10. Beyond that
-  it completes about 16 / (6 + round trip) fetch-ops per cycle.
+  it completes 15 / (5 + round trip) fetch-ops per cycle, 0.94 at 11 and 0.79
+  at 14.
 - The barrier unit serves one arrival or poll per cycle for both lanes
   together while each domain uses one barrier. One domain that alternates
   between two barriers gets one arrival per two cycles.
@@ -835,7 +840,9 @@ that clock's synchronizer. For the rules here, the reset ends at the first
 rising edge of ``clk`` at which ``rst_n`` is high. Hold ``rst_n`` low for at
 least 4 ``ref_clk`` cycles and 16 ``clk`` cycles, with both clocks running. At
 the functional frequency of ``clk`` the ``ref_clk`` figure binds. With both
-clocks at 100 MHz the ``clk`` figure binds.
+clocks at 100 MHz the ``clk`` figure binds. Outputs can stay active until the
+7th rising edge of ``clk`` after ``rst_n`` falls (table below). The
+neighbours, reset by the same ``rst_n``, ignore them.
 
 .. list-table:: Derivation of the minimum reset length
    :header-rows: 1
@@ -884,8 +891,9 @@ A reset does the following:
   cycles after the reset ends. A barrier request accepted before the sweep
   ends is served after it, and a request behind it in its lane waits with it.
   Every other request is served at once.
-- The ``ref_clk`` prescaler restarts, so the first watchdog tick comes one
-  tick period after the reset ends.
+- The ``ref_clk`` prescaler restarts, so the first watchdog tick ends at the
+  103rd rising edge of ``ref_clk`` after ``rst_n`` rises (the 104th where the
+  synchronizer's first edge misses setup).
 - The block accepts no transfer while the logic behind a port is in reset.
   It ignores every valid input during reset, and the mesh and LLC hold no
   credits until the block issues them.

@@ -207,7 +207,7 @@ Known weaknesses
 
 1. LLC round trip of a fetch-op lane. A lane keeps one fetch-op per cycle
    only for an LLC round trip of up to 10 cycles. Above that it keeps
-   16 / (6 + round trip) per cycle (0.94 at 11), since every open read holds
+   15 / (5 + round trip) per cycle, 0.94 at 11 and 0.79 at 14, since every open read holds
    a place in the 16-place command queue. The requirements give no round
    trip; the integration notes give the LLC's designer the 10 cycles
    (review row W1).

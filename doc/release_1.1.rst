@@ -195,8 +195,8 @@ Known weaknesses
 ----------------
 
 1. LLC round trip of a fetch-op lane (as in 1.0): one fetch-op per cycle
-   only for an LLC round trip of up to 10 cycles, 16 / (6 + round trip)
-   above (review row W1).
+   only for an LLC round trip of up to 10 cycles, 15 / (5 + round trip)
+   above, 0.94 at 11 and 0.79 at 14 (review row W1).
 2. SRAM views (as in 1.0): typical-only timing views with a 10% derate on
    their delays and none on their setup and hold times. Every margin at an
    SRAM is an estimate; the worst flat setup path of 1.1 starts at the

@@ -713,7 +713,8 @@ Scan
 Every flop is a scan flop in one of the 24 chains that the scan chain table
 gives, four in each partition, three for the top's ``clk`` logic and one for
 its ``ref_clk`` logic. The exceptions are the reset synchronizers' flops,
-whose asynchronous reset ASAP7's scan flops lack. No chain crosses a clock or
+whose asynchronous reset ASAP7's scan flops lack, and the tick synchronizer's
+first stage (``u_tick.u_sync.first_stage``). No chain crosses a clock or
 starts on a synchronizer's first stage. Each partition's
 RTL declares its scan ports. Flops are swapped to scan flops after the
 floorplan and stitched by location after global placement.
@@ -887,11 +888,12 @@ with the mesh holding response credits.
 
 Swap store at its limit (``ordering``). Each port sends 60 CAS128 to its own
 lane, each head with one credit and its data flits as credits come, with an
-LLC answering in 2 cycles. Each CAS128 writes two words into the shared swap
+LLC answering in 2 cycles. CAS128 ``i`` of port ``p`` goes to bank
+(``i`` + 2\ ``p``) mod 4, from any domain. Each CAS128 writes two words into the shared swap
 store, which takes one write per cycle, so the store bounds the two lanes
 together at 0.5 CAS128 per cycle. The case fails under 0.44 CAS128 per cycle
-together (88% of that bound), and the model checks every answer, write-back
-beat and word.
+together (88% of that bound); the rate counts from the first answer to the
+last. The model checks every answer, write-back beat and word.
 
 LLC returns out of order (``credits``). On each lane in turn, the LLC model
 holds the returns of 15 fetch-op reads, then answers the odd tags and keeps
@@ -1050,8 +1052,8 @@ request path until its beat leaves after the return, that is for about 6
 cycles plus the LLC's round trip. The same span bounds the in-flight entry.
 The requirements give no LLC round trip. With 16 places a lane keeps one
 fetch-op per cycle for an LLC round trip of up to 10 cycles. A slower LLC
-slice lowers the fetch-op rate to 16 divided by (6 + round trip) per lane,
-and a deeper queue would then be needed. The integration notes repeat this
+slice lowers the fetch-op rate to 15 / (5 + round trip) per lane, 0.94 at 11
+and 0.79 at 14, and a deeper queue would then be needed. The integration notes repeat this
 figure for the LLC's designer.
 
 Every open read keeps a place in the 16-place command queue, so a lane
