@@ -53,7 +53,7 @@ if {$level eq "amo_bank"} {
   set valid [get_cells {u_lock.valid* u_lock.explicit*}]
   set match [get_cells g_head*match*]
   set release [get_cells u_lock.release_*]
-  set grant [get_cells {u_sched.last_grant* u_sched.above_last* u_sched.burst_left*}]
+  set grant [get_cells {u_sched.last_grant* u_sched.above_last* u_sched.run_count*}]
   set dispatch [get_cells u_dispatch.bout_flit*]
   loop_check "valid bits to way allocation" $valid $valid
   loop_check "registered hit to way allocation" $match $valid

@@ -103,13 +103,14 @@ module amo_bank
   logic                                   release_result;
   logic                                   release_hit;
   logic [WAY_W-1:0]                       release_way;
-  logic [NUM_DOMAINS-1:0]                 answer_ready;
-  logic [NUM_DOMAINS-1:0]                 answer_hit;
-  logic [NUM_DOMAINS-1:0][WAY_W-1:0]      answer_way;
-  logic [NUM_DOMAINS-1:0][SET_W-1:0]      answer_set;
-  logic [NUM_DOMAINS-1:0]                 answer_lane;
-  logic [NUM_DOMAINS-1:0][EN_OPERAND_LO-1:0] answer_payload;
-  logic [NUM_DOMAINS-1:0]                 answer_take;
+  logic                                   answer_valid;
+  logic                                   answer_hit;
+  logic [WAY_W-1:0]                       answer_way;
+  logic [SET_W-1:0]                       answer_set;
+  logic                                   answer_lane;
+  logic [DOMAIN_W-1:0]                    answer_domain;
+  logic [EN_OPERAND_LO-1:0]               answer_payload;
+  logic                                   answer_take;
 
   // Lock table
   logic [NUM_DOMAINS-1:0][LOCK_WAYS-1:0]  row_valid;
@@ -270,14 +271,14 @@ module amo_bank
     .lookup_tag     (release_tag),
     .lookup_issue   (release_issue),
     .result_valid   (release_result),
-    .result_domain  (compare_domain),
     .result_hit     (release_hit),
     .result_way     (release_way),
-    .answer_ready   (answer_ready),
+    .answer_valid   (answer_valid),
     .answer_hit     (answer_hit),
     .answer_way     (answer_way),
     .answer_set     (answer_set),
     .answer_lane    (answer_lane),
+    .answer_domain  (answer_domain),
     .answer_payload (answer_payload),
     .answer_take    (answer_take)
   );
@@ -387,11 +388,12 @@ module amo_bank
     .oldest_cas      (oldest_cas),
     .oldest_barrier  (oldest_barrier),
     .timeout_pending (timeout_pending),
-    .answer_ready    (answer_ready),
+    .answer_valid    (answer_valid),
     .answer_hit      (answer_hit),
     .answer_way      (answer_way),
     .answer_set      (answer_set),
     .answer_lane     (answer_lane),
+    .answer_domain   (answer_domain),
     .answer_payload  (answer_payload),
     .staged_beat     (staged_beat),
     .read_beat       (read_beat),

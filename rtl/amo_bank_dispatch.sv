@@ -21,13 +21,14 @@ module amo_bank_dispatch
   input  logic [NUM_DOMAINS-1:0]                 oldest_barrier,
   input  logic [NUM_DOMAINS-1:0]                 timeout_pending,
 
-  // REL answers
-  input  logic [NUM_DOMAINS-1:0]                 answer_ready,
-  input  logic [NUM_DOMAINS-1:0]                 answer_hit,
-  input  logic [NUM_DOMAINS-1:0][WAY_W-1:0]      answer_way,
-  input  logic [NUM_DOMAINS-1:0][SET_W-1:0]      answer_set,
-  input  logic [NUM_DOMAINS-1:0]                 answer_lane,
-  input  logic [NUM_DOMAINS-1:0][EN_OPERAND_LO-1:0] answer_payload,
+  // Oldest REL answer
+  input  logic                   answer_valid,
+  input  logic                   answer_hit,
+  input  logic [WAY_W-1:0]       answer_way,
+  input  logic [SET_W-1:0]       answer_set,
+  input  logic                   answer_lane,
+  input  logic [DOMAIN_W-1:0]    answer_domain,
+  input  logic [EN_OPERAND_LO-1:0] answer_payload,
 
   // CAS128 data beats
   input  logic [ENTRY_W-1:0]     staged_beat,
@@ -40,7 +41,7 @@ module amo_bank_dispatch
 
   // Departures
   output logic [NUM_DOMAINS-1:0] timeout_take,
-  output logic [NUM_DOMAINS-1:0] answer_take,
+  output logic                   answer_take,
   output logic                   allocate_valid,
   output logic [DOMAIN_W-1:0]    allocate_domain,
   output logic [SET_W-1:0]       allocate_set,
@@ -74,9 +75,8 @@ module amo_bank_dispatch
   logic [WAY_W-1:0]       cas_held_way;
   logic                   cas_held_lane;
 
-  logic [NUM_DOMAINS-1:0] answer_candidate;
+  logic                   answer_candidate;
   logic [NUM_DOMAINS-1:0] timeout_candidate;
-  logic [NUM_DOMAINS-1:0] answer_grant;
   logic [NUM_DOMAINS-1:0] timeout_grant;
   logic                   answer_any;
   logic                   timeout_any;
@@ -97,12 +97,6 @@ module amo_bank_dispatch
   logic [WAY_W-1:0]       select_way;
   logic [DOMAIN_W-1:0]    select_domain;
 
-  logic [DOMAIN_W-1:0]    answer_domain;
-  logic                   answer_select_hit;
-  logic [WAY_W-1:0]       answer_select_way;
-  logic [SET_W-1:0]       answer_select_set;
-  logic                   answer_select_lane;
-  logic [EN_OPERAND_LO-1:0] answer_select_payload;
 
   logic                   side_lane;
   logic [NUM_LANES-1:0]   grant_on_lane;
@@ -127,25 +121,17 @@ module amo_bank_dispatch
     end
   end
 
-  // Offer REL answers and timeouts on lanes with a credit
+  // Offer the oldest REL answer and timeouts on lanes with a credit
+  assign answer_candidate = answer_valid && credit_one[answer_lane];
+
   always_comb begin
-    for (int d = 0; d < NUM_DOMAINS; d++) begin
-      answer_candidate[d] = answer_ready[d] && credit_one[answer_lane[d]];
+    for (int d = 0; d < NUM_DOMAINS; d++)
       timeout_candidate[d] = timeout_pending[d] && oldest_valid[d] && credit_one[oldest_lane[d]];
-    end
   end
 
-  assign answer_any = (answer_candidate != '0);
+  assign answer_any = answer_candidate;
   assign timeout_any = (timeout_candidate != '0);
   assign choose_timeout = timeout_any && (!answer_any || timeout_turn);
-
-  amo_bank_arbiter u_answer_arbiter (
-    .clk     (clk),
-    .reset   (reset),
-    .request (answer_candidate),
-    .advance (side_answer),
-    .grant   (answer_grant)
-  );
 
   amo_bank_arbiter u_timeout_arbiter (
     .clk     (clk),
@@ -157,12 +143,15 @@ module amo_bank_dispatch
 
   // Give the slot to beats, then answers and timeouts, then the grant
   // These choices come from registers, so the grant loop only sees dispatch_open.
+  // A REL answer waiting for its lane's credit still holds every grant back:
+  // its lock is already free, and an ACQ of its line, or of a line of a REL
+  // behind it, must not be answered before it.
   assign beat_busy = (beats_due != 2'd0);
   assign side_take = !beat_busy && (answer_any || timeout_any);
   assign side_answer = side_take && !choose_timeout;
   assign side_timeout = side_take && choose_timeout;
-  assign dispatch_open = !beat_busy && !answer_any && !timeout_any;
-  assign answer_take = side_answer ? answer_grant : '0;
+  assign dispatch_open = !beat_busy && !answer_valid && !timeout_any;
+  assign answer_take = side_answer;
   assign timeout_take = side_timeout ? timeout_grant : '0;
   assign grant_valid = (grant != '0);
 
@@ -214,29 +203,9 @@ module amo_bank_dispatch
   assign cas_timeout = side_timeout && select_cas;
   assign cas_domain = select_domain;
 
-  // Select the REL answer
-  always_comb begin
-    answer_domain = '0;
-    answer_select_hit = 1'b0;
-    answer_select_way = '0;
-    answer_select_set = '0;
-    answer_select_lane = 1'b0;
-    answer_select_payload = '0;
-    for (int d = 0; d < NUM_DOMAINS; d++) begin
-      if (answer_grant[d]) begin
-        answer_domain = DOMAIN_W'(d);
-        answer_select_hit = answer_hit[d];
-        answer_select_way = answer_way[d];
-        answer_select_set = answer_set[d];
-        answer_select_lane = answer_lane[d];
-        answer_select_payload = answer_payload[d];
-      end
-    end
-  end
-
   // Count dispatch credits per lane
   // A CAS128 grant takes three at once, for its head and both beats.
-  assign side_lane = side_answer ? answer_select_lane : select_lane;
+  assign side_lane = side_answer ? answer_lane : select_lane;
 
   // Work out each lane's next count before the grant is known
   always_comb begin
@@ -313,12 +282,12 @@ module amo_bank_dispatch
       bout_flit[DS_WAY_LO +: WAY_W] <= cas_held_way;
       bout_flit[ENTRY_W-1:0] <= (beats_due == 2'd2) ? staged_beat : read_beat;
     end else if (side_answer) begin
-      bout_lane <= answer_select_lane;
-      bout_flit[DS_KIND_LO +: 3] <= answer_select_hit ? DK_REL_OK : DK_REL_ERR;
+      bout_lane <= answer_lane;
+      bout_flit[DS_KIND_LO +: 3] <= answer_hit ? DK_REL_OK : DK_REL_ERR;
       bout_flit[DS_DOMAIN_LO +: DOMAIN_W] <= answer_domain;
-      bout_flit[DS_SET_LO +: SET_W] <= answer_select_set;
-      bout_flit[DS_WAY_LO +: WAY_W] <= answer_select_way;
-      bout_flit[ENTRY_W-1:0] <= ENTRY_W'(answer_select_payload);
+      bout_flit[DS_SET_LO +: SET_W] <= answer_set;
+      bout_flit[DS_WAY_LO +: WAY_W] <= answer_way;
+      bout_flit[ENTRY_W-1:0] <= ENTRY_W'(answer_payload);
     end else begin
       bout_lane <= select_lane;
       bout_flit[DS_KIND_LO +: 3] <= side_timeout ? DK_TIMEOUT : grant_kind;

@@ -1,4 +1,15 @@
-// Bank release buffers
+// Bank release places
+//
+// The bank's RELs wait in one pool of RELEASE_PLACES places, in arrival
+// order. The ingress admits a REL only to a free place: each domain has one
+// place of its own and shares the rest (stoat_ing.sv), so the pool never
+// overflows. Four indices walk the pool as a ring: the next arrival, the
+// next REL to read its lock row, the next lookup result and the oldest
+// answer, with a count of the RELs between each pair of them. A
+// place is freed when its answer takes the dispatch register, which also
+// sends the release notice to the ingress. A place keeps only what the
+// lookup and the answer read: the line's tag and set, its lane, and the
+// core and transaction tag that the lane puts in the response.
 
 module amo_bank_release
   import stoat_pkg::*;
@@ -12,113 +23,170 @@ module amo_bank_release
   input  logic [DOMAIN_W-1:0]    in_domain,
   input  logic [ENTRY_W-1:0]     in_entry,
 
-  // Lock-row lookup
+  // Lock-row lookup, one REL at a time in arrival order
   output logic [NUM_DOMAINS-1:0]                 lookup_request,
   output logic [NUM_DOMAINS-1:0][SET_W-1:0]      lookup_set,
   output logic [NUM_DOMAINS-1:0][LOCK_TAG_W-1:0] lookup_tag,
   input  logic [NUM_DOMAINS-1:0]                 lookup_issue,
   input  logic                   result_valid,
-  input  logic [DOMAIN_W-1:0]    result_domain,
   input  logic                   result_hit,
   input  logic [WAY_W-1:0]       result_way,
 
-  // Answers
-  output logic [NUM_DOMAINS-1:0]                 answer_ready,
-  output logic [NUM_DOMAINS-1:0]                 answer_hit,
-  output logic [NUM_DOMAINS-1:0][WAY_W-1:0]      answer_way,
-  output logic [NUM_DOMAINS-1:0][SET_W-1:0]      answer_set,
-  output logic [NUM_DOMAINS-1:0]                 answer_lane,
-  output logic [NUM_DOMAINS-1:0][EN_OPERAND_LO-1:0] answer_payload,
-  input  logic [NUM_DOMAINS-1:0]                 answer_take
+  // Oldest answer
+  output logic                   answer_valid,
+  output logic                   answer_hit,
+  output logic [WAY_W-1:0]       answer_way,
+  output logic [SET_W-1:0]       answer_set,
+  output logic                   answer_lane,
+  output logic [DOMAIN_W-1:0]    answer_domain,
+  output logic [EN_OPERAND_LO-1:0] answer_payload,
+  input  logic                   answer_take
 );
 
-  typedef enum logic [1:0] {
-    RELEASE_FREE,
-    RELEASE_WAIT,
-    RELEASE_FLIGHT,
-    RELEASE_READY
-  } release_state_e;
+  localparam int INDEX_W = $clog2(RELEASE_PLACES);
+  localparam int COUNT_W = $clog2(RELEASE_PLACES + 1);
 
-  release_state_e [NUM_DOMAINS-1:0] state;
-  logic [NUM_DOMAINS-1:0] arrive;
-  logic [NUM_DOMAINS-1:0] payload_clock;
+  logic [INDEX_W-1:0] arrive_index;
+  logic [INDEX_W-1:0] lookup_index;
+  logic [INDEX_W-1:0] result_index;
+  logic [INDEX_W-1:0] answer_index;
+
+  // RELs that wait for their lookup, and answers that wait for dispatch
+  logic [COUNT_W-1:0] lookup_count;
+  logic [COUNT_W-1:0] answer_count;
+  logic               lookup_issued;
+
+  // The lane is needed first by the answer, two cycles after arrival at the
+  // soonest, so its 38-bit parity is written one cycle late
+  logic               lane_write;
+  logic [INDEX_W-1:0] lane_index;
+  logic               lane_value;
+
   logic [SET_W-1:0]       in_set;
   logic                   in_lane;
   logic [LOCK_TAG_W-1:0]  in_tag;
+  logic                   lookup_waiting;
+  logic                   lookup_any;
+  logic [DOMAIN_W-1:0]    lookup_domain;
+  logic [SET_W-1:0]       lookup_row_set;
+  logic [LOCK_TAG_W-1:0]  lookup_row_tag;
+
+  logic [LOCK_TAG_W-1:0]    place_tag [RELEASE_PLACES];
+  logic [CORE_W-1:0]        place_core [RELEASE_PLACES];
+  logic [TAG_W-1:0]         place_txn [RELEASE_PLACES];
+  logic [SET_W-1:0]         place_set [RELEASE_PLACES];
+  logic                     place_lane [RELEASE_PLACES];
+  logic [DOMAIN_W-1:0]      place_domain [RELEASE_PLACES];
+  logic                     place_hit [RELEASE_PLACES];
+  logic [WAY_W-1:0]         place_way [RELEASE_PLACES];
+  logic [RELEASE_PLACES-1:0] place_clock;
+
+  function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
+    return (index == INDEX_W'(RELEASE_PLACES - 1)) ? '0 : index + 1'b1;
+  endfunction
 
   // Hash the arriving line
   assign in_set = line_set(in_entry[EN_LINE_LO +: LINE_W]);
   assign in_lane = line_lane(in_entry[EN_LINE_LO +: LINE_W]);
   assign in_tag = line_tag(in_entry[EN_LINE_LO +: LINE_W]);
 
-  for (genvar d = 0; d < NUM_DOMAINS; d++) begin : g_domain
+  // Ask for a lookup for the oldest REL that has not read its row; an
+  // arriving REL with none ahead of it goes straight to the read port.
+  assign lookup_waiting = (lookup_count != '0);
+  assign lookup_any = lookup_waiting || in_release;
+  assign lookup_domain = lookup_waiting ? place_domain[lookup_index] : in_domain;
+  assign lookup_row_set = lookup_waiting ? place_set[lookup_index] : in_set;
+  assign lookup_row_tag = lookup_waiting ? place_tag[lookup_index] : in_tag;
 
-    logic [EN_OPERAND_LO-1:0] payload;
-    logic [SET_W-1:0]         payload_set;
-    logic                     payload_lane;
-
-    assign arrive[d] = in_release && (in_domain == DOMAIN_W'(d));
-
-    // Ask for a lookup, the arriving REL going straight to the port
-    assign lookup_request[d] = (state[d] == RELEASE_WAIT) || arrive[d];
-    assign lookup_set[d] = (state[d] == RELEASE_WAIT) ? answer_set[d] : in_set;
-    assign lookup_tag[d] = (state[d] == RELEASE_WAIT)
-                         ? line_tag(answer_payload[d][EN_LINE_LO +: LINE_W])
-                         : in_tag;
-
-    // Step the buffer
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        state[d] <= RELEASE_FREE;
-      end else begin
-        case (state[d])
-          RELEASE_FREE: begin
-            if (arrive[d])
-              state[d] <= lookup_issue[d] ? RELEASE_FLIGHT : RELEASE_WAIT;
-          end
-          RELEASE_WAIT: begin
-            if (lookup_issue[d])
-              state[d] <= RELEASE_FLIGHT;
-          end
-          RELEASE_FLIGHT: begin
-            if (result_valid && (result_domain == DOMAIN_W'(d)))
-              state[d] <= RELEASE_READY;
-          end
-          default: begin
-            if (answer_take[d])
-              state[d] <= RELEASE_FREE;
-          end
-        endcase
-      end
+  // The lookup's arbiter sees one domain's request, so it issues that one
+  always_comb begin
+    for (int d = 0; d < NUM_DOMAINS; d++) begin
+      lookup_request[d] = lookup_any && (lookup_domain == DOMAIN_W'(d));
+      lookup_set[d] = lookup_row_set;
+      lookup_tag[d] = lookup_row_tag;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (result_valid && (result_domain == DOMAIN_W'(d))) begin
-        answer_hit[d] <= result_hit;
-        answer_way[d] <= result_way;
-      end
+  // Step the indices and counts
+  assign lookup_issued = (lookup_issue != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrive_index <= '0;
+      lookup_index <= '0;
+      result_index <= '0;
+      answer_index <= '0;
+      lookup_count <= '0;
+      answer_count <= '0;
+    end else begin
+      if (in_release)
+        arrive_index <= next_index(arrive_index);
+      if (lookup_issued)
+        lookup_index <= next_index(lookup_index);
+      if (result_valid)
+        result_index <= next_index(result_index);
+      if (answer_take)
+        answer_index <= next_index(answer_index);
+      lookup_count <= lookup_count + COUNT_W'(in_release) - COUNT_W'(lookup_issued);
+      answer_count <= answer_count + COUNT_W'(result_valid) - COUNT_W'(answer_take);
     end
+  end
 
-    assign answer_ready[d] = (state[d] == RELEASE_READY);
+  always_ff @(posedge clk) begin
+    if (reset)
+      lane_write <= 1'b0;
+    else
+      lane_write <= in_release;
+    lane_index <= arrive_index;
+    lane_value <= in_lane;
+  end
 
-    // Hold the REL itself behind a gate; its operand is not needed
-    stoat_icg u_payload_gate (
+  // Hold each REL behind a gate that opens only as it arrives
+  for (genvar i = 0; i < RELEASE_PLACES; i++) begin : g_place
+    stoat_icg u_place_gate (
       .clk         (clk),
-      .enable      (arrive[d] || reset),
+      .enable      ((in_release && (arrive_index == INDEX_W'(i))) || reset),
       .test_enable (test_enable),
-      .gclk        (payload_clock[d])
+      .gclk        (place_clock[i])
     );
 
-    always_ff @(posedge payload_clock[d]) begin
-      payload <= in_entry[EN_OPERAND_LO-1:0];
-      payload_set <= in_set;
-      payload_lane <= in_lane;
+    always_ff @(posedge place_clock[i]) begin
+      place_tag[i] <= in_tag;
+      place_core[i] <= in_entry[EN_CORE_LO +: CORE_W];
+      place_txn[i] <= in_entry[EN_TAG_LO +: TAG_W];
+      place_set[i] <= in_set;
+      place_domain[i] <= in_domain;
     end
 
-    assign answer_payload[d] = payload;
-    assign answer_set[d] = payload_set;
-    assign answer_lane[d] = payload_lane;
+    always_ff @(posedge clk) begin
+      if (lane_write && (lane_index == INDEX_W'(i)))
+        place_lane[i] <= lane_value;
+    end
 
+    // The lookup answers in issue order, so each result has its place
+    always_ff @(posedge clk) begin
+      if (result_valid && (result_index == INDEX_W'(i))) begin
+        place_hit[i] <= result_hit;
+        place_way[i] <= result_way;
+      end
+    end
+  end
+
+  // Offer the oldest REL once its row has been read
+  assign answer_valid = (answer_count != '0);
+  assign answer_hit = place_hit[answer_index];
+  assign answer_way = place_way[answer_index];
+  assign answer_set = place_set[answer_index];
+  assign answer_lane = place_lane[answer_index];
+  assign answer_domain = place_domain[answer_index];
+
+  // The answer's entry: a REL's opcode, core and transaction tag; the lane
+  // reads no line or word from a REL answer
+  always_comb begin
+    answer_payload = '0;
+    answer_payload[EN_OPCODE_LO +: OPCODE_W] = OP_REL;
+    answer_payload[EN_CORE_LO +: CORE_W] = place_core[answer_index];
+    answer_payload[EN_TAG_LO +: TAG_W] = place_txn[answer_index];
   end
 
 endmodule

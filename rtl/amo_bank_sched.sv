@@ -37,12 +37,13 @@ module amo_bank_sched
   logic [NUM_DOMAINS-1:0] eligible;
   logic [NUM_DOMAINS-1:0] last_grant;
   logic [NUM_DOMAINS-1:0] above_last;
-  logic [WEIGHT_W-1:0]    burst_left;
+  logic [WEIGHT_W-1:0]    run_count;
   logic [NUM_DOMAINS-1:0] masked;
   logic [NUM_DOMAINS-1:0] rotate_pick;
   logic [NUM_DOMAINS-1:0] choice;
   logic                   stay;
-  logic [WEIGHT_W-1:0]    granted_weight;
+  logic [WEIGHT_W-1:0]    current_weight;
+  logic                   run_open;
 
   // Judge each oldest head against its row
   // An ACQ may not take the last way of a set that holds three explicit locks.
@@ -75,31 +76,36 @@ module amo_bank_sched
     end
   end
 
-  // Keep the last domain while its weight lasts, else rotate
-  assign stay = ((eligible & last_grant) != '0) && (burst_left != '0);
+  // Keep the last domain while its run is shorter than its weight, else rotate
+  // The weight is read in every cycle, so a new weight applies to the run in
+  // progress. run_open comes from registers alone, so the grant loop sees it
+  // only at its last gate.
+  always_comb begin
+    current_weight = '0;
+    for (int d = 0; d < NUM_DOMAINS; d++) begin
+      if (last_grant[d])
+        current_weight = current_weight | weight[d];
+    end
+  end
+
+  assign run_open = (run_count < current_weight);
+  assign stay = ((eligible & last_grant) != '0) && run_open;
   assign masked = eligible & above_last;
   assign rotate_pick = (masked != '0) ? (masked & (~masked + 1'b1)) : (eligible & (~eligible + 1'b1));
   assign choice = stay ? last_grant : rotate_pick;
   assign grant = dispatch_open ? choice : '0;
   assign allocate = grant & ~oldest_barrier;
 
-  always_comb begin
-    granted_weight = '0;
-    for (int d = 0; d < NUM_DOMAINS; d++) begin
-      if (grant[d])
-        granted_weight = granted_weight | weight[d];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       last_grant <= '0;
       above_last <= '0;
-      burst_left <= '0;
+      run_count <= '0;
     end else if (grant != '0) begin
       last_grant <= grant;
       above_last <= ~(grant | (grant - 1'b1));
-      burst_left <= stay ? (burst_left - 1'b1) : (granted_weight - 1'b1);
+      // A run never passes the weight, at most 15, so the count cannot wrap
+      run_count <= stay ? (run_count + 1'b1) : WEIGHT_W'(1);
     end
   end
 

@@ -225,7 +225,13 @@ module stoat_ing
 
   logic [LIMIT_W-1:0]       entry_count [NUM_BANKS][NUM_DOMAINS];
   logic signed [ROOM_W-1:0] room [NUM_BANKS][NUM_DOMAINS];
-  logic [NUM_DOMAINS-1:0]   release_flag [NUM_BANKS];
+  // RELs of each bank and domain between admission and their answer's
+  // release notice: the first holds the domain's own place in the bank's
+  // release pool, each further one a shared place (amo_bank_release.sv)
+  localparam int RELEASE_COUNT_W = $clog2(RELEASE_SHARED + 2);
+  localparam int SHARED_W = $clog2(RELEASE_SHARED + 1);
+
+  logic [RELEASE_COUNT_W-1:0] release_count [NUM_BANKS][NUM_DOMAINS];
 
   // Register the banks' notices, which then count in the cycle after they arrive
   // as before: each queue's registers are seen with its notice applied.
@@ -262,7 +268,8 @@ module stoat_ing
   // Occupancy as seen this cycle, and room flags, ahead of decode
   logic [NUM_DOMAINS-1:0] freed_one [NUM_BANKS];
   logic [NUM_DOMAINS-1:0] freed_three [NUM_BANKS];
-  logic [NUM_DOMAINS-1:0] release_seen [NUM_BANKS];
+  logic [RELEASE_COUNT_W-1:0] release_seen [NUM_BANKS][NUM_DOMAINS];
+  logic [NUM_DOMAINS-1:0] release_none [NUM_BANKS];
   logic [NUM_DOMAINS-1:0] queue_empty [NUM_BANKS];
   logic [NUM_DOMAINS-1:0] room_one [NUM_BANKS];
   logic [NUM_DOMAINS-1:0] room_two [NUM_BANKS];
@@ -281,7 +288,8 @@ module stoat_ing
       assign three = noticed & ~notice_release[b] & notice_triple[b];
       assign freed_one[b][d] = one;
       assign freed_three[b][d] = three;
-      assign release_seen[b][d] = release_flag[b][d] & ~(noticed & notice_release[b]);
+      assign release_seen[b][d] = release_count[b][d] - RELEASE_COUNT_W'(noticed & notice_release[b]);
+      assign release_none[b][d] = (release_seen[b][d] == '0);
 
       // Test for an empty queue against the freed entries
       always_comb begin
@@ -301,6 +309,26 @@ module stoat_ing
     end
   end
 
+  // Shared release places in use per bank, with the notice applied. These
+  // come from registers alone, ahead of decode.
+  logic [NUM_BANKS-1:0] shared_one;
+  logic [NUM_BANKS-1:0] shared_two;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_shared
+    logic [SHARED_W-1:0] shared_used;
+
+    always_comb begin
+      shared_used = '0;
+      for (int d = 0; d < NUM_DOMAINS; d++) begin
+        if (release_seen[b][d] > RELEASE_COUNT_W'(1))
+          shared_used = shared_used + SHARED_W'(release_seen[b][d] - RELEASE_COUNT_W'(1));
+      end
+    end
+
+    assign shared_one[b] = (shared_used < SHARED_W'(RELEASE_SHARED));
+    assign shared_two[b] = (shared_used < SHARED_W'(RELEASE_SHARED - 1));
+  end
+
   // Admission against the limit; port 1 counts port 0 when both reach one queue
   logic [LIMIT_W-1:0]   limit [NUM_DOMAINS];
   logic [WEIGHT_W-1:0]  weight [NUM_DOMAINS];
@@ -309,6 +337,9 @@ module stoat_ing
   logic                 fits_behind;
   logic                 same_queue;
   logic [NUM_PORTS-1:0] admit;
+  logic [NUM_PORTS-1:0] release_own;
+  logic                 release_first_shared;
+  logic                 release_both_bank;
   logic [NUM_PORTS-1:0] release_free;
   logic [NUM_PORTS-1:0] release_take;
   logic [NUM_PORTS-1:0] to_bank;
@@ -341,10 +372,18 @@ module stoat_ing
   assign admit[0] = go[0] & is_queued[0] & fits_alone[0];
   assign admit[1] = go[1] & is_queued[1] & ((same_queue & admit[0]) ? fits_behind : fits_alone[1]);
 
-  // Release buffer: one REL per bank and domain in flight
-  assign release_free[0] = ~release_seen[bank[0]][domain[0]];
-  assign release_free[1] = ~release_seen[bank[1]][domain[1]]
-                         & ~(same_queue & go[0] & is_rel[0] & release_free[0]);
+  // Release places: a REL takes its domain's own place in the bank if that
+  // is free, else a shared place. Port 1 counts port 0's REL to the same bank:
+  // it loses its own place to port 0 of the same domain, and needs a second
+  // shared place when port 0 took one.
+  assign release_own[0] = release_none[bank[0]][domain[0]];
+  assign release_free[0] = release_own[0] | shared_one[bank[0]];
+  assign release_first_shared = ~release_own[0];
+  assign release_both_bank = (bank[0] == bank[1]) & go[0] & is_rel[0] & release_free[0];
+  assign release_own[1] = release_none[bank[1]][domain[1]] & ~(same_queue & release_both_bank);
+  assign release_free[1] = release_own[1]
+                         | ((release_both_bank & release_first_shared) ? shared_two[bank[1]]
+                                                                        : shared_one[bank[1]]);
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_take
     assign release_take[p] = go[p] & is_rel[p] & release_free[p];
@@ -409,10 +448,10 @@ module stoat_ing
     end
   end
 
-  // Update occupancy, places left and release flags
+  // Update occupancy, places left and release counts
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_count_bank
     for (genvar d = 0; d < NUM_DOMAINS; d++) begin : g_count_domain
-      logic                     set_flag;
+      logic [1:0]               release_here;
 
       // Repeat the admission check with this queue's own flags
       // Only the go signals then reach every queue, not the muxed admissions.
@@ -439,7 +478,7 @@ module stoat_ing
       assign hit[0] = here[0] & go[0] & is_queued[0] & fits_first;
       assign hit[1] = here[1] & go[1] & is_queued[1] & (hit[0] ? behind_here : fits_second);
 
-      assign set_flag = (here[0] & release_take[0]) | (here[1] & release_take[1]);
+      assign release_here = 2'(here[0] & release_take[0]) + 2'(here[1] & release_take[1]);
 
       // Work out each outcome from the registers and the notice
       logic signed [ROOM_W-1:0] room_option [OUTCOMES];
@@ -478,11 +517,11 @@ module stoat_ing
         if (reset) begin
           entry_count[b][d] <= '0;
           room[b][d] <= $signed(ROOM_W'(LIMIT_RESET));
-          release_flag[b][d] <= 1'b0;
+          release_count[b][d] <= '0;
         end else begin
           entry_count[b][d] <= count_next;
           room[b][d] <= room_next;
-          release_flag[b][d] <= release_seen[b][d] | set_flag;
+          release_count[b][d] <= release_seen[b][d] + RELEASE_COUNT_W'(release_here);
         end
       end
     end

@@ -22,6 +22,13 @@ package stoat_pkg;
   localparam int MREQ_BUF_DEPTH   = 4;
   localparam int STAGE_DEPTH      = 2;
   localparam int LANE_CREDITS     = 5;
+  // Release places per bank: one of each domain's own, so that a holder can
+  // always release, and shared ones. A place is held from the ingress to the
+  // REL answer's dispatch notice, 6 cycles at idle, so the 7 places that one
+  // domain can hold take its RELs to one bank at one per cycle. The bank's
+  // die budget leaves room for no more.
+  localparam int RELEASE_SHARED   = 6;
+  localparam int RELEASE_PLACES   = NUM_DOMAINS + RELEASE_SHARED;
   localparam int FOP_IN_DEPTH     = 4;
   localparam int RSP_BUF_DEPTH    = 8;
   localparam int ANSWER_BUF_DEPTH = 4;
