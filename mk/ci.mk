@@ -1,8 +1,11 @@
 # Continuous integration
 
-# Function checks of the sign-off; mutants below their bars stand in
-# signoff/pending, so a run with them open ends OPEN
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Function checks of the sign-off, coverage included since the RTL freeze;
+# mutants below their bars stand in signoff/pending, so a run with them open
+# ends OPEN. The fetch-op partition's own configuration runs its own bench
+# (tb/amo_fop_tb.sv), on which its coverage and mutant figures rest.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FOP_CHECKS      ?= bench,coverage,mutants
 
 # The main partition runs through global placement
 CI_LEVEL       := amo_bank
@@ -10,7 +13,7 @@ CI_DIR         := $(BUILD)/$(CI_LEVEL)/ci
 CI_DB           = $(call orfs_results,$(CI_LEVEL))/3_3_place_gp.odb
 CI_DEF         := $(CI_DIR)/placed.def
 CI_LEGAL_DEF   := $(CI_DIR)/legal.def
-CI_STEPS       := ci-function ci-xcheck ci-synth ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS       := ci-function ci-function-fop ci-xcheck ci-synth ci-place ci-equiv ci-early ci-floorplan
 CHECK_PLACED_MODES ?= func shift
 
 .PHONY: ci $(CI_STEPS) $(addprefix check-placed-,$(LEVELS))
@@ -36,9 +39,13 @@ ci:
 	cat $(BUILD)/ci_times.txt; \
 	echo "ci: PASS"
 
-# Check the function: lock, design and bench, then mutants
+# Check the function: lock, design, bench, coverage, then mutants
+# Each run has a folder of its own, since a run empties its folder first.
 ci-function:
-	signoff run signoff/stoat_amo.toml --only $(CI_FUNCTION_CHECKS)
+	signoff run signoff/stoat_amo.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_stoat_amo
+
+ci-function-fop:
+	signoff run signoff/amo_fop.toml --only $(CI_FOP_CHECKS) --out $(BUILD)/signoff/ci_amo_fop
 
 # Run the four-state reset check, and see it fail on its faulty copies
 ci-xcheck:

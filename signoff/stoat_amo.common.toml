@@ -106,6 +106,7 @@ sources.VDD = [
   ["M8", 21.6, 203.76], ["M8", 64.8, 203.76], ["M8", 108, 203.76], ["M8", 151.2, 203.76], ["M8", 194.4, 203.76], ["M8", 237.6, 203.76], ["M8", 280.8, 203.76], ["M8", 324, 203.76],
   ["M8", 21.6, 214.56], ["M8", 64.8, 214.56], ["M8", 108, 214.56], ["M8", 151.2, 214.56], ["M8", 194.4, 214.56], ["M8", 237.6, 214.56], ["M8", 280.8, 214.56], ["M8", 324, 214.56],
   ["M8", 21.6, 225.36], ["M8", 64.8, 225.36], ["M8", 108, 225.36], ["M8", 151.2, 225.36], ["M8", 194.4, 225.36], ["M8", 237.6, 225.36], ["M8", 280.8, 225.36], ["M8", 324, 225.36],
+  ["M8", 21.6, 236.16], ["M8", 64.8, 236.16], ["M8", 108, 236.16], ["M8", 151.2, 236.16], ["M8", 194.4, 236.16], ["M8", 237.6, 236.16], ["M8", 280.8, 236.16], ["M8", 324, 236.16],
 ]
 sources.VSS = [
   ["M8", 43.2, 6.16], ["M8", 86.4, 6.16], ["M8", 129.6, 6.16], ["M8", 172.8, 6.16], ["M8", 216, 6.16], ["M8", 259.2, 6.16], ["M8", 302.4, 6.16], ["M8", 345.6, 6.16],
@@ -129,4 +130,5 @@ sources.VSS = [
   ["M8", 43.2, 200.56], ["M8", 86.4, 200.56], ["M8", 129.6, 200.56], ["M8", 172.8, 200.56], ["M8", 216, 200.56], ["M8", 259.2, 200.56], ["M8", 302.4, 200.56], ["M8", 345.6, 200.56],
   ["M8", 43.2, 211.36], ["M8", 86.4, 211.36], ["M8", 129.6, 211.36], ["M8", 172.8, 211.36], ["M8", 216, 211.36], ["M8", 259.2, 211.36], ["M8", 302.4, 211.36], ["M8", 345.6, 211.36],
   ["M8", 43.2, 222.16], ["M8", 86.4, 222.16], ["M8", 129.6, 222.16], ["M8", 172.8, 222.16], ["M8", 216, 222.16], ["M8", 259.2, 222.16], ["M8", 302.4, 222.16], ["M8", 345.6, 222.16],
+  ["M8", 43.2, 232.96], ["M8", 86.4, 232.96], ["M8", 129.6, 232.96], ["M8", 172.8, 232.96], ["M8", 216, 232.96], ["M8", 259.2, 232.96], ["M8", 302.4, 232.96], ["M8", 345.6, 232.96],
 ]
