@@ -25,8 +25,9 @@ passed and the commit of the run.
      - A lock holder's REL draws RETRY for as long as its domain's queue is
        full behind the waiter, and only the watchdog moves the lock.
      - high
-     - REL is never queued or counted. A one-entry release buffer per (bank,
-       domain) answers RETRY only while occupied (RETRY, Release buffer).
+     - REL is never queued or counted. Each domain has a release place of
+       its own in each bank, and a REL answers RETRY only while that place
+       and every shared one are occupied (RETRY, Release places).
      - ``+test=release``
      - passed: ``release`` case O1 (f9d9140)
    * - O2

@@ -637,7 +637,9 @@ and to every request accepted after the configuration answer has appeared at
 the pins. For a request on the other port accepted in between, it may apply
 or not, and a request that the ingress takes in the same cycle sees the old
 limit. A new weight or watchdog time reaches every bank before the
-configuration answer appears at the pins.
+configuration answer appears at the pins. A new weight applies to the run of
+grants in progress: a domain that has taken as many grants in a row as its
+new weight takes no more while another domain is eligible.
 
 Answers from the ingress
 ------------------------
@@ -664,7 +666,8 @@ still taken and dropped.
      - OK
    * - queued request that would exceed its queue limit
      - RETRY
-   * - REL while its (bank, domain) release buffer is occupied
+   * - REL while its domain's own release place and every shared one in
+       its bank are occupied
      - RETRY
 
 The error checks come first, so an erroneous request never answers RETRY.
@@ -692,11 +695,14 @@ and is not queued.
 - Lowered limit: a limit lowered below the occupancy keeps every queued
   request, and new requests answer RETRY until the occupancy falls below the
   new limit.
-- REL: each (bank, domain) pair has a one-entry release buffer. A REL answers
-  RETRY only while its buffer holds an earlier REL. The buffer is taken when
-  the ingress takes that REL and freed before its answer reaches the mesh
-  response pins. Of two RELs for one buffer taken in one cycle, port 1's
-  answers RETRY.
+- REL: each bank has 14 release places, one of each domain's own and 6 that
+  the domains share. A REL takes its domain's own place if that is free, else
+  a shared place, and answers RETRY only while its domain's own place and
+  every shared place of its bank are taken. A place is taken when the ingress
+  takes the REL and freed before its answer reaches the mesh response pins,
+  6 cycles after its head at idle. So one domain holds up to 7 places in a
+  bank, and its RELs to one bank are taken at one per cycle at idle. Of two
+  RELs for one bank taken in one cycle, port 0's takes its place first.
 
 The ingress stops taking flits from its input buffers whenever its answer
 buffer lacks a place for a possible answer, before it knows whether the

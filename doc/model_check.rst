@@ -105,7 +105,9 @@ ways, and a lane credit or none.
    * - Head buffer
      - ``HEAD_DEPTH`` 2, and 1 in a second run
    * - Release buffer
-     - 1 entry, its lookups alternate with head lookups on the read port
+     - 1 entry, standing for the oldest REL of the bank's ring of release
+       places; its lookups alternate with head lookups on the read port. Two
+       RELs in flight at once are not modelled
    * - Lookup
      - lock-row read in cycle r (data of the SRAM before that cycle's write),
        compare in r+1 with the two-deep allocation bypass, result registered

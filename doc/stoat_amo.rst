@@ -29,11 +29,11 @@ Levels and units
      - Contents
    * - ``u_ing``
      - top logic
-     - request ports, decode, hashes, entry counters, release flags,
+     - request ports, decode, hashes, entry counters, release counts,
        configuration, staging to the four bank buses (west strip)
    * - ``u_bank0`` to ``u_bank3``
      - ``amo_bank``
-     - pending queues, head buffers, lock table, release buffers, scheduler,
+     - pending queues, head buffers, lock table, release places, scheduler,
        watchdogs (hardened, placed four times, unmirrored)
    * - ``u_xbar``
      - top logic
@@ -114,7 +114,7 @@ partition's sign-off configuration.
      - out
      - 1, 1, 3, 1
      - west
-     - notice to the ingress: release buffer free (``bdq_release`` = 1), or
+     - notice to the ingress: release place free (``bdq_release`` = 1), or
        entries dispatched (3 if ``bdq_triple``, else 1)
    * - ``bout_valid``, ``bout_lane``, ``bout_flit``
      - out
@@ -295,15 +295,18 @@ its bank, or passes a queued request to its bank. The queue entry has no lane
 field, so the bank computes the lane from the entry's line.
 
 For each (bank, domain) it keeps an entry counter of 0 to 16 and a release
-flag. A counter rises when a request is admitted and falls by 1 or 3 on the
-bank's dispatch notice. A release flag is set when a REL is passed on and is
-cleared by the bank's release notice. A notice takes effect in the cycle after
+count of 0 to 7. An entry counter rises when a request is admitted and falls
+by 1 or 3 on the bank's dispatch notice. A release count rises when a REL is
+passed on and falls by 1 on the bank's release notice. A REL is passed on
+while its count is zero, for its domain's own place in the bank, or while the
+bank's counts above one add up to fewer than ``RELEASE_SHARED``, for a shared
+place (`Release places`_). A notice takes effect in the cycle after
 it arrives. The ingress holds each domain's limit, weight and watchdog time,
 and sends a written weight and watchdog time to all banks on the ``cfg_*``
 bus. A limit written in cycle ``t`` applies from cycle ``t + 1``.
 
 When the ingress takes a head from each port in one cycle, port 0's goes first
-for the limit check, the release flags and the order on the bank bus. When
+for the limit check, the release places and the order on the bank bus. When
 both ports contend for the last staging place or the last answer place, or
 both carry a configuration request, a favoured port goes first, and the favour
 alternates every cycle.
@@ -384,17 +387,31 @@ it may take is free. An ACQ may take a way only while fewer than three ways of
 its row hold explicit locks, also after its hit way was released (decision 4).
 A grant allocates the lowest free way.
 
-Release buffer
+Release places
 --------------
 
-Each domain has a one-entry release buffer. A REL in it reads its lock row
-with the same bypass as a head and is kept current in the same way
-(decision 5), so it sees an ACQ of its line granted in its compare cycle. Head
-and REL lookups alternate on the read port when both wait. A REL that hits a
-valid explicit way dispatches as REL_OK and clears the way's valid flop at the
-end of the cycle in which it takes the dispatch register (decision 6).
-Otherwise it dispatches as REL_ERR. Its dispatch frees the buffer and sends
-the release notice to the ingress.
+Each bank holds its RELs in one ring of ``RELEASE_PLACES`` = 14 places, in
+arrival order: one of each domain's own, so that a holder can always
+release, and ``RELEASE_SHARED`` = 6 that the domains share. The ingress
+passes a REL on only to a free place (`Ingress`_), so the ring never
+overflows. A place keeps the line's tag, set and lane, the domain, the core
+and the transaction tag.
+
+The oldest REL that has not read its lock row reads it with the same bypass
+as a head (decision 5), so it sees an ACQ of its line granted in its compare
+cycle; an arriving REL with none ahead of it goes straight to the read port.
+Head and REL lookups alternate on the read port when both wait. A REL that
+hits a valid explicit way clears the way's valid flop in the cycle after its
+compare and dispatches as REL_OK; otherwise it dispatches as REL_ERR. The
+answers dispatch in arrival order. While the oldest looked-up REL waits for
+the dispatch register or for its lane's credit, no grant is dispatched, so no
+ACQ of a released line leaves ahead of its REL's answer (decision 6). The
+dispatch frees the place and sends the release notice to the ingress.
+
+A place is held 6 cycles at idle, from the REL's head on ``mreqN`` to the
+cycle in which the ingress sees the notice. The 7 places that one domain can
+hold in a bank therefore take its RELs to that bank at one per cycle, as fast
+as the bank bus brings them.
 
 Scheduler
 ---------
@@ -409,7 +426,8 @@ take while other domains are eligible:
 - The scheduler keeps a current domain and the number of grants it has taken
   in a row. After reset these are domain 0 and zero.
 - If the current domain is eligible and has taken fewer grants than its
-  weight, it is granted again.
+  weight, it is granted again. The weight is read in every cycle, so a new
+  weight applies to the run in progress.
 - Otherwise the first eligible domain after the current one, in increasing
   order and wrapping, is granted and becomes current with one grant. If no
   other domain is eligible, the current one is granted and its count restarts
@@ -428,7 +446,7 @@ Release and grant loop
 A line released in cycle ``t`` can be granted in cycle ``t + 1``. The loop
 runs in one cycle from the registered hit way and the live valid bits through
 blocked, eligible, round robin and grant to the way allocation and the valid
-update. A REL's release is the cycle in which it takes the dispatch register.
+update. A REL's release is the cycle after its lookup's compare.
 A lane's release is the cycle in which it reaches the bank's east input
 register. The 8:1 select shares the loop's cycle but is not part of the loop,
 and the lock-row compare is registered in the cycle before.
@@ -1019,6 +1037,12 @@ synthesis, and nothing was cut or added to meet the estimates.
      - 5
      - the bank's credit round trip of 5 cycles, so that one bank can send
        one flit per cycle to one lane (a CAS128 needs three)
+   * - ``RELEASE_SHARED``
+     - 6
+     - a REL holds its place 6 cycles at idle, so a domain's own place and
+       6 shared ones take its RELs to one bank at one per cycle; the bank's
+       die budget leaves room for no more (14 places in all,
+       ``RELEASE_PLACES``)
    * - ``FOP_IN_DEPTH``
      - 4
      - one flit per cycle over the crossbar's credit round trip, and over the
