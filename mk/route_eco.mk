@@ -7,6 +7,13 @@
 ECO_VARIANT := r978
 ECO_PERIOD_PS := 1022.5
 ECO_SETUP_MARGIN := 5
+# The top times its paths into and out of the partitions on their Liberty
+# views, which put the worst flat path of the revision (llcr0_valid into
+# u_fop's return register) 8.9 ps better than flat timing does (+5.1 ps on
+# the views, -3.8 ps flat, layout L6). The top's round therefore swaps the
+# paths within 15 ps, which covers that gap.
+ECO_SETUP_MARGIN_stoat_amo := 15
+eco_margin = $(or $(ECO_SETUP_MARGIN_$(1)),$(ECO_SETUP_MARGIN))
 eco_results = $(BUILD)/$(1)/$(ROUTE_WORK)/results/asap7/$(1)/$(ECO_VARIANT)
 eco_final = $(BUILD)/$(1)/final_$(ECO_VARIANT)
 eco_sdc = constraints/$(1).sdc $(wildcard constraints/$(1)_$(ECO_VARIANT).sdc)
@@ -28,7 +35,7 @@ $(call eco_results,$(1))/6_final.odb: $(call route_results,$(1))/6_final.odb eco
 	@mkdir -p $(call eco_results,$(1)) $(subst /results/,/logs/,$(call eco_results,$(1))) \
 	  $(subst /results/,/reports/,$(call eco_results,$(1)))
 	LEVEL=$(1) BASE=$(call route_results,$(1)) OUT=$(call eco_results,$(1)) SDC_FILES="$(call eco_sdc,$(1))" \
-	  CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) STOAT_MODE=func ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) STOAT_MODE=func ECO_SETUP_MARGIN=$(call eco_margin,$(1)) \
 	  PARTITION_VIEWS=final_$(ECO_VARIANT) STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) \
 	  $$(PNR_SCRIPT) eco/r978_round.tcl > $(call eco_results,$(1))/eco_round.log 2>&1 \
 	  || { tail -n 20 $(call eco_results,$(1))/eco_round.log; exit 1; }

@@ -88,6 +88,9 @@ module stoat_tb;
   bit     llc_tag_log [2];
   int     llc_tags_seen [2][$];
   int     llc_open_max [2];
+  bit     llc_read_log [2];
+  logic [37:0] llc_read_lines [2][$];
+  longint llc_read_cycles [2][$];
   longint bench_errors_before;
   int     tag_next [128];
   bit     pending_key [bit [14:0]];
@@ -365,6 +368,13 @@ module stoat_tb;
               llc_open[l]++;
               if (llc_tag_log[l])
                 llc_tags_seen[l].push_back(int'(llcq_flit[l][LQ_RD_TAG_LO +: LLC_TAG_W]));
+              // The lane sends its reads in dispatch order, so this log is the grant order
+              if (llc_read_log[l]) begin
+                logic [39:0] read_address;
+                read_address = llcq_flit[l][LQ_RD_ADDR_LO +: 40];
+                llc_read_lines[l].push_back(read_address[39:2]);
+                llc_read_cycles[l].push_back(cycle);
+              end
             end
             if (llc_open[l] > llc_open_max[l])
               llc_open_max[l] = llc_open[l];
@@ -910,6 +920,8 @@ module stoat_tb;
     workload_rel_retries = 0;
     workload_window_open = 0;
     workload_fetch_only = 0;
+    workload_kinds = '{0, 0, 0, 0};
+    workload_rels.delete();
     traffic_on = 1;
     fork
       workload_port(0);
@@ -955,6 +967,7 @@ module stoat_tb;
       report_error(cycle, $sformatf("sustained rate %0.4f requests per cycle, the requirement is 1.999", rate));
     case_passed("sustained", $sformatf("%0.4f request heads per cycle at mreq0 and mreq1 over %0d cycles, no RETRY",
                                        rate, window_end - window_start));
+    workload_mix();
     if (fetch_rate < 1.999)
       report_error(cycle, $sformatf("case 1: %0.4f fetch-ops per cycle, %0d reads and %0d write-back beats in %0d LLC flits",
                                     fetch_rate, reads, beats, flits));
@@ -966,17 +979,77 @@ module stoat_tb;
   int workload_rel_retries;
   bit workload_window_open;
   bit workload_fetch_only;
+  // Requests of the window by kind: fetch-ops, ACQ, REL and barrier operations
+  int workload_kinds [4];
+  Request workload_rels [$];
+
+  // The window's mix against the workload run's definition (Stoat-AMO specification, Figures):
+  // at least half fetch-ops, and ACQ and REL pairs whose RELs share (bank, domain)s. Count the
+  // RELs that reached the pins 1 to 6 cycles after the previous REL of their (bank, domain),
+  // where a one-entry release buffer per (bank, domain) would refuse them at 1 to 5.
+  localparam int WORKLOAD_SHARED_MIN = 100;
+
+  task automatic workload_mix();
+    longint last_rel [NUM_BANKS * NUM_DOMAINS];
+    Request by_arrival [$];
+    int total;
+    int close_6;
+    int close_5;
+    real fetch_share;
+    foreach (last_rel[i])
+      last_rel[i] = -1000;
+    close_6 = 0;
+    close_5 = 0;
+    // workload_rels is in sending order, each port's pin order; merge the ports by arrival
+    foreach (workload_rels[i]) begin
+      int place;
+      if (!workload_rels[i].arrived)
+        continue;
+      place = by_arrival.size();
+      while (place > 0 && by_arrival[place - 1].arrival_cycle > workload_rels[i].arrival_cycle)
+        place--;
+      by_arrival.insert(place, workload_rels[i]);
+    end
+    foreach (by_arrival[i]) begin
+      int index;
+      longint gap;
+      index = by_arrival[i].bank * NUM_DOMAINS + by_arrival[i].domain;
+      gap = by_arrival[i].arrival_cycle - last_rel[index];
+      if (gap <= 6)
+        close_6++;
+      if (gap <= 5)
+        close_5++;
+      last_rel[index] = by_arrival[i].arrival_cycle;
+    end
+    total = workload_kinds[0] + workload_kinds[1] + workload_kinds[2] + workload_kinds[3];
+    fetch_share = (total > 0) ? real'(workload_kinds[0]) / real'(total) : 0.0;
+    if (fetch_share < 0.5)
+      report_error(cycle, $sformatf("workload mix: %0.3f of the window's requests are fetch-ops, the definition needs at least half",
+                                    fetch_share));
+    if (close_6 < WORKLOAD_SHARED_MIN)
+      report_error(cycle, $sformatf("workload mix: only %0d RELs came within 6 cycles of another of their (bank, domain), the case needs %0d",
+                                    close_6, WORKLOAD_SHARED_MIN));
+    case_passed("workload mix", $sformatf("%0d requests in the window: %0d fetch-ops (%0.3f), %0d ACQ, %0d REL, %0d barrier; %0d RELs within 6 cycles and %0d within 5 of the previous REL of their (bank, domain)",
+                                          total, workload_kinds[0], fetch_share, workload_kinds[1], workload_kinds[2],
+                                          workload_kinds[3], close_6, close_5));
+  endtask
+
+  // Locks of each port for each bank and lane it serves. Every lock of a bank belongs to the
+  // bank's one lock domain, on both lanes, so RELs of one (bank, domain) come from both ports
+  // and often within 1 to 6 cycles of each other, and share the bank's release places.
+  localparam int WORKLOAD_LOCKS = 4;
 
   // Sustained sender of one port. Slot s of port p goes to bank (s + 2p) % 4 and lane (s + p) % 2,
-  // so the two requests of a cycle always meet different banks and different lanes.
+  // so the two requests of a cycle always meet different banks and different lanes. Bank b's
+  // slots of the two ports come 2 cycles apart, and each port's every 4 cycles.
   task automatic workload_port(input int port);
     logic [37:0] pool_line [2][4][64];
-    logic [37:0] lock_line [2][4][2];
-    int          lock_state [2][4][2];
-    Request      lock_request [2][4][2];
-    longint      lock_release [2][4][2];
-    int          lock_domain [2][4][2];
-    int          lock_attempts [2][4][2];
+    logic [37:0] lock_line [2][4][WORKLOAD_LOCKS];
+    int          lock_state [2][4][WORKLOAD_LOCKS];
+    Request      lock_request [2][4][WORKLOAD_LOCKS];
+    longint      lock_release [2][4][WORKLOAD_LOCKS];
+    int          lock_domain [2][4][WORKLOAD_LOCKS];
+    int          lock_attempts [2][4][WORKLOAD_LOCKS];
     Request      counted [$];
     int          next [2][4];
     int          slot;
@@ -986,23 +1059,27 @@ module stoat_tb;
         next[l][b] = 0;
         for (int i = 0; i < 64; i++)
           pool_line[l][b][i] = pick_line(i % 8, b, (i / 8 + i) % 16, l, 24'h020000 + port * 4096 + l * 1024 + b * 256 + i);
-        // Each lock has a (bank, domain) of its own, so no two RELs share a release buffer
-        for (int i = 0; i < 2; i++) begin
-          lock_domain[l][b][i] = 4 * port + 2 * i + l;
-          lock_line[l][b][i] = pick_line(lock_domain[l][b][i], b, (i * 5 + b) % 16, l, 24'h120000 + port * 256 + l * 64 + b * 8 + i);
+        // Several locks of one domain in each bank, different lines in sets of their own, so
+        // no set of the domain reaches its three explicit locks
+        for (int i = 0; i < WORKLOAD_LOCKS; i++) begin
+          lock_domain[l][b][i] = 2 * b + 1;
+          lock_line[l][b][i] = pick_line(lock_domain[l][b][i], b, (4 * i + 2 * l + b) % 16, l,
+                                         24'h120000 + port * 256 + l * 64 + b * 8 + i);
           lock_state[l][b][i] = 0;
+          lock_attempts[l][b][i] = 0;
         end
       end
     end
     while (traffic_on) begin
 
-      // Move the locks along: 1 acquiring, 2 held, 3 releasing
+      // Move the locks along: 1 acquiring, 2 held, 3 releasing. A holder releases 0 to 2 cycles
+      // after its OK, so the RELs follow the ACQ grants closely.
       for (int l = 0; l < 2; l++) begin
         for (int b = 0; b < 4; b++) begin
-          for (int i = 0; i < 2; i++) begin
+          for (int i = 0; i < WORKLOAD_LOCKS; i++) begin
             if (lock_state[l][b][i] == 1 && lock_request[l][b][i].answered) begin
               lock_state[l][b][i] = (lock_request[l][b][i].status == ST_OK) ? 2 : 0;
-              lock_release[l][b][i] = cycle + 4 + $urandom_range(16);
+              lock_release[l][b][i] = cycle + $urandom_range(2);
             end else if (lock_state[l][b][i] == 3 && lock_request[l][b][i].answered) begin
               lock_state[l][b][i] = (lock_request[l][b][i].status == ST_RETRY) ? 2 : 0;
             end
@@ -1034,12 +1111,18 @@ module stoat_tb;
         bank = (slot + 2 * port) % 4;
         choice = $urandom_range(99);
 
-        // A held lock of this slot's bank and lane due for release
+        // A held lock of this slot's bank and lane due for release, else a free lock to take
         due = -1;
-        for (int i = 0; i < 2; i++)
+        for (int i = 0; i < WORKLOAD_LOCKS; i++)
           if (due < 0 && lock_state[lane][bank][i] == 2 && lock_release[lane][bank][i] <= cycle)
             due = i;
-        lock_pick = $urandom_range(1);
+        lock_pick = -1;
+        for (int k = 0; k < WORKLOAD_LOCKS; k++) begin
+          int i;
+          i = (k + slot / 4) % WORKLOAD_LOCKS;
+          if (lock_pick < 0 && lock_state[lane][bank][i] == 0)
+            lock_pick = i;
+        end
 
         // Choose one kind in an else-if chain. A chain of tests of r against null here once
         // ran the barrier branch after a REL was made, so that REL was never sent.
@@ -1051,13 +1134,13 @@ module stoat_tb;
           lock_attempts[lane][bank][due]++;
           lock_request[lane][bank][due] = r;
           lock_state[lane][bank][due] = 3;
-        end else if (choice < 12 && !workload_fetch_only && lock_state[lane][bank][lock_pick] == 0) begin
+        end else if (choice < 16 && !workload_fetch_only && lock_pick >= 0) begin
           r = make(OP_ACQ, lock_domain[lane][bank][lock_pick], core_of(lock_domain[lane][bank][lock_pick], 10),
                    word_address(lock_line[lane][bank][lock_pick], 0), 64'h0);
           lock_request[lane][bank][lock_pick] = r;
           lock_state[lane][bank][lock_pick] = 1;
           lock_attempts[lane][bank][lock_pick] = 0;
-        end else if (choice >= 12 && choice < 24 && !workload_fetch_only) begin
+        end else if (choice >= 16 && choice < 24 && !workload_fetch_only) begin
           // Each domain keeps to one barrier, even domains on lane 0 and odd ones on lane 1
           domain = 2 * $urandom_range(3) + lane;
           r = make((choice < 21) ? OP_BARRIVE : OP_BPOLL, domain, core_of(domain, $urandom_range(9)),
@@ -1070,8 +1153,18 @@ module stoat_tb;
           next[lane][bank] = (next[lane][bank] + 1) % 64;
         end
         send(r, port);
-        if (workload_window_open)
+        if (workload_window_open) begin
           counted.push_back(r);
+          if (r.opcode == OP_ACQ)
+            workload_kinds[1]++;
+          else if (r.opcode == OP_REL) begin
+            workload_kinds[2]++;
+            workload_rels.push_back(r);
+          end else if (r.opcode == OP_BARRIVE || r.opcode == OP_BPOLL)
+            workload_kinds[3]++;
+          else
+            workload_kinds[0]++;
+        end
         slot++;
       end
       @(posedge clk);
@@ -1079,7 +1172,7 @@ module stoat_tb;
     // Release every lock still held once the traffic has stopped
     for (int l = 0; l < 2; l++) begin
       for (int b = 0; b < 4; b++) begin
-        for (int i = 0; i < 2; i++) begin
+        for (int i = 0; i < WORKLOAD_LOCKS; i++) begin
           if (lock_state[l][b][i] == 1 || lock_state[l][b][i] == 3) begin
             wait_done(lock_request[l][b][i], 2000);
             if (lock_state[l][b][i] == 1 && lock_request[l][b][i].status == ST_OK)
@@ -1456,6 +1549,277 @@ module stoat_tb;
                                           REFILL_TURN_LIMIT, worst, real'(flood_in_span) / real'(span_end - span_start)));
   endtask
 
+  // Weight change in a run (Stoat-AMO interface, Configuration: a new weight reaches every
+  // bank before the configuration answer appears at the pins; specification, Scheduler: the
+  // current domain is granted again only if it is eligible and has taken fewer grants than
+  // its weight). Domains H, X and Y keep bank WCHANGE_BANK backlogged with fetch-ops to lane 0
+  // lines, each to a new line, the sets walking 0 to 15, so no head waits for its line, and a
+  // head would wait for a way only with four fetch-ops of its domain in one set in flight.
+  // H's weight is written 15 and 1 in turn. Lane 0 sends its reads in dispatch order and only
+  // this bank feeds it, so the order of the reads on llcq0 is the bank's grant order.
+  //
+  // The bank bus brings one request per cycle, so the queues stay full only while something
+  // behind the bank holds its grants below that. Here the LLC issues one command credit every
+  // WCHANGE_CREDIT_PERIOD cycles and answers in 2, so lane 0 takes one fetch-op (a read and
+  // its write-back beat in one flit) every 2 cycles and the bank grants at that steady rate.
+  // Every queue stays at its limit (the surplus draws RETRY, which is expected), H's two head
+  // entries refill between its grants, so H runs to its full weight, and X and Y are eligible
+  // at every grant. A long LLC round trip (about 30 cycles) does not serve: lane 0 then sends
+  // its reads in bursts of about 15 every 35 cycles, the grants follow the bursts, H's runs
+  // stop at 4, and a grant waits either about 10 or about 30 cycles for its read, so no skip
+  // in cycles parts the grants before a CONFIG answer from those after it.
+  localparam int WCHANGE_H             = 0;
+  localparam int WCHANGE_X             = 1;
+  localparam int WCHANGE_Y             = 2;
+  localparam int WCHANGE_BANK          = 3;
+  localparam int WCHANGE_WRITES        = 16;
+  localparam int WCHANGE_LLC_LATENCY   = 2;
+  localparam int WCHANGE_CREDIT_PERIOD = 2;
+  localparam int WCHANGE_OPEN          = 48;
+  localparam int WCHANGE_MIN_READS     = 8;
+  // Between a grant and its read on llcq0 wait about 12 granted fetch-ops (the bank's dispatch
+  // credits, the lane's input buffer and its LLC command queue), so at one per 2 cycles a read
+  // comes about 24 cycles after its grant, and the first reads after a CONFIG answer belong to
+  // grants under the old weight. Those reads are skipped. Measured in the isolation run with
+  // this traffic over 40 writes and seeds 1 and 2: on the mended scheduler the last read of
+  // an H run of the weight of 15 came 13 to 21 cycles after the answer that set 1, and on the
+  // scheduler of 9d83462 the lingering run still showed reads up to 47 cycles after it, after
+  // 23 cycles in 26 of the 40 phases that set 1. A skip of 20 is inside the first margin;
+  // 24 keeps 3 cycles above it and still catches the lingering run in most phases.
+  localparam int WCHANGE_SKIP          = 24;
+
+  bit     wchange_on;
+  Request wchange_sent [$];
+  int     wchange_line_domain [bit [37:0]];
+
+  // Pace lane 0's LLC command credits to one every WCHANGE_CREDIT_PERIOD cycles
+  task automatic wchange_pace();
+    while (wchange_on) begin
+      llc_hold[0] = ((cycle % WCHANGE_CREDIT_PERIOD) != 0);
+      @(posedge clk);
+    end
+    llc_hold[0] = 0;
+  endtask
+
+  // Keep the queues of one port's domains in the bank at their limit of 16, the domains
+  // taking the port's requests in turn. One sender per port, so that every domain has its share.
+  task automatic wchange_sender(input int port, input int domains [$]);
+    Request open [$];
+    int index [8];
+    int turn;
+    index = '{0, 0, 0, 0, 0, 0, 0, 0};
+    turn = 0;
+    while (wchange_on) begin
+      for (int j = open.size() - 1; j >= 0; j--)
+        if (open[j].answered)
+          open.delete(j);
+      if (open.size() < WCHANGE_OPEN * domains.size() && send_queue[port].size() < 2) begin
+        Request r;
+        logic [37:0] line;
+        int domain;
+        int i;
+        domain = domains[turn];
+        turn = (turn + 1) % domains.size();
+        i = index[domain];
+        index[domain]++;
+        line = pick_line(domain, WCHANGE_BANK, i % 16, 0, 24'hD00000 + domain * 24'h10000 + i % 65536);
+        r = make(OP_ADD + (i % 9), domain, core_of(domain, i), word_address(line, i % 8), random_operand());
+        wchange_line_domain[line] = domain;
+        send(r, port);
+        open.push_back(r);
+        wchange_sent.push_back(r);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic weight_change();
+    Request writes [$];
+    int     weights [$];
+    int     read_domain [$];
+    int     read_run [$];
+    longint read_cycle [$];
+    longint stop_cycle;
+    int     pairs_low;
+    int     phases_caught;
+    int     run_low_max;
+    int     run_high_max;
+    int     reads_low;
+    int     windows_low;
+    int     windows_high;
+    int     pair_last_offset;
+    int     pair_first_checked;
+    int     round_trip_max;
+    real    round_trip_mean;
+    int     answered_ok;
+    int     port0_domains [$];
+    int     port1_domains [$];
+    // H alone on mreq0, so it can keep its queue full at weight 15; X and Y share mreq1
+    port0_domains = '{WCHANGE_H};
+    port1_domains = '{WCHANGE_X, WCHANGE_Y};
+    neighbours_fast();
+    llc_latency_min[0] = WCHANGE_LLC_LATENCY;
+    llc_latency_max[0] = WCHANGE_LLC_LATENCY;
+    settle(0);
+    settle(1);
+    wchange_sent.delete();
+    wchange_line_domain.delete();
+    llc_read_lines[0].delete();
+    llc_read_cycles[0].delete();
+    llc_read_log[0] = 1;
+    wchange_on = 1;
+    fork
+      wchange_sender(0, port0_domains);
+      wchange_sender(1, port1_domains);
+      wchange_pace();
+      begin
+        // Fill the queues, then write H's weight 15 and 1 in turn, 60 to 300 cycles apart
+        wait_cycles(300);
+        for (int k = 0; k < WCHANGE_WRITES; k++) begin
+          Request r;
+          int weight;
+          weight = (k % 2 == 0) ? 15 : 1;
+          r = make(OP_CONFIG, WCHANGE_H, core_of(WCHANGE_H, 11), 44'h0, config_operand(1, WCHANGE_H, 16, weight, 1000));
+          expect_status(r, ST_OK);
+          send(r, k % 2);
+          wait_done(r, 4000);
+          writes.push_back(r);
+          weights.push_back(weight);
+          wait_cycles(60 + $urandom_range(240));
+        end
+        stop_cycle = cycle;
+        wchange_on = 0;
+      end
+    join
+    wait_all(wchange_sent, 8000);
+    llc_read_log[0] = 0;
+
+    // Each read back to its request's domain, and the run of H grants that it ends
+    foreach (llc_read_lines[0][i]) begin
+      int domain;
+      if (!wchange_line_domain.exists(llc_read_lines[0][i])) begin
+        report_error(cycle, $sformatf("weight change: llcq0 read of line %h, not one of the case", llc_read_lines[0][i]));
+        continue;
+      end
+      domain = wchange_line_domain[llc_read_lines[0][i]];
+      if (domain != WCHANGE_H)
+        read_run.push_back(0);
+      else if (read_run.size() > 0 && read_domain[read_domain.size() - 1] == WCHANGE_H)
+        read_run.push_back(read_run[read_run.size() - 1] + 1);
+      else
+        read_run.push_back(1);
+      read_domain.push_back(domain);
+      read_cycle.push_back(llc_read_cycles[0][i]);
+    end
+
+    // LLC round trip of the case's fetch-ops
+    round_trip_max = 0;
+    round_trip_mean = 0.0;
+    answered_ok = 0;
+    foreach (wchange_sent[i]) begin
+      if (wchange_sent[i].status == ST_OK && wchange_sent[i].return_cycle >= 0) begin
+        answered_ok++;
+        round_trip_mean += real'(wchange_sent[i].return_cycle - wchange_sent[i].read_cycle);
+        if (int'(wchange_sent[i].return_cycle - wchange_sent[i].read_cycle) > round_trip_max)
+          round_trip_max = int'(wchange_sent[i].return_cycle - wchange_sent[i].read_cycle);
+      end
+    end
+    if (answered_ok > 0)
+      round_trip_mean = round_trip_mean / real'(answered_ok);
+
+    // Replay the grant order of each phase: from a CONFIG answer to the next CONFIG's head
+    pairs_low = 0;
+    phases_caught = 0;
+    run_low_max = 0;
+    run_high_max = 0;
+    reads_low = 0;
+    windows_low = 0;
+    windows_high = 0;
+    pair_last_offset = -1;
+    pair_first_checked = -1;
+    foreach (writes[k]) begin
+      longint answer;
+      longint window_from;
+      longint window_to;
+      int run;
+      int reads;
+      int pairs_before;
+      int seen [3];
+      int retried [3];
+      answer = writes[k].answer_cycle;
+      window_from = answer + WCHANGE_SKIP;
+      window_to = (k + 1 < writes.size()) ? writes[k + 1].arrival_cycle : stop_cycle;
+      reads = 0;
+      pairs_before = pairs_low;
+      seen = '{0, 0, 0};
+      foreach (read_cycle[i]) begin
+        if (read_cycle[i] < answer || read_cycle[i] >= window_to)
+          continue;
+        run = read_run[i];
+        // Margin: where two H grants in a row still appear after an answer that set 1
+        if (weights[k] == 1 && run >= 2 && int'(read_cycle[i] - answer) > pair_last_offset)
+          pair_last_offset = int'(read_cycle[i] - answer);
+        if (read_cycle[i] < window_from)
+          continue;
+        reads++;
+        seen[read_domain[i]]++;
+        if (weights[k] == 1) begin
+          if (run >= 2) begin
+            pairs_low++;
+            if (pair_first_checked < 0 || int'(read_cycle[i] - answer) < pair_first_checked)
+              pair_first_checked = int'(read_cycle[i] - answer);
+            if (pairs_low <= 4)
+              $display("[%0d] weight change: read %0d cycles after the answer that set weight 1 is H's grant %0d in a row",
+                       cycle, read_cycle[i] - answer, run);
+          end
+          if (run > run_low_max)
+            run_low_max = run;
+        end else begin
+          if (run > 15 && run > run_high_max)
+            $display("[%0d] weight change: read %0d cycles after the answer that set weight 15 is H's grant %0d in a row",
+                     cycle, read_cycle[i] - answer, run);
+          if (run > run_high_max)
+            run_high_max = run;
+        end
+      end
+
+      // X and Y drew RETRY in the window, so their queues were at the limit and their heads eligible
+      retried = '{0, 0, 0};
+      foreach (wchange_sent[i])
+        if (wchange_sent[i].status == ST_RETRY && wchange_sent[i].answer_cycle >= window_from &&
+            wchange_sent[i].answer_cycle < window_to)
+          retried[wchange_sent[i].domain]++;
+      if (reads < WCHANGE_MIN_READS || seen[WCHANGE_X] == 0 || seen[WCHANGE_Y] == 0)
+        report_error(cycle, $sformatf("weight change: phase %0d at weight %0d has %0d reads (X %0d, Y %0d) in its window, the case needs %0d with both",
+                                      k, weights[k], reads, seen[WCHANGE_X], seen[WCHANGE_Y], WCHANGE_MIN_READS));
+      if (retried[WCHANGE_X] == 0 || retried[WCHANGE_Y] == 0)
+        report_error(cycle, $sformatf("weight change: phase %0d: X and Y drew %0d and %0d RETRY, so their queues were not kept full",
+                                      k, retried[WCHANGE_X], retried[WCHANGE_Y]));
+      if (weights[k] == 1) begin
+        windows_low++;
+        reads_low += reads;
+        if (pairs_low > pairs_before)
+          phases_caught++;
+      end else begin
+        windows_high++;
+      end
+    end
+
+    $display("[%0d] weight change: LLC round trip %0.1f cycles mean, %0d worst; latest H grant in a row %0d cycles after an answer that set weight 1, skip %0d",
+             cycle, round_trip_mean, round_trip_max, pair_last_offset, WCHANGE_SKIP);
+    if (pairs_low > 0)
+      report_error(cycle, $sformatf("weight change: %0d grants of H followed an H grant while X and Y were eligible, %0d or more cycles after the answer that set H's weight to 1, in %0d of %0d phases (longest run %0d, first %0d cycles after the answer)",
+                                    pairs_low, WCHANGE_SKIP, phases_caught, windows_low, run_low_max, pair_first_checked));
+    // A raised weight: H takes its full 15 grants in a row and never more. So H's heads kept up
+    // with the grants, which a lingering run needs to show.
+    if (run_high_max != 15)
+      report_error(cycle, $sformatf("weight change: longest run of H at weight 15 is %0d grants, 15 are due", run_high_max));
+    configure(WCHANGE_H, 16, 1, 1000);
+    neighbours_fast();
+    case_passed("weight change", $sformatf("H's weight written 15 and 1 in turn beside X and Y with full queues in bank %0d, one LLC credit per %0d cycles, grant order read on llcq0 from %0d cycles after each answer: %0d reads in %0d phases at weight 1 with H's longest run %0d, longest run %0d in %0d phases at 15",
+                                           WCHANGE_BANK, WCHANGE_CREDIT_PERIOD, WCHANGE_SKIP, reads_low, windows_low, run_low_max, run_high_max, windows_high));
+  endtask
+
   task automatic test_isolation();
     real alone;
     real hammered;
@@ -1511,6 +1875,8 @@ module stoat_tb;
     case_passed("5", $sformatf("victim %0.4f OK answers per cycle alone, %0.4f beside a domain hammering one lock, on lane 0 then lane 1",
                                alone, hammered));
     refill_turns();
+    drain(20000);
+    weight_change();
   endtask
 
   // ------------------------------------------------------------------
@@ -2136,6 +2502,133 @@ module stoat_tb;
     release_lock(domain, fourth.core, lines[3], 1);
   endtask
 
+  // Release places. Each bank keeps a pool of release places: one of each domain's own and
+  // RELEASE_SHARED shared ones, each held from the ingress to the REL answer's dispatch, about
+  // 6 cycles at idle. A domain's RELs to one bank must therefore be admitted as fast as the
+  // bank bus brings them; a one-entry buffer per (bank, domain) refused the second of two
+  // RELs sent 1 to 5 cycles apart. The model gives each answer: OK for a held lock, ERROR
+  // for a line with no lock. Each REL also carries that status as the test's demand, since
+  // the model alone accepts a RETRY while another REL of the (bank, domain) is outstanding.
+  localparam int REL_GAP_MAX    = 5;
+  localparam int REL_TRAIN      = 12;
+
+  // Two RELs of one bank and domain, REL A on mreq0 in cycle 0 and REL B on mreq1 in cycle
+  // gap, both of held locks or both of free lines. Returns the RETRY answers among them.
+  task automatic release_pair(input int domain, input int bank, input int gap, input bit held,
+                              input int salt, output int retried);
+    logic [37:0] lines [2];
+    Request holders [2];
+    Request rels [2];
+    longint at;
+    retried = 0;
+    for (int i = 0; i < 2; i++) begin
+      lines[i] = pick_line(domain, bank, (2 * gap + i) % 16, (gap + i) % 2, 24'h840000 + salt * 4 + i);
+      if (held)
+        acquire(holders[i], domain, core_of(domain, i), lines[i], i);
+    end
+
+    // Idle block, every credit with its sender, so the heads reach the pins on time
+    settle(0);
+    settle(1);
+    at = cycle + 4;
+    for (int i = 0; i < 2; i++) begin
+      rels[i] = make(OP_REL, domain, core_of(domain, 2 + i), word_address(lines[i], 0), 64'h0);
+      expect_status(rels[i], held ? ST_OK : ST_ERROR);
+      send_at(rels[i], i, at + i * gap);
+    end
+    wait_done(rels[0], 4000);
+    wait_done(rels[1], 4000);
+    if (rels[1].arrival_cycle - rels[0].arrival_cycle != gap)
+      report_error(cycle, $sformatf("release pair: RELs reached the pins %0d cycles apart, the case needs %0d",
+                                    rels[1].arrival_cycle - rels[0].arrival_cycle, gap));
+    for (int i = 0; i < 2; i++) begin
+      if (rels[i].status == ST_RETRY) begin
+        retried++;
+        if (held)
+          release_lock(domain, holders[i].core, lines[i], i);
+      end
+    end
+  endtask
+
+  // A train of REL_TRAIN RELs of one domain to one bank, one per cycle on alternate ports,
+  // held locks and free lines in turn. Returns the RETRY answers.
+  task automatic release_train(input int domain, input int bank, input int salt, output int retried);
+    logic [37:0] lines [REL_TRAIN];
+    Request holders [REL_TRAIN];
+    Request rels [REL_TRAIN];
+    longint at;
+    retried = 0;
+
+    // Held locks in sets of their own, so no set reaches its three explicit locks
+    for (int i = 0; i < REL_TRAIN; i++) begin
+      lines[i] = pick_line(domain, bank, i, i % 2, 24'h850000 + salt * 32 + i);
+      if (i % 2 == 0)
+        acquire(holders[i], domain, core_of(domain, i % 10), lines[i], (i / 2) % 2);
+    end
+    settle(0);
+    settle(1);
+    at = cycle + 4;
+    for (int i = 0; i < REL_TRAIN; i++) begin
+      rels[i] = make(OP_REL, domain, core_of(domain, i % 10), word_address(lines[i], 0), 64'h0);
+      expect_status(rels[i], (i % 2 == 0) ? ST_OK : ST_ERROR);
+      send_at(rels[i], i % 2, at + i);
+    end
+    for (int i = 0; i < REL_TRAIN; i++)
+      wait_done(rels[i], 4000);
+    for (int i = 1; i < REL_TRAIN; i++)
+      if (rels[i].arrival_cycle - rels[i - 1].arrival_cycle != 1)
+        report_error(cycle, $sformatf("release train: RELs %0d and %0d reached the pins %0d cycles apart, the case needs 1",
+                                      i - 1, i, rels[i].arrival_cycle - rels[i - 1].arrival_cycle));
+    for (int i = 0; i < REL_TRAIN; i++) begin
+      if (rels[i].status == ST_RETRY) begin
+        retried++;
+        if (i % 2 == 0)
+          release_lock(domain, holders[i].core, lines[i], i % 2);
+      end
+    end
+  endtask
+
+  task automatic release_places();
+    int retried;
+    int pair_retries [2];
+    int train_retries;
+    int pairs;
+    string gaps_retried;
+    pair_retries = '{0, 0};
+    gaps_retried = "";
+    pairs = 0;
+
+    // Gaps 1 to 5 in every bank, held locks and free lines
+    for (int gap = 1; gap <= REL_GAP_MAX; gap++) begin
+      for (int held = 1; held >= 0; held--) begin
+        int bank;
+        bank = (gap + held) % 4;
+        release_pair(1 + gap % 3, bank, gap, held[0], gap * 2 + held, retried);
+        pairs++;
+        pair_retries[held] += retried;
+        if (retried > 0)
+          gaps_retried = {gaps_retried, $sformatf(" %0d(%s)", gap, held ? "held" : "free")};
+      end
+    end
+    if (pair_retries[0] + pair_retries[1] > 0)
+      report_error(cycle, $sformatf("release places: %0d of %0d RELs sent 1 to %0d cycles after another REL of their bank and domain answered RETRY, at gaps%s",
+                                    pair_retries[0] + pair_retries[1], 2 * pairs, REL_GAP_MAX, gaps_retried));
+    case_passed("release places", $sformatf("%0d pairs of RELs of one bank and domain 1 to %0d cycles apart, held locks OK and free lines ERROR as the model gives, %0d RETRY",
+                                            pairs, REL_GAP_MAX, pair_retries[0] + pair_retries[1]));
+
+    // A train in each bank
+    train_retries = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      release_train(5 + bank % 3, bank, bank, retried);
+      train_retries += retried;
+    end
+    if (train_retries > 0)
+      report_error(cycle, $sformatf("release train: %0d of %0d RELs of one bank and domain at one per cycle answered RETRY",
+                                    train_retries, 4 * REL_TRAIN));
+    case_passed("release train", $sformatf("4 trains, one per bank, of %0d RELs of one domain at one per cycle on alternate ports, %0d held locks OK and %0d free lines ERROR each, %0d RETRY",
+                                           REL_TRAIN, REL_TRAIN / 2, REL_TRAIN / 2, train_retries));
+  endtask
+
   task automatic test_release();
     Request holder;
     Request waiter;
@@ -2217,7 +2710,9 @@ module stoat_tb;
     three_way(3, 3, 6, 1, 5);
     case_passed("3", "three explicit locks in one set of six rows over all four banks: a fetch-op and a CAS128 to a free line of the set complete, a fourth ACQ waits for a REL");
 
-    // Two RELs of one bank and domain in one cycle: RETRY only while the buffer is taken
+    // Two RELs of one bank and domain in one cycle. Port 0's takes the domain's own release
+    // place and port 1's a shared place of the bank, so both are admitted (Stoat-AMO
+    // interface, RETRY: a REL answers RETRY only while every place open to it is taken).
     begin
       logic [37:0] lines [2];
       Request holders [2];
@@ -2228,19 +2723,20 @@ module stoat_tb;
       end
       for (int i = 0; i < 2; i++) begin
         rels[i] = make(OP_REL, 2, holders[i].core, word_address(lines[i], 0), 64'h0);
+        expect_status(rels[i], ST_OK);
         send_at(rels[i], i, cycle + 3);
       end
       wait_done(rels[0], 4000);
       wait_done(rels[1], 4000);
-      if ((rels[0].status == ST_RETRY) == (rels[1].status == ST_RETRY))
-        report_error(cycle, $sformatf("two RELs for one release buffer in one cycle answered %s and %s, one RETRY is due",
-                                      status_name(rels[0].status), status_name(rels[1].status)));
+      if (rels[0].arrival_cycle != rels[1].arrival_cycle)
+        report_error(cycle, "release buffer: the two RELs were not accepted in one cycle");
       for (int i = 0; i < 2; i++)
         if (rels[i].status == ST_RETRY)
           release_lock(2, holders[i].core, lines[i], i);
-      case_passed("release buffer", $sformatf("two RELs of one bank and domain in one cycle answered %s and %s",
+      case_passed("release buffer", $sformatf("two RELs of held locks of one bank and domain in one cycle answered %s and %s, OK due to both",
                                               status_name(rels[0].status), status_name(rels[1].status)));
     end
+    release_places();
   endtask
 
   // ------------------------------------------------------------------
@@ -3230,6 +3726,9 @@ module stoat_tb;
       llc_open_max[p] = 0;
       llc_tag_log[p] = 0;
       llc_tags_seen[p].delete();
+      llc_read_log[p] = 0;
+      llc_read_lines[p].delete();
+      llc_read_cycles[p].delete();
     end
     for (int c = 0; c < 128; c++)
       tag_next[c] = 0;
