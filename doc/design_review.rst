@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice before any RTL. The first review hunted ordinary
 operation (O), limits, errors and mode changes (L), and budgets (B). The
-second worked six further cases (R). Each row gives the failing case, its
+second worked six further cases (R). Checks of release 1.1's candidate from
+its ports found two faults (C), and the plan's weaknesses stand as W. Each row gives the failing case, its
 severity, the fix now in the specification and the bench run or layout run
 that must show it closed. A state changes only when that run has passed.
 Where the model check (Model check of the ordering protocol) covers a row,
@@ -246,3 +247,25 @@ passed and the commit of the run.
        +131.3 ps (``u_bank0``) from ``u_ing.u_config`` (layouts L2 and L3,
        ``make flat-hold-inputs`` at ``e1b9183``), +69.4 ps or more on L4 and
        L5 (``44a8a55``). The budget is right and safe by about 68 ps.
+   * - C1
+     - RELs of one (bank, domain) that follow each other within 6 cycles,
+       as a domain's cores release locks of one bank: the one-entry release
+       buffer was held from the ingress to the answer's dispatch notice, so
+       the second REL answered RETRY, and a workload whose ACQ/REL pairs
+       share (bank, domain)s fell to 1.87 to 1.90 requests per cycle.
+     - high
+     - Each bank holds its RELs in 14 release places, one of each domain's
+       own and 6 shared (Ingress, Release places).
+     - ``+test=release``, ``+test=workload``
+     - passed: ``release`` cases release places, release train and release
+       buffer; ``workload`` 2.0000 per cycle, no RETRY, with the case
+       workload mix (``660ed95``)
+   * - C2
+     - A weight lowered during a domain's run of grants took effect only
+       after that run, so the domain kept up to 15 grants in a row while
+       others were eligible.
+     - medium
+     - The scheduler compares the grants of the current run with the
+       current domain's present weight in every cycle (Scheduler).
+     - ``+test=isolation``
+     - passed: ``isolation`` case weight change (``660ed95``)

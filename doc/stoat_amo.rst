@@ -788,14 +788,16 @@ says otherwise. A figure is printed as ``FIGURE name value``.
      - Content
      - Review rows
    * - ``+test=workload``
-     - sustained mixed load, latency probes
-     - R1
+     - sustained mixed load with ACQ/REL pairs that share (bank, domain)s,
+       latency probes
+     - R1, C1
    * - ``+test=isolation``
      - victim domain alone, then beside a domain that hammers one lock;
        scheduler weights; single requests of two domains answered within
        100 cycles while six domains keep bank 0 granting every cycle
-       (refill turns)
-     - R5
+       (refill turns); a weight written 15 and 1 in turn during a backlog
+       (weight change)
+     - R5, C2
    * - ``+test=opcodes``
      - every opcode and error answer, CAS128 match and mismatch,
        configuration write and read
@@ -812,8 +814,10 @@ says otherwise. A figure is printed as ``FIGURE name value``.
      - O5, L4
    * - ``+test=release``
      - REL behind a full queue, release to grant, three explicit locks in
-       one set in each of the four banks
-     - O1, L2, R3
+       one set in each of the four banks; RELs of one bank and domain 1 to 5
+       cycles apart, in trains of 12 at one per cycle, and two in one cycle
+       (release places, release train, release buffer)
+     - O1, L2, R3, C1
    * - ``+test=watchdog``
      - TIMEOUT of a blocked head in bank 1 and in bank 0, REL answers and
        TIMEOUTs of one bank taking turns at a lane after its LLC credits
@@ -885,7 +889,10 @@ says otherwise. A figure is printed as ``FIGURE name value``.
 Workload run. Both ports send a head flit in every cycle of the window. The
 requests are one-flit requests only, since a CAS128 takes three flit cycles
 of its port. At least half are fetch-ops, and the rest are ACQ and REL pairs
-and barrier operations. Their lines are spread evenly over the four banks and
+and barrier operations. Each bank has one lock domain with 8 locks of its
+own lines, and a holder sends its REL 0 to 2 cycles after its ACQ's OK, so
+RELs of one (bank, domain) follow each other within 6 cycles (at least 100
+in the window, or the run fails). Their lines are spread evenly over the four banks and
 the two lanes, with each port sending to both lanes in turn. The LLC model
 answers in 1 to 4 cycles and the neighbours return every credit in the next
 cycle. The run fails if any request in the window is answered RETRY, so every
