@@ -71,15 +71,17 @@ module amo_bank_release
   logic [SET_W-1:0]       lookup_row_set;
   logic [LOCK_TAG_W-1:0]  lookup_row_tag;
 
-  logic [LOCK_TAG_W-1:0]    place_tag [RELEASE_PLACES];
-  logic [CORE_W-1:0]        place_core [RELEASE_PLACES];
-  logic [TAG_W-1:0]         place_txn [RELEASE_PLACES];
-  logic [SET_W-1:0]         place_set [RELEASE_PLACES];
-  logic                     place_lane [RELEASE_PLACES];
-  logic [DOMAIN_W-1:0]      place_domain [RELEASE_PLACES];
-  logic                     place_hit [RELEASE_PLACES];
-  logic [WAY_W-1:0]         place_way [RELEASE_PLACES];
-  logic [RELEASE_PLACES-1:0] place_clock;
+  // Packed, so that each place is plain flops behind its own clock gate
+  // and no tool reads the ring as a memory
+  logic [RELEASE_PLACES-1:0][LOCK_TAG_W-1:0] place_tag;
+  logic [RELEASE_PLACES-1:0][CORE_W-1:0]     place_core;
+  logic [RELEASE_PLACES-1:0][TAG_W-1:0]      place_txn;
+  logic [RELEASE_PLACES-1:0][SET_W-1:0]      place_set;
+  logic [RELEASE_PLACES-1:0]                 place_lane;
+  logic [RELEASE_PLACES-1:0][DOMAIN_W-1:0]   place_domain;
+  logic [RELEASE_PLACES-1:0]                 place_hit;
+  logic [RELEASE_PLACES-1:0][WAY_W-1:0]      place_way;
+  logic [RELEASE_PLACES-1:0]                 place_clock;
 
   function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
     return (index == INDEX_W'(RELEASE_PLACES - 1)) ? '0 : index + 1'b1;
