@@ -201,14 +201,12 @@ ir-r978: power-sources
 	  --out $(ECO_IR_HOME)/end_to_end.txt
 
 # Stand-in for the sign-off's frozen check where a revision's layout equals
-# its start: the top's round changes no instance, so its r978 DEF must be
+# its start: when a level's round changes no instance, its r978 DEF must be
 # byte-equal to the base's and its change list empty. Fails otherwise.
-ECO_UNCHANGED_BASE ?= $(BUILD)/stoat_amo/final/final.def
-ECO_UNCHANGED_REV ?= $(call eco_final,stoat_amo)/final.def
-ECO_UNCHANGED_LIST ?= $(call eco_final,stoat_amo)/eco_changes.txt
-.PHONY: eco-unchanged-stoat_amo
-eco-unchanged-stoat_amo:
-	cmp $(ECO_UNCHANGED_BASE) $(ECO_UNCHANGED_REV)
-	@changes=$$(grep -c '^swapped' $(ECO_UNCHANGED_LIST)); \
+# ECO_UNCHANGED_BASE, _REV and _LIST name other files, for its bad inputs.
+.PHONY: $(addprefix eco-unchanged-,$(ROUTE_LEVELS))
+$(addprefix eco-unchanged-,$(ROUTE_LEVELS)): eco-unchanged-%:
+	cmp $(or $(ECO_UNCHANGED_BASE),$(BUILD)/$*/final/final.def) $(or $(ECO_UNCHANGED_REV),$(call eco_final,$*)/final.def)
+	@changes=$$(grep -c '^swapped' $(or $(ECO_UNCHANGED_LIST),$(call eco_final,$*)/eco_changes.txt)); \
 	if [ "$$changes" -ne 0 ]; then echo "eco-unchanged: $$changes changed instances listed"; exit 1; fi
-	@echo "eco-unchanged: stoat_amo r978 DEF equals the base's ($$(sha256sum < $(ECO_UNCHANGED_REV) | cut -c1-12)), no instance changed"
+	@echo "eco-unchanged: $* r978 DEF equals the base's ($$(sha256sum < $(or $(ECO_UNCHANGED_REV),$(call eco_final,$*)/final.def) | cut -c1-12)), no instance changed"
