@@ -1,7 +1,7 @@
 Stoat-AMO release 1.1
 =====================
 
-Release 1.1 is to hand off both revisions of Stoat-AMO again, the base at
+Release 1.1 was to hand off both revisions of Stoat-AMO again, the base at
 933 MHz (1071.8 ps) and the 978 MHz revision (``r978``, 1022.5 ps), with
 hold repaired where it starts instead of by margin. The RTL (frozen at
 ``6e007a5``), the benches, the constraints, the outlines, the pins, the
@@ -13,20 +13,19 @@ equal to the RTL. The layout flow changed. Its design commit is
 verdict and figure below comes from one fresh clone of that commit with an
 empty build folder: ``make signoff`` (run F4, ``runs/signoff_7.rst``) and
 the release runs ``signoff run --release`` on the same results (run R5,
-``runs/release_3.rst``); ``make handoff`` is to follow on them. The
+``runs/release_3.rst``). The
 job's record, with its plan, trials and causes, is ``runs/hold_1_1.rst``.
 
 Release 1.0 stays buildable from ``59b8834`` (``doc/release_1.0.rst``).
 
-The release is not yet complete. Run F4's whole runs of both partitions
-pass in both revisions and the base top ends SIGNOFF OPEN on its tool item
-``ir`` alone, as in 1.0; the base partitions' release runs pass and the
-base top's fails on ``ir`` alone. When this was written the r978 top's
-whole run and the r978 partitions' release runs were running, the r978
-top's release run had not started and ``make handoff`` had not been run
-on F4. Until they are done, release 1.0 stays the
-declared release and 1.1 is its candidate. The top is not signed off in
-either revision while the tool items of ``signoff/pending`` stand.
+Release 1.1 was not completed and is not declared. Run F4's whole runs of
+both partitions passed in both revisions and the base top ended SIGNOFF
+OPEN on its tool item ``ir`` alone, as in 1.0; the base partitions'
+release runs passed and the base top's failed on ``ir`` alone. The r978
+top's whole run and the r978 release runs stopped unfinished, and ``make
+handoff`` was not run on F4. Release 1.2 (``doc/release_1.2.rst``) keeps
+1.1's flow and mends two faults of the RTL; it supersedes 1.1. The figures
+below are 1.1's.
 
 What changed from 1.0, and why
 ------------------------------

@@ -3,9 +3,10 @@ Release 1.2: release places and the scheduler weight
 
 Two faults of the RTL of release 1.1's candidate (``44a8a55``, RTL of
 ``6e007a5``), found by checking the block from its ports, and their mends
-(RTL ``ed7c34b``, bench ``660ed95``). Every level of both revisions was laid
-out again on the new RTL (layout L6, ECO round E3) on a new machine with an
-empty build folder.
+(RTL ``ed7c34b`` and ``df93203``, bench ``660ed95``). Every level of both
+revisions was laid out again on the new RTL (layouts L6 and L7, ECO rounds
+E3 and E4) on a new machine with an empty build folder; L7 and E4 are the
+release's.
 
 Faults and their cases
 ----------------------
@@ -121,60 +122,74 @@ The top's pins stay at release 1.0's positions
 with it, 8.64 um west. The chip's feed points follow the outline
 (``signoff/stoat_amo.common.toml``, [power]).
 
-Layout L6 and round E3
-----------------------
+Layouts L6 and L7, rounds E3 and E4
+-----------------------------------
 
-``make layouts`` from an empty build folder at ``ed7c34b``, 8 threads,
-10 min 3 s for every level and the ECO round. The flow's own timing,
-after routing, at SS (setup) and FF (hold), mode ``func``:
+L6 is ``make layouts`` from an empty build folder at ``ed7c34b``, 8
+threads, 10 min 3 s for every level and the ECO round. The sign-off's
+``rtl`` check of the bank could not read that RTL: ``read_slang`` made a
+memory (``$mem_v2``) of the ring's unpacked place arrays, whose places are
+written behind clock gates of their own, and no library maps it. The ring
+is packed since ``df93203``; synthesis gives the same cells with the
+registers named by their flat bit index, and that changed the placement.
+L7 is ``make layouts`` at ``df93203`` (9 min 43 s); the fetch-op
+partition's DEF equals L6's. The flow's own timing after routing, at SS
+(setup) and FF (hold), mode ``func``, in ps:
 
-=========  ============  ============  ==========  =============  ==============
-Level      Setup 1071.8  Setup 1022.5  Hold (FF)   Hold cells     Placed cells
-           ps            before E3     ps          (1.1)          (1.1)
-=========  ============  ============  ==========  =============  ==============
-bank       +24.2         -23.6         +5.2        314 (280)      25,548 (25,336)
-fetch-op   +36.8         -11.0         +5.3        643 (583)      37,608 (37,882)
-top        +21.2         -26.6         +5.8        1,635 (815)    51,568 (48,887)
-=========  ============  ============  ==========  =============  ==============
+=========  =======  ==============  ==============  ==========  =============  ==============
+Level      Layout   Setup 1071.8    Setup 1022.5    Hold (FF)   Hold cells     Placed cells
+                                    before the ECO              (1.1)          (1.1)
+=========  =======  ==============  ==============  ==========  =============  ==============
+bank       L6       +24.2           -23.6           +5.2        314 (280)      25,548 (25,336)
+bank       L7       +21.4           +10.0           +5.3
+fetch-op   L6, L7   +36.8           -11.0           +5.3        643 (583)      37,608 (37,882)
+top        L6       +21.2           -26.6           +5.8        1,635 (815)    51,568 (48,887)
+top        L7       +66.7           +17.4           +7.9
+=========  =======  ==============  ==============  ==========  =============  ==============
 
-Round E3 (``make eco``) swaps cells on the paths under its margin to their
-SLVT twins: bank 12 of 25,552 instances (setup +9.7 ps at 1022.5 ps),
-fetch-op 350 of 37,612 (+8.0 ps), top 446 of 51,573 (+17.3 ps); none
-added, removed or moved; hold unchanged. At the top's first margin of
-5 ps, 265 swaps gave +5.1 ps on the partitions' views but -3.8 ps flat
-(``llcr0_valid`` into ``u_fop``'s return register; the views' arc is 8.9 ps
-kinder than the flat path). The top's margin is now 15 ps
-(``mk/route_eco.mk``), and flat timing at 1022.5 ps is +5.0 ps at SS.
+The ECO round (``make eco``) swaps cells on the paths under its margin to
+their SLVT twins; none is added, removed or moved, and hold is unchanged.
+Round E3 on L6: bank 12 of 25,552 instances (+9.7 ps at 1022.5 ps),
+fetch-op 350 of 37,612 (+8.0 ps), top 446 of 51,573 (+17.3 ps). At the
+top's first margin of 5 ps, 265 swaps gave +5.1 ps on the partitions'
+views but -3.8 ps flat (``llcr0_valid`` into ``u_fop``'s return register;
+the views' arc is 8.9 ps kinder than the flat path), so the top's margin
+is now 15 ps (``mk/route_eco.mk``), and flat timing at 1022.5 ps was
++5.0 ps. Round E4 on L7: fetch-op 350 swaps as in E3; the bank and the
+top meet 1022.5 ps with none, so their r978 DEFs are byte-equal to their
+bases and the sign-off's ``frozen`` check stops as it did at 1.0's top
+(``signoff/pending``; stand-in ``make eco-unchanged-LEVEL``).
 
-The top's hold cells doubled against 1.1: 460 come after the clock tree
-and 1,175 at global route (``runs/cell_breakdown.rst``). ``make
-hold-fed`` (``runs/hold_fed.txt``) puts 751 of the 1,635 on paths from
-the top's input ports into ``u_fop``'s pins, where 1.1 had none, and 466
-on input ports to the top's flops (1.1: 416). Three of them sit on
-``llcr0_valid`` into ``u_fop``, the path that set the revision's flat
-slack. Why the new outline needs them is not analysed here. The count
-stays under the 4,000 of release 1.1's target.
+The top's hold cells on L6 doubled against 1.1: 460 come after the clock
+tree and 1,175 at global route (``runs/cell_breakdown.rst``). ``make
+hold-fed`` (``runs/hold_fed.txt``) puts 751 of the 1,635 on paths from the
+top's input ports into ``u_fop``'s pins, where 1.1 had none, and 466 on
+input ports to the top's flops (1.1: 416). Three of them sit on
+``llcr0_valid`` into ``u_fop``, the path that set L6's flat slack in the
+revision. Why the new outline needs them is not analysed here. The count
+stays under the 4,000 of release 1.1's target. Both tables are of L6.
 
-Reports on L6 and E3 (main build, ``660ed95``):
+Equivalence of the routed top: on L6, eqcheck (mode replace) ended
+NOT-EQUIVALENT, with a difference at ``u_bank0.tick`` in frame 216, an
+incomplete witness and 51,572 compare points undecided; mode settled gave
+the same. The same job ended EQUIVALENT on L6's netlist after global
+placement and on its synthesized netlist. Between the two, repair rebuilt
+logic (107 ``remap`` cells; 1.1's top had 283) and the scan chains were
+threaded again; every scan enable comes from ``scan_en`` with no
+inversion and every flop's clock from its clock pin with none. The cause
+was not found. On L7 the routed top is EQUIVALENT (``make
+equiv-routed-stoat_amo``).
 
-- ``make flat-timing``: base setup +21.4 ps at SS, hold +5.3 ps at FF
-  (``u_fop``'s own scan step); r978 +5.0 / +5.3 ps.
-- ``make clock-report``: across the hierarchy, flat, latest arrival
-  445.5 ps, spread of mean arrivals 76.8 ps, launch to capture 62.1 ps
-  (limits 595 and 100 ps). SLVT: top 10.9%, bank 8.5%, fetch-op 1.9%.
-  Utilization after routing: bank 52.2%, fetch-op 54.7%.
-- ``make ir-report``: 1.85% worst end to end (top cells, VSS);
-  ``make ir-r978``: 1.96%.
-- ``make xcheck``, ``xcheck-broken``: pass, and the faulty copies fail.
-- ``make scan-flush-LEVEL`` and ``scan-flush-broken-LEVEL``: pass at every
-  level, each broken copy fails.
-- ``make equiv-routed-LEVEL``: bank and fetch-op EQUIVALENT, base and r978.
-  The top's routed netlist is NOT-EQUIVALENT by eqcheck (mode replace): a
-  difference at ``u_bank0.tick`` in frame 216 with an incomplete witness,
-  and 51,572 compare points undecided. The same job on the top's netlist
-  after global placement (``make equiv-placed-stoat_amo``) and on its
-  synthesized netlist (``make equiv-stoat_amo``) ends EQUIVALENT. Between
-  the two, the flow's repair rebuilt logic (99 ``remap`` cells) and the
-  scan chains were threaded again; every scan enable comes from
-  ``scan_en`` with no inversion (12,383 flops). The cause is open; the
-  sign-off's ``rtl`` and ``gatesim`` checks judge the routed top in run F5.
+Reports on L7 and E4 (main build, ``3b4d550``):
+
+- ``make flat-timing``: setup +36.8 ps at SS, hold +5.3 ps at FF
+  (``u_fop``'s own scan step); ``make eco-flat-timing``: +8.0 / +5.3 ps.
+- ``make clock-report``: across the hierarchy, flat, at SS, latest
+  arrival 392.7 ps, spread of the mean arrivals 33.7 ps, launch to capture
+  29.8 ps at most (limits 595 and 100 ps). SLVT: top 10.5%, bank 6.2%,
+  fetch-op 1.9%. Utilization after routing: bank 52.1%, fetch-op 54.7%.
+- ``make ir-report``: 1.70% worst end to end (top cells, VSS);
+  ``make ir-r978``: 1.78%.
+- ``make xcheck``: pass; ``xcheck-broken``: each faulty copy fails.
+- ``make equiv-routed-LEVEL`` and ``equiv-r978-LEVEL``: every level
+  EQUIVALENT in both revisions.
