@@ -280,6 +280,46 @@ record of each run gives its paths, causes and commands.
      - none
      - no route
      - 48,887
+   * - L6
+     - RTL ``ed7c34b``, flow ``44a8a55``
+     - all three
+     - routed, GDS
+     - bank +24.2 / 0, fetch-op +36.8 / 0, top +21.2 / 0
+     - -23.6, -11.0, -26.6
+     - +16.9 / +5.2, +27.0 / +5.3, +21.7 / +5.8
+     - cleared by detailed route
+     - 0
+     - 25,548; 37,608; 51,568
+   * - E3
+     - ECO round on L6, ``660ed95``
+     - all three
+     - r978 database, GDS
+     - not timed
+     - +9.7, +8.0, +17.3 (12, 350 and 446 swaps)
+     - unchanged
+     - none
+     - no route
+     - as L6
+   * - L7
+     - RTL ``df93203``, flow ``3b4d550``
+     - all three
+     - routed, GDS
+     - bank +21.4 / 0, fetch-op +36.8 / 0, top +66.7 / 0
+     - +10.0, -11.0, +17.4
+     - +15.9 / +5.3, +27.0 / +5.3, +27.5 / +7.9
+     - 3, 1 and 0, cleared by detailed route
+     - 0
+     - 25,579; 37,608; 50,212
+   * - E4
+     - ECO round on L7, ``3b4d550``
+     - all three
+     - r978 database, GDS
+     - not timed
+     - +10.0, +8.0, +17.4 (0, 350 and 0 swaps)
+     - unchanged
+     - none
+     - no route
+     - as L7
 
 L4 is release 1.1's layout: chains threaded along the clock tree and hold
 repaired on the extracted routes. Its overflow is the global router's
@@ -294,6 +334,11 @@ at 1071.8 ps, -200.6 at 1022.5 ps, no overflow, see ``placement_2.rst``.
 
 P4 left the bank's placement of P2 as it was, since its netlist did not
 change.
+
+L6 and L7 are release 1.2's layouts on the RTL with release places
+(``mend_1_2.rst``); L7, at the packed ring, and E4 are the release's. The
+slacks of these four rows are the flow's own, at SS for setup and FF for
+hold, in the order bank, fetch-op, top.
 
 Records: P1 in ``placement.rst``, R1 in ``amo_bank_route_trial.rst``, P2 in
 ``placement_2.rst``, P4, L1, L2 and L3 in ``layout_1.rst``, E1 (the 978 MHz
@@ -520,3 +565,10 @@ something. Verdicts are the last line of ``signoff run``.
        the base top fails on its pending tool item alone, ``levels`` and
        ``record`` passing; the r978 runs not finished at the record
        (``release_3.rst``)
+   * - F5
+     - ``3b4d550``
+     - all six, main build
+     - running
+     - release 1.2 candidate: the main build on a new machine, begun empty;
+       the bank PASS, 28 checks (power 32.146 mW); the others running
+       when this was written (``signoff_8.rst``)
