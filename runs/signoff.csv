@@ -41,18 +41,18 @@ amo_bank_r978,synth_cells,22490
 amo_bank_r978,timed_endpoints,21754
 amo_bank_r978,wire_length_um,198668
 amo_fop,bench_cycles,7301
-amo_fop,cell_area_um2,7301.12
-amo_fop,core_area_um2,15390.6
-amo_fop,die_area_um2,15704.4
+amo_fop,cell_area_um2,7260.48
+amo_fop,core_area_um2,15406.5
+amo_fop,die_area_um2,15726.8
 amo_fop,excepted_endpoints,0
 amo_fop,exceptions,4
-amo_fop,hold_slack_ns,0.004579
+amo_fop,hold_slack_ns,0.004424
 amo_fop,period_ns,1.0718
-amo_fop,power_mw,36.0877
-amo_fop,setup_slack_ns,0.053375
+amo_fop,power_mw,36.163
+amo_fop,setup_slack_ns,0.047448
 amo_fop,synth_cells,32266
 amo_fop,timed_endpoints,50928
-amo_fop,wire_length_um,290471
+amo_fop,wire_length_um,297295
 amo_fop_r978,bench_cycles,7301
 amo_fop_r978,cell_area_um2,7301.12
 amo_fop_r978,core_area_um2,15390.6
