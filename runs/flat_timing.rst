@@ -551,3 +551,23 @@ Release 1.1
   100 ps).
 - SLVT: top 13.3%, bank 6.3%, fetch-op 2.2%, chip 7.3%. Utilization after
   routing: bank 52.3%, fetch-op 55.0%.
+
+Release 1.2
+-----------
+
+``make flat-timing clock-report`` on layout L7 (``3b4d550``, main build),
+at 1071.8 ps:
+
+- Setup at SS +36.8 ps, inside ``u_fop`` into its LLC command queue
+  (1.1: +26.6 ps); hold at FF +5.3 ps, inside ``u_fop``, a scan shift step
+  of its LLC command queue (1.1: +5.6 ps). At 1022.5 ps (``make
+  eco-flat-timing``, round E4): +8.0 ps setup at SS, +5.3 ps hold at FF.
+- Clock across the hierarchy at SS, flat: latest arrival 392.7 ps, spread
+  of the mean arrivals 33.7 ps, largest skew on a path 29.8 ps (limits 595
+  and 100 ps).
+- SLVT: top 10.5%, bank 6.2%, fetch-op 1.9%, chip 6.5%. Utilization after
+  routing: bank 52.1%, fetch-op 54.7%.
+
+On layout L6 (``ed7c34b``) the revision's flat setup was -3.8 ps after a
+round with the top's margin at 5 ps, and +5.0 ps with 15 ps
+(``mend_1_2.rst``).

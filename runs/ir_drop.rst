@@ -283,3 +283,24 @@ The worst, 1.84% (12.89 mV) on the top's VSS, stands against 2.00% in
 release 1.0. ``make ir-r978`` on the same layouts in the main build gives
 1.93% at worst (``eco_r978.rst``). The top's sign-off drop check is still a
 tool item; its figures in run F4 are in ``signoff_7.rst``.
+
+Release 1.2
+-----------
+
+``make ir-report`` on layout L7 (``3b4d550``, main build; the top of
+352.944 x 241.920 um with its 352 feed points copied into
+``signoff/stoat_amo.common.toml``), same method, activity and sheet
+resistances. End to end, in % of 0.7 V at TT:
+
+=============  =====  =====
+Instance       VDD    VSS
+=============  =====  =====
+each bank      1.21   1.04
+``u_fop``      1.36   1.46
+top cells      0.99   1.70
+=============  =====  =====
+
+The worst, 1.70% (11.91 mV) on the top's VSS, stands against 1.84% in
+release 1.1. ``make ir-r978`` on the same layouts gives 1.78% at worst.
+The top's sign-off drop check is still a tool item; its figures in run F5
+are in ``signoff_8.rst``.

@@ -20,12 +20,11 @@ model = ["model/macros/fakeram7_256x34.sv"]
 
 # ---- allowed ----------------------------------------------------------------
 # A scan step between clock branches whose capture clock arrives 15 ps or
-# more after its launch clock takes a lockup latch (flow/hooks/scan_order.tcl),
-# open while the launch clock is low; it lies on the shift path alone.
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "scan lockup latch between clock branches, inserted by the layout flow after the clock tree"
+# more after its launch clock would take a lockup latch
+# (flow/hooks/scan_order.tcl). The top's layout L7 has none, and an [[allow]]
+# that matches nothing fails the structure check, so none is listed; a
+# layout that inserts one needs the entry back: what = "latch", names =
+# ["scan_lockup_*"].
 
 # Bits [159:130] of a mesh request flit are ignored in every flit kind
 # (Stoat-AMO interface, Mesh request flits), so the ingress never reads them.
