@@ -196,3 +196,7 @@ Reports on L7 and E4 (main build, ``3b4d550``):
 - ``make xcheck``: pass; ``xcheck-broken``: each faulty copy fails.
 - ``make equiv-routed-LEVEL`` and ``equiv-r978-LEVEL``: every level
   EQUIVALENT in both revisions.
+- ``make scan-flush-LEVEL``, ``scan-flush-broken-LEVEL`` and
+  ``scan-flush-r978-LEVEL``: every chain passes at every level in both
+  revisions, and each broken copy fails on its changed chains alone
+  (``scan_flush.rst``).

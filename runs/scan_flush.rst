@@ -315,3 +315,13 @@ Liberty like every other cell.
 
 The broken copies break a chain at a flop's SI; none of them breaks it at
 the latch.
+
+Release 1.2
+-----------
+
+Main build, on the netlists of layout L7 (``3b4d550``), with no lockup
+latch at any level: every chain of every level passes the flush (4, 4 and
+24 chains); the skip, cut and cross copies each fail on their changed
+chains alone (bank 1; 1; 1 and 2, fetch-op 2; 2; 2 and 3, top 21; 21; 21
+and 22); the r978 netlists pass, 4, 4 and 24 chains (``make
+scan-flush-r978-LEVEL``).
