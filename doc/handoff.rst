@@ -11,7 +11,10 @@ each figure. Where they differ, those sources hold.
 State of the handoff
 --------------------
 
-This is the handoff of release 1.0 (``doc/release_1.0.rst``). The top is
+This is the handoff of release 1.0 (``doc/release_1.0.rst``), the declared
+release. Release 1.2 (``doc/release_1.2.rst``) changes the RTL of the banks
+and of the top's ingress, the outlines and the layouts; its handoff follows
+its release runs, and until then the figures below are 1.0's. The top is
 not signed off: it stands on the tool items of ``signoff/pending``.
 ``make handoff`` assembles what exists and fails while anything is missing
 or cannot be tied to a recorded run. It ran at ``1bf8669`` on the results
