@@ -75,21 +75,21 @@ stoat_amo,bench_req_per_cycle,2
 stoat_amo,bench_req_to_llc_cycles,9
 stoat_amo,bench_victim_alone_rpc,1
 stoat_amo,bench_victim_hammer_rpc,1.0005
-stoat_amo,cell_area_um2,8201.96
-stoat_amo,core_area_um2,81799.2
-stoat_amo,die_area_um2,84350.3
-stoat_amo,die_aspect,1.55
+stoat_amo,cell_area_um2,8290.39
+stoat_amo,core_area_um2,82833.1
+stoat_amo,die_area_um2,85384.2
+stoat_amo,die_aspect,1.45893
 stoat_amo,excepted_endpoints,58
 stoat_amo,exceptions,8
-stoat_amo,hold_slack_ns,0.005503
+stoat_amo,hold_slack_ns,0.005301
 stoat_amo,max_delays_ns,11.0718
 stoat_amo,period_ns,1.0718
-stoat_amo,power_mw,180.474
-stoat_amo,setup_slack_ns,0.086387
-stoat_amo,synth_cells,32558
-stoat_amo,timed_endpoints,53155
+stoat_amo,power_mw,179.574
+stoat_amo,setup_slack_ns,0.078047
+stoat_amo,synth_cells,33262
+stoat_amo,timed_endpoints,53409
 stoat_amo,victim_ratio,1.0005
-stoat_amo,wire_length_um,457134
+stoat_amo,wire_length_um,472652
 stoat_amo_r978,bench_barrier_alternating_rpc,0.5006
 stoat_amo_r978,bench_barrier_cached_rpc,1
 stoat_amo_r978,bench_llc_to_rsp_cycles,5
