@@ -27,19 +27,18 @@ amo_bank_r978,bench_req_per_cycle,2
 amo_bank_r978,bench_req_to_llc_cycles,9
 amo_bank_r978,bench_victim_alone_rpc,1
 amo_bank_r978,bench_victim_hammer_rpc,1.0005
-amo_bank_r978,cell_area_um2,3867.32
-amo_bank_r978,core_area_um2,9626.3
-amo_bank_r978,die_area_um2,9893.87
-amo_bank_r978,eco_changed_share,0.00126302
+amo_bank_r978,cell_area_um2,3960.66
+amo_bank_r978,core_area_um2,9856.78
+amo_bank_r978,die_area_um2,10122.5
 amo_bank_r978,excepted_endpoints,0
 amo_bank_r978,exceptions,4
-amo_bank_r978,hold_slack_ns,0.006722
+amo_bank_r978,hold_slack_ns,0.003391
 amo_bank_r978,period_ns,1.0225
-amo_bank_r978,power_mw,33.5303
-amo_bank_r978,setup_slack_ns,0.008219
-amo_bank_r978,synth_cells,22490
-amo_bank_r978,timed_endpoints,21754
-amo_bank_r978,wire_length_um,198668
+amo_bank_r978,power_mw,33.3998
+amo_bank_r978,setup_slack_ns,0.015255
+amo_bank_r978,synth_cells,22869
+amo_bank_r978,timed_endpoints,22830
+amo_bank_r978,wire_length_um,191051
 amo_fop,bench_cycles,7301
 amo_fop,cell_area_um2,7260.48
 amo_fop,core_area_um2,15406.5
