@@ -53,19 +53,19 @@ amo_fop,synth_cells,32266
 amo_fop,timed_endpoints,50928
 amo_fop,wire_length_um,297295
 amo_fop_r978,bench_cycles,7301
-amo_fop_r978,cell_area_um2,7301.12
-amo_fop_r978,core_area_um2,15390.6
-amo_fop_r978,die_area_um2,15704.4
-amo_fop_r978,eco_changed_share,0.00314133
+amo_fop_r978,cell_area_um2,7260.48
+amo_fop_r978,core_area_um2,15406.5
+amo_fop_r978,die_area_um2,15726.8
+amo_fop_r978,eco_changed_share,0.00930653
 amo_fop_r978,excepted_endpoints,0
 amo_fop_r978,exceptions,4
-amo_fop_r978,hold_slack_ns,0.004579
+amo_fop_r978,hold_slack_ns,0.004424
 amo_fop_r978,period_ns,1.0225
-amo_fop_r978,power_mw,37.5408
-amo_fop_r978,setup_slack_ns,0.014404
+amo_fop_r978,power_mw,37.6415
+amo_fop_r978,setup_slack_ns,0.018311
 amo_fop_r978,synth_cells,32266
 amo_fop_r978,timed_endpoints,50928
-amo_fop_r978,wire_length_um,290471
+amo_fop_r978,wire_length_um,297295
 stoat_amo,bench_barrier_alternating_rpc,0.5006
 stoat_amo,bench_barrier_cached_rpc,1
 stoat_amo,bench_llc_to_rsp_cycles,5
