@@ -566,9 +566,11 @@ something. Verdicts are the last line of ``signoff run``.
        ``record`` passing; the r978 runs not finished at the record
        (``release_3.rst``)
    * - F5
-     - ``3b4d550``
+     - ``3b4d550``, top and r978 ``b163694``
      - all six, main build
-     - running
+     - 3 PASS, 3 OPEN
      - release 1.2 candidate: the main build on a new machine, begun empty;
-       the bank PASS, 28 checks (power 32.146 mW); the others running
-       when this was written (``signoff_8.rst``)
+       bank and fetch-op base PASS (32.146 and 36.163 mW), fetch-op r978
+       PASS (37.642 mW); the base top OPEN on ``ir`` (179.574 mW), the r978
+       bank and top OPEN on their tool items (33.400 and 186.787 mW);
+       every run judged the files in place (``signoff_8.rst``)

@@ -97,18 +97,18 @@ stoat_amo_r978,bench_req_per_cycle,2
 stoat_amo_r978,bench_req_to_llc_cycles,9
 stoat_amo_r978,bench_victim_alone_rpc,1
 stoat_amo_r978,bench_victim_hammer_rpc,1.0005
-stoat_amo_r978,cell_area_um2,9113
-stoat_amo_r978,core_area_um2,81799.2
-stoat_amo_r978,die_area_um2,84350.3
-stoat_amo_r978,die_aspect,1.55
+stoat_amo_r978,cell_area_um2,8290.39
+stoat_amo_r978,core_area_um2,82833.1
+stoat_amo_r978,die_area_um2,85384.2
+stoat_amo_r978,die_aspect,1.45893
 stoat_amo_r978,excepted_endpoints,58
 stoat_amo_r978,exceptions,8
-stoat_amo_r978,hold_slack_ns,0.014746
+stoat_amo_r978,hold_slack_ns,0.005301
 stoat_amo_r978,max_delays_ns,11.0225
 stoat_amo_r978,period_ns,1.0225
-stoat_amo_r978,power_mw,189.032
-stoat_amo_r978,setup_slack_ns,0.025232
-stoat_amo_r978,synth_cells,32774
-stoat_amo_r978,timed_endpoints,53153
+stoat_amo_r978,power_mw,186.787
+stoat_amo_r978,setup_slack_ns,0.028747
+stoat_amo_r978,synth_cells,33262
+stoat_amo_r978,timed_endpoints,53409
 stoat_amo_r978,victim_ratio,1.0005
-stoat_amo_r978,wire_length_um,464597
+stoat_amo_r978,wire_length_um,472652

@@ -119,3 +119,118 @@ and 18 of 20, bank 28 and 18 (from the top's bench), fetch-op 27 and 15
 (its own bench); lines and branches 100% at every level. The top's bench
 gives 2.0000 requests per cycle with the new workload mix, and a victim
 ratio of 1.0005.
+
+The 978 MHz revision
+--------------------
+
+The revision's runs ran at ``b163694``. Release 1.1's r978 power (run F4):
+bank 33.5303, fetch-op 37.5408 mW; its r978 top did not finish (1.0's
+F2: 189.032 mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 8 50 10
+
+   * - Configuration
+     - UTC
+     - Verdict
+     - Checks by status
+     - Power (mW)
+   * - ``amo_bank_r978``
+     - 19:44-19:57
+     - OPEN
+     - n/a 5; open 2: frozen, goals; pass 27
+     - 33.3998
+   * - ``amo_fop_r978``
+     - 19:57-20:08
+     - PASS
+     - n/a 5; pass 29
+     - 37.6415
+   * - ``stoat_amo_r978``
+     - 20:08-20:46
+     - OPEN
+     - n/a 4; open 4: frozen, ir, levels, goals; pass 26
+     - 186.7868
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 9 9 9 9 9 9
+
+   * - Configuration
+     - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``amo_bank_r978``
+     - func
+     - +15.3
+     - +201.3
+     - +247.9
+     - +15.8
+     - +9.8
+     - +3.4
+   * - ``amo_bank_r978``
+     - shift
+     - +6241.0
+     - +6326.2
+     - +6371.7
+     - +15.8
+     - +9.8
+     - +3.4
+   * - ``amo_fop_r978``
+     - func
+     - +18.3
+     - +200.1
+     - +259.9
+     - +26.9
+     - +15.1
+     - +4.4
+   * - ``amo_fop_r978``
+     - shift
+     - +6141.7
+     - +6259.7
+     - +6319.6
+     - +26.9
+     - +15.1
+     - +4.4
+   * - ``stoat_amo_r978``
+     - func
+     - +28.7
+     - +190.0
+     - +272.9
+     - +29.1
+     - +18.5
+     - +5.3
+   * - ``stoat_amo_r978``
+     - shift
+     - +6198.4
+     - +6359.7
+     - +6447.3
+     - +29.1
+     - +18.5
+     - +5.3
+
+Excerpts: ``signoff/amo_bank_r978_6.txt``, ``signoff/amo_fop_r978_6.txt``,
+``signoff/stoat_amo_r978_4.txt``.
+
+Round E4 changed no instance of the bank or the top, so their r978 DEFs
+equal their bases' byte for byte, and ``frozen`` stops with "frozen.start
+is the final layout itself"; it and the goal ``eco_changed_share``, whose
+figures come from it, stand as tool items (``signoff/pending``; stand-ins
+``make eco-unchanged-amo_bank`` and ``eco-unchanged-stoat_amo``). The
+fetch-op partition's round swapped 350 of 37,612 instances (0.93%), and
+its ``frozen`` check and goal pass. The top's ``levels`` is open because
+the bank's r978 run is OPEN on those items, which the check takes as
+listed at the bank's level. The top's drop check reads 3.6714% on VDD
+(25.7 mV at ``u_bank0``'s strap nearest its centre) and 4.4894% on VSS
+(31.4 mV at ``u_bank2``'s); ``make ir-r978`` stands in at 1.78%.
+
+Inputs
+------
+
+``make signoff-inputs`` after the six runs: every run judged the files in
+place at ``7c81812`` (344 inputs, none changed or missing;
+``signoff/inputs.txt``).
