@@ -16,8 +16,12 @@ Status
 Not complete. The figures come from the main build on a new machine,
 which began empty: ``make layouts`` (layout L7 and ECO round E4), the
 reports, and the six whole sign-off runs one at a time (run F5,
-``runs/signoff_8.rst``). The release runs (run R6) and ``make handoff``
-follow on the same results. Until they are done, release 1.0 stays the
+``runs/signoff_8.rst``): both partitions' base revisions and the fetch-op
+partition's r978 revision PASS; the base top ends OPEN on ``ir`` alone;
+the bank's r978 revision and the r978 top end OPEN on their tool items.
+The release runs (run R6, ``runs/release_4.rst``) of the partitions are
+made: three PASS, and the bank's r978 run fails on its tool items alone.
+The tops' release runs and ``make handoff`` are not made. Until they are done, release 1.0 stays the
 declared release and 1.2 is its candidate. While the tool items of
 ``signoff/pending`` stand, the top is not signed off in either revision,
 and neither is the bank's r978 revision.

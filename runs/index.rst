@@ -574,3 +574,11 @@ something. Verdicts are the last line of ``signoff run``.
        PASS (37.642 mW); the base top OPEN on ``ir`` (179.574 mW), the r978
        bank and top OPEN on their tool items (33.400 and 186.787 mW);
        every run judged the files in place (``signoff_8.rst``)
+   * - R6
+     - ``007a9e8``
+     - partitions, release runs
+     - 3 PASS, 1 FAIL, tops not run
+     - release 1.2 candidate: both base partitions and the fetch-op
+       partition's r978 revision pass every release bar; the bank's r978
+       run fails on its frozen tool item alone; the tops' release runs not
+       made (``release_4.rst``)
