@@ -11,26 +11,27 @@ each figure. Where they differ, those sources hold.
 State of the handoff
 --------------------
 
-This is the handoff of release 1.0 (``doc/release_1.0.rst``), the declared
-release. Release 1.2 (``doc/release_1.2.rst``) changes the RTL of the banks
-and of the top's ingress, the outlines and the layouts; its handoff follows
-its release runs, and until then the figures below are 1.0's. The top is
-not signed off: it stands on the tool items of ``signoff/pending``.
+This is the handoff of release 1.2 (``doc/release_1.2.rst``), design
+commit ``3b4d550``: layout L7 and, at 978 MHz, ECO round E4
+(``runs/mend_1_2.rst``). The top is not signed off, nor is the bank's
+r978 revision: each stands on the tool items of ``signoff/pending``.
 ``make handoff`` assembles what exists and fails while anything is missing
-or cannot be tied to a recorded run. It ran at ``1bf8669`` on the results
-of run F2, the fresh-clone ``make signoff`` of design commit ``59b8834``
-(``runs/signoff_6.rst``).
+or cannot be tied to a recorded run. It ran on the results of the whole
+runs F5 in the main build (``runs/signoff_8.rst``), with the rows of
+``runs/handoff/sources.csv`` that name them. The release runs R6 on the
+same results are in ``runs/release_4.rst``.
 
 - Base (933 MHz): ``make handoff-base`` passes, 83 of 83 files
   (``runs/handoff/manifest_base.csv``). The sign-off reports are those of
-  the whole runs F2: both partitions PASS; the top OPEN on its drop check
+  the whole runs F5: both partitions PASS; the top OPEN on its drop check
   alone, which stands in ``signoff/pending`` as a tool item.
 - r978 (978 MHz): ``make handoff-r978`` passes, 91 of 91 files
   (``runs/handoff/manifest_r978.csv``). The sign-off reports are those of
-  the whole runs F2: both partitions PASS; the top OPEN on three tool
-  items: its drop check, and ``frozen`` with its goal, which stop because
-  the top's r978 layout is byte-equal to the base's (its round changed no
-  instance).
+  the whole runs F5: the fetch-op partition PASS; the bank OPEN on
+  ``frozen`` and its goal, which stop because its r978 layout is
+  byte-equal to the base's (round E4 changed no instance of it); the top
+  OPEN on its drop check, on ``frozen`` and its goal for the same reason,
+  and on ``levels``, which finds the bank's r978 run OPEN.
 
 What ``make handoff`` delivers
 ------------------------------
@@ -135,19 +136,21 @@ every corner. Balance the mesh stops' and LLC slices' registers to the
 mean arrival at the top's registers, since every port budget counts from
 it:
 
-- Mean arrival at the top's 12,313 flops: 350.9 ps at SS and 209.5 ps at
-  FF; latest 398.1 ps and 237.5 ps; spread 34.3 ps and 19.3 ps (the top's
-  own final timing report, layout L3; ``runs/handoff/timing_base.txt``).
+- Mean arrival at the top's 12,377 flops: 346.6 ps at SS and 207.3 ps at
+  FF; latest 392.7 ps and 236.4 ps; spread 30.2 ps and 24.4 ps (the top's
+  own final timing report, layout L7; ``runs/handoff/timing_base.txt``).
   The r978 round changed no clock cell, and its report gives the same
   figures.
-- The sign-off's ``clock_latency_ns`` figure, which counts the top's own
-  registers only: 355.0 ps (whole run at ``fb745e8``,
-  ``runs/signoff_2.rst``). TT mean arrival was not read out.
-- Across the hierarchy, flat: latest arrival 398.1 ps at SS, 299.9 ps at
-  TT and 244.7 ps at FF; spread of the mean arrivals 38.6, 33.8 and
-  32.5 ps (``runs/flat_timing.rst``, latest run on L2 and L3).
-- The partitions' ``clk`` pins are reached at 110.1 to 112.6 ps early and
-  127.6 to 130.4 ps late at SS, and 68.2 to 80.8 ps at FF (L3 report).
+- The sign-off's mean arrival at the top's own registers: 351.5 ps at SS,
+  261.9 ps at TT and 211.5 ps at FF (``clock_arrival_clk_func_*`` in the
+  whole run F5 of the base top, ``runs/signoff_8.rst``).
+- Across the hierarchy, flat, at SS: latest arrival 392.7 ps, spread of
+  the mean arrivals 33.7 ps, largest skew on a path 29.8 ps
+  (``runs/flat_timing.rst``, L7). The flat TT and FF figures of L7 were
+  not read out.
+- The partitions' ``clk`` pins are reached at 108.9 to 112.9 ps early and
+  124.5 to 129.8 ps late at SS, and 65.2 to 71.7 ps early and 74.1 to
+  81.9 ps late at FF (L7 report).
 
 Credits and reset at the neighbours
 -----------------------------------
@@ -233,16 +236,18 @@ cell and net that every level's SDC sets. The top's SDC has no SRAM derate,
 because the top times the partitions by their views, which were written
 with the partitions' SDCs (``flow/hooks/final_views.tcl``). A flat run must
 add the 10% itself, as ``flow/flat_timing.tcl`` does. Every path from or to
-an SRAM is therefore an estimate. The bank's worst r978 path starts at
-``u_queue.u_queue_low.u_macro/rdata_out[1]`` and has 5.3 ps at SS
-(``runs/eco_r978.rst``).
+an SRAM is therefore an estimate. The bank's worst r978 path in its own
+report starts at ``u_queue.u_queue_low.u_macro/rdata_out[2]``, ends at
+``u_queue.u_queue_high.u_macro/raddr_in[3]`` and has 10.0 ps at SS (L7,
+round E4, ``build/amo_bank/final_r978/timing_func_1022.5.txt``, in the
+handoff as ``timing/amo_bank/func_1022.5.txt``).
 
 IR drop and feed points
 -----------------------
 
 The chip feeds the top from its own M9 straps, which run north to south,
 each rail's 43.2 um apart (VDD from x = 21.6 um, VSS from 43.2 um). Every
-crossing with a top M8 strap of the same net is a feed point: 168 per
+crossing with a top M8 strap of the same net is a feed point: 176 per
 rail on this top, whose M8 straps are 2.0 um wide at a 10.8 um pitch.
 ``flow/power_sources.py`` writes the list from the routed top, and
 ``signoff/stoat_amo.common.toml`` holds the same list. The chip's own drop
@@ -251,11 +256,13 @@ are on M8.
 
 The budget is 2.5% of 0.7 V per rail (17.50 mV), planned as 1.5% in the
 top and 1.0% inside each partition. At TT, with an assumed toggle rate of
-0.1 and 1.5 mW per SRAM, the worst end-to-end drop was 10.61 mV (1.52%,
-``u_fop`` VDD) and the top's own cells 12.93 mV (1.85%, VSS)
-(``runs/ir_drop.rst``, latest run on L2 and L3). The top's whole sign-off
-run at ``fb745e8`` passed its power and IR checks (15.8 mW at TT,
-``runs/signoff_2.rst``).
+0.1 and 1.5 mW per SRAM, the worst end-to-end drop is 11.91 mV (1.70%,
+the top's own cells, VSS); ``u_fop`` reaches 1.46% and each bank 1.21%
+(``runs/ir_drop.rst``, layout L7). In r978 the worst is 1.78%. The top's
+sign-off drop check reads 3.53% on VDD and 4.32% on VSS, with each
+partition's current drawn at the midpoints of its M6 straps; it stands in
+``signoff/pending`` as a tool item (whole run F5, ``runs/signoff_8.rst``,
+power 179.574 mW).
 
 Scan and test pins
 ------------------
@@ -268,12 +275,12 @@ run at 100 MHz. ``test_mode`` also bypasses the reset synchronizers.
 After a shift, return to ``func`` and reset the block. ASAP7's scan flop
 has only QN, so a chain of odd length inverts.
 
-Chain lengths on the base netlists, in flops: 1281, 1282, 1281 and 1282 in
-each bank; 3148, 3148, 3148 and 3149 in ``u_fop``; 4103, 4103 and 4104 for
-the top's ``clk`` logic; 9 on ``ref_clk``. Every chain passed the flush
-simulation, and broken copies fail it (``runs/scan_flush.rst``). The r978
-netlists pass the same flush with the same lengths, all 24 chains
-(``make scan-flush-r978-LEVEL`` at ``5a9bc3c``).
+Chain lengths on the netlists of layout L7, in flops: 1348 in each of a
+bank's four; 3148, 3148, 3148 and 3149 in ``u_fop``; 4124, 4125 and 4125
+for the top's ``clk`` logic; 9 on ``ref_clk``. No level has a lockup
+latch. Every chain passed the flush simulation, and broken copies fail it
+(``runs/scan_flush.rst``, Release 1.2). The r978 netlists pass the same
+flush, all 24 chains (``make scan-flush-r978-LEVEL`` at ``3b4d550``).
 
 Open items and known weaknesses
 -------------------------------
@@ -281,31 +288,37 @@ Open items and known weaknesses
 By priority:
 
 1. The top's sign-off drop check puts each partition's current at the
-   midpoint of each of its M6 supply straps and fails there (4.25%); the
-   project's analysis gives 2.00% end to end (``runs/ir_drop.rst``). It is
-   pending as a tool item, so the top cannot reach SIGNOFF PASS until the
-   tool changes; its whole run of release 1.0 (F2 at ``59b8834``) ended
-   SIGNOFF OPEN.
-2. r978: the top's whole run fails only on tool items, now pending: its
-   drop check (4.42%, 2.09% by the project's analysis) and ``frozen`` with
-   its goal, which cannot compare a layout with an identical start
-   (``make eco-unchanged-stoat_amo`` stands in; ``runs/eco_r978.rst``).
+   midpoint of each of its M6 supply straps and fails there (3.53% VDD,
+   4.32% VSS; r978 3.67% and 4.49%); the project's analysis gives 1.70%
+   end to end, 1.78% in r978 (``runs/ir_drop.rst``, L7). It is pending as a
+   tool item, so the top cannot reach SIGNOFF PASS until the tool changes;
+   its whole runs F5 ended SIGNOFF OPEN.
+2. r978: the ``frozen`` check and its goal ``eco_changed_share`` of the
+   bank and the top, tool items. Round E4 changed no instance of either,
+   so each r978 DEF equals its base's, and the check stops instead of
+   comparing (``make eco-unchanged-amo_bank`` and
+   ``eco-unchanged-stoat_amo`` stand in; ``runs/mend_1_2.rst``). The top's
+   r978 ``levels`` check is open because the bank's r978 run is OPEN.
 3. SRAM paths rest on typical-only views. The 10% derate covers their
-   delays, not their setup and hold times; the worst r978 paths, 5.3 to
-   10.0 ps at SS flat, start or end at the bank's queue SRAM.
-4. Hold at FF: the bank +1.9 ps from its ``cfg_watchdog`` inputs against
-   its own budget (+69.6 ps flat, ``make flat-hold-inputs``); the whole
-   design +6.5 ps flat.
-5. The bank's mutant margin is nil: 26 of 30 from the top's bench, the
-   bar being 26. The fetch-op partition's own bench gives 27 of 30; its
-   survivor 29 (the swap store's turn while only lane 0 writes) has no
-   test (``runs/fop_bench.rst``).
-6. IR drop was analyzed at an assumed activity of 0.1, not the workload's.
-7. The handoff ties the netlists, SPEF and own timing reports to their
+   delays, not their setup and hold times; the bank's worst r978 path in
+   its own report, 10.0 ps at SS, runs between its queue SRAMs.
+4. Hold at FF is thin by choice: the routed repair keeps 5 ps over the
+   8 ps uncertainty. Sign-off reads +3.4 ps in the bank (input port
+   ``bin_entry[0]``), +4.4 ps in the fetch-op partition and +5.3 ps at the
+   top (both from a ``scan_in`` port); flat timing +5.3 ps (run F5, L7).
+5. Mutants: the bank 28 of 30 and the top 27 of 30 from the top's bench,
+   the bar being 26; the fetch-op partition's own bench gives 27 of 30,
+   and its survivor 29 (the swap store's turn while only lane 0 writes)
+   has no test (``runs/fop_bench.rst``).
+6. No case of the top's bench fills a bank's release places to show RETRY
+   exactly when a domain's own place and every shared one are taken
+   (``runs/mend_1_2.rst``).
+7. IR drop was analyzed at an assumed activity of 0.1, not the workload's.
+8. The handoff ties the netlists, SPEF and own timing reports to their
    layout runs by the sources table alone. No sign-off input hash covers
    them. The GDS, LEF and Liberty are covered where a recorded sign-off run
    read them.
-8. The handoff carries no DEF. The sign-off read each level's
+9. The handoff carries no DEF. The sign-off read each level's
    ``build/LEVEL/final*/final.def``.
 
 Repeating the handoff

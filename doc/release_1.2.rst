@@ -1,7 +1,7 @@
 Stoat-AMO release 1.2
 =====================
 
-Release 1.2 is to hand off both revisions of Stoat-AMO, the base at
+Release 1.2 hands off both revisions of Stoat-AMO, the base at
 933 MHz (1071.8 ps) and the 978 MHz revision (``r978``, 1022.5 ps), with
 two faults of the RTL mended. Its design commit is ``3b4d550``. It keeps
 release 1.1's layout flow (``doc/release_1.1.rst``: scan order along the
@@ -13,18 +13,22 @@ and is not declared; 1.2 supersedes it. Release 1.0 stays buildable from
 Status
 ------
 
-Not complete. The figures come from the main build on a new machine,
-which began empty: ``make layouts`` (layout L7 and ECO round E4), the
-reports, and the six whole sign-off runs one at a time (run F5,
-``runs/signoff_8.rst``): both partitions' base revisions and the fetch-op
-partition's r978 revision PASS; the base top ends OPEN on ``ir`` alone;
-the bank's r978 revision and the r978 top end OPEN on their tool items.
-The release runs (run R6, ``runs/release_4.rst``) of the partitions are
-made: three PASS, and the bank's r978 run fails on its tool items alone.
-The tops' release runs and ``make handoff`` are not made. Until they are done, release 1.0 stays the
-declared release and 1.2 is its candidate. While the tool items of
-``signoff/pending`` stand, the top is not signed off in either revision,
-and neither is the bank's r978 revision.
+Declared; it replaces release 1.0 as the declared release. The figures
+come from the main build on a new machine, which began empty: ``make
+layouts`` (layout L7 and ECO round E4), the reports, and the six whole
+sign-off runs one at a time (run F5, ``runs/signoff_8.rst``): both
+partitions' base revisions and the fetch-op partition's r978 revision
+PASS; the base top ends OPEN on ``ir`` alone; the bank's r978 revision and
+the r978 top end OPEN on their tool items. The six release runs on the
+same results (run R6, ``runs/release_4.rst``): the same three PASS; the
+bank's r978 run fails on its tool items alone, the base top on ``ir``
+alone, and the r978 top on its tool items and on ``levels``, which finds
+the bank's r978 run OPEN. ``make handoff`` passes in both revisions, 83 of
+83 and 91 of 91 files (``runs/handoff/``, ``doc/handoff.rst``).
+
+**The top is not signed off in either revision, nor is the bank's r978
+revision.** Each stands on the tool items of ``signoff/pending`` (Open
+items), each with a stand-in of the project's own.
 
 What changed from 1.1, and why
 ------------------------------

@@ -575,10 +575,11 @@ something. Verdicts are the last line of ``signoff run``.
        bank and top OPEN on their tool items (33.400 and 186.787 mW);
        every run judged the files in place (``signoff_8.rst``)
    * - R6
-     - ``007a9e8``
-     - partitions, release runs
-     - 3 PASS, 1 FAIL, tops not run
-     - release 1.2 candidate: both base partitions and the fetch-op
-       partition's r978 revision pass every release bar; the bank's r978
-       run fails on its frozen tool item alone; the tops' release runs not
-       made (``release_4.rst``)
+     - ``007a9e8``, tops ``600f3c6``
+     - all six, release runs
+     - 3 PASS, 3 FAIL
+     - release 1.2: both base partitions and the fetch-op partition's r978
+       revision pass every release bar; the bank's r978 run fails on its
+       frozen tool item alone, the base top on ``ir`` alone, the r978 top
+       on its tool items and on ``levels`` (the bank's r978 run is OPEN);
+       ``make handoff`` on F5 passes (``release_4.rst``)

@@ -10,16 +10,16 @@
 #   figures were found to equal the record and runs/signoff.csv. "none" means no report.json can be tied to
 #   the record, and the handoff fails on that row.
 revision,level,kind,run,commit,record,report_sha256
-base,amo_bank,layout,"L2, netlist from the RTL of f9d9140",ebde06d,runs/index.rst,
-base,amo_fop,layout,"L2, netlist from the RTL of aec1697",ebde06d,runs/index.rst,
-base,stoat_amo,layout,"L3, netlist from the RTL of 6e007a5",f90c396,runs/index.rst,
-base,amo_bank,signoff,"whole run, 2026-12-24 16:46 to 17:02 UTC, SIGNOFF PASS (F2)",59b8834,runs/signoff_6.rst,c3c82b3333f9c77f173704929a4ea42deb12e583a47c52589d4fe57aac490dec
-base,amo_fop,signoff,"whole run, 2026-12-24 17:03 to 17:17 UTC, SIGNOFF PASS (F2)",59b8834,runs/signoff_6.rst,84a281e9b22db1fe20db800d8842a1d13950989634639835607897437232f584
-base,stoat_amo,signoff,"whole run, 2026-12-24 17:17 to 18:08 UTC, SIGNOFF OPEN (ir, pending as a tool item) (F2)",59b8834,runs/signoff_6.rst,846c4b906e7b2850fdf34ce172c9a48198f8114e508c6e05f9ba25aadf2c340d
-r978,amo_bank,layout,"E1, ECO round on L2; SPEF copied from L2, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
-r978,amo_fop,layout,"E1, ECO round on L2; SPEF copied from L2, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
-r978,stoat_amo,layout,"E1, ECO round on L3; SPEF copied from L3, since the round changes no wire",3a9fd5d,runs/eco_r978.rst,
-r978,all,eco_script,"E1, ECO round 2026-12-23 09:47 UTC",3a9fd5d,runs/eco_r978.rst,
-r978,amo_bank,signoff,"whole run, 2026-12-24 18:09 to 18:24 UTC, SIGNOFF PASS (F2)",59b8834,runs/signoff_6.rst,f564f646ed30c6bc399ebeadaf0637c9782c2ea9208470f677157de87ff55f05
-r978,amo_fop,signoff,"whole run, 2026-12-24 18:25 to 18:38 UTC, SIGNOFF PASS (F2)",59b8834,runs/signoff_6.rst,386fb3bc2069fe5d7ae0558273477b0c57397d9c6d9ddf8cfa81a1c35f173135
-r978,stoat_amo,signoff,"whole run, 2026-12-24 18:38 to 19:32 UTC, SIGNOFF OPEN (ir, frozen and its goal, pending as tool items) (F2)",59b8834,runs/signoff_6.rst,b425dfca9f2163004141e48115754a670601abd7cd784b1c2efafa4d679f3f6f
+base,amo_bank,layout,"L7, netlist from the RTL of df93203",3b4d550,runs/mend_1_2.rst,
+base,amo_fop,layout,"L7, netlist from the RTL of df93203",3b4d550,runs/mend_1_2.rst,
+base,stoat_amo,layout,"L7, netlist from the RTL of df93203",3b4d550,runs/mend_1_2.rst,
+base,amo_bank,signoff,"whole run, 2026-12-25 18:26 to 18:41 UTC, SIGNOFF PASS (F5)",3b4d550,runs/signoff_8.rst,836c113922eb6985743cf7e1ec9c45f843f2ef2d62176e3c95564cf03e1618d4
+base,amo_fop,signoff,"whole run, 2026-12-25 18:41 to 18:52 UTC, SIGNOFF PASS (F5)",3b4d550,runs/signoff_8.rst,c748a2b837e61e633074c1f8eccec5d8952af468f0b391bcee1b66c11ee2cabe
+base,stoat_amo,signoff,"whole run, 2026-12-25 19:06 to 19:44 UTC, SIGNOFF OPEN (ir, pending as a tool item) (F5)",b163694,runs/signoff_8.rst,7a8049c54580c1557031c894c7d60362a1d89c489d73d64d9f6acdc89bc65711
+r978,amo_bank,layout,"E4, ECO round on L7, no swap; SPEF copied from L7, since the round changes no wire",3b4d550,runs/mend_1_2.rst,
+r978,amo_fop,layout,"E4, ECO round on L7, 350 swaps; SPEF copied from L7, since the round changes no wire",3b4d550,runs/mend_1_2.rst,
+r978,stoat_amo,layout,"E4, ECO round on L7, no swap; SPEF copied from L7, since the round changes no wire",3b4d550,runs/mend_1_2.rst,
+r978,all,eco_script,"E4, ECO round 2026-12-25 18:16 UTC",3b4d550,runs/mend_1_2.rst,
+r978,amo_bank,signoff,"whole run, 2026-12-25 19:44 to 19:57 UTC, SIGNOFF OPEN (frozen and its goal, pending as tool items) (F5)",b163694,runs/signoff_8.rst,3150475896944900f0bf0148e73a32b5cbc150af5dcb560e90e9d7d4d068d863
+r978,amo_fop,signoff,"whole run, 2026-12-25 19:57 to 20:08 UTC, SIGNOFF PASS (F5)",b163694,runs/signoff_8.rst,55cf36c22c33edbf323c836554554b2a3d3751313b69fda1301bbf90d11dceb5
+r978,stoat_amo,signoff,"whole run, 2026-12-25 20:08 to 20:46 UTC, SIGNOFF OPEN (ir, frozen and its goal, pending as tool items; levels, from the bank's OPEN run) (F5)",b163694,runs/signoff_8.rst,e75ec586b54accea6c00bd1394c6260fb82579a6cd3b0861f6d07d27bc70dbc5
