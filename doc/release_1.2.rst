@@ -136,7 +136,9 @@ Known weaknesses
 Rebuilding the release
 ----------------------
 
-In a clone of ``3b4d550`` with an empty build folder:
+In a clone of ``1f416ab``, which declares the release, with an empty build
+folder (``3b4d550`` still carries the top's lockup-latch ``[[allow]]``
+that L7's structure check rejects, taken out at ``b163694``):
 
 1. ``make signoff SIGNOFF_THREADS=10``: every layout, the ECO, every report
    and the six whole runs.
