@@ -970,13 +970,12 @@ to 4. Each entry adds 1,024 flops to a bank (eight domains of 128 bits) and
 widens the refill select. The first synthesis counts the cells with 2, and
 ``HEAD_DEPTH`` is then set to the value that comes nearest the estimates.
 
-The planned size, against the estimates above (Stoat-AMO requirements, item 2: Size), counts
+The placed size, against the estimates above (Stoat-AMO requirements, item 2: Size), counts
 standard cells without SRAMs, partition instances, taps, fill and decap.
-Synthesis is that of the frozen RTL (``6e007a5``); placed cells are those of
-layouts L2 (partitions) and L3 (top), by kind and adding stage in
-``runs/cell_breakdown.rst``:
+Synthesis is that of release 1.2's RTL (``df93203``); placed cells are
+those of layout L7, by kind and adding stage in ``runs/cell_breakdown.rst``:
 
-.. list-table:: Planned size (runs L2 and L3)
+.. list-table:: Placed size (layout L7)
    :header-rows: 1
    :widths: 26 14 15 15 15
 
@@ -987,45 +986,47 @@ layouts L2 (partitions) and L3 (top), by kind and adding stage in
      - Placed / estimate
    * - ``amo_bank`` (each of 4)
      - 21,000
-     - 22,490
-     - 26,860
-     - 1.28
+     - 22,869
+     - 25,579
+     - 1.22
    * - ``amo_fop``
      - 20,000
      - 32,266
-     - 44,926
-     - 2.25
+     - 37,608
+     - 1.88
    * - top logic
      - 12,000
-     - 32,774
-     - 60,650
-     - 5.05
+     - 33,262
+     - 50,212
+     - 4.18
    * - total
      - about 116,000
-     - 155,000
-     - 213,016
-     - 1.84
+     - 157,004
+     - 190,136
+     - 1.64
 
 Why the design is larger than estimated, by weight:
 
 - Flops. The buffer depths of ``stoat_pkg`` (below) fix the registers:
-  12,324 flops at the top (crossbar FIFOs, ingress and response buffers)
-  and 12,593 in the fetch-op partition, against 5,126 in a bank. Synthesis
+  12,388 flops at the top (crossbar FIFOs, ingress and response buffers)
+  and 12,593 in the fetch-op partition, against 5,392 in a bank. Synthesis
   exceeds the estimates mostly there. Scan flops take 25% more area than
   the plain flops that they replace.
-- Hold buffers: 27,328 over the four banks, the fetch-op partition and the
-  top, three quarters of them on scan shift paths, where neighbours on a
-  chain sit on different clock leaves. The top repairs hold to a 20 ps
-  margin (``runs/hold_margin.rst``).
-- Design repair: 19,724 cells. 9,579 of them come from the top's
-  timing-driven global placement, driving the 12,319 scan-enable pins and
-  the crossbar FIFOs' wide select gates; 2,146 are repeaters and slew
-  buffers on the top's long wires at global route.
-- Port buffers on nearly every port of each level: 1,077 at the top, 1,104
-  in the fetch-op partition, 325 in a bank.
+- Design repair: 19,116 cells, 12,375 of them at the top: 9,847 from its
+  timing-driven global placement, driving the scan-enable pins and the
+  crossbar FIFOs' wide select gates, and 2,155 repeaters and slew buffers
+  on its long wires at global route.
+- Setup repair after the clock tree: 2,143 cells at the top, 623 in a
+  bank, 511 in the fetch-op partition.
+- Port buffers on nearly every port of each level: 1,050 at the top, 1,104
+  in the fetch-op partition, 329 in a bank.
+- Hold repair: 2,877 cells over the four banks (350 each), the fetch-op
+  partition (643) and the top (834). The routed repair keeps 5 ps over the
+  8 ps uncertainty (``runs/hold_1_1.rst``).
 
-``HEAD_DEPTH`` stays at 2: the bank is within 7% of its estimate at
-synthesis, and nothing was cut or added to meet the estimates.
+``HEAD_DEPTH`` stays at 2: at the first synthesis (``6e007a5``) the bank
+was within 7% of its estimate (22,490 cells); the release places bring it
+to 22,869 (8.9% over). Nothing was cut or added to meet the estimates.
 
 .. list-table:: Buffers (``stoat_pkg``)
    :header-rows: 1
