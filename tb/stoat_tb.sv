@@ -2629,6 +2629,221 @@ module stoat_tb;
                                            REL_TRAIN, REL_TRAIN / 2, REL_TRAIN / 2, train_retries));
   endtask
 
+  // Release ring. The cases above show that RELs are not refused at realistic rates; this one
+  // fills one bank's ring. The mesh withholds the response credits of port L, so no answer of
+  // lane L leaves the block. Domain d then sends RELs of lane-L lines to bank b one at a time,
+  // each once the one before has settled. A REL is admitted while its domain's own place or a
+  // shared place is free, and a place is held from the ingress until the REL's answer takes
+  // the bank's dispatch register (Stoat-AMO specification, Ingress and Release places;
+  // Stoat-AMO interface, RETRY). Answers that take the dispatch register leave the ring into
+  // the buffers behind it, one place per credit of each link on lane L's way to port L
+  // (Stoat-AMO specification, Sizes: Buffers; the RTL files named below):
+  // - the crossbar FIFO of (b, L): LANE_CREDITS = 5 (Crossbars; stoat_xbar_fifo.sv);
+  // - the lane input with its port flop: FOP_IN_DEPTH = 4 (Crossbars; amo_fop_port_buffer.sv);
+  // - the lane's buffer of lock, REL and TIMEOUT answers: ANSWER_BUF_DEPTH = 4 (LLC returns;
+  //   amo_fop_response.sv, pass_space);
+  // - the merge's buffer of lane L, its west register included: RSP_BUF_DEPTH = 8 (Response
+  //   merge; stoat_rsp_lane.sv).
+  // So 21 answers wait downstream and 7 RELs in the ring: d has 28 RELs admitted and its 29th is
+  // answered RETRY. The count is exact, not a bound, because the block holds no mesh credit of
+  // port L, nothing else uses lane L, and each REL is sent only after the one before has
+  // reached its final place. The figures are the specification's, written here rather than
+  // taken from stoat_pkg, so that a design with other sizes fails the case.
+  localparam int RING_OWN          = 1;
+  localparam int RING_SHARED       = 6;
+  localparam int RING_XBAR         = 5;
+  localparam int RING_LANE_INPUT   = 4;
+  localparam int RING_LANE_ANSWER  = 4;
+  localparam int RING_MERGE        = 8;
+  localparam int RING_DOWNSTREAM   = RING_XBAR + RING_LANE_INPUT + RING_LANE_ANSWER + RING_MERGE;
+  localparam int RING_ADMITTED     = RING_OWN + RING_SHARED + RING_DOWNSTREAM;
+  // RELs sent past the expected admissions, so a design that admits more is measured
+  localparam int RING_EXTRA        = 2;
+  localparam int RING_LINES        = RING_ADMITTED + RING_EXTRA;
+  // Cycles from a REL's head on the pins until the bench judges it. A RETRY reaches port 1 - L
+  // about 5 cycles after the head, and an admitted REL's answer takes the dispatch register in
+  // cycle 6 and reaches the merge's buffer about 8 cycles later (Cycle plan); 32 leaves margin.
+  localparam int RING_SETTLE       = 32;
+
+  // Wait until a request's head has reached the pins, then until it has settled
+  task automatic ring_settle(Request r);
+    int waited;
+    waited = 0;
+    while (!r.arrived && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!r.arrived)
+      report_error(cycle, $sformatf("release ring: head not on the pins within 200 cycles: %s", r.describe()));
+    wait_cycles(RING_SETTLE);
+  endtask
+
+  // Fill the ring of bank `bank` with RELs of domain `d`, all of lane `lane`, held locks and
+  // free lines in turn, then show domain `e` its own place; domain `f` takes the block's mesh
+  // credits of port `lane` first. Returns the figures for the case line.
+  task automatic release_ring(input int d, input int e, input int f, input int bank, input int lane,
+                              input int salt, output string figures);
+    logic [37:0] lines [RING_LINES];
+    bit          held [RING_LINES];
+    Request      holders [RING_LINES];
+    logic [37:0] other_lines [2];
+    Request      other_holders [2];
+    Request      admitted_list [$];
+    Request      other_first;
+    Request      other_second;
+    Request      after;
+    Request      again;
+    Request      r;
+    int          credits;
+    int          admitted;
+    int          refused_at;
+    int          after_index;
+    int          oks;
+    int          errors;
+    longint      last_cycle;
+    string       where;
+    where = $sformatf("release ring: bank %0d lane %0d", bank, lane);
+
+    // Held locks one per set, so no set nears its three explicit locks; lines past the
+    // expected admissions are free lines
+    for (int i = 0; i < RING_LINES; i++) begin
+      lines[i] = pick_line(d, bank, (i / 2) % 16, lane, 24'h860000 + salt * 64 + i);
+      held[i] = (i % 2 == 0) && (i <= RING_ADMITTED);
+      if (held[i])
+        acquire(holders[i], d, core_of(d, i % 12), lines[i], (i / 2) % 2);
+    end
+    for (int i = 0; i < 2; i++) begin
+      other_lines[i] = pick_line(e, bank, i, lane, 24'h861000 + salt * 4 + i);
+      acquire(other_holders[i], e, core_of(e, i), other_lines[i], i);
+    end
+
+    // Withhold port L's credits, and let domain f's RELs of free lines in another bank spend
+    // the credits that the block still holds, so that no answer of lane L can leave
+    settle(0);
+    settle(1);
+    response_hold[lane] = 1;
+    wait_cycles(4);
+    credits = response_credits_out[lane];
+    for (int i = 0; i < credits; i++) begin
+      r = make(OP_REL, f, core_of(f, i), word_address(pick_line(f, (bank + 1) % 4, i % 16, lane, 24'h862000 + salt * 32 + i), 0), 64'h0);
+      expect_status(r, ST_ERROR);
+      send(r, i % 2);
+      wait_done(r, 400);
+    end
+    wait_cycles(4);
+    if (response_credits_out[lane] != 0)
+      report_error(cycle, $sformatf("%s: the block still holds %0d mesh credits of port %0d after %0d answers",
+                                    where, response_credits_out[lane], lane, credits));
+
+    // Domain d: every REL before the expected figure is admitted and stays unanswered, the
+    // next is answered RETRY. Its answer carries the test's demand; the model alone would also
+    // accept an early RETRY while another REL of the bank and domain is outstanding.
+    admitted = 0;
+    refused_at = -1;
+    for (int i = 0; i < RING_LINES && refused_at < 0; i++) begin
+      r = make(OP_REL, d, core_of(d, i % 12), word_address(lines[i], 0), 64'h0);
+      expect_status(r, (i >= RING_ADMITTED) ? ST_RETRY : (held[i] ? ST_OK : ST_ERROR));
+      send(r, i % 2);
+      ring_settle(r);
+      if (!r.answered) begin
+        admitted++;
+        admitted_list.push_back(r);
+      end else begin
+        refused_at = i;
+        if (r.status != ST_RETRY)
+          report_error(cycle, $sformatf("%s: REL %0d of domain %0d answered %s while port %0d has no credit",
+                                        where, i, d, status_name(r.status), lane));
+      end
+    end
+    if (admitted != RING_ADMITTED || refused_at < 0)
+      report_error(cycle, $sformatf("%s: domain %0d had %0d RELs admitted %s, the specification gives %0d (own place %0d, shared places %0d, answers downstream %0d) and then RETRY",
+                                    where, d, admitted, (refused_at < 0) ? "and none refused" : "before its first RETRY",
+                                    RING_ADMITTED, RING_OWN, RING_SHARED, RING_DOWNSTREAM));
+
+    // Domain e, while d holds every shared place: its first REL takes its own place, its
+    // second finds no place and is answered RETRY
+    other_first = make(OP_REL, e, core_of(e, 2), word_address(other_lines[0], 0), 64'h0);
+    expect_status(other_first, ST_OK);
+    send(other_first, 0);
+    ring_settle(other_first);
+    if (other_first.answered)
+      report_error(cycle, $sformatf("%s: domain %0d's first REL answered %s while domain %0d holds every shared place; its own place was free",
+                                    where, e, status_name(other_first.status), d));
+    else
+      admitted_list.push_back(other_first);
+    other_second = make(OP_REL, e, core_of(e, 3), word_address(other_lines[1], 0), 64'h0);
+    expect_status(other_second, ST_RETRY);
+    send(other_second, 1);
+    ring_settle(other_second);
+    if (!other_second.answered)
+      report_error(cycle, $sformatf("%s: domain %0d's second REL admitted with its own place and every shared place taken",
+                                    where, e));
+    foreach (admitted_list[k])
+      if (admitted_list[k].answered)
+        report_error(cycle, $sformatf("%s: an admitted REL answered %s while port %0d has no credit: %s",
+                                      where, status_name(admitted_list[k].status), lane, admitted_list[k].describe()));
+
+    // Answers leave again: every admitted REL is answered on port L in admission order,
+    // with the status that the model gives and the test demands
+    response_hold[lane] = 0;
+    foreach (admitted_list[k])
+      wait_done(admitted_list[k], 2000);
+    oks = 0;
+    errors = 0;
+    last_cycle = -1;
+    foreach (admitted_list[k]) begin
+      Request a;
+      a = admitted_list[k];
+      if (!a.answered)
+        continue;
+      if (a.answer_port != lane)
+        report_error(cycle, $sformatf("%s: admitted REL %0d answered on mrsp%0d: %s", where, k, a.answer_port, a.describe()));
+      if (a.answer_cycle <= last_cycle)
+        report_error(cycle, $sformatf("%s: admitted REL %0d answered in cycle %0d, not after REL %0d's answer in cycle %0d",
+                                      where, k, a.answer_cycle, k - 1, last_cycle));
+      last_cycle = a.answer_cycle;
+      if (a.status == ST_OK)
+        oks++;
+      else if (a.status == ST_ERROR)
+        errors++;
+    end
+
+    // Places freed, no deadlock: the REL that d's ring refused and e's second REL, sent again,
+    // are admitted and answered as the model gives. A RETRY took no effect, so the locks are
+    // still held.
+    after_index = (refused_at >= 0) ? refused_at : 0;
+    after = make(OP_REL, d, core_of(d, 0), word_address(lines[after_index], 0), 64'h0);
+    expect_status(after, (refused_at >= 0 && held[after_index]) ? ST_OK : ST_ERROR);
+    send(after, 0);
+    wait_done(after, 2000);
+    again = make(OP_REL, e, core_of(e, 4), word_address(other_lines[1], 0), 64'h0);
+    expect_status(again, (other_second.answered && other_second.status == ST_RETRY) ? ST_OK : ST_ERROR);
+    send(again, 1);
+    wait_done(again, 2000);
+
+    // Locks that a failing design left held, so the run goes on from a clean state
+    for (int i = refused_at + 1; refused_at >= 0 && i < RING_LINES; i++)
+      if (held[i])
+        release_lock(d, core_of(d, i % 12), lines[i], 0);
+    if (other_first.answered && other_first.status == ST_RETRY)
+      release_lock(e, core_of(e, 5), other_lines[0], 0);
+    settle(0);
+    settle(1);
+
+    figures = $sformatf("bank %0d lane %0d: %0d mesh credits taken first; domain %0d %0d RELs admitted (%0d own, %0d shared, %0d downstream) and REL %0d RETRY; domain %0d 1 admitted into its own place, the second %s; %0d answers in order on mrsp%0d, %0d OK and %0d ERROR; afterwards %s and %s",
+                        bank, lane, credits, d, admitted, RING_OWN, RING_SHARED, RING_DOWNSTREAM, refused_at + 1,
+                        e, other_second.answered ? status_name(other_second.status) : "admitted",
+                        oks + errors, lane, oks, errors, status_name(after.status), status_name(again.status));
+  endtask
+
+  task automatic release_ring_case();
+    string figures [2];
+    neighbours_fast();
+    release_ring(6, 3, 1, 2, 0, 0, figures[0]);
+    release_ring(1, 7, 5, 1, 1, 1, figures[1]);
+    case_passed("release ring", $sformatf("answers held at the mesh port; %s; %s", figures[0], figures[1]));
+  endtask
+
   task automatic test_release();
     Request holder;
     Request waiter;
@@ -2737,6 +2952,7 @@ module stoat_tb;
                                               status_name(rels[0].status), status_name(rels[1].status)));
     end
     release_places();
+    release_ring_case();
   endtask
 
   // ------------------------------------------------------------------
