@@ -2661,8 +2661,9 @@ module stoat_tb;
   localparam int RING_EXTRA        = 2;
   localparam int RING_LINES        = RING_ADMITTED + RING_EXTRA;
   // Cycles from a REL's head on the pins until the bench judges it. A RETRY reaches port 1 - L
-  // about 5 cycles after the head, and an admitted REL's answer takes the dispatch register in
-  // cycle 6 and reaches the merge's buffer about 8 cycles later (Cycle plan); 32 leaves margin.
+  // 3 cycles after the head (run release), and an admitted REL's answer takes the dispatch
+  // register in cycle 6 (Cycle plan) and reaches the merge's buffer within about 8 more; 32
+  // leaves margin, and a REL judged too early shows as a mismatch, never as a pass.
   localparam int RING_SETTLE       = 32;
 
   // Wait until a request's head has reached the pins, then until it has settled
@@ -2702,6 +2703,7 @@ module stoat_tb;
     int          errors;
     longint      last_cycle;
     string       where;
+    string       other_seen [2];
     where = $sformatf("release ring: bank %0d lane %0d", bank, lane);
 
     // Held locks one per set, so no set nears its three explicit locks; lines past the
@@ -2766,6 +2768,7 @@ module stoat_tb;
     expect_status(other_first, ST_OK);
     send(other_first, 0);
     ring_settle(other_first);
+    other_seen[0] = other_first.answered ? status_name(other_first.status) : "admitted";
     if (other_first.answered)
       report_error(cycle, $sformatf("%s: domain %0d's first REL answered %s while domain %0d holds every shared place; its own place was free",
                                     where, e, status_name(other_first.status), d));
@@ -2775,6 +2778,7 @@ module stoat_tb;
     expect_status(other_second, ST_RETRY);
     send(other_second, 1);
     ring_settle(other_second);
+    other_seen[1] = other_second.answered ? status_name(other_second.status) : "admitted";
     if (!other_second.answered)
       report_error(cycle, $sformatf("%s: domain %0d's second REL admitted with its own place and every shared place taken",
                                     where, e));
@@ -2830,9 +2834,10 @@ module stoat_tb;
     settle(0);
     settle(1);
 
-    figures = $sformatf("bank %0d lane %0d: %0d mesh credits taken first; domain %0d %0d RELs admitted (%0d own, %0d shared, %0d downstream) and REL %0d RETRY; domain %0d 1 admitted into its own place, the second %s; %0d answers in order on mrsp%0d, %0d OK and %0d ERROR; afterwards %s and %s",
-                        bank, lane, credits, d, admitted, RING_OWN, RING_SHARED, RING_DOWNSTREAM, refused_at + 1,
-                        e, other_second.answered ? status_name(other_second.status) : "admitted",
+    figures = $sformatf("bank %0d lane %0d: %0d mesh credits spent first; domain %0d: %0d RELs admitted (%0d due: %0d own, %0d shared, %0d downstream), then %s; domain %0d: first REL %s, second %s; %0d answers in order on mrsp%0d, %0d OK and %0d ERROR; afterwards %s and %s",
+                        bank, lane, credits, d, admitted, RING_ADMITTED, RING_OWN, RING_SHARED, RING_DOWNSTREAM,
+                        (refused_at >= 0) ? $sformatf("REL %0d RETRY", refused_at + 1) : "no RETRY",
+                        e, other_seen[0], other_seen[1],
                         oks + errors, lane, oks, errors, status_name(after.status), status_name(again.status));
   endtask
 
