@@ -259,7 +259,8 @@ passed and the commit of the run.
      - ``+test=release``, ``+test=workload``
      - passed: ``release`` cases release places, release train and release
        buffer; ``workload`` 2.0000 per cycle, no RETRY, with the case
-       workload mix (``660ed95``)
+       workload mix (``660ed95``); ``release`` case release ring, which
+       fills a bank's ring (``d5ead60``)
    * - C2
      - A weight lowered during a domain's run of grants took effect only
        after that run, so the domain kept up to 15 grants in a row while

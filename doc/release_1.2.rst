@@ -119,9 +119,12 @@ Known weaknesses
    ``bin_entry[0]`` (run F5).
 4. The weight case's skip of 24 cycles lies 3 cycles above the latest
    measured offset (21 cycles); on the RTL before the mend the case catches
-   the fault in 4 to 8 of its 8 phases. No case fills a bank's release
-   places to show RETRY exactly when the domain's own place and every
-   shared one are taken, and the model does not model the ring.
+   the fault in 4 to 8 of its 8 phases. The case release ring, which
+   fills a bank's ring and shows RETRY exactly when the domain's own place
+   and every shared one are taken, came after the release's runs
+   (``d5ead60``; the RTL is unchanged): ``make sim`` and CI run it, the
+   bench checks of runs F5 and R6 did not. The model does not model the
+   ring, so the case states each status it expects.
 5. Layout L6's routed top was not proved equal to its RTL (eqcheck: a
    difference at frame 216 with an incomplete witness), and the cause was
    not found; L7 replaced it and is proved in both revisions.

@@ -816,7 +816,12 @@ says otherwise. A figure is printed as ``FIGURE name value``.
      - REL behind a full queue, release to grant, three explicit locks in
        one set in each of the four banks; RELs of one bank and domain 1 to 5
        cycles apart, in trains of 12 at one per cycle, and two in one cycle
-       (release places, release train, release buffer)
+       (release places, release train, release buffer); a bank's ring
+       filled by one domain while a mesh port's answers are held: 28 RELs
+       admitted (own place, 6 shared, 21 answers in the buffers behind the
+       dispatch register), the 29th RETRY, another domain's first REL
+       admitted into its own place and its second RETRY, then every answer
+       in order (release ring)
      - O1, L2, R3, C1
    * - ``+test=watchdog``
      - TIMEOUT of a blocked head in bank 1 and in bank 0, REL answers and

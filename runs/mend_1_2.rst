@@ -56,6 +56,45 @@ a fixed skip. The last pair granted before the change reached ``llcq0`` 13
 to 21 cycles after the answer on the mended RTL (seeds 1 to 7), so the skip
 of 24 cycles has 3 cycles of margin.
 
+Release ring case
+-----------------
+
+The cases above show that RELs are not refused at realistic rates. The
+case release ring (``release``, ``d5ead60``, after the release's sign-off
+runs; the RTL is unchanged) fills one bank's ring. The mesh withholds the
+response credits of one port, and another domain's RELs of free lines
+spend the 15 credits that the block still holds, so no answer of that lane
+leaves. Domain d then sends RELs of that lane's lines to the bank, one at a
+time, each 32 cycles after the one before reached the pins. Answers that
+take the dispatch register leave the ring into the 21 places behind it:
+the crossbar FIFO (5), the lane's input (4), its answer buffer (4) and the
+merge's buffer (8) (specification, Sizes: Buffers). The case asserts each
+status and count:
+
+- d: 28 RELs admitted (own place, 6 shared, 21 downstream), the 29th
+  answered RETRY;
+- e, while d holds every shared place: its first REL admitted into its own
+  place, its second answered RETRY;
+- once credits return: all 29 answers on the held port in admission order,
+  15 OK and 14 ERROR as the model gives; the refused RELs of d and e sent
+  again are admitted and answered OK.
+
+It runs in bank 2 on lane 0 and in bank 1 on lane 1. Each faulty copy of
+the RTL below, built outside the tree with the bench's verilator command,
+fails the case and no other case of the run:
+
+==============================================  ===============================================================
+RTL                                             ``+test=release``
+==============================================  ===============================================================
+as built (``d5ead60``)                          pass; every run of ``make sim`` passes
+``HEAD_DEPTH`` = 4                              pass, same figures; every run passes
+``RELEASE_SHARED`` = 5                          fail: "domain 6 had 27 RELs admitted before its first RETRY, the
+                                                specification gives 28", and the 28th REL "answered RETRY, the
+                                                test wants ERROR"
+the ingress ignores the own place                fail: "domain 3's first REL answered RETRY while domain 6 holds
+(``release_own`` tied to 0)                     every shared place; its own place was free"
+==============================================  ===============================================================
+
 Causes and mends
 ----------------
 
