@@ -1880,6 +1880,91 @@ module stoat_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Lock wait of a head entry whose lookup a REL took
+  //
+  // A fetch-op to a line with an explicit lock of its domain waits until a REL
+  // frees it, even when it comes from the holder (Stoat-AMO interface, ACQ and
+  // REL). A bank reads the lock rows of head entries and RELs through one lookup
+  // port, which alternates between them when both wait. A head entry that loses
+  // the port in its load cycle waits for its lookup, and must not be judged
+  // before it has one. Domain 2 holds line X of bank 0 and sends on port 0 two
+  // fetch-ops to free lines of bank 0, then one to X, which arrives by refill in
+  // an empty head just after the first two are granted. A REL of a free line
+  // from domain 6 follows on the same port 0 to 5 cycles later, so that at one
+  // offset it reaches the lookup port in the refill's cycle. Each offset is sent
+  // three times in a row, since of two such meetings the port gives one to the
+  // REL. The model checks every answer, and that no fetch-op is done while its
+  // line is locked. The case compares the answer of the fetch-op to X with the
+  // specification's rule: none before X's REL is sent, then OK.
+  localparam int LOCK_WAIT_OFFSETS = 6;
+  localparam int LOCK_WAIT_REPEATS = 3;
+  localparam int LOCK_WAIT_CYCLES  = 80;
+
+  task automatic lock_wait_lookup();
+    int early;
+    int done;
+    drain(20000);
+    neighbours_fast();
+    configure(2, 16, 1, 1000);
+    early = 0;
+    done = 0;
+    for (int trial = 0; trial < LOCK_WAIT_OFFSETS * LOCK_WAIT_REPEATS; trial++) begin
+      Request      holder;
+      Request      first;
+      Request      second;
+      Request      locked;
+      Request      other;
+      logic [37:0] line_x;
+      logic [37:0] line_first;
+      logic [37:0] line_second;
+      logic [37:0] line_other;
+      int          offset;
+      longint      at;
+      offset = trial / LOCK_WAIT_REPEATS;
+      line_x = pick_line(2, 0, (3 * trial) % 16, trial % 2, 24'h670000 + 4 * trial);
+      line_first = pick_line(2, 0, (3 * trial + 1) % 16, 0, 24'h670000 + 4 * trial + 1);
+      line_second = pick_line(2, 0, (3 * trial + 2) % 16, 1, 24'h670000 + 4 * trial + 2);
+      line_other = pick_line(6, 0, trial % 16, trial % 2, 24'h670000 + 4 * trial + 3);
+      acquire(holder, 2, core_of(2, 0), line_x, 0);
+
+      at = cycle + 4;
+      first = make(OP_ADD, 2, core_of(2, 1), word_address(line_first, trial % 8), 64'd1);
+      second = make(OP_ADD, 2, core_of(2, 2), word_address(line_second, trial % 8), 64'd1);
+      locked = make(OP_ADD + (trial % 9), 2, core_of(2, 3), word_address(line_x, trial % 8), random_operand());
+      other = make(OP_REL, 6, core_of(6, 0), word_address(line_other, 0), 64'h0);
+      expect_status(first, ST_OK);
+      expect_status(second, ST_OK);
+      expect_status(locked, ST_OK);
+      expect_status(other, ST_ERROR);
+      send_at(first, 0, at);
+      send_at(second, 0, at);
+      send_at(locked, 0, at);
+      send_at(other, 0, at + 3 + offset);
+
+      // X stays locked: its fetch-op must still wait
+      wait_cycles(LOCK_WAIT_CYCLES);
+      if (locked.answered) begin
+        early++;
+        report_error(cycle, $sformatf("lock wait: %s answered %s in cycle %0d while domain 2 held its line, REL of another line %0d cycles behind",
+                                      locked.describe(), status_name(locked.status), locked.answer_cycle, offset));
+      end
+
+      // The REL frees X, and the fetch-op then completes
+      release_lock(2, holder.core, line_x, 1);
+      wait_done(first, 4000);
+      wait_done(second, 4000);
+      wait_done(locked, 4000);
+      wait_done(other, 4000);
+      if (locked.answered && locked.status == ST_OK)
+        done++;
+    end
+    drain(20000);
+    case_passed("lock wait after a lost lookup",
+                $sformatf("%0d fetch-ops of domain 2 to its locked line of bank 0, refilled into an empty head beside a REL 0 to 5 cycles behind: %0d answered before their line's REL, %0d OK after it",
+                          LOCK_WAIT_OFFSETS * LOCK_WAIT_REPEATS, early, done));
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: opcodes
 
   task automatic test_opcodes();
@@ -2209,6 +2294,7 @@ module stoat_tb;
     end
     swap_store_full();
     neighbours_fast();
+    lock_wait_lookup();
   endtask
 
   // Swap store at its limit: both ports send each CAS128 head with one credit and its data
