@@ -827,7 +827,9 @@ says otherwise. A figure is printed as ``FIGURE name value``.
      - TIMEOUT of a blocked head in bank 1 and in bank 0, REL answers and
        TIMEOUTs of one bank taking turns at a lane after its LLC credits
        return, each domain timed by its own watchdog time in all four banks
-       (domains 0 and 1 at 2 and 6 ticks, written in that order)
+       (domains 0 and 1 at 2 and 6 ticks, written in that order), all eight
+       domains written 2 to 16 ticks in steps of 2 and each timed in all
+       four banks (watchdog every domain)
      -
    * - ``+test=barrier``
      - cached and alternating arrivals, participant counts, count zero

@@ -3183,6 +3183,7 @@ module stoat_tb;
                                       fetch.answer_cycle - fetch.arrival_cycle));
     side_turns(tick_cycles);
     watchdog_per_domain(tick_cycles);
+    watchdog_every_domain(tick_cycles);
   endtask
 
   // Each bank keeps each domain's own watchdog time (specification, Configuration: a new
@@ -3339,6 +3340,69 @@ module stoat_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Every bank keeps every domain's written watchdog time (specification, Configuration: a
+  // new watchdog time reaches every bank before the configuration answer). The other
+  // watchdog cases time only some (bank, domain) pairs, so a field that one bank never
+  // loads for one domain would pass them. Domain d is written 2 + 2d ticks, in domain
+  // order, so each domain's TIMEOUT window [W - 1, W] ticks (Stoat-AMO interface, TIMEOUT)
+  // is apart from every other domain's and a write that lands in the wrong domain shows.
+  // One blocked head of each domain in each bank must time out in its own window. The
+  // reset value, 1000 ticks or 1 ms, is too long to wait for in a bench run.
+  task automatic watchdog_every_domain(input real tick_cycles);
+    Request holders [8][4];
+    Request waiters [8][4];
+    logic [37:0] lines [8][4];
+    int watchdog [8];
+    real least;
+    real most;
+    for (int d = 0; d < 8; d++) begin
+      watchdog[d] = 2 + 2 * d;
+      configure(d, 16, 1, watchdog[d]);
+    end
+    for (int d = 0; d < 8; d++) begin
+      for (int b = 0; b < 4; b++) begin
+        lines[d][b] = pick_line(d, b, 13, (d + b) % 2, 24'h930000 + d * 16 + b);
+        acquire(holders[d][b], d, core_of(d, b), lines[d][b], (d + b) % 2);
+      end
+    end
+    for (int d = 0; d < 8; d++) begin
+      for (int b = 0; b < 4; b++) begin
+        waiters[d][b] = make(OP_ACQ, d, core_of(d, 4 + b), word_address(lines[d][b], 0), 64'h0);
+        expect_status(waiters[d][b], ST_TIMEOUT);
+        send(waiters[d][b], (d + b + 1) % 2);
+      end
+    end
+    // least and most: the wait in ticks less the domain's own watchdog time, over all 32
+    least = 1.0e9;
+    most = -1.0e9;
+    for (int d = 0; d < 8; d++) begin
+      for (int b = 0; b < 4; b++) begin
+        longint waited;
+        real beyond;
+        wait_done(waiters[d][b], int'(real'(watchdog[7] + 2) * tick_cycles));
+        if (!waiters[d][b].answered)
+          continue;
+        waited = waiters[d][b].answer_cycle - waiters[d][b].arrival_cycle;
+        beyond = real'(waited) / tick_cycles - real'(watchdog[d]);
+        if (beyond < least)
+          least = beyond;
+        if (beyond > most)
+          most = beyond;
+        if (real'(waited) < real'(watchdog[d] - 1) * tick_cycles)
+          report_error(cycle, $sformatf("watchdog every domain: bank %0d domain %0d TIMEOUT after %0d cycles, before %0d ticks of %0.0f cycles: %s",
+                                        b, d, waited, watchdog[d] - 1, tick_cycles, waiters[d][b].describe()));
+        check_timeout_window(waiters[d][b], watchdog[d], tick_cycles);
+      end
+    end
+    for (int d = 0; d < 8; d++) begin
+      for (int b = 0; b < 4; b++)
+        release_lock(d, holders[d][b].core, lines[d][b], (d + b) % 2);
+      configure(d, 16, 1, 1000);
+    end
+    case_passed("watchdog every domain", $sformatf("domains 0 to 7 written 2 to 16 ticks in steps of 2: a blocked head of each domain in each of the four banks timed out between %0.2f and %0.2f ticks from its own watchdog time",
+                                                   least, most));
+  endtask
+
   // Run: barrier
 
   // 400 arrivals of one domain, at most 16 in flight for each address, both ports.
