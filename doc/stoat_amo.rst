@@ -806,7 +806,9 @@ says otherwise. A figure is printed as ``FIGURE name value``.
      - one line on both ports in one cycle and back to back, CAS128 and
        fetch-ops on one line with LLC credit stalls, back-to-back CAS128
        returns on both lanes, the lanes taking turns at the swap store, the
-       swap store at its limit (below)
+       swap store at its limit (below), a fetch-op to a line locked by its
+       own domain that refills into an empty head while another domain's
+       REL takes the lock-row lookup port (lock wait after a lost lookup)
      - O2, O3, O4, L5, R1
    * - ``+test=limits``
      - limits 1, 2, 15 and 16 with CAS128 on both ports, a limit lowered in
