@@ -309,10 +309,13 @@ By priority:
 5. Mutants: the bank 28 of 30 and the top 27 of 30 from the top's bench,
    the bar being 26; the fetch-op partition's own bench gives 27 of 30,
    and its survivor 29 (the swap store's turn while only lane 0 writes)
-   has no test (``runs/fop_bench.rst``).
-6. The case that fills a bank's release places (release ring,
-   ``runs/mend_1_2.rst``) came after the sign-off runs of this handoff;
-   their bench checks did not run it. It passes on the same RTL.
+   has no test (``runs/fop_bench.rst``). The other survivors of these runs
+   are answered in ``runs/mutants_1_2.rst``.
+6. Three cases came after the sign-off runs of this handoff, and their
+   bench checks did not run them: release ring, which fills a bank's
+   release places (``runs/mend_1_2.rst``), lock wait after a lost lookup
+   and watchdog every domain (``runs/mutants_1_2.rst``). Each passes on
+   the same RTL.
 7. IR drop was analyzed at an assumed activity of 0.1, not the workload's.
 8. The handoff ties the netlists, SPEF and own timing reports to their
    layout runs by the sources table alone. No sign-off input hash covers

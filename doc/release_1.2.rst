@@ -124,7 +124,10 @@ Known weaknesses
    and every shared one are taken, came after the release's runs
    (``d5ead60``; the RTL is unchanged): ``make sim`` and CI run it, the
    bench checks of runs F5 and R6 did not. The model does not model the
-   ring, so the case states each status it expects.
+   ring, so the case states each status it expects. Likewise after the
+   runs: the cases lock wait after a lost lookup (it catches the top's
+   survivor 4) and watchdog every domain; the other survivors of runs F5
+   reach no pin (``runs/mutants_1_2.rst``).
 5. Layout L6's routed top was not proved equal to its RTL (eqcheck: a
    difference at frame 216 with an incomplete witness), and the cause was
    not found; L7 replaced it and is proved in both revisions.

@@ -583,3 +583,11 @@ something. Verdicts are the last line of ``signoff run``.
        frozen tool item alone, the base top on ``ir`` alone, the r978 top
        on its tool items and on ``levels`` (the bank's r978 run is OPEN);
        ``make handoff`` on F5 passes (``release_4.rst``)
+   * - M1
+     - ``385ae61`` (top), ``936c91d`` (bank)
+     - ``bench,mutants`` of the top's and the bank's configurations
+     - 2 PASS
+     - mutant survivors of F5 answered: the case lock wait after a lost
+       lookup catches the top's survivor 4 (28 of 30, 18 of 20); the bank
+       stays at 28 of 30 and 18 of 20; the rest reach no pin
+       (``mutants_1_2.rst``)
