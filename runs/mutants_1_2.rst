@@ -22,7 +22,8 @@ over all modules and in control logic:
 ===============  ========================  ==============================  ==============================
 Configuration    Runs F5 (``3b4d550``)     After the new cases             Run
 ===============  ========================  ==============================  ==============================
-``stoat_amo``    27 of 30, 18 of 20        28 of 30, 18 of 20              ``385ae61``, ``-j 4``
+``stoat_amo``    27 of 30, 18 of 20        28 of 30, 18 of 20              ``385ae61``, ``-j 4``; CI at
+                                                                           ``8c61749`` the same
 ``amo_bank``     28 of 30, 18 of 20        28 of 30, 18 of 20              ``936c91d``, ``-j 6``
 ===============  ========================  ==============================  ==============================
 
