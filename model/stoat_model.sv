@@ -163,6 +163,7 @@ package stoat_model;
     bit           queued;
     bit           expect_error;
     bit           release_expect_ok;
+    bit           release_late;
     int           release_others;
     int           others_max;
     bit           overtaken [3];
@@ -206,6 +207,7 @@ package stoat_model;
       queued = 0;
       expect_error = 0;
       release_expect_ok = 0;
+      release_late = 0;
       release_others = 0;
       others_max = 0;
       foreach (overtaken[g]) begin
@@ -506,8 +508,15 @@ package stoat_model;
           if (lock_held.exists(r.line))
             lock_release_sent[r.line] = 1;
           r.release_others = release_pending[index].size();
-          foreach (release_pending[index][i])
+          // Two RELs of one line in flight: either may read the lock first,
+          // so each is judged against the lock when it answers
+          foreach (release_pending[index][i]) begin
             release_pending[index][i].release_others++;
+            if (release_pending[index][i].line == r.line) begin
+              release_pending[index][i].release_late = 1;
+              r.release_late = 1;
+            end
+          end
           release_pending[index].push_back(r);
         end
         default: begin
@@ -746,7 +755,7 @@ package stoat_model;
           check_lane_port(r, port, cycle);
           if (value != 0)
             report_error(cycle, $sformatf("REL value %h, want 0: %s", value, r.describe()));
-          if (!r.release_expect_ok)
+          if (r.release_late ? !lock_held.exists(r.line) : !r.release_expect_ok)
             report_error(cycle, $sformatf("REL answered OK for a line with no explicit lock: %s", r.describe()));
           else if (lock_held.exists(r.line)) begin
             lock_held.delete(r.line);
@@ -914,7 +923,7 @@ package stoat_model;
         ST_ERROR: begin
           if (r.opcode == OP_REL) begin
             check_lane_port(r, port, cycle);
-            if (r.release_expect_ok)
+            if (r.release_late ? lock_held.exists(r.line) : r.release_expect_ok)
               report_error(cycle, $sformatf("REL answered ERROR for a held lock: %s", r.describe()));
           end else if (!r.expect_error) begin
             report_error(cycle, $sformatf("ERROR for a legal request: %s", r.describe()));

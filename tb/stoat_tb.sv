@@ -2715,6 +2715,88 @@ module stoat_tb;
                                            REL_TRAIN, REL_TRAIN / 2, REL_TRAIN / 2, train_retries));
   endtask
 
+  // Two RELs of one held line. REL has no owner check, so two cores of the lock's domain may
+  // both send a REL of its line; the lock is freed once, so one REL answers OK and the other
+  // ERROR (Stoat-AMO interface, ACQ and REL). The model judges each of the two against the
+  // lock as it answers. The pair reaches the bank's lock-row read port in consecutive
+  // cycles: REL A on port_a in cycle 0, REL B on port_b in cycle gap (0 or 1). Returns
+  // 1 when the answers are not one OK and one ERROR.
+  task automatic release_twice(input int domain, input int bank, input int lane, input int gap,
+                               input int port_a, input int port_b, input int salt, output bit wrong,
+                               output string answers);
+    logic [37:0] line;
+    Request holder;
+    Request rels [2];
+    longint at;
+    int ok_count;
+    int error_count;
+    line = pick_line(domain, bank, (3 * salt + 1) % 16, lane, 24'h860000 + salt);
+    acquire(holder, domain, core_of(domain, 0), line, salt % 2);
+
+    // Idle block, every credit with its sender, so the heads reach the pins on time
+    settle(0);
+    settle(1);
+    at = cycle + 4;
+    rels[0] = make(OP_REL, domain, core_of(domain, 1), word_address(line, 0), 64'h0);
+    rels[1] = make(OP_REL, domain, core_of(domain, 2), word_address(line, 0), 64'h0);
+    send_at(rels[0], port_a, at);
+    send_at(rels[1], port_b, at + gap);
+    wait_done(rels[0], 4000);
+    wait_done(rels[1], 4000);
+    if (rels[1].arrival_cycle - rels[0].arrival_cycle != gap)
+      report_error(cycle, $sformatf("release twice: RELs reached the pins %0d cycles apart, the case needs %0d",
+                                    rels[1].arrival_cycle - rels[0].arrival_cycle, gap));
+    ok_count = 0;
+    error_count = 0;
+    for (int i = 0; i < 2; i++) begin
+      if (rels[i].answered && rels[i].status == ST_OK)
+        ok_count++;
+      if (rels[i].answered && rels[i].status == ST_ERROR)
+        error_count++;
+    end
+    answers = $sformatf("%s/%s", status_name(rels[0].status), status_name(rels[1].status));
+    wrong = !(ok_count == 1 && error_count == 1);
+    if (wrong)
+      report_error(cycle, $sformatf("release twice: bank %0d lane %0d, RELs %0d cycle(s) apart on ports %0d and %0d answered %s, want one OK and one ERROR",
+                                    bank, lane, gap, port_a, port_b, answers));
+    // Free the lock if neither REL did, so the next pair starts from a held line of its own
+    if (ok_count == 0)
+      release_lock(domain, holder.core, line, lane);
+  endtask
+
+  // Every bank and lane: a pair in one cycle on both ports, and a pair one cycle apart on
+  // each port
+  task automatic release_twice_case();
+    bit wrong;
+    string answers;
+    int pairs;
+    int wrong_pairs;
+    string wrong_list;
+    pairs = 0;
+    wrong_pairs = 0;
+    wrong_list = "";
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int domain;
+        domain = (2 * bank + lane + 1) % 8;
+        for (int kind = 0; kind < 3; kind++) begin
+          // kind 0: mreq0 and mreq1 in one cycle; kind 1: mreq0 twice; kind 2: mreq1 twice
+          release_twice(domain, bank, lane, (kind == 0) ? 0 : 1, (kind == 2) ? 1 : 0, (kind == 0) ? 1 : kind - 1,
+                        pairs, wrong, answers);
+          pairs++;
+          if (wrong) begin
+            wrong_pairs++;
+            wrong_list = {wrong_list, $sformatf(" b%0d/l%0d/%s:%s", bank, lane,
+                                                (kind == 0) ? "both ports" : $sformatf("mreq%0d twice", kind - 1), answers)};
+          end
+        end
+      end
+    end
+    $display("FIGURE release_twice_wrong_pairs %0d", wrong_pairs);
+    case_passed("release twice", $sformatf("%0d pairs of RELs of one held line, in one cycle on both ports or one cycle apart on one port, in every bank and lane: %0d answered other than one OK and one ERROR%s",
+                                           pairs, wrong_pairs, wrong_list));
+  endtask
+
   // Release ring. The cases above show that RELs are not refused at realistic rates; this one
   // fills one bank's ring. The mesh withholds the response credits of port L, so no answer of
   // lane L leaves the block. Domain d then sends RELs of lane-L lines to bank b one at a time,
@@ -3043,6 +3125,7 @@ module stoat_tb;
                                               status_name(rels[0].status), status_name(rels[1].status)));
     end
     release_places();
+    release_twice_case();
     release_ring_case();
   endtask
 
