@@ -73,6 +73,9 @@ module amo_bank_lookup
   logic [LOCK_WAYS-1:0]   release_ways;
   logic                   live_candidate;
   logic                   live_hit;
+  logic                   clear_pending;
+  logic [LOCK_WAYS-1:0]   clear_ways;
+  logic [LOCK_WAYS-1:0]   live_explicit;
 
   logic                   written_valid;
   logic [DOMAIN_W-1:0]    written_domain;
@@ -214,7 +217,22 @@ module amo_bank_lookup
                        && (oldest_set[compare_domain] == compare_set)
                        && (oldest_tag[compare_domain] == compare_tag);
   assign live_hit = live_candidate && allocate[compare_domain];
-  assign release_ways = (match & compare_explicit)
+
+  // A REL that hit in the last cycle clears its way's valid flop only at the
+  // end of this one, so the row read here still shows that lock. The pending
+  // clear is taken out of the compare, so a second REL of the line that
+  // compares now finds the lock already freed. The term comes from registers
+  // alone and meets the explicit flops' row select at one AND.
+  assign clear_pending = clear_valid
+                      && (clear_domain == compare_domain)
+                      && (clear_set == compare_set);
+  always_comb begin
+    clear_ways = '0;
+    clear_ways[clear_way] = clear_pending;
+  end
+  assign live_explicit = compare_explicit & ~clear_ways;
+
+  assign release_ways = (match & live_explicit)
                       | (allocate_select[compare_domain] & {LOCK_WAYS{live_hit}});
   assign release_result = compare_valid && compare_release;
   assign release_hit = (release_ways != '0);
