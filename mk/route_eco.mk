@@ -210,3 +210,16 @@ $(addprefix eco-unchanged-,$(ROUTE_LEVELS)): eco-unchanged-%:
 	@changes=$$(grep -c '^swapped' $(or $(ECO_UNCHANGED_LIST),$(call eco_final,$*)/eco_changes.txt)); \
 	if [ "$$changes" -ne 0 ]; then echo "eco-unchanged: $$changes changed instances listed"; exit 1; fi
 	@echo "eco-unchanged: $* r978 DEF equals the base's ($$(sha256sum < $(or $(ECO_UNCHANGED_REV),$(call eco_final,$*)/final.def) | cut -c1-12)), no instance changed"
+
+# Setup slack of the bank's REL compare and its pending-clear bypass, on the
+# routed base at 1071.8 ps and on the r978 layout at 1022.5 ps
+.PHONY: release-compare-timing
+release-compare-timing:
+	LEVEL=amo_bank RESULTS=$(call route_results,amo_bank) CLOCK_PERIOD_PS=1071.8 STOAT_MODE=func \
+	  STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(PNR_SCRIPT) flow/release_compare_timing.tcl \
+	  > $(BUILD)/amo_bank/release_compare_base.txt 2>&1 || (tail -5 $(BUILD)/amo_bank/release_compare_base.txt; exit 1)
+	LEVEL=amo_bank RESULTS=$(call eco_results,amo_bank) CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) STOAT_MODE=func \
+	  EXTRA_SDC=constraints/amo_bank_$(ECO_VARIANT).sdc STOAT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_SCRIPT) flow/release_compare_timing.tcl \
+	  > $(BUILD)/amo_bank/release_compare_r978.txt 2>&1 || (tail -5 $(BUILD)/amo_bank/release_compare_r978.txt; exit 1)
+	grep -h '^release_compare:' $(BUILD)/amo_bank/release_compare_base.txt $(BUILD)/amo_bank/release_compare_r978.txt
