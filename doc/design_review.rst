@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before any RTL. The first review hunted ordinary
 operation (O), limits, errors and mode changes (L), and budgets (B). The
 second worked six further cases (R). Checks of release 1.1's candidate from
-its ports found two faults (C), and the plan's weaknesses stand as W. Each row gives the failing case, its
+its ports found two faults (C1, C2), checks of release 1.2 from its
+ports one more (C3), and the plan's weaknesses stand as W. Each row gives the failing case, its
 severity, the fix now in the specification and the bench run or layout run
 that must show it closed. A state changes only when that run has passed.
 Where the model check (Model check of the ordering protocol) covers a row,
@@ -270,3 +271,13 @@ passed and the commit of the run.
        current domain's present weight in every cycle (Scheduler).
      - ``+test=isolation``
      - passed: ``isolation`` case weight change (``660ed95``)
+   * - C3
+     - Two RELs of one held line whose lookups read the lock row in
+       consecutive cycles, as when two cores of a domain both release it:
+       the second compare read the way's valid flop before the first REL's
+       clear was written, so both answered OK.
+     - medium
+     - A REL's compare bypasses a clear of its row that is decided but not
+       yet written (Release places).
+     - ``+test=release``
+     - passed: ``release`` case release twice (``6a31072``)

@@ -403,6 +403,10 @@ cycle; an arriving REL with none ahead of it goes straight to the read port.
 Head and REL lookups alternate on the read port when both wait. A REL that
 hits a valid explicit way clears the way's valid flop in the cycle after its
 compare and dispatches as REL_OK; otherwise it dispatches as REL_ERR. The
+compare bypasses a clear that is decided but not yet written: a REL that
+compares in the cycle of a pending clear of its row does not see that way,
+so of two RELs of one line that compare in consecutive cycles the second
+dispatches as REL_ERR. The
 answers dispatch in arrival order. While the oldest looked-up REL waits for
 the dispatch register or for its lane's credit, no grant is dispatched, so no
 ACQ of a released line leaves ahead of its REL's answer (decision 6). The
@@ -818,13 +822,16 @@ says otherwise. A figure is printed as ``FIGURE name value``.
      - REL behind a full queue, release to grant, three explicit locks in
        one set in each of the four banks; RELs of one bank and domain 1 to 5
        cycles apart, in trains of 12 at one per cycle, and two in one cycle
-       (release places, release train, release buffer); a bank's ring
+       (release places, release train, release buffer); two RELs of one
+       held line in one cycle on both ports and one cycle apart on each
+       port, in every bank and lane, one OK and one ERROR each (release
+       twice); a bank's ring
        filled by one domain while a mesh port's answers are held: 28 RELs
        admitted (own place, 6 shared, 21 answers in the buffers behind the
        dispatch register), the 29th RETRY, another domain's first REL
        admitted into its own place and its second RETRY, then every answer
        in order (release ring)
-     - O1, L2, R3, C1
+     - O1, L2, R3, C1, C3
    * - ``+test=watchdog``
      - TIMEOUT of a blocked head in bank 1 and in bank 0, REL answers and
        TIMEOUTs of one bank taking turns at a lane after its LLC credits
@@ -981,10 +988,10 @@ widens the refill select. The first synthesis counts the cells with 2, and
 
 The placed size, against the estimates above (Stoat-AMO requirements, item 2: Size), counts
 standard cells without SRAMs, partition instances, taps, fill and decap.
-Synthesis is that of release 1.2's RTL (``df93203``); placed cells are
-those of layout L7, by kind and adding stage in ``runs/cell_breakdown.rst``:
+Synthesis is that of release 1.3's RTL (``6a31072``); placed cells are
+those of layout L8, by kind and adding stage in ``runs/cell_breakdown.rst``:
 
-.. list-table:: Placed size (layout L7)
+.. list-table:: Placed size (layout L8)
    :header-rows: 1
    :widths: 26 14 15 15 15
 
@@ -995,9 +1002,9 @@ those of layout L7, by kind and adding stage in ``runs/cell_breakdown.rst``:
      - Placed / estimate
    * - ``amo_bank`` (each of 4)
      - 21,000
-     - 22,869
-     - 25,579
-     - 1.22
+     - 22,883
+     - 25,888
+     - 1.23
    * - ``amo_fop``
      - 20,000
      - 32,266
@@ -1005,13 +1012,13 @@ those of layout L7, by kind and adding stage in ``runs/cell_breakdown.rst``:
      - 1.88
    * - top logic
      - 12,000
-     - 33,262
-     - 50,212
-     - 4.18
+     - 33,200
+     - 49,631
+     - 4.14
    * - total
      - about 116,000
-     - 157,004
-     - 190,136
+     - 156,998
+     - 190,791
      - 1.64
 
 Why the design is larger than estimated, by weight:
@@ -1021,21 +1028,21 @@ Why the design is larger than estimated, by weight:
   and 12,593 in the fetch-op partition, against 5,392 in a bank. Synthesis
   exceeds the estimates mostly there. Scan flops take 25% more area than
   the plain flops that they replace.
-- Design repair: 19,116 cells, 12,375 of them at the top: 9,847 from its
+- Design repair: 19,594 cells, 12,073 of them at the top: 9,308 from its
   timing-driven global placement, driving the scan-enable pins and the
-  crossbar FIFOs' wide select gates, and 2,155 repeaters and slew buffers
+  crossbar FIFOs' wide select gates, and 2,282 repeaters and slew buffers
   on its long wires at global route.
-- Setup repair after the clock tree: 2,143 cells at the top, 623 in a
+- Setup repair after the clock tree: 1,866 cells at the top, 739 in a
   bank, 511 in the fetch-op partition.
-- Port buffers on nearly every port of each level: 1,050 at the top, 1,104
-  in the fetch-op partition, 329 in a bank.
-- Hold repair: 2,877 cells over the four banks (350 each), the fetch-op
-  partition (643) and the top (834). The routed repair keeps 5 ps over the
+- Port buffers on nearly every port of each level: 1,056 at the top, 1,104
+  in the fetch-op partition, 328 in a bank.
+- Hold repair: 2,810 cells over the four banks (322 each), the fetch-op
+  partition (643) and the top (879). The routed repair keeps 5 ps over the
   8 ps uncertainty (``runs/hold_1_1.rst``).
 
 ``HEAD_DEPTH`` stays at 2: at the first synthesis (``6e007a5``) the bank
 was within 7% of its estimate (22,490 cells); the release places bring it
-to 22,869 (8.9% over). Nothing was cut or added to meet the estimates.
+to 22,869 and the bypass of a pending clear to 22,883 (9.0% over). Nothing was cut or added to meet the estimates.
 
 .. list-table:: Buffers (``stoat_pkg``)
    :header-rows: 1

@@ -320,6 +320,26 @@ record of each run gives its paths, causes and commands.
      - none
      - no route
      - as L7
+   * - L8
+     - RTL ``6a31072``, flow ``3b4d550``
+     - all three
+     - routed, GDS
+     - bank +19.3 / 0, fetch-op +36.8 / 0, top +26.7 / 0
+     - -28.5, -11.0, -21.1
+     - +20.9 / +5.8, +27.0 / +5.3, +20.6 / +5.3
+     - 5, 1 and 0, cleared by detailed route
+     - 0
+     - 25,888; 37,608; 49,631
+   * - E5
+     - ECO round on L8, ``6a31072``
+     - all three
+     - r978 database, GDS
+     - not timed
+     - +18.1, +8.0, +17.0 (0, 350 and 450 swaps)
+     - unchanged
+     - none
+     - no route
+     - as L8
 
 L4 is release 1.1's layout: chains threaded along the clock tree and hold
 repaired on the extracted routes. Its overflow is the global router's
@@ -336,9 +356,16 @@ P4 left the bank's placement of P2 as it was, since its netlist did not
 change.
 
 L6 and L7 are release 1.2's layouts on the RTL with release places
-(``mend_1_2.rst``); L7, at the packed ring, and E4 are the release's. The
-slacks of these four rows are the flow's own, at SS for setup and FF for
-hold, in the order bank, fetch-op, top.
+(``mend_1_2.rst``); L7, at the packed ring, and E4 are the release's. L8
+and E5 are release 1.3's, on the RTL whose REL compare bypasses a pending
+clear (``mend_1_3.rst``); the fetch-op partition's DEF and views are
+byte-equal to L7's, since its netlist did not change. The slacks of these
+six rows are the flow's own, at SS for setup and FF for hold, in the order
+bank, fetch-op, top; a layout's figure at 1022.5 ps uses the base's
+constraints, and an ECO round's the revision's. L8's bank misses 1022.5 ps
+by 28.5 ps on its dispatch outputs under the base's budget of 860 ps
+outside; the revision budgets them at 650 ps (``amo_bank_r978.sdc``), where
+the bank meets +18.1 ps with no swap.
 
 Records: P1 in ``placement.rst``, R1 in ``amo_bank_route_trial.rst``, P2 in
 ``placement_2.rst``, P4, L1, L2 and L3 in ``layout_1.rst``, E1 (the 978 MHz

@@ -3,22 +3,23 @@ amo_bank,bench_barrier_alternating_rpc,0.5006
 amo_bank,bench_barrier_cached_rpc,1
 amo_bank,bench_llc_to_rsp_cycles,5
 amo_bank,bench_release_to_grant_cycles,1
+amo_bank,bench_release_twice_wrong_pairs,0
 amo_bank,bench_req_per_cycle,2
 amo_bank,bench_req_to_llc_cycles,9
 amo_bank,bench_victim_alone_rpc,1
 amo_bank,bench_victim_hammer_rpc,1.0005
-amo_bank,cell_area_um2,3960.66
+amo_bank,cell_area_um2,3989.28
 amo_bank,core_area_um2,9856.78
 amo_bank,die_area_um2,10122.5
 amo_bank,excepted_endpoints,0
 amo_bank,exceptions,4
-amo_bank,hold_slack_ns,0.003391
+amo_bank,hold_slack_ns,0.005528
 amo_bank,period_ns,1.0718
-amo_bank,power_mw,32.1464
-amo_bank,setup_slack_ns,0.047901
-amo_bank,synth_cells,22869
+amo_bank,power_mw,32.1735
+amo_bank,setup_slack_ns,0.040612
+amo_bank,synth_cells,22883
 amo_bank,timed_endpoints,22830
-amo_bank,wire_length_um,191051
+amo_bank,wire_length_um,196551
 amo_bank_r978,bench_barrier_alternating_rpc,0.5006
 amo_bank_r978,bench_barrier_cached_rpc,1
 amo_bank_r978,bench_llc_to_rsp_cycles,5

@@ -1,0 +1,108 @@
+Release 1.3: a REL's compare and a pending clear
+================================================
+
+One fault of the RTL of release 1.2 (``5fbd195``, RTL of ``df93203``),
+found by checking the block from its ports, and its mend (RTL ``6a31072``,
+bench ``d3658c4``). The bank partition was laid out again on the new RTL
+(layout L8) with the fetch-op partition and the top, and the 978 MHz
+revision made again by its ECO round (E5); every level of both revisions
+was signed off again (whole runs F6, release runs R7).
+
+Fault
+-----
+
+Two RELs of one held line, sent by two cores of the lock's domain, both
+answered OK when their lock-row lookups read the row in consecutive
+cycles. The interface asks for one OK and one ERROR: a lock held once is
+freed once (Stoat-AMO interface, ACQ and REL).
+
+A REL that hits registers its clear (``clear_valid``, ``clear_way``) at
+the end of its compare cycle, and ``amo_bank_lock.sv`` clears the way's
+valid flop at the end of the next cycle. A REL that compares in that next
+cycle read the valid and explicit flops of the row (``compare_explicit``)
+with the lock still shown, and hit it again. In release 1.1 a second REL of
+one (bank, domain) answered RETRY while the first was held, so a compare
+never met a pending clear; the release ring of 1.2 lets two RELs of one
+line read the row in consecutive cycles. No lock was lost: no grant is
+dispatched while a REL answer waits, so the second clear fell on a way
+that was already free. Only the second answer was wrong.
+
+Mend
+----
+
+``amo_bank_lookup.sv`` takes the pending clear's way out of the REL
+compare when ``clear_valid`` is set and ``clear_domain`` and ``clear_set``
+equal the compared row (``6a31072``). The mask comes from registers alone
+and meets the row's explicit flops at one AND (specification, Release
+places).
+
+The other reads of the lock table were worked through by reasoning, not by
+a test of their own:
+
+- The scheduler reads each oldest head's row (``row_valid``,
+  ``row_explicit``) from the same flops. A pending clear there shows a way
+  as still held for one cycle, which can only block a head one cycle
+  longer; no grant is dispatched while the REL's answer waits, and the
+  case release-to-grant measures 1 cycle from the REL's answer to the
+  waiter's grant, as before (run ``release``).
+- A lane's release (``brel``) clears a fetch-op's way one cycle after it is
+  sampled. Those ways are never explicit, so a REL's compare, which reads
+  only explicit ways, cannot hit them; a head reads them as held for one
+  more cycle, as above.
+
+Case
+----
+
+``release twice`` in run ``release`` (``tb/stoat_tb.sv``, ``d3658c4``):
+in each of the 4 banks and on both lanes, a held line gets two RELs in one
+cycle on ``mreq0`` and ``mreq1``, and two RELs one cycle apart on
+``mreq0`` and again on ``mreq1``: 24 pairs. Each pair must answer one OK
+and one ERROR. The reference model of the lock (``model/stoat_model.sv``)
+judges two RELs of one line in flight against the lock as each answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - RTL ``df93203`` (before)
+     - RTL ``6a31072`` (after)
+   * - ``release``, case release twice
+     - BENCH FAIL: 24 of 24 pairs OK/OK (``FIGURE release_twice_wrong_pairs
+       24``); 48 mismatches, two a pair: the model's "REL answered OK for a
+       line with no explicit lock" and the case's own check
+     - BENCH PASS: 0 of 24 pairs wrong; 9 cases passed
+   * - ``random`` seeds 1 and 2
+     - BENCH PASS on both: the random lock traffic never sends two RELs of
+       one line in flight, so it does not find the fault
+     - BENCH PASS
+   * - ``make sim``, every run
+     - not run as a whole
+     - 12 of 12 pass
+
+The run before the mend used a bench built from the committed bench and
+model of ``d3658c4`` on the RTL of ``df93203``, in a folder of its own.
+
+Timing of the compare
+---------------------
+
+``make release-compare-timing`` (``flow/release_compare_timing.tcl``) on
+layout L8 at SS, mode ``func``: the worst setup path into the compare's
+result registers (the clear registers and the REL's place in the release
+ring) and the worst path through the new bypass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - base, 1071.8 ps
+     - r978, 1022.5 ps
+   * - into the compare's results (``u_lookup.compare_domain[2]`` to
+       ``u_release.place_way[16]``)
+     - +97.3 ps
+     - +48.0 ps
+   * - from the pending-clear registers to the compare's results
+       (``u_lookup.clear_set[0]`` to ``u_release.place_way[0]``)
+     - +323.4 ps
+     - +274.1 ps
