@@ -159,20 +159,30 @@ proc scan_order_head_net {block index} {
   error "scan_order: no SI found behind scan_in\[$index\]"
 }
 
-# Input pin that takes the last flop's QN towards scan_out `index`: the
-# first buffer's input after the flop, found back from the port
+# Input pin that takes the last flop's QN towards scan_out `index`, found
+# back from the port: the input of the buffer nearest the flop on the part
+# of the path that serves the scan output alone. The walk stops at a net
+# with other loads, since repair may have put the last flop's functional
+# loads on the same buffers, and moving a shared buffer to the new last
+# flop would move those loads with it.
 proc scan_order_tail_pin {block index} {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set sink ""
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } else {
+        incr loads
       }
     }
     if {$driver eq ""} {
       error "scan_order: scan_out\[$index\] has no driver"
+    }
+    if {$sink ne "" && ($loads > 1 || [llength [$net getBTerms]] > 0)} {
+      return $sink
     }
     set inst [$driver getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
