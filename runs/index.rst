@@ -330,16 +330,26 @@ record of each run gives its paths, causes and commands.
      - 5, 1 and 0, cleared by detailed route
      - 0
      - 25,888; 37,608; 49,631
+   * - L9
+     - RTL ``6a31072``, flow ``f86b48b``
+     - stoat_amo
+     - routed from L8's placement, GDS
+     - top +60.9 / 0
+     - +13.1
+     - +23.1 / +5.5
+     - 1, cleared by detailed route
+     - 0
+     - 50,440
    * - E5
-     - ECO round on L8, ``6a31072``
+     - ECO round on L8's partitions and L9, ``f86b48b``
      - all three
      - r978 database, GDS
      - not timed
-     - +18.1, +8.0, +17.0 (0, 350 and 450 swaps)
+     - +18.1, +8.0, +16.1 (0, 350 and 44 swaps)
      - unchanged
      - none
      - no route
-     - as L8
+     - as L8 and L9
 
 L4 is release 1.1's layout: chains threaded along the clock tree and hold
 repaired on the extracted routes. Its overflow is the global router's
@@ -357,10 +367,13 @@ change.
 
 L6 and L7 are release 1.2's layouts on the RTL with release places
 (``mend_1_2.rst``); L7, at the packed ring, and E4 are the release's. L8
-and E5 are release 1.3's, on the RTL whose REL compare bypasses a pending
-clear (``mend_1_3.rst``); the fetch-op partition's DEF and views are
-byte-equal to L7's, since its netlist did not change. The slacks of these
-six rows are the flow's own, at SS for setup and FF for hold, in the order
+is laid out on the RTL whose REL compare bypasses a pending clear
+(``mend_1_3.rst``); the fetch-op partition's DEF and views are byte-equal
+to L7's, since its netlist did not change. L8's top lost a functional
+connection to the scan order hook and is not used; L9 is the top routed
+again from L8's placement with the hook mended. Release 1.3 takes L8's
+partitions, L9's top and round E5. The slacks of these
+rows are the flow's own, at SS for setup and FF for hold, in the order
 bank, fetch-op, top; a layout's figure at 1022.5 ps uses the base's
 constraints, and an ECO round's the revision's. L8's bank misses 1022.5 ps
 by 28.5 ps on its dispatch outputs under the base's budget of 860 ps

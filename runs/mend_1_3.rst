@@ -106,3 +106,50 @@ ring) and the worst path through the new bypass.
        (``u_lookup.clear_set[0]`` to ``u_release.place_way[0]``)
      - +323.4 ps
      - +274.1 ps
+
+Layout
+------
+
+``make layouts THREADS=8`` (10 min 28 s) laid out every level on the new
+RTL: layout L8. Its floorplans equal L7's, since the bank's netlist grew by
+14 cells (22,869 to 22,883) within its outline. The fetch-op partition's
+netlist did not change, and its DEF and views came out byte-equal to L7's.
+
+L8's top was not equal to its RTL, and the cause was in the flow's scan
+order hook, not in the RTL:
+
+- ``make equiv-routed-stoat_amo`` ended NOT-EQUIVALENT: ``u_bank0.tick``
+  differs in frame 216, with an incomplete witness. The same job on the
+  top's synthesized netlist and on its netlists after global and detailed
+  placement (``3_3_place_gp``, ``3_5_place_dp``) ended EQUIVALENT, and on
+  its netlists after the clock tree (``4_1_cts``) and after global route
+  NOT-EQUIVALENT.
+- Tracing ``u_tick``'s logic in the placed and the clock-tree netlists
+  found it: where the placed netlist reads ``u_tick.prescale[1]``, the
+  netlist after the clock tree reads ``u_tick.ref_reset``. Chain 23 ended
+  on ``prescale[1]``, whose output fed the scan output and the counter's
+  own logic through the same ``load_slew`` buffers. ``scan_order.tcl``
+  found the chain's tail pin by walking back from ``scan_out[23]`` to the
+  buffer next to the flop, and connected that buffer to the chain's new
+  last flop, ``ref_reset``, with ``prescale[1]``'s functional loads on it.
+  The prescale compare then never met 99, so the watchdog tick could never
+  fire.
+- The whole run of the top on that layout (first run ``stoat_amo`` of F6,
+  ``d48e796``, excerpt ``signoff/stoat_amo_8.txt``) ended SIGNOFF FAIL on
+  the same fault: ``gatesim`` (run ``watchdog`` without its TIMEOUT
+  answers, every seed), ``equiv`` and ``rtl`` (7 registers of
+  ``u_tick.prescale`` whose next states differ).
+- The hook now stops the walk at the first net that has other loads
+  (``f86b48b``), so the last flop keeps its functional loads.
+- Layout L6's top failed the same job with the same signature
+  (``u_bank0.tick``, frame 216), and its cause was not found then. Its
+  databases are gone, so that it had this cause is likely but not shown.
+
+The partitions were not laid out again with the mended hook. Their routed
+netlists are proved equal to the RTL, so their chains' tails shared no
+buffer with functional loads: a shared buffer would have moved those loads
+and broken the proof. Where no net on the walk has other loads, the mended
+hook finds the same tail pin, so it would lay them out alike. Only the top
+was routed again from the clock tree, on L8's placement (``make
+final-stoat_amo``, 3 min 37 s): layout L9. ``make eco`` then made the
+revision again (round E5).
