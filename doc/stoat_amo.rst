@@ -989,9 +989,10 @@ widens the refill select. The first synthesis counts the cells with 2, and
 The placed size, against the estimates above (Stoat-AMO requirements, item 2: Size), counts
 standard cells without SRAMs, partition instances, taps, fill and decap.
 Synthesis is that of release 1.3's RTL (``6a31072``); placed cells are
-those of layout L8, by kind and adding stage in ``runs/cell_breakdown.rst``:
+those of layout L8 for the partitions and L9 for the top, by kind and
+adding stage in ``runs/cell_breakdown.rst``:
 
-.. list-table:: Placed size (layout L8)
+.. list-table:: Placed size (layouts L8 and L9)
    :header-rows: 1
    :widths: 26 14 15 15 15
 
@@ -1013,13 +1014,13 @@ those of layout L8, by kind and adding stage in ``runs/cell_breakdown.rst``:
    * - top logic
      - 12,000
      - 33,200
-     - 49,631
-     - 4.14
+     - 50,440
+     - 4.20
    * - total
      - about 116,000
      - 156,998
-     - 190,791
-     - 1.64
+     - 191,600
+     - 1.65
 
 Why the design is larger than estimated, by weight:
 
@@ -1028,16 +1029,16 @@ Why the design is larger than estimated, by weight:
   and 12,593 in the fetch-op partition, against 5,392 in a bank. Synthesis
   exceeds the estimates mostly there. Scan flops take 25% more area than
   the plain flops that they replace.
-- Design repair: 19,594 cells, 12,073 of them at the top: 9,308 from its
+- Design repair: 20,152 cells, 12,631 of them at the top: 9,993 from its
   timing-driven global placement, driving the scan-enable pins and the
-  crossbar FIFOs' wide select gates, and 2,282 repeaters and slew buffers
+  crossbar FIFOs' wide select gates, and 2,139 repeaters and slew buffers
   on its long wires at global route.
-- Setup repair after the clock tree: 1,866 cells at the top, 739 in a
+- Setup repair after the clock tree: 2,110 cells at the top, 739 in a
   bank, 511 in the fetch-op partition.
 - Port buffers on nearly every port of each level: 1,056 at the top, 1,104
   in the fetch-op partition, 328 in a bank.
-- Hold repair: 2,810 cells over the four banks (322 each), the fetch-op
-  partition (643) and the top (879). The routed repair keeps 5 ps over the
+- Hold repair: 2,801 cells over the four banks (322 each), the fetch-op
+  partition (643) and the top (870). The routed repair keeps 5 ps over the
   8 ps uncertainty (``runs/hold_1_1.rst``).
 
 ``HEAD_DEPTH`` stays at 2: at the first synthesis (``6e007a5``) the bank

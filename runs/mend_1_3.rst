@@ -153,3 +153,19 @@ hook finds the same tail pin, so it would lay them out alike. Only the top
 was routed again from the clock tree, on L8's placement (``make
 final-stoat_amo``, 3 min 37 s): layout L9. ``make eco`` then made the
 revision again (round E5).
+
+Mutant survivors
+----------------
+
+The sign-off draws its mutants from the RTL, so the new RTL draws a new
+set. In the bank's whole run F6 (``6a31072``) 29 of 30 and 17 of 20 were
+caught (bars 26 and 14); 12, 90 and 97 are the survivors of release 1.2
+that ``mutants_1_2.rst`` shows not to reach a pin. The new one:
+
+- 103, ``rtl/amo_bank_lookup.sv:207``, domain 1's ``head_result`` stuck at
+  1: not visible. A head entry takes ``result_match`` only while it is in
+  LOOKUP_FLIGHT (``amo_bank_head.sv:141, 156``), and it is in that
+  state only in the cycle after its own issue (lines 143-146), which is the compare cycle
+  of that issue, when ``head_result`` of its domain is 1 anyway
+  (``amo_bank_lookup.sv:207``). Shown by reading the RTL, not by a shadow
+  copy.

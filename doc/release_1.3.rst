@@ -1,0 +1,119 @@
+Stoat-AMO release 1.3
+=====================
+
+Release 1.3 hands off both revisions of Stoat-AMO, the base at 933 MHz
+(1071.8 ps) and the 978 MHz revision (``r978``, 1022.5 ps), with one fault
+of the RTL mended: two RELs of one held line whose lock-row lookups came in
+consecutive cycles both answered OK. Its RTL is that of ``6a31072``. It
+keeps release 1.2's flow, with one fault of the scan order hook mended.
+Release 1.2 (``doc/release_1.2.rst``) and 1.0 (``doc/release_1.0.rst``)
+stay buildable from their commits.
+
+Status
+------
+
+@STATUS@
+
+What changed from 1.2, and why
+------------------------------
+
+The record, with the case before and after and the layout's figures, is
+``runs/mend_1_3.rst``.
+
+1. REL compare (RTL ``6a31072``). A REL that hits clears its way's valid
+   flop one cycle after its compare, and a REL of the same line that
+   compared in that cycle still found the lock, so both answered OK. The
+   compare now bypasses a clear that is decided but not yet written
+   (specification, Release places). The mask comes from registers alone;
+   the compare's worst path keeps +97.3 ps at 1071.8 ps and +48.0 ps at
+   1022.5 ps (layout L8, ``make release-compare-timing``).
+2. Bench (``d3658c4``). The case release twice (run ``release``) sends two
+   RELs of one held line in one cycle on both ports, and one cycle apart on
+   each port, in every bank and lane, and wants one OK and one ERROR from
+   each pair: 24 of 24 pairs answered OK/OK before the mend, none after.
+   The reference model of the lock judges two RELs of one line in flight
+   against the lock as each answers.
+3. Scan order (flow ``f86b48b``). The hook that threads the chains along
+   the clock tree found a chain's tail by walking back from its scan output
+   to the buffer next to the last flop. Where the flop's functional loads
+   hung on the same buffers, moving that buffer to the chain's new last
+   flop moved those loads too. On layout L8 this cut the watchdog's
+   prescaler from one of its bits, and the tick could never fire; the
+   project's equivalence job and the sign-off's ``gatesim``, ``equiv`` and
+   ``rtl`` checks each failed on it. The walk now stops at the first net
+   with other loads. The top was routed again with the mended hook
+   (layout L9).
+4. Layout. The bank and the fetch-op partition are layout L8 (the fetch-op
+   partition byte-equal to L7 in DEF and views), the top is L9, and the
+   r978 revision is round E5, which swaps 350 cells of the fetch-op
+   partition and 44 of the top, none of the bank. Every outline is
+   release 1.2's.
+
+Figures
+-------
+
+See ``README.rst`` (Targets and results), ``runs/signoff_9.rst`` and
+``runs/release_5.rst``; each figure there names its run.
+
+What each revision delivers
+---------------------------
+
+As in 1.2 (``doc/release_1.2.rst``), with the layouts of 1.3: the top
+``stoat_amo`` with four copies of ``amo_bank`` and one ``amo_fop``, 20
+SRAMs in all, in modes ``func`` and ``shift`` at SS, TT and FF; the r978
+revision by round E5, which swaps logic cells on paths under 5 ps of setup
+slack at SS (15 ps at the top) to their SLVT twins, so that no cell moves
+and no wire changes.
+
+Open items
+----------
+
+@OPEN@
+
+Known weaknesses
+----------------
+
+1. LLC round trip of a fetch-op lane (as in 1.0): one fetch-op per cycle
+   only for an LLC round trip of up to 10 cycles, 15 / (5 + round trip)
+   above, 0.94 at 11 and 0.79 at 14 (review row W1).
+2. SRAM views (as in 1.0): typical-only timing views with a 10% derate on
+   their delays and none on their setup and hold times. Every margin at an
+   SRAM is an estimate.
+3. Thin hold, by choice (as in 1.1): the routed repair keeps 5 ps over the
+   8 ps uncertainty; @HOLD@
+4. The random runs do not send two RELs of one line in flight: on the RTL
+   before the mend, with the new reference model, runs ``random`` 1 and 2
+   passed. Only the case release twice finds the fault.
+5. The other reads of the lock table were shown safe by reasoning, not by
+   cases of their own: the scheduler's row reads see a pending clear as
+   held for one cycle, which delays a grant by one cycle at most, and a
+   lane's release clears only fetch-op ways, which a REL never reads
+   (``runs/mend_1_3.rst``).
+6. The weight case's skip of 24 cycles lies 3 cycles above the latest
+   measured offset (21 cycles).
+7. The partitions were not laid out again with the mended scan order hook;
+   their netlists are proved equal to the RTL, so the fault did not touch
+   them, and the mended hook finds the same tails where no net on the walk
+   has other loads (``runs/mend_1_3.rst``).
+8. Layout L6's routed top failed the equivalence job with the signature of
+   the scan order fault; its databases are gone, so that cause is likely
+   but not shown.
+9. Placed size: @SIZE@
+10. The drop analysis of the project uses an input activity of 0.1 at TT.
+11. Mutant survivor 29 of the fetch-op partition's own bench has no test
+    (``runs/fop_bench.rst``).
+12. The swap-store case's floor (0.44 CAS128 per cycle together) lies
+    close to the measured 0.4511.
+
+Rebuilding the release
+----------------------
+
+In a clone of the commit that declares the release, with an empty build
+folder:
+
+1. ``make signoff SIGNOFF_THREADS=10``: every layout, the ECO, every report
+   and the six whole runs.
+2. ``signoff run signoff/LEVEL.toml --release --out
+   build/signoff-release/LEVEL`` for the six configurations, each after its
+   own whole run and each top after its partitions.
+3. ``make handoff``.
