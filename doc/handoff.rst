@@ -136,21 +136,20 @@ every corner. Balance the mesh stops' and LLC slices' registers to the
 mean arrival at the top's registers, since every port budget counts from
 it:
 
-- Mean arrival at the top's 12,377 flops: 346.6 ps at SS and 207.3 ps at
-  FF; latest 392.7 ps and 236.4 ps; spread 30.2 ps and 24.4 ps (the top's
-  own final timing report, layout L7; ``runs/handoff/timing_base.txt``).
-  The r978 round changed no clock cell, and its report gives the same
-  figures.
+- Mean arrival at the top's 12,377 flops: 349.0 ps at SS and 216.4 ps at
+  FF; latest 391.3 ps and 242.2 ps; spread 26.1 ps and 17.5 ps (the top's
+  own final timing report, layout L9; ``runs/handoff/timing_base.txt``).
+  The r978 round swaps logic cells alone, no clock cell, and its report
+  gives the same figures.
 - The sign-off's mean arrival at the top's own registers: 351.5 ps at SS,
   261.9 ps at TT and 211.5 ps at FF (``clock_arrival_clk_func_*`` in the
   whole run F5 of the base top, ``runs/signoff_8.rst``).
-- Across the hierarchy, flat, at SS: latest arrival 392.7 ps, spread of
-  the mean arrivals 33.7 ps, largest skew on a path 29.8 ps
-  (``runs/flat_timing.rst``, L7). The flat TT and FF figures of L7 were
-  not read out.
-- The partitions' ``clk`` pins are reached at 108.9 to 112.9 ps early and
-  124.5 to 129.8 ps late at SS, and 65.2 to 71.7 ps early and 74.1 to
-  81.9 ps late at FF (L7 report).
+- Across the hierarchy, flat, at SS: latest arrival 404.6 ps, spread of
+  the mean arrivals 36.8 ps, largest skew on a path 29.0 ps (``make
+  clock-report`` on L8's partitions and L9's top, ``runs/mend_1_3.rst``).
+- The partitions' ``clk`` pins are reached at 118.3 to 127.9 ps early and
+  136.0 to 147.9 ps late at SS, and 72.6 to 78.0 ps early and 83.1 to
+  89.5 ps late at FF (L9 report).
 
 Credits and reset at the neighbours
 -----------------------------------
@@ -237,9 +236,9 @@ because the top times the partitions by their views, which were written
 with the partitions' SDCs (``flow/hooks/final_views.tcl``). A flat run must
 add the 10% itself, as ``flow/flat_timing.tcl`` does. Every path from or to
 an SRAM is therefore an estimate. The bank's worst r978 path in its own
-report starts at ``u_queue.u_queue_low.u_macro/rdata_out[2]``, ends at
-``u_queue.u_queue_high.u_macro/raddr_in[3]`` and has 10.0 ps at SS (L7,
-round E4, ``build/amo_bank/final_r978/timing_func_1022.5.txt``, in the
+report starts at ``u_queue.u_queue_low.u_macro``, ends at
+``u_queue.u_queue_high.u_macro/raddr_in[2]`` and has 18.1 ps at SS (L8,
+round E5, ``build/amo_bank/final_r978/timing_func_1022.5.txt``, in the
 handoff as ``timing/amo_bank/func_1022.5.txt``).
 
 IR drop and feed points
@@ -256,9 +255,9 @@ are on M8.
 
 The budget is 2.5% of 0.7 V per rail (17.50 mV), planned as 1.5% in the
 top and 1.0% inside each partition. At TT, with an assumed toggle rate of
-0.1 and 1.5 mW per SRAM, the worst end-to-end drop is 11.91 mV (1.70%,
-the top's own cells, VSS); ``u_fop`` reaches 1.46% and each bank 1.21%
-(``runs/ir_drop.rst``, layout L7). In r978 the worst is 1.78%. The top's
+0.1 and 1.5 mW per SRAM, the worst end-to-end drop is 11.57 mV (1.65%,
+the top's own cells, VSS); ``u_fop`` reaches 1.48% and each bank 1.15%
+(``make ir-report`` on L8's partitions and L9's top, ``runs/mend_1_3.rst``). In r978 the worst is 1.73% (``make ir-r978``). The top's
 sign-off drop check reads 3.53% on VDD and 4.32% on VSS, with each
 partition's current drawn at the midpoints of its M6 straps; it stands in
 ``signoff/pending`` as a tool item (whole run F5, ``runs/signoff_8.rst``,
@@ -275,7 +274,7 @@ run at 100 MHz. ``test_mode`` also bypasses the reset synchronizers.
 After a shift, return to ``func`` and reset the block. ASAP7's scan flop
 has only QN, so a chain of odd length inverts.
 
-Chain lengths on the netlists of layout L7, in flops: 1348 in each of a
+Chain lengths on the netlists of layouts L8 and L9, in flops: 1348 in each of a
 bank's four; 3148, 3148, 3148 and 3149 in ``u_fop``; 4124, 4125 and 4125
 for the top's ``clk`` logic; 9 on ``ref_clk``. No level has a lockup
 latch. Every chain passed the flush simulation, and broken copies fail it

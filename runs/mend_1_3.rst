@@ -169,3 +169,61 @@ that ``mutants_1_2.rst`` shows not to reach a pin. The new one:
   of that issue, when ``head_result`` of its domain is 1 anyway
   (``amo_bank_lookup.sv:207``). Shown by reading the RTL, not by a shadow
   copy.
+
+Reports on L8, L9 and E5
+------------------------
+
+Main build, the partitions at ``6a31072`` (``make reports``, stopped at the
+top's routed equivalence as above) and the top again at ``f86b48b``, each
+report on the results in place. Before: L7 and E4 (``mend_1_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Report (command)
+     - L7 and E4
+     - L8, L9 and E5
+   * - flat setup at SS / hold at FF, base (``make flat-timing``)
+     - +36.8 / +5.3 ps
+     - +36.8 / +3.0 ps; hold from ``scan_in[12]`` into ``u_bank3``
+   * - the same, r978 (``make eco-flat-timing``)
+     - +8.0 / +5.3 ps
+     - +8.0 / +3.0 ps
+   * - clock across the hierarchy, flat, SS: latest arrival, spread of
+       the mean arrivals, largest on a path (``make clock-report``)
+     - 392.7, 33.7, 29.8 ps
+     - 404.6, 36.8, 29.0 ps
+   * - SLVT share: top, bank, fetch-op
+     - 10.5%, 6.2%, 1.9%
+     - 10.7%, 9.2%, 1.9%
+   * - utilization after routing: bank, fetch-op
+     - 52.1%, 54.7%
+     - 52.4%, 54.7%
+   * - static drop end to end at TT, worst (``make ir-report``,
+       ``make ir-r978``)
+     - 1.70%, r978 1.78%
+     - 1.65%, r978 1.73% (the top's own cells, VSS)
+   * - routed netlists against the RTL (``make equiv-routed-LEVEL``,
+       ``equiv-r978-LEVEL``)
+     - all EQUIVALENT
+     - all EQUIVALENT (L9's top; L8's top NOT-EQUIVALENT, above)
+   * - scan flush (``make scan-flush-LEVEL``, ``scan-flush-broken-LEVEL``)
+     - 24 of 24; each broken copy fails on its changed chains alone
+     - the same
+   * - four-state reset check (``make xcheck``, ``xcheck-broken``)
+     - pass; each faulty copy fails
+     - the same
+   * - hold cells: bank, fetch-op, top (``make cell-breakdown``)
+     - 350, 643, 834
+     - 322, 643, 870
+   * - placed cells (``make cell-breakdown``)
+     - 190,136
+     - 191,600
+   * - r978 round: cells swapped in bank, fetch-op, top
+     - 0, 350, 0
+     - 0, 350, 44
+   * - ``make eco-unchanged-LEVEL``
+     - bank and top pass
+     - bank passes; the top fails, as it must, since its round swaps 44
+       cells

@@ -24,22 +24,23 @@ amo_bank_r978,bench_barrier_alternating_rpc,0.5006
 amo_bank_r978,bench_barrier_cached_rpc,1
 amo_bank_r978,bench_llc_to_rsp_cycles,5
 amo_bank_r978,bench_release_to_grant_cycles,1
+amo_bank_r978,bench_release_twice_wrong_pairs,0
 amo_bank_r978,bench_req_per_cycle,2
 amo_bank_r978,bench_req_to_llc_cycles,9
 amo_bank_r978,bench_victim_alone_rpc,1
 amo_bank_r978,bench_victim_hammer_rpc,1.0005
-amo_bank_r978,cell_area_um2,3960.66
+amo_bank_r978,cell_area_um2,3989.28
 amo_bank_r978,core_area_um2,9856.78
 amo_bank_r978,die_area_um2,10122.5
 amo_bank_r978,excepted_endpoints,0
 amo_bank_r978,exceptions,4
-amo_bank_r978,hold_slack_ns,0.003391
+amo_bank_r978,hold_slack_ns,0.005528
 amo_bank_r978,period_ns,1.0225
-amo_bank_r978,power_mw,33.3998
-amo_bank_r978,setup_slack_ns,0.015255
-amo_bank_r978,synth_cells,22869
+amo_bank_r978,power_mw,33.4275
+amo_bank_r978,setup_slack_ns,0.02637
+amo_bank_r978,synth_cells,22883
 amo_bank_r978,timed_endpoints,22830
-amo_bank_r978,wire_length_um,191051
+amo_bank_r978,wire_length_um,196551
 amo_fop,bench_cycles,7301
 amo_fop,cell_area_um2,7260.48
 amo_fop,core_area_um2,15406.5
