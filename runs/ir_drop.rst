@@ -304,3 +304,23 @@ The worst, 1.70% (11.91 mV) on the top's VSS, stands against 1.84% in
 release 1.1. ``make ir-r978`` on the same layouts gives 1.78% at worst.
 The top's sign-off drop check is still a tool item; its figures in run F5
 are in ``signoff_8.rst``.
+
+Release 1.3
+-----------
+
+``make ir-report`` on layout L8's partitions and L9's top (``f86b48b``,
+main build; release 1.2's outlines and feed points), same method, activity
+and sheet resistances. End to end, in % of 0.7 V at TT:
+
+=============  =====  =====
+Instance       VDD    VSS
+=============  =====  =====
+each bank      1.15   1.15
+``u_fop``      1.34   1.48
+top cells      0.97   1.65
+=============  =====  =====
+
+The worst, 1.65% (11.57 mV) on the top's VSS, stands against 1.70% in
+release 1.2. ``make ir-r978`` on the same layouts and round E5 gives 1.73%
+at worst (12.13 mV, the top's VSS). The top's sign-off drop check is still
+a tool item; its figures in run F6 are in ``signoff_9.rst``.
