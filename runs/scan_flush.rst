@@ -325,3 +325,17 @@ latch at any level: every chain of every level passes the flush (4, 4 and
 chains alone (bank 1; 1; 1 and 2, fetch-op 2; 2; 2 and 3, top 21; 21; 21
 and 22); the r978 netlists pass, 4, 4 and 24 chains (``make
 scan-flush-r978-LEVEL``).
+
+Release 1.3
+-----------
+
+Main build, on the netlists of layout L8's partitions (``6a31072``) and
+L9's top (``f86b48b``, the scan order hook mended), with no lockup latch
+at any level: every chain of every level passes the flush (4, 4 and 24
+chains); the skip, cut and cross copies each fail on their changed chains
+alone (bank 1; 1; 1 and 2, fetch-op 2; 2; 2 and 3, top 21; 21; 21 and
+22); the r978 netlists of round E5 pass, 4, 4 and 24 chains (``make
+scan-flush-r978-LEVEL``). L8's own top, whose chain 23 had taken
+``u_tick.prescale[1]``'s functional loads to ``u_tick.ref_reset``, also
+passed its flush: the flush follows the chains and cannot see a
+functional load moved (``mend_1_3.rst``).
