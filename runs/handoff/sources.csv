@@ -10,16 +10,16 @@
 #   figures were found to equal the record and runs/signoff.csv. "none" means no report.json can be tied to
 #   the record, and the handoff fails on that row.
 revision,level,kind,run,commit,record,report_sha256
-base,amo_bank,layout,"L7, netlist from the RTL of df93203",3b4d550,runs/mend_1_2.rst,
-base,amo_fop,layout,"L7, netlist from the RTL of df93203",3b4d550,runs/mend_1_2.rst,
-base,stoat_amo,layout,"L7, netlist from the RTL of df93203",3b4d550,runs/mend_1_2.rst,
-base,amo_bank,signoff,"whole run, 2026-12-25 18:26 to 18:41 UTC, SIGNOFF PASS (F5)",3b4d550,runs/signoff_8.rst,836c113922eb6985743cf7e1ec9c45f843f2ef2d62176e3c95564cf03e1618d4
-base,amo_fop,signoff,"whole run, 2026-12-25 18:41 to 18:52 UTC, SIGNOFF PASS (F5)",3b4d550,runs/signoff_8.rst,c748a2b837e61e633074c1f8eccec5d8952af468f0b391bcee1b66c11ee2cabe
-base,stoat_amo,signoff,"whole run, 2026-12-25 19:06 to 19:44 UTC, SIGNOFF OPEN (ir, pending as a tool item) (F5)",b163694,runs/signoff_8.rst,7a8049c54580c1557031c894c7d60362a1d89c489d73d64d9f6acdc89bc65711
-r978,amo_bank,layout,"E4, ECO round on L7, no swap; SPEF copied from L7, since the round changes no wire",3b4d550,runs/mend_1_2.rst,
-r978,amo_fop,layout,"E4, ECO round on L7, 350 swaps; SPEF copied from L7, since the round changes no wire",3b4d550,runs/mend_1_2.rst,
-r978,stoat_amo,layout,"E4, ECO round on L7, no swap; SPEF copied from L7, since the round changes no wire",3b4d550,runs/mend_1_2.rst,
-r978,all,eco_script,"E4, ECO round 2026-12-25 18:16 UTC",3b4d550,runs/mend_1_2.rst,
-r978,amo_bank,signoff,"whole run, 2026-12-25 19:44 to 19:57 UTC, SIGNOFF OPEN (frozen and its goal, pending as tool items) (F5)",b163694,runs/signoff_8.rst,3150475896944900f0bf0148e73a32b5cbc150af5dcb560e90e9d7d4d068d863
-r978,amo_fop,signoff,"whole run, 2026-12-25 19:57 to 20:08 UTC, SIGNOFF PASS (F5)",b163694,runs/signoff_8.rst,55cf36c22c33edbf323c836554554b2a3d3751313b69fda1301bbf90d11dceb5
-r978,stoat_amo,signoff,"whole run, 2026-12-25 20:08 to 20:46 UTC, SIGNOFF OPEN (ir, frozen and its goal, pending as tool items; levels, from the bank's OPEN run) (F5)",b163694,runs/signoff_8.rst,e75ec586b54accea6c00bd1394c6260fb82579a6cd3b0861f6d07d27bc70dbc5
+base,amo_bank,layout,"L8, netlist from the RTL of 6a31072",6a31072,runs/mend_1_3.rst,
+base,amo_fop,layout,"L8, netlist from the RTL of 6a31072 (DEF and views byte-equal to L7)",6a31072,runs/mend_1_3.rst,
+base,stoat_amo,layout,"L9, L8's placement routed again with the mended scan order hook, netlist from the RTL of 6a31072",f86b48b,runs/mend_1_3.rst,
+base,amo_bank,signoff,"whole run, 2026-12-26 03:37 to 03:48 UTC, SIGNOFF PASS (F6)",6a31072,runs/signoff_9.rst,aac569ab80bc733402b7fdd3f95a965f1fef61940c809fe79cf53fe497979e4f
+base,amo_fop,signoff,"whole run, 2026-12-26 03:49 to 04:05 UTC, SIGNOFF PASS (F6)",d48e796,runs/signoff_9.rst,48b089ec176054af20b2db53c7f1bc7f680c60963896d9042f4075b324d13073
+base,stoat_amo,signoff,"@TOP@",@TOPC@,runs/signoff_9.rst,@TOPSHA@
+r978,amo_bank,layout,"E5, ECO round on L8, no swap; SPEF copied from L8, since the round changes no wire",6a31072,runs/mend_1_3.rst,
+r978,amo_fop,layout,"E5, ECO round on L8, 350 swaps; SPEF copied from L8, since the round changes no wire",6a31072,runs/mend_1_3.rst,
+r978,stoat_amo,layout,"E5, ECO round on L9, 44 swaps; SPEF copied from L9, since the round changes no wire",f86b48b,runs/mend_1_3.rst,
+r978,all,eco_script,"E5, ECO round 2026-12-26 03:35 UTC (partitions) and 04:51 UTC (top)",f86b48b,runs/mend_1_3.rst,
+r978,amo_bank,signoff,"whole run, 2026-12-26 04:52 to 05:05 UTC, SIGNOFF OPEN (frozen and its goal, pending as tool items) (F6)",f86b48b,runs/signoff_9.rst,2ab84149786d13c3d03bbf99e9774a68e509e7e93e61f70cfa0e186a375e7674
+r978,amo_fop,signoff,"whole run, 2026-12-26 05:05 to 05:20 UTC, SIGNOFF PASS (F6)",f195124,runs/signoff_9.rst,9cc7db55bbbb1e9356da6efe1c1fdb444563ed7fe97dd98c771bdf1d684661e6
+r978,stoat_amo,signoff,"@TOPR@",@TOPRC@,runs/signoff_9.rst,@TOPRSHA@
