@@ -77,21 +77,21 @@ stoat_amo,bench_req_per_cycle,2
 stoat_amo,bench_req_to_llc_cycles,9
 stoat_amo,bench_victim_alone_rpc,1
 stoat_amo,bench_victim_hammer_rpc,1.0005
-stoat_amo,cell_area_um2,8237.64
+stoat_amo,cell_area_um2,8285.76
 stoat_amo,core_area_um2,82730.4
 stoat_amo,die_area_um2,85279.7
 stoat_amo,die_aspect,1.45714
 stoat_amo,excepted_endpoints,58
 stoat_amo,exceptions,8
-stoat_amo,hold_slack_ns,0.005481
+stoat_amo,hold_slack_ns,0.004917
 stoat_amo,max_delays_ns,11.0718
 stoat_amo,period_ns,1.0718
-stoat_amo,power_mw,179.747
-stoat_amo,setup_slack_ns,0.036134
+stoat_amo,power_mw,179.735
+stoat_amo,setup_slack_ns,0.069386
 stoat_amo,synth_cells,33200
 stoat_amo,timed_endpoints,53409
 stoat_amo,victim_ratio,1.0005
-stoat_amo,wire_length_um,475010
+stoat_amo,wire_length_um,474059
 stoat_amo_r978,bench_barrier_alternating_rpc,0.5006
 stoat_amo_r978,bench_barrier_cached_rpc,1
 stoat_amo_r978,bench_llc_to_rsp_cycles,5

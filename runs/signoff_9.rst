@@ -1,0 +1,126 @@
+Ninth whole sign-off runs: release 1.3's candidate (run F6)
+===========================================================
+
+On 2026-12-26, in the main build, after ``make layouts`` (layout L8 and
+round E5 at ``6a31072``) and the project's reports (``mend_1_3.rst``), the
+six whole sign-off runs ran one at a time with ``--record``, ``-j 12``,
+sign-off 1.6d. The bank ran at ``6a31072``, the fetch-op partition at
+``d48e796``; the r978 partitions at ``f86b48b`` and ``f195124``; the tops
+at ``753a6d8`` and ``732b728``. The commits between change records, the
+README, the pending rows' text and the scan order hook, which only the
+top's layout L9 used.
+
+The first run of the top (``d48e796``, 04:06 to 04:51 UTC) judged L8's
+top, whose scan order had cut ``u_tick.prescale[1]`` from its loads: it
+ended SIGNOFF FAIL on ``gatesim`` (run ``watchdog`` without its TIMEOUT
+answers), ``equiv`` and ``rtl`` (7 registers of ``u_tick.prescale``), and
+OPEN on ``ir`` (excerpt ``signoff/stoat_amo_8.txt``; ``mend_1_3.rst``). The
+top was routed again (L9) and its run below judged L9.
+
+The release runs on the same results are run R7 (``release_5.rst``).
+
+Base revision
+-------------
+
+Written by ``scripts/signoff_summary.py`` from each run's ``report.json``
+(``python3 scripts/signoff_summary.py build/signoff NAME...``); times are
+UTC. Release 1.2's power (run F5) beside it: bank 32.1464, fetch-op
+36.1630, top 179.5737 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 8 50 10
+
+   * - Configuration
+     - UTC
+     - Verdict
+     - Checks by status
+     - Power (mW)
+   * - ``amo_bank``
+     - 03:37-03:48
+     - PASS
+     - n/a 6; pass 28
+     - 32.1735
+   * - ``amo_fop``
+     - 03:49-04:05
+     - PASS
+     - n/a 6; pass 28
+     - 36.1630
+   * - ``stoat_amo``
+     - 05:54-06:42
+     - OPEN
+     - n/a 5; open 1: ir; pass 28
+     - 179.7351
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 9 9 9 9 9 9
+
+   * - Configuration
+     - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``amo_bank``
+     - func
+     - +40.6
+     - +74.4
+     - +93.0
+     - +20.4
+     - +13.0
+     - +5.5
+   * - ``amo_bank``
+     - shift
+     - +6219.6
+     - +6315.5
+     - +6368.6
+     - +20.4
+     - +13.0
+     - +5.5
+   * - ``amo_fop``
+     - func
+     - +47.4
+     - +249.3
+     - +309.1
+     - +26.9
+     - +15.1
+     - +4.4
+   * - ``amo_fop``
+     - shift
+     - +6141.7
+     - +6259.7
+     - +6319.6
+     - +26.9
+     - +15.1
+     - +4.4
+   * - ``stoat_amo``
+     - func
+     - +69.4
+     - +249.8
+     - +314.3
+     - +22.9
+     - +14.1
+     - +4.9
+   * - ``stoat_amo``
+     - shift
+     - +6222.6
+     - +6377.8
+     - +6463.8
+     - +22.9
+     - +14.1
+     - +4.9
+
+Excerpts: ``signoff/amo_bank_8.txt``, ``signoff/amo_fop_9.txt``,
+``signoff/stoat_amo_9.txt``.
+
+The top's ``ir`` is open on its tool item: 3.4911% on VDD (24.4 mV at
+``u_bank0``'s strap nearest its centre) and 4.3070% on VSS (30.1 mV at
+``u_bank2``'s), against 3.5336% and 4.3209% in run F5. Mutants: top 28 of
+30 and 18 of 20 (survivors 13, 16, 97 and 106, answered in
+``mutants_1_2.rst``), bank 29 and 17 (survivors 12, 90, 97 and 103,
+``mend_1_3.rst``), both from the top's bench; fetch-op 27 and 15 (its own
+bench). Lines and branches 100% at every level. The top's bench check
+passes 16 of 16 items, among them the case release twice (0 wrong pairs).
