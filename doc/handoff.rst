@@ -11,27 +11,28 @@ each figure. Where they differ, those sources hold.
 State of the handoff
 --------------------
 
-This is the handoff of release 1.2 (``doc/release_1.2.rst``), design
-commit ``3b4d550``: layout L7 and, at 978 MHz, ECO round E4
-(``runs/mend_1_2.rst``). The top is not signed off, nor is the bank's
-r978 revision: each stands on the tool items of ``signoff/pending``.
-``make handoff`` assembles what exists and fails while anything is missing
-or cannot be tied to a recorded run. It ran on the results of the whole
-runs F5 in the main build (``runs/signoff_8.rst``), with the rows of
-``runs/handoff/sources.csv`` that name them. The release runs R6 on the
-same results are in ``runs/release_4.rst``.
+This is the handoff of release 1.3 (``doc/release_1.3.rst``): RTL of
+``6a31072``, layout L8 for the partitions and L9 for the top and, at
+978 MHz, ECO round E5 (``runs/mend_1_3.rst``). Against release 1.2, two
+RELs of one held line now answer one OK and one ERROR when their lookups
+come in consecutive cycles; nothing else changes at the pins. The top is
+not signed off, nor is the bank's r978 revision: each stands on the tool
+items of ``signoff/pending``. ``make handoff`` assembles what exists and
+fails while anything is missing or cannot be tied to a recorded run. It
+ran on the results of the whole runs F6 in the main build
+(``runs/signoff_9.rst``), with the rows of ``runs/handoff/sources.csv``
+that name them. The release runs R7 on the same results are in
+``runs/release_5.rst``.
 
-- Base (933 MHz): ``make handoff-base`` passes, 83 of 83 files
+- Base (933 MHz): ``make handoff-base`` passes, @HB@ files
   (``runs/handoff/manifest_base.csv``). The sign-off reports are those of
-  the whole runs F5: both partitions PASS; the top OPEN on its drop check
+  the whole runs F6: both partitions PASS; the top OPEN on its drop check
   alone, which stands in ``signoff/pending`` as a tool item.
-- r978 (978 MHz): ``make handoff-r978`` passes, 91 of 91 files
+- r978 (978 MHz): ``make handoff-r978`` passes, @HR@ files
   (``runs/handoff/manifest_r978.csv``). The sign-off reports are those of
-  the whole runs F5: the fetch-op partition PASS; the bank OPEN on
+  the whole runs F6: the fetch-op partition PASS; the bank OPEN on
   ``frozen`` and its goal, which stop because its r978 layout is
-  byte-equal to the base's (round E4 changed no instance of it); the top
-  OPEN on its drop check, on ``frozen`` and its goal for the same reason,
-  and on ``levels``, which finds the bank's r978 run OPEN.
+  byte-equal to the base's (round E5 changed no instance of it); @HTOPR@
 
 What ``make handoff`` delivers
 ------------------------------
@@ -141,9 +142,9 @@ it:
   own final timing report, layout L9; ``runs/handoff/timing_base.txt``).
   The r978 round swaps logic cells alone, no clock cell, and its report
   gives the same figures.
-- The sign-off's mean arrival at the top's own registers: 351.5 ps at SS,
-  261.9 ps at TT and 211.5 ps at FF (``clock_arrival_clk_func_*`` in the
-  whole run F5 of the base top, ``runs/signoff_8.rst``).
+- The sign-off's mean arrival at the top's own registers: 360.6 ps at SS,
+  274.9 ps at TT and 226.1 ps at FF (``clock_arrival_clk_func_*`` in the
+  whole run F6 of the base top, ``runs/signoff_9.rst``).
 - Across the hierarchy, flat, at SS: latest arrival 404.6 ps, spread of
   the mean arrivals 36.8 ps, largest skew on a path 29.0 ps (``make
   clock-report`` on L8's partitions and L9's top, ``runs/mend_1_3.rst``).
@@ -258,10 +259,10 @@ top and 1.0% inside each partition. At TT, with an assumed toggle rate of
 0.1 and 1.5 mW per SRAM, the worst end-to-end drop is 11.57 mV (1.65%,
 the top's own cells, VSS); ``u_fop`` reaches 1.48% and each bank 1.15%
 (``make ir-report`` on L8's partitions and L9's top, ``runs/mend_1_3.rst``). In r978 the worst is 1.73% (``make ir-r978``). The top's
-sign-off drop check reads 3.53% on VDD and 4.32% on VSS, with each
+sign-off drop check reads 3.49% on VDD and 4.31% on VSS, with each
 partition's current drawn at the midpoints of its M6 straps; it stands in
-``signoff/pending`` as a tool item (whole run F5, ``runs/signoff_8.rst``,
-power 179.574 mW).
+``signoff/pending`` as a tool item (whole run F6, ``runs/signoff_9.rst``,
+power 179.735 mW).
 
 Scan and test pins
 ------------------
@@ -278,8 +279,8 @@ Chain lengths on the netlists of layouts L8 and L9, in flops: 1348 in each of a
 bank's four; 3148, 3148, 3148 and 3149 in ``u_fop``; 4124, 4125 and 4125
 for the top's ``clk`` logic; 9 on ``ref_clk``. No level has a lockup
 latch. Every chain passed the flush simulation, and broken copies fail it
-(``runs/scan_flush.rst``, Release 1.2). The r978 netlists pass the same
-flush, all 24 chains (``make scan-flush-r978-LEVEL`` at ``3b4d550``).
+(``runs/scan_flush.rst``, Release 1.3). The r978 netlists pass the same
+flush, all 24 chains (``make scan-flush-r978-LEVEL`` at ``f86b48b``).
 
 Open items and known weaknesses
 -------------------------------
@@ -287,34 +288,34 @@ Open items and known weaknesses
 By priority:
 
 1. The top's sign-off drop check puts each partition's current at the
-   midpoint of each of its M6 supply straps and fails there (3.53% VDD,
-   4.32% VSS; r978 3.67% and 4.49%); the project's analysis gives 1.70%
-   end to end, 1.78% in r978 (``runs/ir_drop.rst``, L7). It is pending as a
-   tool item, so the top cannot reach SIGNOFF PASS until the tool changes;
-   its whole runs F5 ended SIGNOFF OPEN.
-2. r978: the ``frozen`` check and its goal ``eco_changed_share`` of the
-   bank and the top, tool items. Round E4 changed no instance of either,
-   so each r978 DEF equals its base's, and the check stops instead of
-   comparing (``make eco-unchanged-amo_bank`` and
-   ``eco-unchanged-stoat_amo`` stand in; ``runs/mend_1_2.rst``). The top's
-   r978 ``levels`` check is open because the bank's r978 run is OPEN.
+   midpoint of each of its M6 supply straps and fails there (3.49% VDD,
+   4.31% VSS; r978 @TOPR_IR@); the project's analysis gives 1.65% end to
+   end, 1.73% in r978 (``runs/ir_drop.rst``, L8 and L9). It is pending as
+   a tool item, so the top cannot reach SIGNOFF PASS until the tool
+   changes; its whole runs F6 ended SIGNOFF OPEN.
+2. r978: the bank's ``frozen`` check and its goal ``eco_changed_share``,
+   tool items. Round E5 changed no instance of the bank, so its r978 DEF
+   equals its base's, and the check stops instead of comparing (``make
+   eco-unchanged-amo_bank`` stands in; ``runs/mend_1_3.rst``). The top's
+   round swaps 44 cells, and its ``frozen`` check compares them. The
+   top's r978 ``levels`` check is open because the bank's r978 run is
+   OPEN.
 3. SRAM paths rest on typical-only views. The 10% derate covers their
    delays, not their setup and hold times; the bank's worst r978 path in
-   its own report, 10.0 ps at SS, runs between its queue SRAMs.
+   its own report, 18.1 ps at SS, runs between its queue SRAMs.
 4. Hold at FF is thin by choice: the routed repair keeps 5 ps over the
-   8 ps uncertainty. Sign-off reads +3.4 ps in the bank (input port
-   ``bin_entry[0]``), +4.4 ps in the fetch-op partition and +5.3 ps at the
-   top (both from a ``scan_in`` port); flat timing +5.3 ps (run F5, L7).
-5. Mutants: the bank 28 of 30 and the top 27 of 30 from the top's bench,
+   8 ps uncertainty. Sign-off reads +5.5 ps in the bank and +4.4 ps in the
+   fetch-op partition (both from a ``scan_in`` port) and +4.9 ps at the
+   top (input port ``mreq0_flit[29]``); flat timing +3.0 ps (run F6, L8
+   and L9).
+5. Mutants: the bank 29 of 30 and the top 28 of 30 from the top's bench,
    the bar being 26; the fetch-op partition's own bench gives 27 of 30,
    and its survivor 29 (the swap store's turn while only lane 0 writes)
    has no test (``runs/fop_bench.rst``). The other survivors of these runs
-   are answered in ``runs/mutants_1_2.rst``.
-6. Three cases came after the sign-off runs of this handoff, and their
-   bench checks did not run them: release ring, which fills a bank's
-   release places (``runs/mend_1_2.rst``), lock wait after a lost lookup
-   and watchdog every domain (``runs/mutants_1_2.rst``). Each passes on
-   the same RTL.
+   are answered in ``runs/mutants_1_2.rst`` and ``runs/mend_1_3.rst``.
+6. The random runs never send two RELs of one line in flight; only the
+   case release twice shows the REL compare's bypass
+   (``runs/mend_1_3.rst``).
 7. IR drop was analyzed at an assumed activity of 0.1, not the workload's.
 8. The handoff ties the netlists, SPEF and own timing reports to their
    layout runs by the sources table alone. No sign-off input hash covers
