@@ -24,15 +24,18 @@ ran on the results of the whole runs F6 in the main build
 that name them. The release runs R7 on the same results are in
 ``runs/release_5.rst``.
 
-- Base (933 MHz): ``make handoff-base`` passes, @HB@ files
+- Base (933 MHz): ``make handoff-base`` passes, 83 of 83 files
   (``runs/handoff/manifest_base.csv``). The sign-off reports are those of
   the whole runs F6: both partitions PASS; the top OPEN on its drop check
   alone, which stands in ``signoff/pending`` as a tool item.
-- r978 (978 MHz): ``make handoff-r978`` passes, @HR@ files
+- r978 (978 MHz): ``make handoff-r978`` passes, 91 of 91 files
   (``runs/handoff/manifest_r978.csv``). The sign-off reports are those of
   the whole runs F6: the fetch-op partition PASS; the bank OPEN on
   ``frozen`` and its goal, which stop because its r978 layout is
-  byte-equal to the base's (round E5 changed no instance of it); @HTOPR@
+  byte-equal to the base's (round E5 changed no instance of it); the top
+  OPEN on its drop check and on ``levels``, which finds the bank's r978
+  run OPEN; the top's ``frozen`` check, which compares its 44 swapped
+  cells, passes.
 
 What ``make handoff`` delivers
 ------------------------------
@@ -289,7 +292,7 @@ By priority:
 
 1. The top's sign-off drop check puts each partition's current at the
    midpoint of each of its M6 supply straps and fails there (3.49% VDD,
-   4.31% VSS; r978 @TOPR_IR@); the project's analysis gives 1.65% end to
+   4.31% VSS; r978 3.63% and 4.47%); the project's analysis gives 1.65% end to
    end, 1.73% in r978 (``runs/ir_drop.rst``, L8 and L9). It is pending as
    a tool item, so the top cannot reach SIGNOFF PASS until the tool
    changes; its whole runs F6 ended SIGNOFF OPEN.

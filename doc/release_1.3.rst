@@ -68,7 +68,22 @@ and no wire changes.
 Open items
 ----------
 
-@OPEN@
+These stand in ``signoff/pending`` as tool items, each with a stand-in.
+
+1. ``stoat_amo:ir`` and ``stoat_amo_r978:ir``, the top's drop check. It
+   draws each hardened partition's current at the midpoint of each of its
+   M6 supply straps and reads the drop at the strap nearest the instance's
+   centre. In the layout the partition's cells feed each strap along its
+   whole length through the partition's own grid, which each partition's
+   own run judges. Stand-ins: ``make ir-report``, 1.65% worst end to end,
+   and ``make ir-r978``, 1.73%, with the kit's sheet resistances (L8 and
+   L9).
+2. ``amo_bank_r978:frozen`` and its goal ``eco_changed_share``. The check
+   stops with "frozen.start is the final layout itself" when a revision's
+   layout equals its start, and compares nothing; round E5 changed no
+   instance of the bank. Stand-in: ``make eco-unchanged-amo_bank``. The
+   top's round swaps 44 cells, so its ``frozen`` rows are no longer
+   pending.
 
 Known weaknesses
 ----------------
@@ -80,7 +95,9 @@ Known weaknesses
    their delays and none on their setup and hold times. Every margin at an
    SRAM is an estimate.
 3. Thin hold, by choice (as in 1.1): the routed repair keeps 5 ps over the
-   8 ps uncertainty; @HOLD@
+   8 ps uncertainty; flat timing reads +3.0 ps at FF from
+   ``scan_in[12]`` into ``u_bank3`` (L8 and L9), and the sign-off +4.9 ps
+   at the top's input port ``mreq0_flit[29]`` (run F6).
 4. The random runs do not send two RELs of one line in flight: on the RTL
    before the mend, with the new reference model, runs ``random`` 1 and 2
    passed. Only the case release twice finds the fault.
@@ -98,7 +115,9 @@ Known weaknesses
 8. Layout L6's routed top failed the equivalence job with the signature of
    the scan order fault; its databases are gone, so that cause is likely
    but not shown.
-9. Placed size: @SIZE@
+9. Placed size: 191,600 cells in L8 and L9 against about 116,000
+   (1.65 times); the top keeps 12,631 design-repair cells
+   (``runs/cell_breakdown.rst``, ``runs/hold_1_1.rst``).
 10. The drop analysis of the project uses an input activity of 0.1 at TT.
 11. Mutant survivor 29 of the fetch-op partition's own bench has no test
     (``runs/fop_bench.rst``).

@@ -96,22 +96,24 @@ stoat_amo_r978,bench_barrier_alternating_rpc,0.5006
 stoat_amo_r978,bench_barrier_cached_rpc,1
 stoat_amo_r978,bench_llc_to_rsp_cycles,5
 stoat_amo_r978,bench_release_to_grant_cycles,1
+stoat_amo_r978,bench_release_twice_wrong_pairs,0
 stoat_amo_r978,bench_req_per_cycle,2
 stoat_amo_r978,bench_req_to_llc_cycles,9
 stoat_amo_r978,bench_victim_alone_rpc,1
 stoat_amo_r978,bench_victim_hammer_rpc,1.0005
-stoat_amo_r978,cell_area_um2,8290.39
-stoat_amo_r978,core_area_um2,82833.1
-stoat_amo_r978,die_area_um2,85384.2
-stoat_amo_r978,die_aspect,1.45893
+stoat_amo_r978,cell_area_um2,8285.76
+stoat_amo_r978,core_area_um2,82730.4
+stoat_amo_r978,die_area_um2,85279.7
+stoat_amo_r978,die_aspect,1.45714
+stoat_amo_r978,eco_changed_share,0.000872324
 stoat_amo_r978,excepted_endpoints,58
 stoat_amo_r978,exceptions,8
-stoat_amo_r978,hold_slack_ns,0.005301
+stoat_amo_r978,hold_slack_ns,0.004917
 stoat_amo_r978,max_delays_ns,11.0225
 stoat_amo_r978,period_ns,1.0225
-stoat_amo_r978,power_mw,186.787
-stoat_amo_r978,setup_slack_ns,0.028747
-stoat_amo_r978,synth_cells,33262
+stoat_amo_r978,power_mw,186.954
+stoat_amo_r978,setup_slack_ns,0.027909
+stoat_amo_r978,synth_cells,33200
 stoat_amo_r978,timed_endpoints,53409
 stoat_amo_r978,victim_ratio,1.0005
-stoat_amo_r978,wire_length_um,472652
+stoat_amo_r978,wire_length_um,474059

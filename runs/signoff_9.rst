@@ -124,3 +124,108 @@ The top's ``ir`` is open on its tool item: 3.4911% on VDD (24.4 mV at
 ``mend_1_3.rst``), both from the top's bench; fetch-op 27 and 15 (its own
 bench). Lines and branches 100% at every level. The top's bench check
 passes 16 of 16 items, among them the case release twice (0 wrong pairs).
+
+The 978 MHz revision
+--------------------
+
+Release 1.2's r978 power (run F5): bank 33.3998, fetch-op 37.6415, top
+186.7868 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 8 50 10
+
+   * - Configuration
+     - UTC
+     - Verdict
+     - Checks by status
+     - Power (mW)
+   * - ``amo_bank_r978``
+     - 04:52-05:05
+     - OPEN
+     - n/a 5; open 2: frozen, goals; pass 27
+     - 33.4275
+   * - ``amo_fop_r978``
+     - 05:05-05:20
+     - PASS
+     - n/a 5; pass 29
+     - 37.6415
+   * - ``stoat_amo_r978``
+     - 06:42-07:30
+     - OPEN
+     - n/a 4; open 2: ir, levels; pass 28
+     - 186.9543
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 9 9 9 9 9 9
+
+   * - Configuration
+     - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``amo_bank_r978``
+     - func
+     - +26.4
+     - +206.1
+     - +253.7
+     - +20.4
+     - +13.0
+     - +5.5
+   * - ``amo_bank_r978``
+     - shift
+     - +6219.6
+     - +6315.5
+     - +6368.6
+     - +20.4
+     - +13.0
+     - +5.5
+   * - ``amo_fop_r978``
+     - func
+     - +18.3
+     - +200.1
+     - +259.9
+     - +26.9
+     - +15.1
+     - +4.4
+   * - ``amo_fop_r978``
+     - shift
+     - +6141.7
+     - +6259.7
+     - +6319.6
+     - +26.9
+     - +15.1
+     - +4.4
+   * - ``stoat_amo_r978``
+     - func
+     - +27.9
+     - +200.6
+     - +265.0
+     - +22.9
+     - +14.1
+     - +4.9
+   * - ``stoat_amo_r978``
+     - shift
+     - +6222.6
+     - +6377.8
+     - +6463.8
+     - +22.9
+     - +14.1
+     - +4.9
+
+Excerpts: ``signoff/amo_bank_r978_7.txt``, ``signoff/amo_fop_r978_7.txt``,
+``signoff/stoat_amo_r978_5.txt``.
+
+The bank's revision is OPEN on ``frozen`` and its goal, tool items: its
+round changed no instance, so its layout equals its start. The top's
+round swaps 44 cells, and its ``frozen`` check and goal
+``eco_changed_share`` pass (0.087%, at most 5%), where in F5 they were
+open. The top's ``ir`` is open on its tool item (3.6271% VDD, 4.4749% VSS;
+F5 3.67% and 4.49%), and ``levels`` finds the bank's r978 run OPEN.
+
+``make signoff-inputs`` after the six runs: every run judged the files in
+place (``signoff/inputs.txt``).
