@@ -229,3 +229,63 @@ F5 3.67% and 4.49%), and ``levels`` finds the bank's r978 run OPEN.
 
 ``make signoff-inputs`` after the six runs: every run judged the files in
 place (``signoff/inputs.txt``).
+
+Before and after
+----------------
+
+Every figure of the whole runs that moved from F5 (release 1.2, layout L7
+and round E4) to F6, read from each run's ``report.json``. The fetch-op
+partition's figures did not move in either revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``amo_bank``, F5 to F6
+     - ``stoat_amo``, F5 to F6
+     - r978: bank; top
+   * - setup slack, ps
+     - +47.9 to +40.6
+     - +78.0 to +69.4
+     - +15.3 to +26.4; +28.7 to +27.9
+   * - hold slack, ps
+     - +3.4 to +5.5
+     - +5.3 to +4.9
+     - +3.4 to +5.5; +5.3 to +4.9
+   * - power, mW
+     - 32.146 to 32.174
+     - 179.574 to 179.735
+     - 33.400 to 33.428; 186.787 to 186.954
+   * - drop, % (the top's: the tool item)
+     - 0.36 to 0.46
+     - 4.32 to 4.31
+     - 0.37 to 0.48; 4.49 to 4.47
+   * - placed cells
+     - 25,579 to 25,888
+     - 50,212 to 50,440
+     - as the base
+   * - synthesized cells
+     - 22,869 to 22,883
+     - 33,262 to 33,200
+     - as the base
+   * - utilization, %
+     - 52.07 to 52.36
+     - 78.10 to 78.19
+     - as the base
+   * - clock latency / skew, ps
+     - 226.0 / 29.2 to 229.8 / 21.9
+     - 351.5 / 27.0 to 360.6 / 31.2
+     - as the base
+   * - wire length, um
+     - 191,051 to 196,551
+     - 472,652 to 474,059
+     - as the base
+   * - mutants caught, all / control
+     - 28 / 18 to 29 / 17
+     - 27 / 18 to 28 / 18
+     - as the base
+   * - ``eco_changed_share``
+     - 
+     - 
+     - bank none (tool item); top none to 0.087%
