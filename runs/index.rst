@@ -623,6 +623,22 @@ something. Verdicts are the last line of ``signoff run``.
        frozen tool item alone, the base top on ``ir`` alone, the r978 top
        on its tool items and on ``levels`` (the bank's r978 run is OPEN);
        ``make handoff`` on F5 passes (``release_4.rst``)
+   * - F6
+     - ``6a31072`` to ``732b728``
+     - all six, main build
+     - 3 PASS, 3 OPEN
+     - release 1.3 candidate: bank and fetch-op base PASS (32.174 and
+       36.163 mW), fetch-op r978 PASS (37.642 mW); the base top OPEN on
+       ``ir`` (179.735 mW); the r978 bank OPEN on its frozen tool item, the
+       r978 top on ``ir`` and ``levels``, its frozen check passing
+       (186.954 mW); a first top run on L8's top FAIL on ``gatesim``,
+       ``equiv`` and ``rtl`` (the scan order fault); every run judged the
+       files in place (``signoff_9.rst``)
+   * - R7
+     - ``c5359bb`` to ``35be30a``
+     - all six, release runs
+     - 3 PASS, 2 FAIL, 1 running
+     - release 1.3: both base partitions and the fetch-op partition's r978 revision pass every release bar; the bank's r978 run fails on its frozen tool item alone, the base top on ``ir`` alone; the r978 top's run under way at this row's commit (``release_5.rst``)
    * - M1
      - ``385ae61`` (top), ``936c91d`` (bank)
      - ``bench,mutants`` of the top's and the bank's configurations
