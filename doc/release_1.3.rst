@@ -12,7 +12,8 @@ stay buildable from their commits.
 Status
 ------
 
-A candidate, not yet declared: the r978 top's release run is under way. The figures come from the main build: ``make layouts``
+Declared; it replaces release 1.2 as the declared release. The figures
+come from the main build: ``make layouts``
 (layout L8 and round E5), the top routed again with the mended scan order
 hook (layout L9, round E5 again at the top), the reports, and the six
 whole sign-off runs one at a time (run F6, ``runs/signoff_9.rst``): both
@@ -22,8 +23,9 @@ ends OPEN on its ``frozen`` tool item and goal, and the r978 top on ``ir``
 and ``levels``, its ``frozen`` check passing. The six release runs on the
 same results (run R7, ``runs/release_5.rst``): the same three PASS; the
 bank's r978 run fails on its tool items alone and the base top on ``ir``
-alone; the r978 top's run is under way. ``make handoff`` passes in both revisions, 83 of 83 and 91
-of 91 files (``runs/handoff/``, ``doc/handoff.rst``).
+alone, and the r978 top on ``ir`` and ``levels``, its ``frozen`` check
+passing. ``make handoff`` passes in both revisions, 83 of 83 and 91 of 91
+files (``runs/handoff/``, ``doc/handoff.rst``).
 
 **The top is not signed off in either revision, nor is the bank's r978
 revision.** Each stands on the tool items of ``signoff/pending`` (Open

@@ -637,8 +637,8 @@ something. Verdicts are the last line of ``signoff run``.
    * - R7
      - ``c5359bb`` to ``35be30a``
      - all six, release runs
-     - 3 PASS, 2 FAIL, 1 running
-     - release 1.3: both base partitions and the fetch-op partition's r978 revision pass every release bar; the bank's r978 run fails on its frozen tool item alone, the base top on ``ir`` alone; the r978 top's run under way at this row's commit (``release_5.rst``)
+     - 3 PASS, 3 FAIL
+     - release 1.3: both base partitions and the fetch-op partition's r978 revision pass every release bar; the bank's r978 run fails on its frozen tool item alone, the base top on ``ir`` alone, the r978 top on ``ir`` and ``levels``, its frozen check passing (``release_5.rst``)
    * - M1
      - ``385ae61`` (top), ``936c91d`` (bank)
      - ``bench,mutants`` of the top's and the bank's configurations

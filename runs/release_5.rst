@@ -51,6 +51,11 @@ Written by ``scripts/signoff_summary.py`` from each run's ``report.json``.
      - PASS
      - n/a 4; pass 30
      - 37.6415
+   * - ``stoat_amo_r978``
+     - 08:39-09:22
+     - FAIL
+     - fail 2: ir, levels; n/a 3; pass 29
+     - 186.9543
 
 .. list-table::
    :header-rows: 1
@@ -144,17 +149,35 @@ Written by ``scripts/signoff_summary.py`` from each run's ``report.json``.
      - +26.9
      - +15.1
      - +4.4
-
-The r978 top's release run (``35be30a``, from 08:39 UTC) is under way at
-this record's commit.
+   * - ``stoat_amo_r978``
+     - func
+     - +27.9
+     - +200.6
+     - +265.0
+     - +22.9
+     - +14.1
+     - +4.9
+   * - ``stoat_amo_r978``
+     - shift
+     - +6222.6
+     - +6377.8
+     - +6463.8
+     - +22.9
+     - +14.1
+     - +4.9
 
 Excerpts: ``signoff/amo_bank_release_1_3.txt``,
 ``signoff/amo_fop_release_1_3.txt``,
 ``signoff/stoat_amo_release_1_3.txt``,
 ``signoff/amo_bank_r978_release_1_3.txt``,
-``signoff/amo_fop_r978_release_1_3.txt``.
+``signoff/amo_fop_r978_release_1_3.txt``,
+``signoff/stoat_amo_r978_release_1_3.txt``.
 
 Both base partitions and the fetch-op partition's r978 revision pass every
 release bar. The bank's r978 run fails on its ``frozen`` tool item and the
 goal that rests on it alone; the base top fails on ``ir`` alone (3.4911%
-VDD, 4.3070% VSS), ``levels`` and ``record`` passing.
+VDD, 4.3070% VSS); the r978 top fails on ``ir`` (3.6271% VDD, 4.4749%
+VSS) and on ``levels``, which finds the bank's r978 run OPEN, while its
+``frozen`` check, its goals and ``record`` pass. Against run R6 (release
+1.2), the r978 top's ``frozen`` check and goal now pass, since its round
+swaps 44 cells.
