@@ -15,7 +15,10 @@ This is the handoff of release 1.3 (``doc/release_1.3.rst``): RTL of
 ``6a31072``, layout L8 for the partitions and L9 for the top and, at
 978 MHz, ECO round E5 (``runs/mend_1_3.rst``). Against release 1.2, two
 RELs of one held line now answer one OK and one ERROR when their lookups
-come in consecutive cycles; nothing else changes at the pins. The top is
+come in consecutive cycles. The top is one 0.432 um slot narrower,
+352.512 x 241.920 um (1.2: 352.944 x 241.920 um): its 532 east-edge pins,
+the LLC ports, moved west with the edge, and every other pin keeps its
+position. Nothing else changes at the pins. The top is
 not signed off, nor is the bank's r978 revision: each stands on the tool
 items of ``signoff/pending``. ``make handoff`` assembles what exists and
 fails while anything is missing or cannot be tied to a recorded run. It

@@ -63,8 +63,12 @@ The record, with the case before and after and the layout's figures, is
 4. Layout. The bank and the fetch-op partition are layout L8 (the fetch-op
    partition byte-equal to L7 in DEF and views), the top is L9, and the
    r978 revision is round E5, which swaps 350 cells of the fetch-op
-   partition and 44 of the top, none of the bank. Every outline is
-   release 1.2's.
+   partition and 44 of the top, none of the bank. The partitions keep
+   release 1.2's outlines. The top, sized again from its netlist of
+   33,200 cells (1.2: 33,262), is one 0.432 um slot narrower: 352.512 x
+   241.920 um, 85,279.7 um2, 1.46:1 (1.2: 352.944 um wide, 85,384.2 um2).
+   Its 532 east-edge pins moved west with the edge; every other pin keeps
+   its position.
 
 Figures
 -------

@@ -309,7 +309,8 @@ Release 1.3
 -----------
 
 ``make ir-report`` on layout L8's partitions and L9's top (``f86b48b``,
-main build; release 1.2's outlines and feed points), same method, activity
+main build; the top of 352.512 x 241.920 um with release 1.2's 352 feed
+points, the partitions in release 1.2's outlines), same method, activity
 and sheet resistances. End to end, in % of 0.7 V at TT:
 
 =============  =====  =====

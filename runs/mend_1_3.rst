@@ -111,9 +111,20 @@ Layout
 ------
 
 ``make layouts THREADS=8`` (10 min 28 s) laid out every level on the new
-RTL: layout L8. Its floorplans equal L7's, since the bank's netlist grew by
-14 cells (22,869 to 22,883) within its outline. The fetch-op partition's
-netlist did not change, and its DEF and views came out byte-equal to L7's.
+RTL: layout L8. The partitions' floorplans equal L7's
+(``build/LEVEL/floorplan/floorplan.tcl`` byte-equal): the bank's netlist
+grew by 14 cells (22,869 to 22,883) within its outline, and the fetch-op
+partition's netlist did not change, so its DEF and views came out
+byte-equal to L7's. The top's floorplan did not stay L7's. Its netlist went
+from 33,262 to 33,200 cells, ``flow/floorplan.py`` sized its west strip
+for its logic at 45% one 0.432 um slot narrower (50.112 to 49.680 um), and
+everything east of that strip moved 0.432 um west with the east edge: the
+top is 352.512 x 241.920 um, 85,279.7 um2, 1.4571:1 (L7: 352.944 x
+241.920 um, 85,384.2 um2, 1.4589:1), and its 532 east-edge pins (the LLC
+ports) moved 0.432 um west with the edge (x = 352.470 um in L9's DEF). The
+pin file holds every other pin where release 1.0 put it, and the chip
+grid's feed points are L7's (``power_sources.csv`` byte-equal), since no
+M9 strap crossing lies in the 0.432 um given up.
 
 L8's top was not equal to its RTL, and the cause was in the flow's scan
 order hook, not in the RTL:

@@ -233,9 +233,18 @@ place (``signoff/inputs.txt``).
 Before and after
 ----------------
 
-Every figure of the whole runs that moved from F5 (release 1.2, layout L7
-and round E4) to F6, read from each run's ``report.json``. The fetch-op
-partition's figures did not move in either revision.
+The figures of the whole runs that moved from F5 (release 1.2, layout L7
+and round E4) to F6, read from each run's ``report.json``: every figure
+that a run records (``--record``) and the others that the README quotes.
+The rest, which no run records and the README does not quote, are left
+out: slack and clock arrival by corner and mode, port skew, clock slew,
+power by kind, workload energy, wire length by layer, wire capacitance,
+vias, logic cells, ``drc_stock_markers`` and simulation times. The new
+case release twice adds one recorded figure, its wrong pairs, 0 in every
+run that has it (bank and top, both revisions). The r978 top's ``frozen``
+check, which stopped in F5, now counts its changes: 44 cells resized,
+none added, removed or moved, no net rerouted. None of the fetch-op
+partition's figures in this scope moved in either revision.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +270,26 @@ partition's figures did not move in either revision.
      - 0.36 to 0.46
      - 4.32 to 4.31
      - 0.37 to 0.48; 4.49 to 4.47
+   * - die, um
+     - 195.264 x 51.840, unchanged
+     - 352.944 x 241.920 to 352.512 x 241.920
+     - as the base
+   * - die area, um2
+     - 10,122.5, unchanged
+     - 85,384.2 to 85,279.7
+     - as the base
+   * - die aspect
+     - not a figure of the bank's runs
+     - 1.4589 to 1.4571
+     - as the base
+   * - core area, um2
+     - 9,856.8, unchanged
+     - 82,833.1 to 82,730.4
+     - as the base
+   * - cell area, um2
+     - 3,960.66 to 3,989.28
+     - 8,290.39 to 8,285.76
+     - as the base
    * - placed cells
      - 25,579 to 25,888
      - 50,212 to 50,440
